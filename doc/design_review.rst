@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan of the engine was reviewed before design work by working concrete cases
+through it: ordinary traffic, limits, errors and mode changes, and the budgets
+across the floorplan, clocks and power grid. Every finding below came with a case
+that fails, and the specification carries each fix. Rows R1 to R12 are the findings
+on the first plan. Rows S1 to S6 come from a second review of the plan after those
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Task N overlaps task X in slot 5, and X's last completion releases slot 5
+       while N is in check cycle 1 or 2. N is written with wait bit 5 set and
+       nothing clears it, so a later task in slot 5 that overlaps N deadlocks with
+       it.
+     - serious
+     - A release bypass masks the hit vector and the written wait mask with the
+       releases of both check cycles.
+     - order pipeline model (``make model``) and overlap run with releases in both
+       check cycles
+   * - R2
+     - With one entry free, task A takes it in check cycle 2 after ``sq_ready`` for
+       task B's last beat was already granted. B reaches allocation with no free
+       slot and is dropped or overwrites an entry.
+     - serious
+     - Admission credits are taken with beat 0 or an SD execute and given back at
+       release, and ``sq_ready`` and SD executes wait at zero credit.
+     - table_full run and order pipeline model
+   * - R3
+     - Tag 7 is aborted with four requests issued and four queued. The issued ones
+       complete, the count reaches zero and tag 7 goes to a new task, after which a
+       stale queued request issues under tag 7 and its completion is counted
+       against the new task.
+     - serious
+     - Requests are counted from the queue write, aborted tags are dropped at the
+       queue head with a decrement, output and skid stages count as issued, and the
+       tag is freed only at count zero.
+     - abort run with queued and issued requests, and messages model
+   * - R4
+     - One reset pin could not reset a domain alone. With ``sd_clk`` stopped, a core
+       reset clears the FIFO read pointer while the write side keeps its value, so
+       stale entries replay, and an SD-side reset moves a Gray pointer by several
+       bits at once.
+     - serious
+     - A reset pin per domain. A reset of either side resets both sides of each
+       crossing, and the far side holds its port not ready until the release is
+       acknowledged through a synchronizer.
+     - resets run (each domain alone, mid-traffic, access in the first cycle
+       after), and crossings check
+   * - R5
+     - The host moves to PCIe and stops ``sd_clk`` while SD status updates are
+       waiting. They fill a FIFO that is never read, the completion builder stalls
+       on it, and no NVMe completion can leave.
+     - serious
+     - SD status updates get their own queue, dropped from the start of a switch,
+       and the SD crossings are flushed from the core side.
+     - mode_switch run with ``sd_clk`` stopped
+   * - R6
+     - ``ORDER_DEPTH`` chosen by cell count alone can miss one task every four
+       cycles. An entry may live at most 4 x depth cycles and a task needs about 12
+       plus the flash turnaround, so depth 16 allows only 52 cycles of turnaround,
+       and nothing fixed the turnaround.
+     - serious
+     - The workload's flash ports answer within 64 cycles, so the depth is at least
+       19. Within 19 to 64 it is set nearest 50,000 cells.
+     - workload run, ``task_interval_cycles`` at the chosen depth
+   * - R7
+     - Port = request index mod 4 put every one-block task on port 0 and sent one
+       address to different ports depending on its place in its task, so random
+       4 KiB reads used one port in four.
+     - serious
+     - Port = bits 1:0 of the block address.
+     - latency run with random 4 KiB reads, and workload port figures
+   * - R8
+     - The PHY puts 6 mW into 800 um2, 1.5 times a bump cell's load, and at the die
+       edge it is fed from one side. Its VDD pins then drop about 2.2% against 2%.
+     - serious
+     - The bump array is aligned so that a VDD and a VSS bump sit over the PHY, with
+       VDDA beside them, and the PHY's VDD and VSS pins are on M6 across its top.
+     - signoff ir, and own IR figure at the PHY pins
+   * - R9
+     - M6 and M8 are both horizontal and the grid had no M7, so there were no via
+       stacks from the top mesh to the core grid and the block current had no path
+       from the bumps.
+     - serious
+     - M7 vertical straps join M6 and M8, with the V6 cut pitch set for the kit's
+       spacing rule.
+     - signoff grid, ir and drc
+   * - R10
+     - With the kit's 2 um row halo, a port queue pair's pin channel needs 113% of
+       its rows for the hold buffers and flops it must hold.
+     - minor
+     - Pin channels are at least 8 um wide with no row halo, and the channel flops
+       are placed by script.
+     - floorplan check, and signoff timing (hold at the SRAM pins)
+   * - R11
+     - At 220 um core width the south-west row has about 2 um of slack for two
+       pointer pairs (82.88 um) west of the PHY's 50 um with keep-out.
+     - minor
+     - Core kept at least 216 um wide, up to 1.45:1.
+     - floorplan check
+   * - R12
+     - Transmit bits need hold delay too. The PHY asks 0.2 ns hold plus 10 ps of
+       uncertainty, and with a 60 ps tree the earliest arrival at FF is about
+       102 ps.
+     - minor
+     - About 110 ps of delay budgeted on every transmit data and enable bit.
+     - signoff timing, hold at FF on the PHY pins, and view test
+       (``make check-views``)
+   * - S1
+     - The host stops ``sd_clk`` during a switch to PCIe while SD data are still
+       moving. The ``sdd_`` ports stay not ready until the SD side acknowledges,
+       which needs ``sd_clk``, so the switch never finishes.
+     - serious
+     - During a switch the core side takes and drops SD read data on ``sdd_tx`` and
+       ends each unfinished SD write transfer with filler beats flagged
+       ``sdd_rx_abort``, so the flash side completes without programming.
+     - mode_switch run with ``sd_clk`` stopped mid-transfer
+   * - S2
+     - Only PRP1 and PRP2 from the entry had a place in the pointer table, while a
+       32 KiB read needs eight pointers. Indexes 2 to 7 had no source.
+     - serious
+     - A write channel ``ptr_wr`` on the pointer port, through which the DMA
+       neighbor loads PRP list entries into indexes 2 to 7. Beyond eight pages the
+       neighbor keeps the rest of the list.
+     - workload run, and pointer write-then-read case in the backpressure run
+   * - S3
+     - The PHY transmit enables come from ``sd_clk`` flops, so they stay as they
+       were while ``sd_clk`` is stopped: at power-up, after the host stops the clock
+       and moves to PCIe, and in scan shift.
+     - serious
+     - A combinational gate at the PHY forces the enables off while the SD domain is
+       in reset, from the start of a switch to PCIe on, and while ``scan_mode`` is
+       high.
+     - resets and mode_switch runs (enables checked with ``sd_clk`` stopped),
+       and four-state simulation
+   * - S4
+     - After a core reset alone, completions of requests issued before the reset
+       retire new tasks that reuse their tags and slots, and a reset in mid-entry
+       shifts the beats of every later NVMe entry.
+     - serious
+     - After a core reset, ``sq_ready``, SD executes and flash completion intake stay
+       off (completions taken and dropped) until firmware sets ``CTRL.ENABLE``,
+       which it does once the neighbors are drained or reset.
+     - resets run
+   * - S5
+     - A reset of one side of an asynchronous FIFO clears its pointer, and the
+       cleared pointer and the reset indication reach the far side through separate
+       synchronizers. The far side can see the pointer move first and take a false
+       task command.
+     - serious
+     - A side's pointers are cleared only after the far side has acknowledged
+       through a synchronizer that it is blocked. Pointers are not on the direct
+       domain reset.
+     - resets run and crossings check
+   * - S6
+     - An NVMe task aborted before it finished was freed without a completion, so
+       the host never learned its end.
+     - serious
+     - Before the context of an aborted NVMe task is freed, one completion with
+       status 0x07 is sent. A task that finished before the abort keeps its own
+       status.
+     - abort run and messages model
+
+The review also recomputed the budgets that the plan gave and found them closing
+on their estimates: the compare stage at depth 32, the SRAM read path with the 10%
+derate, the context write in cycle 1, the east and west port budgets with the port
+flops at the edge, the west pin count, the latency of six cycles (nine without the
+queue bypass) and the idle ratio. The specification derives each of them. They
+are estimates until the runs named there replace them.

@@ -1,0 +1,169 @@
+Integration notes
+=================
+
+``cqe`` is handed to chip integration as one hard block with the SD bus PHY inside
+it (``u_phy``). The chip places it at the card contacts with its south edge toward
+them, drives its three clocks and three resets, feeds VDD and VSS from bumps over it
+and VDDA from one bump of its own, and connects four neighbors: the PCIe controller,
+the DMA engine, the flash controller and the firmware processor. Ports and registers
+are specified in *Interface of the command-queue engine*, and the sizes and budgets
+quoted here are derived in the *Command-queue engine specification*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - frequency
+     - what the chip provides
+   * - ``core_clk``
+     - 900 MHz
+     - core clock at the ``core_clk`` pin. The block keeps 30 ps of setup
+       uncertainty for source jitter.
+   * - ``reg_clk``
+     - 250 MHz
+     - the firmware processor's clock at the ``reg_clk`` pin, 120 ps of setup
+       uncertainty kept.
+   * - ``sd_pad_clk``
+     - up to 208 MHz
+     - the host's SD clock, straight from the card contact to the pad pin. The PHY
+       turns it into ``sd_clk``, and the host may stop it at any time.
+
+The three clocks are asynchronous and need no phase relation. In scan shift both
+``core_clk`` and ``reg_clk`` run at 100 MHz, and the ``sd_clk`` chain is clocked from
+``core_clk`` through the block's test mux.
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers. The chip's tree must deliver ``core_clk`` to the neighbors' port
+registers at that same time, and ``reg_clk`` likewise. The block's Liberty model
+gives its insertion delay for this.
+
+Resets
+------
+
+Each domain has its own reset pin (``core_rst_n``, ``sd_rst_n``, ``reg_rst_n``),
+active low and asynchronous at the pin. Any of them may be asserted alone, at any
+time, in mid-traffic. The domain's logic comes back three cycles of its own clock
+after the pin rises. No minimum width is needed beyond that, and the pins may be
+released in any order after power-up.
+
+The chip and the firmware must keep these rules:
+
+- After a core reset alone, firmware sets ``CTRL.ENABLE`` only once the flash, DMA
+  and PCIe neighbors have been drained or reset. Until then the engine takes no
+  entry and no SD execute and drops every flash completion, because requests issued
+  before the reset may still complete. The PCIe controller starts again at beat 0
+  of an entry.
+- While the engine is in PCIe mode, a core reset ends PCIe mode and with it the
+  force-off of the PHY transmit enables. The chip asserts ``sd_rst_n`` no later
+  than ``core_rst_n`` in that case, so that the enables stay off until the SD
+  domain has been reset. A return from PCIe to SD mode always goes through both
+  resets.
+- After scan, all three domains are reset before functional use. ``scan_mode``
+  falls only while ``sd_rst_n`` is low.
+- A register reset alone drops an access in flight without its acknowledge, and
+  firmware repeats it.
+
+Scan
+----
+
+The block has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: six on
+``core_clk``, one on the ``sd_clk`` tree and one on ``reg_clk``. Shift runs at 100 MHz
+with ``scan_mode`` and ``scan_en`` high, and the chain ports have 3.0 ns input and
+output delay. ``scan_mode`` is low in functional use, and ``scan_en`` is the test
+enable of every clock gate.
+
+Placement, PHY and supplies
+---------------------------
+
+The PHY (40 x 20 um) is centered on the block's south edge with a 5 um keep-out, and
+the six ``sd_pad_`` pins sit on the south edge below it. They are analog and
+untimed, and the chip joins them to the card contacts without buffers. No chip
+signal is routed over the block, which uses M1 to M7 for signals and M8 and M9 for
+its top mesh.
+
+VDD and VSS are fed from bumps on a 50 um array per rail. The chip's bump array
+must match the block's, with one VDD and one VSS bump over the PHY. The PHY's VDDA
+comes from its own bump beside them, lands on the PHY's M9 pin, and is never joined
+to VDD on the chip either. The positions are the supply pins of the block's LEF.
+
+The block's IR-drop limit is 14 mV (2% of 0.7 V) on each rail, counted from the
+bump pads to the cell pins. The drops of the levels add, so the chip owns
+everything above the bump pads. Timing is signed off at 0.63 V, and the block takes
+28 mV of the supply across VDD and VSS. The chip therefore has 42 mV (21 mV per
+rail) for regulator tolerance and its own package and bump drop, static and dynamic
+together. The PHY draws 6 mW from VDD and VSS, and VDDA is budgeted by the PHY's
+owner.
+
+Neighbors
+---------
+
+The west and east ports have 0.5 ns and 0.6 ns of input and output delay, and the
+north register port 1.6 ns, all against the mean clock arrival. A neighbor must
+deliver each input within that time of the edge and capture each output that
+arrives that late. The minimum delays are zero, so a neighbor's input registers need
+their own hold margin against outputs that change just after the edge.
+
+The flash controller (east, ``fl_``):
+
+- answers each request exactly once, on the port that took it, in any order,
+  echoing the request's tag and slot in the completion word,
+- sets the error bit for a failed request rather than withholding the completion,
+- answers within 64 core cycles in normal operation, which the task rate of one
+  task every four cycles assumes.
+
+The DMA neighbor (west, ``ptr_`` and ``sdd_``):
+
+- reads pointers through ``ptr_rd`` and loads the entries of a PRP list that it has
+  fetched into indexes 2 to 7 through ``ptr_wr`` (it may overwrite index 1). For a
+  task of more than eight pages it keeps the rest of the list itself,
+- delivers SD read data on ``sdd_tx`` in block order,
+- holds the flash request of an SD write until its data have arrived on ``sdd_rx``,
+- treats beats flagged ``sdd_rx_abort`` as filler and lets each request they belong
+  to complete without programming. During a switch to PCIe its ``sdd_tx`` beats are
+  taken and dropped, so it can finish an SD read normally.
+
+The PCIe controller (west, ``sq_`` and ``cq_``) sends entries only after the switch
+to PCIe is done, fills SQ head, SQ ID and phase into each completion, and is
+drained or reset together with a core reset of the engine.
+
+Firmware (north, ``csr_``) uses the four-phase handshake, writes ``CTRL.PCIE`` to
+start a switch and waits for ``STATUS.SWITCH_DONE``, and sets ``CTRL.ENABLE`` under
+the reset rule above.
+
+Hand-off views
+--------------
+
+``make views`` builds the block's views from the routed database into
+``build/views/``. The PHY views are the project's sources and are held to each other
+by ``make check-views`` before they are handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - the block's layout, with the PHY as a black box to be merged from the PHY
+       owner's GDS
+   * - LEF
+     - abstract: outline, pins, obstructions on M1 to M9, VDD and VSS pins at the
+       bump strap points, VDDA pin
+   * - Liberty
+     - timing model of the block at SS and FF, with clock insertion delays
+   * - netlist
+     - gate-level Verilog, ``u_phy`` as an instance of ``sdphy``
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints of the modes ``func`` and ``shift``
+   * - PHY views
+     - LEF, Liberty and the black-box model of ``sdphy``, accepted by the PHY owner
+
+The macro views are typical only and carry a 10% derate, so every timing figure
+that involves an SRAM is an estimate. The README states whether the block is signed
+off and from which run the views were built.

@@ -1,0 +1,503 @@
+Interface of the command-queue engine
+=====================================
+
+The engine ``cqe`` takes tasks from the host in two ways: from the SD bus, through
+the SD bus PHY on ``sd_clk``, and from the PCIe controller as NVMe submission
+entries on ``core_clk``. It stores each task as a context, orders tasks whose block
+ranges overlap, splits them into 4 KiB flash requests on four flash ports, and
+reports each finished task as an NVMe completion or as an SD queue-status update.
+This note gives what is seen at the ports and registers. The numbers here are the
+ones the testbench checks.
+
+Common rules
+------------
+
+- Every valid/ready interface transfers a beat in a cycle where both are high at the
+  rising edge of its clock. Once valid is high, the sender holds valid and the
+  payload until the beat is taken. The engine may hold ready low for any time.
+- Every port is registered at its first or last flip-flop. Ready outputs are
+  flip-flop outputs and never depend on a valid input in the same cycle.
+- The logical block is 4 KiB on both host paths. Block addresses are 40 bits wide.
+- A task covers the blocks ``lba`` to ``lba + blocks - 1``, with 1 to 16 blocks.
+- ``ORDER_DEPTH`` (32) is the number of ordering-table entries. It bounds the tasks
+  that are active at once. It is set once, after the first full synthesis, within 19
+  to 64. Tags are 8 bits wide (256 contexts).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``core_clk``
+     - in
+     - core clock, 900 MHz (1.111 ns)
+   * - ``reg_clk``
+     - in
+     - register port clock, 250 MHz
+   * - ``sd_pad_clk``
+     - in
+     - host SD clock at the pad, up to 208 MHz; reaches the core as ``sd_clk`` at
+       the PHY pin ``u_phy/sd_clk``
+   * - ``core_rst_n``
+     - in
+     - core domain reset, active low, asynchronous at the pin
+   * - ``sd_rst_n``
+     - in
+     - SD domain reset, active low, asynchronous at the pin
+   * - ``reg_rst_n``
+     - in
+     - register domain reset, active low, asynchronous at the pin
+
+The three clocks are asynchronous to each other. Each reset has its own
+synchronizer. A reset asserts as soon as its pin falls, even with its clock
+stopped, and ends on the third rising edge of its own clock after the pin rises.
+
+A reset of one domain alone:
+
+- ``core_rst_n`` clears every task, tag, count and credit, and the registers ``CTRL``
+  and the counters. After it ends, ``sq_ready`` stays low, SD executes are held and
+  flash completions are taken and dropped until firmware sets ``CTRL.ENABLE``. The
+  firmware sets it once the flash, DMA and PCIe neighbors have been drained or
+  reset, because requests issued before the reset may still complete.
+- ``sd_rst_n`` clears the SD front end (queue status, card status, any transfer).
+  Every SD task in the core is aborted as for ``CMD43`` with abort-all.
+- ``reg_rst_n`` ends any register access in flight without acknowledging it.
+- A reset of either side of a crossing resets both sides of it. The far side sees
+  the crossing empty and holds its port not ready until the release of the reset
+  has been acknowledged through a synchronizer. A crossing never replays or invents
+  an entry.
+- No port accepts a transfer while the logic behind it is in reset: every ready and
+  valid output is low during its domain's reset and in the first cycle after it.
+
+NVMe submission (west, ``core_clk``)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``sq_valid``
+     - in
+     - beat valid
+   * - ``sq_ready``
+     - out
+     - beat taken
+   * - ``sq_data[127:0]``
+     - in
+     - beat payload
+
+An entry is 64 bytes in four beats. Beat ``n`` carries bytes ``16n`` to ``16n+15``,
+byte 0 in bits 7:0, so beat 0 bits 31:0 are dword 0. Beats are counted from the end
+of the core reset; the engine holds no marker. The fields used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - where
+     - use
+   * - opcode
+     - dword 0 bits 7:0
+     - 0x01 write, 0x02 read; any other is an invalid opcode
+   * - CID
+     - dword 0 bits 31:16
+     - returned in the completion
+   * - NSID
+     - dword 1
+     - stored in the context
+   * - PRP1
+     - dwords 6 and 7
+     - written to pointer index 0 of the tag
+   * - PRP2
+     - dwords 8 and 9
+     - written to pointer index 1 of the tag
+   * - SLBA
+     - dwords 10 and 11
+     - start block; bits 63:40 must be zero
+   * - NLB
+     - dword 12 bits 15:0
+     - blocks minus one; at most 15
+
+``sq_ready`` for beat 0 is high only when the engine is in PCIe mode, ``CTRL.ENABLE``
+is set, an admission credit is free and a tag is free. Beats 1 to 3 of an entry
+are taken without such a condition. Taking beat 0 consumes a credit. An entry takes
+at least four cycles, so at most one task is admitted every four cycles.
+
+An entry with an invalid opcode, NLB above 15 or SLBA bits 63:40 set is still given
+a tag and an ordering entry, issues no flash request, waits on nothing and blocks
+nothing, and completes at once with its status.
+
+NVMe completion (west, ``core_clk``)
+------------------------------------
+
+``cq_valid`` (out), ``cq_ready`` (in), ``cq_data[127:0]`` (out). One beat per
+completion, 16 bytes, dword 0 in bits 31:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of ``cq_data``
+     - value
+   * - dwords 0 to 2
+     - 95:0
+     - zero (the PCIe controller fills SQ head and SQ ID)
+   * - CID
+     - 111:96
+     - from the entry
+   * - phase
+     - 112
+     - zero (filled by the PCIe controller)
+   * - status code
+     - 120:113
+     - see below
+   * - status code type
+     - 123:121
+     - zero (generic)
+   * - CRD, more
+     - 126:124
+     - zero
+   * - DNR
+     - 127
+     - one for invalid opcode and invalid field
+
+.. list-table::
+   :header-rows: 1
+
+   * - status code
+     - meaning
+   * - 0x00
+     - success
+   * - 0x01
+     - invalid opcode
+   * - 0x02
+     - invalid field (NLB above 15, or SLBA above 40 bits)
+   * - 0x04
+     - data transfer error (a flash completion of the task had its error bit set)
+   * - 0x07
+     - command abort requested (the task was aborted before it finished)
+
+Every admitted NVMe entry gets exactly one completion. Completions leave in the
+order in which tasks finish; tasks with no ordering between them may finish in any
+order. A task that finished before an abort that names it keeps its own status.
+Completions never wait on the SD side.
+
+Pointer table port (west, ``core_clk``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ptr_rd_valid``, ``ptr_rd_ready``
+     - in, out
+     - read request
+   * - ``ptr_rd_tag[7:0]``, ``ptr_rd_index[2:0]``
+     - in
+     - which pointer
+   * - ``ptr_rsp_valid``, ``ptr_rsp_data[63:0]``
+     - out
+     - read data, no back-pressure
+   * - ``ptr_wr_valid``, ``ptr_wr_ready``
+     - in, out
+     - write request
+   * - ``ptr_wr_tag[7:0]``, ``ptr_wr_index[2:0]``, ``ptr_wr_data[63:0]``
+     - in
+     - pointer and value
+
+Each tag has eight 64-bit pointers. Index 0 is PRP1 and index 1 is PRP2 of the NVMe
+entry, written at admission. Indexes 2 to 7 are written only through the write
+channel. The DMA neighbor loads there the entries of a PRP list that it has fetched
+(and may overwrite index 1). For a task of more than eight pages the neighbor keeps
+the rest of the list itself. The engine never reads pointers for its own use.
+
+Each read accepted gets one ``ptr_rsp_valid`` beat, in the order accepted, five
+cycles after the cycle in which it was accepted. ``ptr_rd_ready`` falls for one cycle
+after a cycle in which a write had to wait for its bank. A read returns the value of the
+last write to that tag and index accepted in an earlier cycle or in the same cycle,
+so a write wins over a read that meets it. When the front end and the write channel
+write the same tag and index in one cycle, the write channel's value is kept.
+
+SD data port (west, ``core_clk``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``sdd_tx_valid``, ``sdd_tx_ready``, ``sdd_tx_data[63:0]``
+     - in, out, in
+     - data from the DMA neighbor to send to the host (SD read tasks)
+   * - ``sdd_rx_valid``, ``sdd_rx_ready``, ``sdd_rx_data[63:0]``
+     - out, in, out
+     - data received from the host (SD write tasks)
+   * - ``sdd_rx_error``
+     - out
+     - with the last beat of a 512-byte SD block: its CRC16 failed on some lane
+   * - ``sdd_rx_abort``
+     - out
+     - the beat is filler for a transfer cut off by an abort or a mode switch
+
+A beat holds eight bytes, byte 0 in bits 7:0. A 4 KiB block is 512 beats and eight
+SD blocks of 512 bytes. Data of a task moves in block order. The flash request of
+an SD write can be issued before its data; the DMA neighbor holds it until the data
+arrive. When an SD write transfer is cut off, the engine sends the rest of its
+beats with ``sdd_rx_abort`` high and data zero, so that each request can complete
+without programming. During a switch to PCIe the engine takes and drops every
+``sdd_tx`` beat.
+
+A 4 KiB block that holds a beat flagged ``sdd_rx_error`` must not be programmed. The
+DMA neighbor completes its flash request with the error bit set, so the task ends
+with ``ERROR`` in the card status.
+
+Flash ports (east, ``core_clk``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``fl_req_valid[3:0]``, ``fl_req_ready[3:0]``
+     - out, in
+     - request handshake of port ``p`` in bit ``p``
+   * - ``fl_req_data[255:0]``
+     - out
+     - request of port ``p`` in bits ``64p+63:64p``
+   * - ``fl_cpl_valid[3:0]``, ``fl_cpl_ready[3:0]``
+     - in, out
+     - completion handshake of port ``p``
+   * - ``fl_cpl_data[63:0]``
+     - in
+     - completion of port ``p`` in bits ``16p+15:16p``
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - block address; the port is bits 1:0 of it
+   * - 40
+     - write (program); zero for a read
+   * - 41
+     - SD: the data move over ``sdd_`` rather than by PCIe DMA
+   * - 45:42
+     - block index within the task (0 to 15)
+   * - 47:46
+     - zero
+   * - 55:48
+     - tag
+   * - 61:56
+     - ordering slot
+   * - 63:62
+     - zero
+
+.. list-table:: Completion word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - tag of the request
+   * - 13:8
+     - slot of the request
+   * - 14
+     - error
+   * - 15
+     - zero
+
+A flash port answers each request exactly once, on the port that took it, in any
+order. Requests leave each port in the order in which the engine queued them. A
+completion whose slot is free or holds another tag is taken and dropped, and
+counted in ``ERROR_COUNT``. ``fl_cpl_ready`` is high from the second cycle after
+the core reset ends.
+
+A task's blocks go to the ports by block address, so block ``a`` always leaves on
+port ``a mod 4``. Up to one request per port per cycle leaves the engine.
+
+Ordering
+--------
+
+A new task waits on every active task whose block range overlaps its own, unless
+both are reads. It issues no flash request before every task it waits on has
+finished (its last flash completion taken, or its abort retired). Tasks with no such
+relation are dispatched in any order. The check and the allocation it gates take
+two core cycles, so a task admitted four cycles later sees the earlier one.
+
+Without contention (empty table, empty port queue, ready flash port), the first
+flash request of an NVMe task is valid at most ten core cycles after the cycle in
+which its last submission beat was taken (the design takes six).
+
+Abort and mode switch
+---------------------
+
+An abort names a tag, or all tasks. It comes from the register ``ABORT`` (either
+mode) or from ``CMD43`` (SD mode). For each active task it names, the engine:
+
+1. stops splitting the task,
+2. drops its requests still in the port queues when they reach the queue head,
+3. waits for the flash completions of its requests already issued,
+4. then frees its ordering entry and sends its completion with status 0x07 (NVMe),
+   or its status update marked aborted (SD), and only then frees the tag.
+
+An abort that names no active task has no effect. A task waiting on an aborted task
+is released when the aborted task retires. An abort and the last completion of the
+same task in one cycle: the completion is taken first, so the task finishes with
+its own status.
+
+Writing ``CTRL.PCIE`` starts the switch from SD bus to PCIe. The engine stops
+taking SD commands from the crossing, drops SD status updates, aborts every SD task
+as above, takes and drops ``sdd_tx`` beats, fills the rest of an SD write transfer
+on ``sdd_rx`` with ``sdd_rx_abort``, and resets the SD crossings from the core side.
+The switch finishes without ``sd_clk``. ``STATUS.SWITCH_DONE`` then rises and NVMe
+entries are taken. The PHY's transmit enables are forced off from the start of the
+switch on, from the fall of ``sd_rst_n`` until the SD reset has ended, and while
+``scan_mode`` is high. The engine returns from PCIe to SD mode only through a core
+reset, and the SD reset must be asserted with it so that the enables stay off.
+
+Register port (north, ``reg_clk``)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``csr_req``
+     - in
+     - request, held high until ``csr_ack`` rises
+   * - ``csr_write``
+     - in
+     - one for a write
+   * - ``csr_addr[5:0]``
+     - in
+     - word address
+   * - ``csr_wdata[31:0]``
+     - in
+     - write data
+   * - ``csr_rdata[31:0]``
+     - out
+     - read data, valid while ``csr_ack`` is high
+   * - ``csr_ack``
+     - out
+     - acknowledge
+
+Each access is a four-phase handshake: firmware raises ``csr_req`` with write,
+address and data stable; the engine raises ``csr_ack`` when the access is done;
+firmware lowers ``csr_req``; the engine lowers ``csr_ack``. The next request starts
+after ``csr_ack`` is low. The registers are in the core domain. An access made while
+the core domain is in reset waits, and is done after the reset ends. An unknown
+address reads zero and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x43514531
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``, bit 1 ``PCIE`` (writing 0 after 1 has no effect); both zero after core reset
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - bit 0 ``SWITCH_DONE``, bit 1 ``SWITCHING``, bit 2 ``ABORT_BUSY``, bits 15:8 active tasks, bits 23:16 free credits
+   * - 0x03
+     - ``ABORT``
+     - WO
+     - bits 7:0 tag, bit 8 all; a write starts the abort, reads return zero
+   * - 0x04
+     - ``TASK_COUNT``
+     - RO
+     - tasks retired since core reset, wrapping
+   * - 0x05
+     - ``ERROR_COUNT``
+     - RO
+     - bits 15:0 flash completions with error, bits 31:16 dropped completions
+
+SD bus (south, through the PHY)
+-------------------------------
+
+The pads ``sd_pad_clk``, ``sd_pad_cmd`` and ``sd_pad_dat[3:0]`` go straight to the
+PHY ``u_phy`` (cell ``sdphy``). Between PHY and core, on ``sd_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHY pin
+     - direction at the PHY
+     - timing at the PHY pin
+   * - ``sd_clk``
+     - out
+     - the host clock
+   * - ``rx_cmd``, ``rx_dat[3:0]``
+     - out
+     - valid 0.9 ns at most and 0 ns at least after the rising ``sd_clk`` edge
+   * - ``tx_cmd``, ``tx_cmd_oe``, ``tx_dat[3:0]``, ``tx_dat_oe``
+     - in
+     - 0.5 ns setup and 0.2 ns hold to the rising ``sd_clk`` edge
+
+Bits move one per ``sd_clk`` cycle, most significant first. A command is 48 bits:
+start 0, direction 1, index 6 bits, argument 32 bits, CRC7, end 1. The engine
+answers a valid command with an R1 response of the same form (direction 0, its
+own index, the card status as argument) whose start bit comes two clocks after the
+command's end bit. A command with a CRC7 error, or an index not listed, gets no
+response and sets ``COM_CRC_ERROR`` or ``ILLEGAL_COMMAND`` in the next response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - argument
+     - action
+   * - CMD13
+     - bit 15 QSR
+     - R1 with card status, or with the queue status (bit ``t``: task ``t`` is ready to execute) when QSR is 1
+   * - CMD43
+     - bits 3:0 operation (1 abort all, 2 abort task), bits 20:16 task
+     - abort
+   * - CMD44
+     - bit 30 direction (1 read), bits 20:16 task, bits 15:0 blocks (1 to 16)
+     - first half of queueing a task
+   * - CMD45
+     - start block address
+     - second half; the task is queued and its status bit rises
+   * - CMD46
+     - bits 20:16 task
+     - execute a queued read task; its data follow on DAT
+   * - CMD47
+     - bits 20:16 task
+     - execute a queued write task; the host sends its data on DAT
+
+Card status bits: 23 ``COM_CRC_ERROR``, 22 ``ILLEGAL_COMMAND``, 19 ``ERROR`` (a
+task ended with a flash error or was aborted), 12:9 current state (4), 8
+``READY_FOR_DATA``. Bits 23, 22 and 19 clear once sent. Queueing a task number that
+is still in use, executing one that is not queued or has the other direction, and
+CMD45 without CMD44 are illegal commands.
+
+Data go in 512-byte SD blocks: start 0 on all four lines, 1024 four-bit nibbles
+(byte 0 first, high nibble first), CRC16 of each lane, end 1. On a write the
+engine answers each block on DAT0 with a CRC status token (start 0, 010 accepted or
+101 CRC error, end 1) two clocks after the end bit, then holds DAT0 low (busy) until
+it can take the next block. One data transfer is active at a time. A task retires
+from the SD queue when its flash requests are done; its number may then be queued
+again.

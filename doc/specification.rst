@@ -1,0 +1,858 @@
+Command-queue engine specification
+==================================
+
+``cqe`` is the command-queue engine of the SD Express card controller. It is one
+flat block on ASAP7 with a 900 MHz core clock, about 50,000 standard cells, 18 SRAM
+macros and the SD bus PHY as a black box (cell ``sdphy``, instance ``u_phy``).
+
+Tasks reach the engine in two ways. In SD mode the host queues and executes them
+with the command-queue commands on the SD bus, which the engine receives on
+``sd_clk``. In PCIe mode the PCIe controller hands over NVMe submission entries on
+``core_clk``. Every task is stored as a context under a tag, checked for block
+overlap against the active tasks, split into 4 KiB flash requests and queued on
+one of four flash ports. Flash completions retire the requests, and a finished task
+produces an NVMe completion or an SD queue-status update.
+
+What is seen at the ports and registers is given in *Interface of the command-queue
+engine*. This note covers how the engine is built and the sizes and margins that
+follow from it. Figures marked as estimates rest on the estimated cell count or on
+typical-only macro views, and measured figures replace them as runs come in.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 56
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - Ordering table
+     - ``cqe_order``
+     - core, gated
+     - ``ORDER_DEPTH`` entries in flip-flops (start and end block, tag, write flag,
+       wait mask, outstanding request count), overlap compare, free-slot search,
+       allocation, release, admission credits
+   * - Back end
+     - ``cqe_backend``
+     - core, gated
+     - splitter into 4 KiB requests, four port queues on two-port macros, output
+       skid stages, flash completion intake, per-task request counts, aborted-tag
+       skip at the queue heads
+   * - NVMe front end
+     - ``cqe_nvme``
+     - core
+     - four-beat entry assembly, field decode, tag take, context and pointer
+       writes, admission
+   * - Context store
+     - ``cqe_context``
+     - core
+     - four 256x64 banks (one 256-bit context per tag), 256-bit free list with a
+       precomputed free tag, port arbitration, SD execute read stage
+   * - Pointer table
+     - ``cqe_pointer``
+     - core
+     - eight 256x64 banks (bank = pointer index, row = tag), DMA read port, write
+       channel, front-end writes
+   * - Completion
+     - ``cqe_complete``
+     - core, gated
+     - completion builder, 64-entry staging FIFO of 128 bits on two 64x64 macros,
+       ``cq_`` stream, SD status queue
+   * - Mode and abort
+     - ``cqe_mode``
+     - core
+     - core-side registers, switch to PCIe, abort sequencing
+   * - SD link
+     - ``cqe_sdlink``
+     - core
+     - core side of the SD crossings, ``sdd_`` ports, SD queue commands to contexts,
+       SD execute, CMD43, switch handling
+   * - SD front end
+     - ``cqe_sd``
+     - sd
+     - CMD framing with CRC7, CRC16 on four DAT lanes, command-queue commands,
+       32-task queue status
+   * - Register port
+     - ``cqe_regs``
+     - reg
+     - request/acknowledge port and its handshake crossing to ``core_clk``
+   * - Clocks and resets
+     - ``cqe_clocks``
+     - all
+     - root clock gate, ``sd_clk`` test mux, reset synchronizers
+   * - Wrappers
+     - ``cqe_ram_*``, ``cqe_clock_gate``, ``cqe_clock_mux``, ``cqe_sync``,
+       ``cqe_reset_sync``, ``cqe_async_fifo``, ``cqe_tx_gate``
+     -
+     - every SRAM, clock gate, clock mux, synchronizer and the PHY enable gate is
+       instantiated only through its wrapper
+
+Every port is registered at its first or last flip-flop, with only buffers between
+the pin and the flop. Every SRAM input and output passes through a flop that is
+placed in the macro's pin channel.
+
+Task pipeline
+-------------
+
+The NVMe path is the latency path. Cycle 0 is the cycle in which the last
+submission beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - beat 3 registered, with the fields of beats 0 to 2 already held
+   * - 1
+     - decode, tag from the precomputed free tag, end block = start + blocks - 1,
+       context and pointer writes issued, descriptor valid
+   * - 2
+     - overlap compare of the registered range with every entry, hit vector
+       registered (check cycle 1)
+   * - 3
+     - allocation into the precomputed free slot with wait mask = hits, visible to
+       the next compare (check cycle 2)
+   * - 4
+     - first 4 KiB request formed from the registered task and written to its port
+       queue
+   * - 5
+     - queue read, or bypass when the queue is empty
+   * - 6
+     - output register, ``fl_req_valid`` high
+
+The first request is valid six cycles after the last beat against the limit of 10.
+Without the queue bypass the request is read from the macro, which takes three
+cycles (see Memories), so the count is nine. The spare cycles are kept for pipeline
+stages that placement may ask for. The measured figure comes from the latency run
+(``FIGURE latency_cycles``). *Figure pending from the RTL and the first latency
+run.*
+
+The NVMe path never reads a context. On the SD path a CMD46 or CMD47 executes a task
+by number, so its context is read first. The four bank outputs are registered in one
+stage placed beside the ordering table, and the descriptor is formed from that stage
+before any compare. Admission takes at most one task every four cycles, which leaves
+context bank cycles for the completion reads.
+
+The splitter issues up to one request per port per cycle. A task's block ``a`` goes
+to port ``a mod 4`` (bits 1:0 of the block address), so one address always leaves
+on one port and a 4 KiB random read uses all four ports evenly over many tasks.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The pipeline keeps three rules. They are the ones checked in the order pipeline
+model, and no other stall or bypass is assumed.
+
+- Release bypass. An entry released in check cycle 1 or 2 is masked out of the hit
+  vector and out of the wait mask written in check cycle 2 (hits and not released),
+  so no wait bit can point at a freed slot.
+- Admission credits. The credit count is the number of free entries less the tasks
+  already accepted but not yet allocated. A credit is taken with NVMe beat 0 or with
+  an SD execute and given back at release. ``sq_ready`` for beat 0 and the SD
+  execute path are held off at zero credit, so allocation always finds a free
+  entry.
+- Request counting. A task's count rises when a request is written to a port queue.
+  It falls at the request's flash completion, or when the queue head drops the
+  request because its tag is aborted. Requests in the output register and the skid
+  stages count as issued and are never withdrawn. The entry and the tag are freed
+  only when the count is zero and the splitter is done with the task.
+
+Ordering table size
+~~~~~~~~~~~~~~~~~~~
+
+``ORDER_DEPTH`` bounds the tasks that hold a credit at once. A credit is held from
+beat 0 to release, which is about 12 engine cycles plus the flash turnaround ``F``.
+At one task every four cycles the table must therefore hold
+
+``ORDER_DEPTH`` >= (12 + F) / 4 = (12 + 64) / 4 = 19
+
+entries for the workload's ``F`` = 64 core cycles. The planned depth of 32 covers a
+turnaround of up to 4 x 32 - 12 = 116 cycles, and 16 would cover only 52. The
+slot field of request and completion words is six bits wide, so 64 is the largest
+depth. Within 19 to 64 the depth is set once, after the first full synthesis, to
+the value whose cell count comes nearest 50,000. *Depth pending from the first
+synthesis (32 until then).*
+
+Compare stage
+~~~~~~~~~~~~~
+
+The compare in check cycle 1 is the widest logic in the block. Each entry holds two
+40-bit magnitude compares (new start against entry end, entry start against new
+end), and the registered range fans out to all of them. At SS the stage is
+estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item (SS, 0.63 V, 100 C, depth 32)
+     - ps
+   * - period
+     - 1,111
+   * - setup uncertainty
+     - -30
+   * - capture setup (SDFHx1)
+     - -40
+   * - usable
+     - 1,041
+   * - launch clock to output (SDFHx1, about 6 fF)
+     - 100
+   * - fan-out of the range to 64 comparators, three buffer levels
+     - 130
+   * - wire across the table, about 60 um
+     - 60
+   * - 40-bit magnitude compare, eight levels
+     - 250
+   * - hit term (both compares, valid, not both reads, release mask)
+     - 70
+   * - 5% OCV on the data path
+     - 30
+   * - estimated path
+     - 640
+   * - margin
+     - 401
+
+At depth 64 one more buffer level and a longer table add about 80 ps, which still
+fits. If placed slack misses, the compare is split over the two check cycles and the
+hit vector is registered per group of entries. The allocation needs no search in
+check cycle 2 because the free slot was found in the cycles before.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 24 16 30
+
+   * - use
+     - count
+     - kit macro
+     - size (um)
+     - notes
+   * - context store
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - one 256-bit context read uses all four
+   * - pointer table
+     - 8
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - single port, shared by writes and DMA reads
+   * - port queues
+     - 4
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - one per flash port, write and read in one cycle
+   * - completion staging
+     - 2
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - side by side as 64 x 128 bits
+
+The macro pins are on M4 at the left edge of each macro, so a macro is only mirrored
+(R0 or MY), never rotated. The kit's regfile models have the wrong ports, so the
+project writes its own simulation models for the two regfiles.
+
+Each macro sits behind a wrapper that registers every input and the read output. A
+read presented in cycle ``t`` returns data in cycle ``t + 3``. A write presented in
+cycle ``t`` is seen by a read presented in cycle ``t + 1``. In the two-port wrappers
+a read and a write of one address in the same cycle return the old data. Input
+flops load only with their enable, and the output flop loads only for a read, to
+keep idle power down.
+
+SRAM timing
+~~~~~~~~~~~
+
+The macro views are typical only, so every macro carries a 10% derate at every
+corner: read 218 ps becomes 240 ps, and setup and hold of 50 ps become 55 ps. The 5%
+OCV of sign-off applies on top. All figures in this section are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - read path, macro clock to the output flop (SS)
+     - ps
+   * - read with 10% derate and 5% OCV (240 x 1.05)
+     - 252
+   * - wire to the output flop in the pin channel, about 10 um
+     - 15
+   * - capture setup
+     - 40
+   * - setup uncertainty
+     - 30
+   * - skew between macro clock pin and flop, allowance
+     - 30
+   * - total, against 1,111
+     - 367
+
+The input side needs 100 ps clock to output, 15 ps of wire, 55 ps of derated setup,
+30 ps of uncertainty and 30 ps of skew, 230 ps in all. Hold decides the input side.
+At FF an input flop's earliest arrival is about 35 ps, against 55 ps of derated hold,
+10 ps of hold uncertainty and up to 30 ps of skew, which leaves about 60 ps to add.
+At about 16 ps for a hold buffer at FF that is four buffers, so each pin channel
+keeps room for five buffers per SRAM input.
+
+Context store
+~~~~~~~~~~~~~
+
+The context store has one port into its four banks, shared by fixed priority:
+
+1. NVMe context write (cycle 1 of the pipeline, never delayed),
+2. SD queue write (CMD45),
+3. completion read,
+4. SD execute read.
+
+NVMe and SD admission never run at once, because the mode selects one front end.
+The free list holds 256 bits. Beat 0 reserves a tag, so beat 3 always finds the
+precomputed free tag settled. A tag returns to the free list only after its
+completion or status update has been built. *Context bit layout pending from the
+RTL of the front ends.* The context holds at least the tag's source (NVMe or SD),
+the command identifier and namespace of an NVMe entry, the SD task number, start
+block, block count, direction and status.
+
+Pointer table
+~~~~~~~~~~~~~
+
+Each tag has eight 64-bit pointers, one per bank. The NVMe front end writes PRP1 to
+index 0 and PRP2 to index 1 at admission. The DMA neighbor writes indexes 2 to 7
+(and may overwrite index 1) through the write channel ``ptr_wr``, with the entries of
+a PRP list that it has fetched, and reads any index through ``ptr_rd``. A task of
+more than eight pages is beyond the table, and the neighbor keeps the rest of its
+list.
+
+Reads own the banks in the cycle after they are accepted, so their latency is
+fixed. Writes wait in a two-entry buffer, a read that meets a waiting write to its
+pointer takes the write's data, and ``ptr_rd_ready`` drops after a cycle in which a
+write had to wait. When the front end and the write channel write one pointer in
+the same cycle, the write channel's value is kept. A response leaves
+``PTR_LATENCY`` cycles after its read was accepted. *PTR_LATENCY pending from the
+pointer table RTL (three cycles of bank read plus the port and bank-select
+registers).*
+
+Abort and mode switch
+---------------------
+
+An abort reaches ``cqe_order`` and ``cqe_backend`` as one pulse from ``cqe_mode``,
+naming a tag, all tasks, or all SD tasks. For each active task that it names, the
+splitter stops, the port queue heads drop its queued requests with a count
+decrement, and the engine waits for the completions of its issued requests. When
+the count reaches zero the entry is released with status aborted. The completion
+unit then sends exactly one NVMe completion with status 0x07, or one SD status
+update marked aborted, and only after that returns the tag to the free list. A task
+whose last completion was taken before the abort keeps its own status, and an abort
+and a last completion in the same cycle are resolved for the completion.
+
+A switch to PCIe starts when firmware writes ``CTRL.PCIE``. From that cycle the
+engine takes no SD command from the crossing, drops SD status updates, and aborts
+every SD task as above. SD data are handled without ``sd_clk``, because the host may
+stop it at any time:
+
+- every ``sdd_tx`` beat is taken and dropped, so the DMA neighbor can finish an SD
+  read that lost its receiver,
+- an unfinished SD write transfer is completed on ``sdd_rx`` with filler beats (data
+  zero, ``sdd_rx_abort`` high), so that each of its issued flash requests completes
+  without programming,
+- the SD crossings are flushed from the core side.
+
+The switch is done when no SD task is active and ``cqe_sdlink`` reports the SD side
+quiet (no SD write transfer pending, crossings blocked from the core side). Then
+``STATUS.SWITCH_DONE`` rises and NVMe admission opens. SD status updates have their
+own queue, so an NVMe completion never waits on the SD crossing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 20 20
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - shift mode
+   * - ``core_clk``
+     - port ``core_clk``
+     - 1.111 ns
+     - 30 / 10 ps
+     - 10 ns
+   * - ``sd_clk``
+     - PHY pin ``u_phy/sd_clk`` (host clock at ``sd_pad_clk``)
+     - 4.807 ns
+     - 150 / 10 ps
+     - ``core_clk`` through the test mux
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 4.0 ns
+     - 120 / 10 ps
+     - 10 ns
+
+The three clocks are asynchronous. Timing is signed off at SS (0.63 V, 100 C) and
+FF with 5% OCV on cells and nets, and 10% on the typical-only macros.
+
+Crossings
+~~~~~~~~~
+
+The SD front end talks to the core through four asynchronous FIFOs: task commands
+and receive data toward the core, status and transmit data toward the SD side.
+Each has Gray pointers through two-flop synchronizers and storage in write-domain
+flops. The register port crosses to the core with a four-phase request/acknowledge
+handshake whose address and data are held stable while the request is
+synchronized.
+
+A FIFO side that enters reset or a flush raises a flush request. The request flop
+is set by reset rather than cleared by it. The far side blocks its port and
+acknowledges through a synchronizer, and only then are the pointers cleared on both
+sides. The pointers are never on the direct domain reset. Clearing one side's
+pointer while the other side still reads it would let the far side see a Gray
+pointer move and take an entry that was never written, for example a false task
+command. On release the requester drops its request once its reset or flush is
+gone and its pointers are clear, the far side unblocks a cycle after it sees the
+request low, and the requester unblocks when it sees the acknowledge low. A side
+stays blocked while the other side's clock is stopped, and a FIFO never replays or
+invents an entry.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``core_clk`` root enters on the north edge and splits at once into the free
+branch and the coarse gate. The gated and free branches are balanced by hand after
+CTS, because the port registers and the root gate must reach their registers within
+30 ps of the mean arrival. The ``sd_clk`` tree starts at the PHY's output pin, stays
+in the area north of the PHY, and is kept near 60 ps of insertion delay for the PHY
+windows below. CTS through a black-box output pin is tried on the first placed
+database. The ``reg_clk`` tree serves the register block in the north-east corner.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One coarse gate near the ``core_clk`` root feeds ``cqe_order``, ``cqe_backend`` and
+``cqe_complete``. Its enable is a flop on the free branch that is set by reset, so
+the gated units see their reset, and it opens when any unit reports busy or a
+flash completion is valid at the port. A unit on the free branch that sends to a
+gated unit raises busy at least one cycle ahead. The front ends' receive logic, the
+context and pointer stores and the register crossing stay on the free branch.
+Synthesis adds leaf gates on register enables. Every gate's test enable is
+``scan_en``. The SRAM clock pins hang on the register tree after CTS rather than on
+a separate macro tree.
+
+The idle target is standard-cell power at most 15% of full load, measured at TT on
+the final netlist with extracted parasitics, from the bench's idle and workload
+runs, macros left out. The estimate below assumes about 10,500 flops and 40,000
+other cells at TT, 0.7 V. It is an estimate, not a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - energy per core cycle (estimate)
+     - workload (pJ)
+     - idle (pJ)
+   * - flop clock pins (0.73 fJ each, half the flops clocked in the workload,
+       600 free-branch flops without enable at idle)
+     - 3.8
+     - 0.44
+   * - clock buffers and gates
+     - 1.5
+     - 0.55
+   * - data switching of flops and logic (15% activity, about 1 fJ a toggle)
+     - 6.0
+     - 0
+   * - leakage
+     - 0.01
+     - 0.01
+   * - total, and power at 900 MHz
+     - 11.3 (10.2 mW)
+     - 1.0 (0.9 mW)
+
+The estimated ratio is about 9% against 15%. SLVT cells raise leakage, which
+counts against this ratio, so RVT is the base threshold and LVT or SLVT cells go
+only on failing paths (SLVT at most 32% of cells).
+
+Resets
+------
+
+Each domain has its own reset pin, active low and asynchronous at the pin:
+``core_rst_n``, ``sd_rst_n`` and ``reg_rst_n``. Each goes through its own
+synchronizer (asynchronous assert, release after three cycles of its clock, bypassed
+to the pin in scan mode). Every other flop uses the synchronized reset
+synchronously, so every functional flop has a scan twin. No port accepts a transfer
+while the logic behind it is in reset: each ready and valid output is low during its
+domain's reset and in the first cycle after it. The port-level effect of each reset
+is given in *Interface of the command-queue engine*, section *Clocks and resets*.
+Inside the engine a reset of one domain alone does the following.
+
+- Core reset. Every task, tag, count, credit, queue and register of the core domain
+  is cleared. The core sides of the four SD FIFOs and of the register crossing go
+  through the flush handshake above, so the SD and register sides hold their ports
+  not ready until the core side has come back. After the reset ``CTRL.ENABLE`` is
+  zero. Until firmware sets it, ``sq_ready`` stays low, SD executes are held, and
+  flash completions are taken and dropped. This keeps completions of requests
+  issued before the reset from retiring new tasks, and keeps a PCIe controller
+  that was reset in mid-entry from shifting the beats of later entries. Firmware
+  sets ``CTRL.ENABLE`` once the flash, DMA and PCIe neighbors are drained or reset.
+- SD reset. The SD front end (queue status, card status, any transfer) is cleared.
+  The SD sides of the four FIFOs flush with the core sides, and ``cqe_sdlink``
+  reports an SD side reset, upon which every SD task in the core is aborted as for
+  CMD43 with abort-all. NVMe tasks are not touched.
+- Register reset. An access in flight ends without an acknowledge. The handshake
+  crossing is cleared on both sides, and the core-side registers keep their values.
+
+PHY transmit enables
+~~~~~~~~~~~~~~~~~~~~
+
+The transmit enables ``tx_cmd_oe`` and ``tx_dat_oe`` come from ``sd_clk`` flops,
+which cannot be cleared while ``sd_clk`` is stopped (at power-up, when the host
+stops the clock and moves to PCIe, and during scan shift). A combinational gate
+next to the PHY (``cqe_tx_gate``) therefore forces both enables off:
+
+- while the SD domain is in reset, taken from its synchronized reset so that the
+  gate opens only after the enable flops have been cleared by three ``sd_clk``
+  edges,
+- from the first cycle of a switch to PCIe on, for as long as the engine is in PCIe
+  mode,
+- while ``scan_mode`` is high.
+
+The gate inputs are asynchronous to ``sd_clk``. Their paths carry a 2.0 ns maximum
+delay and no hold check, because they only force the enables low and the gate
+releases only after the flops behind it are low. A core reset ends PCIe mode, so a
+return to SD mode needs an SD reset as well (see the integration notes).
+
+Modes and scan
+--------------
+
+There are two modes: ``func``, and ``shift`` (scan shift at 100 MHz with
+``scan_mode`` = 1 and ``scan_en`` = 1). All functional flops are scan flops (SDFH).
+There are eight chains: six on ``core_clk``, one on the ``sd_clk`` tree (clocked
+from ``core_clk`` through the test mux), and one on ``reg_clk``. No chain crosses a
+clock tree or ends on the first stage of a synchronizer. ``scan_in`` and
+``scan_out`` have 3.0 ns input and output delay against the shift clock of their
+chain, and ``scan_en`` and ``scan_mode`` are held by case analysis in each mode.
+
+SD PHY timing
+-------------
+
+The PHY drives ``sd_clk`` at up to 208 MHz (4.807 ns). Receive data are valid at
+most 0.9 ns and at least 0 ns after the rising edge at the PHY pin, and transmit
+data and enables need 0.5 ns setup and 0.2 ns hold to the rising edge at the PHY
+pin. The SD front end's flops sit within about 30 um of the PHY, and the ``sd_clk``
+tree is kept to about 60 ps of insertion delay ``T``.
+
+Receive window
+~~~~~~~~~~~~~~
+
+Receive data change at the PHY pin between 0 and 0.9 ns after an edge, and the
+capturing flop sees the next edge ``T`` later. With ``d`` the delay from PHY pin to
+flop:
+
+- setup at SS: 0.9 + d + 0.040 + 0.150 <= 4.807 + T, so d <= 3.72 ns + T,
+- hold at FF: 0 + d >= T + hold + 0.010, so d >= about 75 ps with T = 60 ps.
+
+The tree delay thus moves the window rather than shrinking it, and each of the five
+receive bits (``rx_cmd``, ``rx_dat[3:0]``) gets about 75 ps of hold delay, about five
+hold buffers at FF. The same buffers add about 160 ps at SS, far inside the setup
+room.
+
+Transmit hold delay
+~~~~~~~~~~~~~~~~~~~
+
+A transmit flop launches ``T`` after the edge at the PHY pin. With 47 ps clock to
+output at FF, hold at the PHY pin needs T + 47 + d >= 200 + 10 ps, so the added
+delay d must be at least 210 - 60 - 47 = 103 ps. We budget about 110 ps of delay on
+every transmit data and enable bit, the enable gate included. Setup at SS then takes about 100 ps of tree, 100 ps of clock
+to output, 250 ps of delay, 500 ps of PHY setup and 150 ps of uncertainty, 1.1 ns of
+4.807 ns.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. The port registers
+must arrive within 30 ps of that mean, which the clock tree script balances by
+hand after CTS. The table gives what is left inside the block for the path between
+pin and port flop at SS (setup 40 ps, clock to output 100 ps, port skew 30 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 12 14 19 19
+
+   * - side
+     - ports
+     - clock
+     - in / out delay
+     - input path room
+     - output path room
+   * - west
+     - ``sq_``, ``cq_``, ``ptr_``, ``sdd_``
+     - ``core_clk``
+     - 0.5 / 0.5 ns
+     - 1,111 - 500 - 30 - 40 - 30 = 511 ps
+     - 1,111 - 500 - 30 - 30 - 100 = 451 ps
+   * - east
+     - ``fl_``
+     - ``core_clk``
+     - 0.6 / 0.6 ns
+     - 411 ps
+     - 351 ps
+   * - north
+     - ``csr_``
+     - ``reg_clk``
+     - 1.6 / 1.6 ns
+     - 4,000 - 1,600 - 120 - 40 - 30 = 2,210 ps
+     - 4,000 - 1,600 - 120 - 30 - 100 = 2,150 ps
+
+A pin-to-flop path of a few microns needs well under 100 ps, so setup has large
+margin. The minimum delays are zero, so hold decides the port paths. A port register
+up to 30 ps late, 10 ps of uncertainty and the flop's hold are met with one or two
+hold buffers at FF. ``sd_pad_`` pins are analog and untimed.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized from the cell and macro areas at 54% utilization, and its outline
+is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area (um2)
+   * - standard cells, estimate: 10,500 SDFHx1 at 0.365 plus 39,500 cells at 0.10
+     - 7,780
+   * - taps and end caps, estimate
+     - 150
+   * - 12 x ``fakeram_256x64`` (16.72 x 42.0 = 702.24)
+     - 8,426.9
+   * - 4 x ``fakeregfile_128x64`` (8.36 x 33.6 = 280.90)
+     - 1,123.6
+   * - 2 x ``fakeregfile_64x64`` (8.36 x 28.0 = 234.08)
+     - 468.2
+   * - PHY (40 x 20)
+     - 800.0
+   * - total
+     - 18,748.7
+
+*Standard-cell area pending from the first synthesis.* At 54% the core needs
+18,749 / 0.54 = 34,720 um2. At 1.4:1 that is 157.5 um high and 220.5 um wide.
+On the row (0.27 um) and site (0.054 um) grid the core is **220.54 x 157.68 um**
+(584 rows), 34,775 um2 at 53.9%. The die adds 5.0 um on each side, so that the
+PHY's keep-out on its south side stays inside the die: the die is **230.54 x
+167.68 um** (0.0387 mm2, 1.37:1). These figures are estimates until the cell area
+is known.
+
+Macro rows
+~~~~~~~~~~
+
+Macros sit flush with the core edges. Short rows beside a macro get no taps.
+
+- North row, from the west: pointer banks 0 to 3, then context banks 0 to 3, as
+  mirrored pairs (MY, pin channel, R0), so that both macros of a pair face one
+  channel. A pair is 16.72 + 8.0 + 16.72 = 41.44 um wide, and the four pairs take
+  165.76 um. The remaining 54.78 um in the north-east corner hold the register
+  block and the north pins.
+- South row: pointer banks 4 to 7 west of the PHY, the PHY centered with its 5 um
+  keep-out, then completion staging and the four port queues east of it, queues in
+  the south-east corner.
+- Between the rows a band carries the data flow west to east: NVMe front end and
+  pointer read mux at the west edge, ordering table and the context read stage in
+  the middle under the context banks, splitter and port queue control to the east,
+  flash port flops at the east edge. The SD front end sits directly north of the
+  PHY.
+
+The south row decides the minimum width. The PHY with its keep-out is 50 um wide
+and centered, so the room west of it is W/2 - 25 um, which must hold two pointer
+pairs of 82.88 um. That gives W >= 215.76 um, so the core is kept at least 216 um
+wide (up to 1.45:1). At 220.54 um the slack is 85.27 - 82.88 = 2.39 um. East of the
+PHY there are 85.27 um for the staging pair (24.72 um) and two queue pairs
+(49.44 um), 11.11 um spare.
+
+The band at the west edge is 157.68 - 42.0 - 42.0 = 73.68 um high. Above the PHY
+there are 157.68 - 42.0 - 25.0 = 90.68 um.
+
+Pin channels are at least 8 um wide, with no row halo inside them, so that rows run
+from macro to macro. They carry soft placement blockages that keep room for about
+five hold buffers per SRAM input, and the SRAM input and output flops are placed into
+them by script.
+
+Pins
+~~~~
+
+West and east pins are on M4 (horizontal, 0.048 um pitch), north and south pins on
+M5 (vertical, 0.048 um pitch), as in the ASAP7 technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 20 15 15
+
+   * - side
+     - ports
+     - pins
+     - edge used
+     - tracks
+     - tracks a pin
+   * - west
+     - ``sq_`` 130, ``cq_`` 130, ``ptr_`` 155, ``sdd_`` 134
+     - 549
+     - band, 73.68 um
+     - 1,535
+     - 2.8
+   * - east
+     - ``fl_`` 336
+     - 336
+     - above the queues, 124.08 um
+     - 2,585
+     - 7.7
+   * - north
+     - ``csr_`` 73, scan 18, clocks and resets 5
+     - 96
+     - north-east corner, 54.78 um
+     - 1,141
+     - 11.9
+   * - south
+     - ``sd_pad_`` 6
+     - 6
+     - under the PHY
+     -
+     -
+
+The west side is the tight one. Pins on every second track need 549 x 0.096 =
+52.7 um of the 73.68 um band, which leaves 21 um. West pins are kept within the band
+because a pin beside a north or south macro would have to route around it. The six
+pad pins join the PHY's pad pins straight across the keep-out, and they are the only
+signals that cross it.
+
+The PHY LEF obstructs M1 to M5 over the whole PHY. Its core-side signal pins lie on
+its north edge on the track grid, and no signal runs over it below M6.
+
+Candidates
+~~~~~~~~~~
+
+A second candidate puts the pointer and context banks in columns at the west and
+the queues in a column at the east. Both are ranked by short trials (global
+placement, legalization and one global route) on the overflow of the worst
+20 x 20 um region and on wire length, before the full flow. *Ranking pending from the
+floorplan trials.*
+
+Power grid
+----------
+
+The grid has M1 rails with M2 followpins, M5 vertical and M6 horizontal straps, M7
+vertical straps and an M8/M9 top mesh. The M5 straps cross every macro's M4 supply
+pins. M6 and M8 are both horizontal, so the M7 straps join the lower grid to the
+mesh, with the V6 cut pitch set against the kit's V6 spacing rule. Signals use M1
+to M7 and share M7 with the straps.
+
+VDD and VSS come from bumps on a 50 um array per rail. Sign-off feeds each bump at
+the strap points under its 16 um pad, not over the whole top mesh. The array is
+aligned so that one VDD and one VSS bump sit over the PHY, with the VDDA bump beside
+them. The PHY's VDD and VSS pins are on M6 across its top and are joined by the M7
+straps. Its VDDA pin is on M9 under its own bump, with the VDD and VSS mesh cut back
+around it. VDDA is never joined to VDD.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The limit is 2% of 0.7 V, 14 mV, on VDD and on VSS alike, including the PHY's VDD
+pins. It is judged at the TT power corner with the SRAMs drawn at 1.5, 1.0 and
+0.8 mW and the PHY at 6 mW.
+
+The grid is planned for 1.6 W/mm2 over the core, 55.6 mW or 79 mA per rail. That
+covers 23.6 mW of SRAMs (12 x 1.5 + 4 x 1.0 + 2 x 0.8), the PHY's 6 mW and 26 mW of
+standard cells, over twice their workload estimate. A bump cell of 50 x 50 um then
+carries 4.0 mW (5.7 mA), and the grid is sized so that an average bump cell drops
+about 9 mV (1.3%).
+
+The PHY puts 6 mW into 800 um2, 1.5 times a whole bump cell's load, and it sits at
+the die edge where a bump beside it feeds it from one side only. With the cells
+around it that came to about 2.2%, which is why a VDD and a VSS bump are placed over
+the PHY. The project's own script reports the drop at the PHY's VDD pins, beside
+the sign-off figure for the whole grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - share of the drop on each rail
+     - mV
+   * - bump strap points, M9/M8 mesh and their vias
+     - 3
+   * - M7 straps and the V6 stacks to M6
+     - 3
+   * - M6 and M5 straps down to M2
+     - 4
+   * - M2 followpins and M1 rails to the cell pins
+     - 3
+   * - held back
+     - 1
+   * - block limit
+     - 14
+
+The drops of the levels add. The block's 14 mV per rail counts from the bump strap
+points to the cell pins, and everything above the bumps (package, bumps, regulator)
+belongs to the chip. The SS timing corner assumes 0.63 V at the cells. With 14 mV on
+each rail the block uses 28 mV across the cell, so the level above has 0.7 - 0.028
+- 0.63 = 42 mV, or 21 mV per rail, for regulator tolerance and its own static and
+dynamic drop.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - judged by
+   * - setup and hold at SS and FF, 5% OCV, every mode, PHY pin figures included
+     - sign-off timing, with the PHY Liberty held to its LEF by the view test
+       (``make check-views``)
+   * - last beat to first request at most 10 cycles
+     - ``FIGURE latency_cycles``, latency run only
+   * - one task every four cycles
+     - ``FIGURE task_interval_cycles``, workload run
+   * - one request per cycle per port
+     - ``FIGURE port_interval_cycles``, worst port over the workload's sustained
+       window
+   * - overlap check and allocation within two cycles
+     - assertion in ``cqe_order`` and the overlap run
+   * - SLVT at most 32% of cells
+     - own script on the final netlist
+   * - idle standard-cell power at most 15% of full load
+     - own script: idle run over workload run, macros left out, TT, extracted
+       parasitics
+   * - static IR drop at most 2% per rail, PHY VDD pins included
+     - sign-off IR, and the own IR figure at the PHY pins
+   * - utilization, keep-outs, pin sides, orientation, chains, layers
+     - own floorplan and scan check in CI
+
+The workload run states its flash turnaround ``F`` (64 cycles), because the task
+rate depends on it through ``ORDER_DEPTH``.
+
+Model checking
+--------------
+
+The ordering and retirement rules are checked in two Murphi models before
+``cqe_order`` is written (``make model``, outside CI).
+
+- The messages model covers admission, wait on overlap, dispatch, requests, flash
+  completions, abort and the mode switch, at two tasks, two ports and two ordering
+  entries. A message that a state does not expect is an error. It checks that a tag
+  is owned by one task at a time, that every NVMe task gets exactly one completion
+  with the right status, that tasks with overlapping ranges finish in order, and
+  that the system cannot deadlock.
+- The order pipeline model follows ``cqe_order`` cycle by cycle with its tables and
+  only the stalls and bypasses stated above (release bypass, admission credits,
+  aborted-tag skip).
+
+Each counterexample becomes a testbench case. *Results, run times and what each
+model leaves out pending from the first ``make model`` run.*

@@ -1,0 +1,37 @@
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the leaf net of the nearest flop that shared its clock net before the tree.
+set block [ord::get_db_block]
+foreach entry $::cqe_sram_clocks {
+  lassign $entry inst_name pin_name net_name sinks
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach sink $sinks {
+    set flop [$block findInst $sink]
+    if {$flop eq "NULL"} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $pin connect [$block findNet $net_name]
+  } else {
+    $pin connect [[$best findITerm CLK] getNet]
+  }
+}
+
+# TIMING REPAIR AFTER THE TREE
+# Port budgets follow the built tree, so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(CQE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

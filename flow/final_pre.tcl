@@ -1,0 +1,3 @@
+# M8 and M9 carry the supply mesh but have no resistance in the platform, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

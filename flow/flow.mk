@@ -1,0 +1,48 @@
+# ORFS flow of cqe, included by the top Makefile.
+FLOW_BUILD ?= build/flow
+FLOW_VARIANT ?= base
+FLOORPLAN_CANDIDATE ?= rows
+NUM_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts route final check-views check-floorplan flow-clean
+
+synth:
+	$(ORFS_MAKE) synth
+
+floorplan:
+	$(ORFS_MAKE) floorplan
+
+place:
+	$(ORFS_MAKE) place
+
+cts:
+	$(ORFS_MAKE) cts
+
+route:
+	$(ORFS_MAKE) route
+
+final:
+	$(ORFS_MAKE) finish
+
+check-views:
+	python3 scripts/check_views.py
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	  -db $(FLOW_RESULTS)/3_place.odb -config flow/config.mk
+
+flow-clean:
+	$(ORFS_MAKE) clean_all

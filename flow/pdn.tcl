@@ -1,0 +1,68 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern .* -pin_pattern {^VDDA$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# VDDA PIN
+# VDDA feeds the PHY alone from its own bump: its M9 pin becomes the block's VDDA pin, and an
+# obstruction keeps the VDD and VSS mesh away from it while the grid is built.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m9 [$tech findLayer M9]
+set phy [lindex [get_cells -hierarchical -filter "ref_name == sdphy"] 0]
+set phy_inst [$block findInst [get_full_name $phy]]
+set vdda [$block findNet VDDA]
+set vdda_pin [odb::dbBTerm_create $vdda VDDA]
+$vdda_pin setSigType POWER
+$vdda_pin setIoType INOUT
+set vdda_obstructions {}
+foreach geometry [[$phy_inst findITerm VDDA] getGeometries] {
+  lassign $geometry layer box
+  if {[$layer getName] ne "M9"} {
+    continue
+  }
+  set pin_shape [odb::dbBPin_create $vdda_pin]
+  odb::dbBox_create $pin_shape $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin_shape setPlacementStatus FIRM
+  set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
+  lappend vdda_obstructions [odb::dbObstruction_create $block $m9 [expr {[$box xMin] - $clearance}] \
+    [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+
+# CORE GRID
+# M1 rails with M2 followpins, M5 and M6 straps as in the kit, M7 straps joining M6 to the M8 and M9 mesh.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays between the upper straps break the cut spacing rules (V6, V8).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM GRID
+# The core M5 straps cross the SRAMs' M4 supply pins.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
+  -halo {0 0 0 0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# PHY GRID
+# The PHY's VDD and VSS run on M6 across it; the core M7 straps over it land on them.
+define_pdn_grid -name phy -voltage_domains CORE -macro -cells sdphy -halo {0 0 0 0}
+add_pdn_connect -grid phy -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+foreach obstruction $vdda_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}

@@ -1,0 +1,132 @@
+# SCAN CHAINS
+# Eight chains, stitched by location: six share the core_clk flops, chain 6 takes the SD domain's flops
+# and chain 7 the register port's. A chain keeps to one clock. A synchronizer's first stage is always
+# followed by its own second stage, so that no chain ends on it and its output reaches nothing new.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc scan_flops_of {clock} {
+  set found {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Units are single flops, or a synchronizer's two stages kept in order.
+proc scan_units {flops} {
+  set block [ord::get_db_block]
+  set second_stages {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[string first sync_stage1_q $name] >= 0} {
+      set second [$block findInst [string map {sync_stage1_q sync_stage2_q} $name]]
+      if {$second ne "NULL" && [lsearch -exact $flops $second] >= 0} {
+        lappend second_stages $second
+      }
+    }
+  }
+  set units {}
+  foreach inst $flops {
+    if {[lsearch -exact $second_stages $inst] >= 0} {
+      continue
+    }
+    set name [$inst getName]
+    set unit [list $inst]
+    if {[string first sync_stage1_q $name] >= 0} {
+      set second [$block findInst [string map {sync_stage1_q sync_stage2_q} $name]]
+      if {$second ne "NULL" && [lsearch -exact $second_stages $second] >= 0} {
+        lappend unit $second
+      }
+    }
+    lappend units [concat [location_of $inst] [list $unit]]
+  }
+  return $units
+}
+
+# Splits units into the given number of horizontal bands of equal count, each walked in a serpentine
+# of 5.4 um rows.
+proc serpentine_chains {units chain_count} {
+  set units [lsort -real -index 1 $units]
+  set per_chain [expr {int(ceil([llength $units] / double($chain_count)))}]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set band [lrange $units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set rows {}
+    foreach unit $band {
+      dict lappend rows [expr {int([lindex $unit 1] / 5.4)}] $unit
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set sorted [lsort -real -index 0 [dict get $rows $row]]
+      if {!$forward} {
+        set sorted [lreverse $sorted]
+      }
+      foreach unit $sorted {
+        lappend order {*}[lindex $unit 2]
+      }
+      set forward [expr {!$forward}]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+proc stitch {index flops} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set previous [$scan_in getNet]
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${index}_[$inst getName]"]
+      $output connect $previous
+    }
+  }
+
+  # scan_out is tied low in the RTL until a chain drives it
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        if {[llength [$old getITerms]] == 0} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  puts "cqe scan: chain $index has [llength $flops] flops"
+}
+
+set core_chains [serpentine_chains [scan_units [scan_flops_of core_clk]] $::env(CQE_SCAN_CORE_CHAINS)]
+set index 0
+foreach chain $core_chains {
+  stitch $index $chain
+  incr index
+}
+stitch 6 [lindex [serpentine_chains [scan_units [scan_flops_of sd_clk]] 1] 0]
+stitch 7 [lindex [serpentine_chains [scan_units [scan_flops_of reg_clk]] 1] 0]

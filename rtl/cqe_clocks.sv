@@ -1,0 +1,71 @@
+// Clock gating, test clock selection and reset synchronization of the three clock domains.
+module cqe_clocks (
+  input  logic core_clk,
+  input  logic phy_sd_clk,
+  input  logic reg_clk,
+  input  logic core_rst_n,
+  input  logic sd_rst_n,
+  input  logic reg_rst_n,
+  input  logic scan_mode,
+  input  logic scan_en,
+  input  logic core_wake,
+  output logic clk_core,
+  output logic clk_core_gated,
+  output logic clk_sd,
+  output logic clk_reg,
+  output logic rst_core_n,
+  output logic rst_sd_n,
+  output logic rst_reg_n
+);
+
+  logic wake_q;
+
+  // FREE BRANCHES
+  assign clk_core = core_clk;
+  assign clk_reg  = reg_clk;
+
+  // SD CLOCK TEST MUX
+  cqe_clock_mux u_sd_clock_mux (
+    .clk0    (phy_sd_clk),
+    .clk1    (core_clk),
+    .select  (scan_mode),
+    .clk_out (clk_sd)
+  );
+
+  // RESET SYNCHRONIZERS
+  cqe_reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_pin_n (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (rst_core_n)
+  );
+
+  cqe_reset_sync u_sd_reset_sync (
+    .clk       (clk_sd),
+    .rst_pin_n (sd_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (rst_sd_n)
+  );
+
+  cqe_reset_sync u_reg_reset_sync (
+    .clk       (clk_reg),
+    .rst_pin_n (reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (rst_reg_n)
+  );
+
+  // CORE CLOCK GATE
+  // The enable resets to one so that the gated units see the core reset.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) wake_q <= 1'b1;
+    else             wake_q <= core_wake;
+  end
+
+  cqe_clock_gate u_core_clock_gate (
+    .clk_in      (clk_core),
+    .enable      (wake_q),
+    .test_enable (scan_en),
+    .clk_out     (clk_core_gated)
+  );
+
+endmodule

@@ -1,0 +1,193 @@
+// NVMe submission front end: entry assembly, field checks, tag and admission.
+module cqe_nvme
+  import cqe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // SUBMISSION
+  input  logic                sq_valid,
+  output logic                sq_ready,
+  input  logic [127:0]        sq_data,
+
+  // MODE
+  input  logic                mode_pcie,
+  input  logic                enable,
+
+  // CREDITS AND TAGS
+  input  logic                credit_avail,
+  output logic                credit_take,
+  input  logic                tag_avail,
+  output logic                tag_reserve,
+  input  logic [TAG_W-1:0]    free_tag,
+  output logic                tag_take,
+  output logic [TAG_W-1:0]    tag_take_tag,
+
+  // CONTEXT WRITE
+  output logic                ctx_wr_valid,
+  output logic [TAG_W-1:0]    ctx_wr_tag,
+  output logic [255:0]        ctx_wr_data,
+
+  // POINTER WRITE
+  output logic                ptr_fe_valid,
+  output logic [TAG_W-1:0]    ptr_fe_tag,
+  output logic [63:0]         ptr_fe_prp1,
+  output logic [63:0]         ptr_fe_prp2,
+
+  // SD EXECUTE DESCRIPTOR
+  input  logic                sd_desc_valid,
+  input  logic [TAG_W-1:0]    sd_desc_tag,
+  input  logic [LBA_W-1:0]    sd_desc_lba,
+  input  logic [BLOCKS_W-1:0] sd_desc_blocks,
+  input  logic                sd_desc_write,
+
+  // DESCRIPTOR
+  output logic                desc_valid,
+  output logic [TAG_W-1:0]    desc_tag,
+  output logic [LBA_W-1:0]    desc_lba,
+  output logic [BLOCKS_W-1:0] desc_blocks,
+  output logic                desc_write,
+  output logic                desc_sd,
+
+  output logic                busy
+);
+
+  // BEAT COUNT
+  logic [1:0] beat;
+  logic       take;
+  logic       take_first;
+  logic       take_last;
+  logic       open_next;
+
+  assign take       = sq_valid & sq_ready;
+  assign take_first = take & (beat == 2'd0);
+  assign take_last  = take & (beat == 2'd3);
+  assign open_next  = mode_pcie & enable & credit_avail & tag_avail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat     <= 2'd0;
+      sq_ready <= 1'b0;
+    end else begin
+      if (take) begin
+        beat <= beat + 2'd1;
+      end
+      if (take) begin
+        sq_ready <= take_last ? open_next : 1'b1;
+      end else if (beat == 2'd0) begin
+        sq_ready <= open_next;
+      end
+    end
+  end
+
+  // CREDIT AND TAG RESERVATION
+  // The credit is taken two cycles after beat 0 so that busy has woken the
+  // gated ordering table one cycle before the pulse reaches it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_reserve <= 1'b0;
+      credit_take <= 1'b0;
+    end else begin
+      tag_reserve <= take_first;
+      credit_take <= tag_reserve;
+    end
+  end
+
+  // ENTRY FIELDS
+  logic [7:0]  opcode;
+  logic [15:0] cid;
+  logic [31:0] nsid;
+  logic [63:0] prp1;
+  logic [63:0] prp2;
+  logic [63:0] slba;
+  logic [63:0] dword12;
+  logic        opcode_bad;
+  logic        slba_bad;
+  logic [7:0]  status;
+
+  always_ff @(posedge clk) begin
+    if (take_first) begin
+      opcode     <= sq_data[7:0];
+      cid        <= sq_data[31:16];
+      nsid       <= sq_data[63:32];
+      opcode_bad <= (sq_data[7:0] != 8'h01) && (sq_data[7:0] != 8'h02);
+    end
+    if (take && beat == 2'd1) begin
+      prp1 <= sq_data[127:64];
+    end
+    if (take && beat == 2'd2) begin
+      prp2     <= sq_data[63:0];
+      slba     <= sq_data[127:64];
+      slba_bad <= |sq_data[127:64+LBA_W];
+    end
+  end
+
+  // CYCLE 0: DESCRIPTOR REGISTER
+  logic nlb_bad;
+  logic entry_bad;
+
+  assign nlb_bad   = |sq_data[15:4];
+  assign entry_bad = opcode_bad | slba_bad | nlb_bad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+    end else begin
+      desc_valid <= take_last | sd_desc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_last) begin
+      dword12     <= sq_data[63:0];
+      desc_tag    <= free_tag;
+      desc_lba    <= slba[LBA_W-1:0];
+      desc_blocks <= entry_bad ? '0 : BLOCKS_W'(sq_data[3:0]) + BLOCKS_W'(1);
+      desc_write  <= opcode == 8'h01;
+      desc_sd     <= 1'b0;
+      status      <= opcode_bad ? SC_INVALID_OP : (entry_bad ? SC_INVALID_FIELD : SC_SUCCESS);
+    end else if (sd_desc_valid) begin
+      desc_tag    <= sd_desc_tag;
+      desc_lba    <= sd_desc_lba;
+      desc_blocks <= sd_desc_blocks;
+      desc_write  <= sd_desc_write;
+      desc_sd     <= 1'b1;
+    end
+  end
+
+  // CYCLE 1: CONTEXT AND POINTER WRITES
+  logic entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= take_last;
+    end
+  end
+
+  assign tag_take     = entry_valid;
+  assign tag_take_tag = desc_tag;
+
+  assign ctx_wr_valid = entry_valid;
+  assign ctx_wr_tag   = desc_tag;
+  assign ctx_wr_data  = {dword12,
+                         slba,
+                         12'd0, 5'd0, 1'b0, desc_write, desc_blocks, desc_lba,
+                         nsid, opcode, status, cid};
+
+  assign ptr_fe_valid = entry_valid;
+  assign ptr_fe_tag   = desc_tag;
+  assign ptr_fe_prp1  = prp1;
+  assign ptr_fe_prp2  = prp2;
+
+  assign busy = (beat != 2'd0) | tag_reserve | credit_take | desc_valid | entry_valid;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take_last && sd_desc_valid));
+    end
+  end
+
+endmodule

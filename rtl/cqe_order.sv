@@ -1,0 +1,542 @@
+// Ordering table: overlap check, allocation, dispatch and release of the active tasks.
+module cqe_order
+  import cqe_pkg::*;
+#(
+  parameter int DEPTH = ORDER_DEPTH
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // DESCRIPTOR
+  input  logic                             desc_valid,
+  input  logic [TAG_W-1:0]                 desc_tag,
+  input  logic [LBA_W-1:0]                 desc_lba,
+  input  logic [BLOCKS_W-1:0]              desc_blocks,
+  input  logic                             desc_write,
+  input  logic                             desc_sd,
+
+  // CREDITS
+  output logic                             credit_avail,
+  input  logic                             credit_take,
+
+  // RELEASE
+  output logic                             rel_valid,
+  input  logic                             rel_ready,
+  output logic [TAG_W-1:0]                 rel_tag,
+  output logic                             rel_sd,
+  output logic [1:0]                       rel_status,
+
+  // ABORT
+  input  logic                             abort_valid,
+  input  logic [TAG_W-1:0]                 abort_tag,
+  input  logic                             abort_all,
+  input  logic                             abort_sd_only,
+  input  logic                             sd_stop,        // new SD tasks are aborted at allocation
+
+  // DISPATCH
+  input  logic                             split_free,
+  output logic                             disp_valid,
+  output logic [SLOT_W-1:0]                disp_slot,
+  output logic [TAG_W-1:0]                 disp_tag,
+  output logic [LBA_W-1:0]                 disp_lba,
+  output logic [BLOCKS_W-1:0]              disp_blocks,
+  output logic                             disp_write,
+  output logic                             disp_sd,
+
+  // REQUEST COUNT EVENTS
+  input  logic                             inc_valid,
+  input  logic [SLOT_W-1:0]                inc_slot,
+  input  logic [2:0]                       inc_count,
+  input  logic                             done_valid,
+  input  logic [SLOT_W-1:0]                done_slot,
+  input  logic [7:0]                       dec_valid,      // 3:0 completions, 7:4 queue-head skips
+  input  logic [7:0][SLOT_W-1:0]           dec_slot,
+  input  logic [3:0]                       dec_error,
+
+  // ENTRY STATE
+  output logic [DEPTH-1:0]                 entry_valid,
+  output logic [DEPTH-1:0][TAG_W-1:0]      entry_tag,
+  output logic [DEPTH-1:0]                 entry_aborted,
+  output logic [DEPTH-1:0]                 entry_pending,
+
+  // STATUS
+  output logic [7:0]                       active_count,
+  output logic [7:0]                       credit_count,
+  output logic                             admit_pending,
+  output logic                             sd_active,
+  output logic                             abort_busy,
+  output logic [31:0]                      task_count,
+  output logic                             busy
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  // PREFIX OR, LOG DEPTH
+  function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] vector);
+    prefix_or = vector;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      prefix_or = prefix_or | (prefix_or << step);
+    end
+  endfunction
+
+  // LOWEST SET BIT
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] vector);
+    lowest = vector & ~(prefix_or(vector) << 1);
+  endfunction
+
+  // ROUND-ROBIN PICK
+  function automatic logic [DEPTH-1:0] pick(input logic [DEPTH-1:0] vector, input logic [DEPTH-1:0] above);
+    logic [DEPTH-1:0] upper;
+    upper = vector & above;
+    pick = (|upper) ? lowest(upper) : lowest(vector);
+  endfunction
+
+  // ONE-HOT TO INDEX
+  function automatic logic [SLOT_W-1:0] encode(input logic [DEPTH-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      encode = encode | ({SLOT_W{onehot[i]}} & SLOT_W'(i));
+    end
+  endfunction
+
+  // ENTRIES
+  logic [DEPTH-1:0]                  valid;
+  logic [DEPTH-1:0][LBA_W-1:0]       start_lba;
+  logic [DEPTH-1:0][4:0]             end_low;        // start_lba[3:0] + blocks - 1
+  logic [DEPTH-1:0][TAG_W-1:0]       tag;
+  logic [DEPTH-1:0][BLOCKS_W-1:0]    blocks;
+  logic [DEPTH-1:0]                  write;
+  logic [DEPTH-1:0]                  sd;
+  logic [DEPTH-1:0]                  nonzero;
+  logic [DEPTH-1:0][DEPTH-1:0]       wait_mask;
+  logic [DEPTH-1:0]                  dispatched;
+  logic [DEPTH-1:0]                  aborted;
+  logic [DEPTH-1:0]                  flash_error;
+  logic [DEPTH-1:0]                  split_done;
+  logic [DEPTH-1:0]                  releasing;
+  logic [DEPTH-1:0][4:0]             count;
+
+  // NEW TASK
+  logic                              check_valid;    // check cycle 1
+  logic                              alloc_valid;    // check cycle 2
+  logic [LBA_W-1:0]                  new_start;
+  logic [LBA_W-4:0]                  new_group_minus; // start_lba[39:4] - 1, with borrow
+  logic [LBA_W-4:0]                  new_group_plus;  // start_lba[39:4] + 1, with carry
+  logic [4:0]                        new_end_low;
+  logic [TAG_W-1:0]                  new_tag;
+  logic [BLOCKS_W-1:0]               new_blocks;
+  logic                              new_write;
+  logic                              new_sd;
+  logic                              new_nonzero;
+  logic [DEPTH-1:0]                  hits;
+  logic [DEPTH-1:0]                  free_onehot;
+  logic [SLOT_W-1:0]                 free_slot;
+
+  // RELEASE
+  logic [DEPTH-1:0]                  rel_onehot;
+  logic                              rel_fire;
+  logic [DEPTH-1:0]                  released;
+  logic [DEPTH-1:0]                  rel_candidates;
+  logic [DEPTH-1:0]                  rel_pick;
+  logic                              rel_load;
+
+  // COUNTERS
+  logic [COUNT_W-1:0]                credits;
+  logic [COUNT_W-1:0]                admitted;       // credits taken, not yet allocated
+  logic [COUNT_W-1:0]                active;
+
+  // ABORT
+  logic                              abort_q_valid;
+  logic [TAG_W-1:0]                  abort_q_tag;
+  logic                              abort_q_all;
+  logic                              abort_q_sd_only;
+
+  // DISPATCH
+  logic [DEPTH-1:0]                  disp_above;
+  logic [DEPTH-1:0]                  rel_above;
+
+  assign rel_fire = rel_valid & rel_ready;
+  assign released = rel_onehot & {DEPTH{rel_fire}};
+
+  // DESCRIPTOR REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      alloc_valid <= 1'b0;
+    end else begin
+      check_valid <= desc_valid;
+      alloc_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid) begin
+      new_start   <= desc_lba;
+      new_group_minus <= {1'b0, desc_lba[LBA_W-1:4]} - 1'b1;
+      new_group_plus  <= {1'b0, desc_lba[LBA_W-1:4]} + 1'b1;
+      new_end_low     <= {1'b0, desc_lba[3:0]} + desc_blocks - 5'd1;
+      new_tag     <= desc_tag;
+      new_blocks  <= desc_blocks;
+      new_write   <= desc_write;
+      new_sd      <= desc_sd;
+      new_nonzero <= |desc_blocks;
+    end
+  end
+
+  // OVERLAP CHECK
+  // Tasks span at most 16 blocks, so two ranges can meet only when their 16-block groups are equal or
+  // adjacent. Three group equalities and 5-bit compares replace two 40-bit magnitude compares per entry.
+  logic [DEPTH-1:0] overlap;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic same_group;
+      logic new_above;
+      logic new_below;
+      logic range_meets;
+      same_group = new_start[LBA_W-1:4] == start_lba[i][LBA_W-1:4];
+      new_above = new_group_minus == {1'b0, start_lba[i][LBA_W-1:4]};
+      new_below = new_group_plus == {1'b0, start_lba[i][LBA_W-1:4]};
+      range_meets = (same_group & ({1'b0, start_lba[i][3:0]} <= new_end_low) & ({1'b0, new_start[3:0]} <= end_low[i]))
+                  | (new_above & ({1'b1, new_start[3:0]} <= end_low[i]))
+                  | (new_below & ({1'b1, start_lba[i][3:0]} <= new_end_low));
+      overlap[i] = valid[i]
+                 & nonzero[i]
+                 & new_nonzero
+                 & (write[i] | new_write)
+                 & range_meets;
+    end
+  end
+
+  // An entry released in either check cycle is masked out, so no wait bit is left on a freed slot.
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      hits        <= overlap & ~released;
+      free_onehot <= lowest(~valid);
+      free_slot   <= encode(lowest(~valid));
+    end
+  end
+
+  // ALLOCATION
+  logic [DEPTH-1:0] new_wait;
+  logic             new_aborted;
+  logic             new_abort_match;
+  logic             alloc_fire;
+
+  assign alloc_fire = alloc_valid;
+  assign new_wait = hits & ~released;
+  assign new_abort_match = abort_q_valid
+                         & (abort_q_all | (abort_q_tag == new_tag))
+                         & (~abort_q_sd_only | new_sd);
+  assign new_aborted = new_nonzero & ((sd_stop & new_sd) | new_abort_match);
+
+  // DISPATCH SELECT
+  logic [DEPTH-1:0] wait_empty;
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] disp_onehot;
+  logic             table_fire;
+  logic             direct_fire;
+  logic [DEPTH-1:0] dispatch_set;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      wait_empty[i] = ~|wait_mask[i];
+    end
+  end
+
+  assign eligible = valid & ~dispatched & ~aborted & nonzero & wait_empty;
+  assign disp_onehot = pick(eligible, disp_above);
+  assign table_fire = split_free & |eligible;
+
+  // A task that waits on nothing goes to the splitter in its allocation cycle.
+  assign direct_fire = alloc_fire
+                     & new_nonzero
+                     & ~|new_wait
+                     & ~new_aborted
+                     & split_free
+                     & ~|eligible;
+
+  assign dispatch_set = ({DEPTH{table_fire}} & disp_onehot) | ({DEPTH{direct_fire}} & free_onehot);
+
+  always_comb begin
+    disp_tag    = '0;
+    disp_lba    = '0;
+    disp_blocks = '0;
+    disp_write  = 1'b0;
+    disp_sd     = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      disp_tag    = disp_tag    | ({TAG_W{disp_onehot[i]}} & tag[i]);
+      disp_lba    = disp_lba    | ({LBA_W{disp_onehot[i]}} & start_lba[i]);
+      disp_blocks = disp_blocks | ({BLOCKS_W{disp_onehot[i]}} & blocks[i]);
+      disp_write  = disp_write  | (disp_onehot[i] & write[i]);
+      disp_sd     = disp_sd     | (disp_onehot[i] & sd[i]);
+    end
+    if (!table_fire) begin
+      disp_tag    = new_tag;
+      disp_lba    = new_start;
+      disp_blocks = new_blocks;
+      disp_write  = new_write;
+      disp_sd     = new_sd;
+    end
+  end
+
+  assign disp_valid = table_fire | direct_fire;
+  assign disp_slot = table_fire ? encode(disp_onehot) : free_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disp_above <= '0;
+    end else if (table_fire) begin
+      disp_above <= prefix_or(disp_onehot) << 1;
+    end
+  end
+
+  // REQUEST COUNT EVENTS
+  logic [DEPTH-1:0][2:0] inc_amount;
+  logic [DEPTH-1:0][3:0] dec_amount;
+  logic [DEPTH-1:0]      count_load;
+  logic [DEPTH-1:0]      error_set;
+  logic [DEPTH-1:0]      done_set;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      inc_amount[i] = (inc_valid && inc_slot == SLOT_W'(i)) ? inc_count : 3'd0;
+      dec_amount[i] = '0;
+      error_set[i]  = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        dec_amount[i] = dec_amount[i] + 4'(dec_valid[k] && dec_slot[k] == SLOT_W'(i));
+      end
+      for (int k = 0; k < 4; k++) begin
+        error_set[i] = error_set[i] | (dec_valid[k] & dec_error[k] & (dec_slot[k] == SLOT_W'(i)));
+      end
+      done_set[i]   = done_valid && done_slot == SLOT_W'(i);
+      count_load[i] = (inc_amount[i] != 3'd0) || (dec_amount[i] != 4'd0);
+    end
+  end
+
+  // FINISHED ENTRIES
+  logic [DEPTH-1:0] finished;
+  logic [DEPTH-1:0] abort_set;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      finished[i] = (count[i] == 5'd0) & (split_done[i] | (aborted[i] & ~dispatched[i]));
+    end
+  end
+
+  // A task whose last completion was taken before or with the abort keeps its own status.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      abort_set[i] = abort_q_valid
+                   & valid[i]
+                   & ~finished[i]
+                   & (abort_q_all | (abort_q_tag == tag[i]))
+                   & (~abort_q_sd_only | sd[i]);
+    end
+  end
+
+  // ABORT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_q_valid <= 1'b0;
+    end else begin
+      abort_q_valid <= abort_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_valid) begin
+      abort_q_tag     <= abort_tag;
+      abort_q_all     <= abort_all;
+      abort_q_sd_only <= abort_sd_only;
+    end
+  end
+
+  // ENTRY CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid       <= '0;
+      dispatched  <= '0;
+      aborted     <= '0;
+      flash_error <= '0;
+      split_done  <= '0;
+      releasing   <= '0;
+      count       <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc_fire && free_onehot[i]) begin
+          valid[i]       <= 1'b1;
+          dispatched[i]  <= direct_fire;
+          aborted[i]     <= new_aborted;
+          flash_error[i] <= 1'b0;
+          split_done[i]  <= ~new_nonzero;
+          releasing[i]   <= 1'b0;
+        end else begin
+          if (released[i]) begin
+            valid[i]     <= 1'b0;
+            releasing[i] <= 1'b0;
+          end
+          if (dispatch_set[i]) begin
+            dispatched[i] <= 1'b1;
+          end
+          if (abort_set[i]) begin
+            aborted[i] <= 1'b1;
+          end
+          if (error_set[i]) begin
+            flash_error[i] <= 1'b1;
+          end
+          if (done_set[i]) begin
+            split_done[i] <= 1'b1;
+          end
+          if (rel_load && rel_pick[i]) begin
+            releasing[i] <= 1'b1;
+          end
+        end
+        if (count_load[i]) begin
+          count[i] <= count[i] + 5'(inc_amount[i]) - 5'(dec_amount[i]);
+        end
+      end
+    end
+  end
+
+  // WAIT MASKS
+  // Masks of free entries are never read, so they get no reset.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (alloc_fire && free_onehot[i]) begin
+          wait_mask[i][j] <= new_wait[j];
+        end else if (released[j]) begin
+          wait_mask[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ENTRY DATA
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (alloc_fire && free_onehot[i]) begin
+        start_lba[i] <= new_start;
+        end_low[i]   <= new_end_low;
+        tag[i]       <= new_tag;
+        blocks[i]    <= new_blocks;
+        write[i]     <= new_write;
+        sd[i]        <= new_sd;
+        nonzero[i]   <= new_nonzero;
+      end
+    end
+  end
+
+  // RELEASE SELECT
+  assign rel_candidates = valid & ~releasing & finished;
+  assign rel_pick = pick(rel_candidates, rel_above);
+  assign rel_load = (~rel_valid | rel_ready) & |rel_candidates;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+      rel_above <= '0;
+    end else begin
+      if (~rel_valid | rel_ready) begin
+        rel_valid <= |rel_candidates;
+      end
+      if (rel_load) begin
+        rel_above <= prefix_or(rel_pick) << 1;
+      end
+    end
+  end
+
+  logic [TAG_W-1:0] pick_tag;
+  logic             pick_sd;
+  logic             pick_aborted;
+  logic             pick_error;
+
+  always_comb begin
+    pick_tag     = '0;
+    pick_sd      = 1'b0;
+    pick_aborted = 1'b0;
+    pick_error   = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      pick_tag     = pick_tag | ({TAG_W{rel_pick[i]}} & tag[i]);
+      pick_sd      = pick_sd | (rel_pick[i] & sd[i]);
+      pick_aborted = pick_aborted | (rel_pick[i] & aborted[i]);
+      pick_error   = pick_error | (rel_pick[i] & flash_error[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_load) begin
+      rel_onehot <= rel_pick;
+      rel_tag    <= pick_tag;
+      rel_sd     <= pick_sd;
+      rel_status <= pick_aborted ? REL_ABORTED : (pick_error ? REL_FLASH : REL_OK);
+    end
+  end
+
+  // CREDITS AND COUNTERS
+  logic [COUNT_W-1:0] credits_next;
+
+  assign credits_next = credits - COUNT_W'(credit_take) + COUNT_W'(rel_fire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits      <= COUNT_W'(DEPTH);
+      credit_avail <= 1'b0;
+      admitted     <= '0;
+      active       <= '0;
+      task_count   <= '0;
+    end else begin
+      if (credit_take || rel_fire) begin
+        credits <= credits_next;
+      end
+      credit_avail <= credits_next != '0;
+      if (credit_take || alloc_fire) begin
+        admitted <= admitted + COUNT_W'(credit_take) - COUNT_W'(alloc_fire);
+      end
+      if (alloc_fire || rel_fire) begin
+        active <= active + COUNT_W'(alloc_fire) - COUNT_W'(rel_fire);
+      end
+      if (rel_fire) begin
+        task_count <= task_count + 32'd1;
+      end
+    end
+  end
+
+  // OUTPUTS
+  assign entry_valid   = valid;
+  assign entry_tag     = tag;
+  assign entry_aborted = aborted;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_pending[i] = count[i] != 5'd0;
+    end
+  end
+
+  assign active_count  = 8'(active);
+  assign credit_count  = 8'(credits);
+  assign admit_pending = admitted != '0;
+  assign sd_active     = |(valid & sd);
+  assign abort_busy    = abort_q_valid | |(valid & aborted);
+  assign busy          = |valid | check_valid | alloc_valid | rel_valid | admit_pending | abort_q_valid;
+
+  // ASSERTIONS
+  logic [DEPTH-1:0] stale_wait;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      stale_wait[i] = valid[i] & |(wait_mask[i] & ~valid);
+    end
+  end
+
+  check_then_allocate: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(check_valid) || (alloc_valid && !(|(valid & free_onehot))));
+
+  visible_after_allocation: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(alloc_valid) || |(valid & free_onehot));
+
+  no_wait_on_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    stale_wait == '0);
+
+endmodule

@@ -1,0 +1,52 @@
+include = "signoff/cqe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/cqe/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cqe/base/6_final.odb"
+gds = "build/flow/results/asap7/cqe/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/cqe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cqe_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "sdphy"
+lef = "views/sdphy.lef"
+lib = { slow = "views/sdphy_ss.lib", typical = "views/sdphy_tt.lib", fast = "views/sdphy_ff.lib" }
+model = ["tb/sd_host_pkg.sv", "views/sdphy_model.sv"]
+
+[[timing.analog_port]]
+name = ["sd_pad_clk", "sd_pad_cmd", "sd_pad_dat*"]
+reason = "pads of the SD bus PHY, wired straight to its analog pad pins"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/sdphy_pin_off_edge.patch"
+command = "python3 scripts/check_views.py"
+says = "off the boundary"

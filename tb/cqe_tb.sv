@@ -1,0 +1,1777 @@
+`timescale 1ns/1ps
+module cqe_tb;
+  import cqe_ref_model::*;
+
+  localparam int DEPTH = cqe_pkg::ORDER_DEPTH;
+
+  // PINS
+  logic         core_clk = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         sd_pad_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         sd_rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = 8'd0;
+  logic [7:0]   scan_out;
+  logic         sq_valid = 1'b0;
+  logic         sq_ready;
+  logic [127:0] sq_data = '0;
+  logic         cq_valid;
+  logic         cq_ready = 1'b0;
+  logic [127:0] cq_data;
+  logic         ptr_rd_valid = 1'b0;
+  logic         ptr_rd_ready;
+  logic [7:0]   ptr_rd_tag = '0;
+  logic [2:0]   ptr_rd_index = '0;
+  logic         ptr_rsp_valid;
+  logic [63:0]  ptr_rsp_data;
+  logic         ptr_wr_valid = 1'b0;
+  logic         ptr_wr_ready;
+  logic [7:0]   ptr_wr_tag = '0;
+  logic [2:0]   ptr_wr_index = '0;
+  logic [63:0]  ptr_wr_data = '0;
+  logic         sdd_tx_valid = 1'b0;
+  logic         sdd_tx_ready;
+  logic [63:0]  sdd_tx_data = '0;
+  logic         sdd_rx_valid;
+  logic         sdd_rx_ready = 1'b0;
+  logic [63:0]  sdd_rx_data;
+  logic         sdd_rx_error;
+  logic         sdd_rx_abort;
+  logic [3:0]   fl_req_valid;
+  logic [3:0]   fl_req_ready = 4'd0;
+  logic [255:0] fl_req_data;
+  logic [3:0]   fl_cpl_valid = 4'd0;
+  logic [3:0]   fl_cpl_ready;
+  logic [63:0]  fl_cpl_data = '0;
+  logic         csr_req = 1'b0;
+  logic         csr_write = 1'b0;
+  logic [5:0]   csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic [31:0]  csr_rdata;
+  logic         csr_ack;
+  wire          sd_pad_cmd;
+  wire  [3:0]   sd_pad_dat;
+
+  cqe dut (.*);
+
+  // RUN SETTINGS
+  string  test_name = "workload";
+  real    core_period = 1.111;
+  int     seed = 1;
+  longint cycle = 0;
+  longint reg_cycle = 0;
+  bit     sd_clock_on = 1'b1;
+  longint watchdog_ns = 200000;
+  int     errors = 0;
+
+  // FAILURE
+  task automatic fail(input string message);
+    $display("BENCH FAIL at %0.1f ns, core cycle %0d (%s): %s", $realtime, cycle, test_name, message);
+    errors++;
+    $fatal(1, "bench stopped at the first failure");
+  endtask
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #0.01;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #2.0 reg_clk = ~reg_clk;
+
+  // sd_clk stops low when sd_clock_on falls.
+  initial begin
+    #0.7;
+    forever begin
+      #2.4035;
+      if (sd_clock_on || sd_pad_clk)
+        sd_pad_clk = ~sd_pad_clk;
+    end
+  end
+
+  initial
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns)
+        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+    end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+  // RESET WINDOWS, COUNTED IN EDGES OF EACH DOMAIN
+  int core_low = 0, core_high = 0, reg_low = 0, reg_high = 0;
+  always @(posedge core_clk) begin
+    core_low  <= core_rst_n ? 0 : core_low + 1;
+    core_high <= core_rst_n ? core_high + 1 : 0;
+  end
+  always @(posedge reg_clk) begin
+    reg_low  <= reg_rst_n ? 0 : reg_low + 1;
+    reg_high <= reg_rst_n ? reg_high + 1 : 0;
+  end
+  wire core_quiet = (!core_rst_n && core_low >= 4) || (core_rst_n && core_high < 4);
+  wire core_live  = core_rst_n && core_high >= 8;
+  wire reg_quiet  = (!reg_rst_n && reg_low >= 4) || (reg_rst_n && reg_high < 4);
+  bit  started = 1'b0;                  // first resets have acted
+
+
+  // KNOBS SET BY EACH TEST
+  int     fl_ready_pct = 100;           // chance that a port is ready in a cycle
+  logic [3:0] fl_ready_mask = 4'hf;     // ports allowed to be ready
+  bit     fl_hold = 1'b0;               // withhold every flash completion
+  int     fl_latency_min = 4;
+  int     fl_latency_max = 60;
+  int     fl_error_pct = 0;
+  int     cq_ready_pct = 100;
+  int     ptr_pct = 0;                  // pointer traffic
+  int     sdd_rx_ready_pct = 100;
+  bit     sdd_tx_junk = 1'b0;           // offer filler beats on sdd_tx
+  int     sq_gap_max = 0;
+
+  // STATE THE FIRMWARE KNOWS
+  bit     enable_possible = 1'b0;       // CTRL.ENABLE may be set in the core
+  bit     pcie_possible = 1'b0;
+  bit     switch_started = 1'b0;        // CTRL.PCIE write acknowledged
+  longint beat0_count = 0;
+  longint released_gone = 0;            // reported tasks already dropped from the model
+  longint expected_dropped = 0;
+
+  // FIGURES
+  longint beat0_cycles[$];
+  longint port_requests[4] = '{0, 0, 0, 0};
+  longint port_window_requests[4] = '{0, 0, 0, 0};
+  longint window_start = -1, window_end = -1;
+  int     latency_worst = 0;
+  bit     latency_check = 1'b0;
+
+  // NVME ENTRY BUILDER
+  function automatic logic [511:0] make_entry(logic [7:0] opcode, logic [15:0] cid, logic [63:0] slba,
+                                              logic [15:0] nlb, logic [63:0] prp1, logic [63:0] prp2);
+    logic [511:0] e = '0;
+    e[7:0] = opcode;
+    e[15:8] = 8'($urandom);
+    e[31:16] = cid;
+    e[63:32] = $urandom;
+    e[6*32 +: 64] = prp1;
+    e[8*32 +: 64] = prp2;
+    e[10*32 +: 64] = slba;
+    e[12*32 +: 16] = nlb;
+    e[13*32 +: 32] = $urandom;
+    return e;
+  endfunction
+
+  // SUBMISSION DRIVER
+  logic [511:0] sq_pending[$];
+  int     sq_beat = 0;
+  int     sq_gap = 0;
+  longint sq_taken = 0;
+
+  function automatic int release_bound();
+    int n = 0;
+    foreach (tasks[i]) begin
+      automatic cqe_task t = tasks[i];
+      if (t.finished || t.reported || !t.legal || (t.abort_state != 0 && t.outstanding == 0))
+        n++;
+    end
+    return n + int'(released_gone);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (sq_valid && sq_ready) begin
+      automatic logic [511:0] e = sq_pending[0];
+      if (sq_beat == 0) begin
+        if (!enable_possible || !pcie_possible)
+          fail("sq_ready high for beat 0 while CTRL.ENABLE or the PCIe mode is off");
+        beat0_count++;
+        beat0_cycles.push_back(cycle);
+        if (beat0_count - release_bound() > DEPTH)
+          fail($sformatf("beat 0 taken with %0d tasks holding credits (ORDER_DEPTH %0d)", beat0_count - release_bound() - 1, DEPTH));
+      end
+      if (sq_beat == 3) begin
+        automatic logic [7:0]  opcode = e[7:0];
+        automatic logic [63:0] slba = e[10*32 +: 64];
+        automatic logic [15:0] nlb = e[12*32 +: 16];
+        automatic bit legal = (opcode == 8'h01 || opcode == 8'h02) && nlb <= 15 && slba[63:40] == 0;
+        automatic logic [7:0] status = (opcode != 8'h01 && opcode != 8'h02) ? cqe_pkg::SC_INVALID_OP :
+                             legal ? cqe_pkg::SC_SUCCESS : cqe_pkg::SC_INVALID_FIELD;
+        void'(admit(1'b0, opcode == 8'h01, legal, status, slba[39:0], int'(nlb) + 1, int'(e[31:16]), -1,
+                    e[6*32 +: 64], e[8*32 +: 64], cycle));
+        void'(sq_pending.pop_front());
+        sq_taken++;
+        sq_gap = sq_gap_max > 0 ? $urandom_range(sq_gap_max) : 0;
+      end
+      sq_beat = (sq_beat + 1) % 4;
+    end
+
+    if (!core_rst_n) begin
+      if (sq_beat != 0) begin
+        void'(sq_pending.pop_front());
+        sq_beat = 0;
+      end
+    end
+
+    if (sq_beat == 0 && sq_gap > 0 && !(sq_valid && !sq_ready)) begin
+      sq_gap--;
+      sq_valid <= 1'b0;
+    end else if (sq_pending.size() > 0) begin
+      sq_valid <= 1'b1;
+      sq_data <= sq_pending[0][128 * sq_beat +: 128];
+    end else begin
+      sq_valid <= 1'b0;
+      sq_data <= '0;
+    end
+  end
+
+  // FLASH PORT MODEL
+  typedef struct packed {
+    int         id;
+    int         index;
+    logic [15:0] word;
+    longint     due;
+    bit         stale;
+    bit         wait_data;
+    bit         bogus;
+  } flash_answer_t;
+
+  flash_answer_t answers[4][$];
+  flash_answer_t answer_now[4];
+  int     sd_blocks_arrived[int];       // SD write blocks whose data reached sdd_rx
+  bit     req_stall[4] = '{0, 0, 0, 0};
+  logic [63:0] req_held[4];
+  longint req_first_valid[4];
+  longint stale_left = 0;
+
+  function automatic void inject_bogus(int port, logic [7:0] tag, logic [5:0] slot);
+    flash_answer_t a;
+    a.id = -1;
+    a.index = 0;
+    a.word = {2'b00, slot, tag};
+    a.due = cycle;
+    a.stale = 1'b0;
+    a.wait_data = 1'b0;
+    a.bogus = 1'b1;
+    answers[port].push_back(a);
+  endfunction
+
+  function automatic void flash_core_reset();
+    for (int p = 0; p < 4; p++) begin
+      foreach (answers[p][k]) begin
+        answers[p][k].stale = 1'b1;
+        answers[p][k].wait_data = 1'b0;
+      end
+      answer_now[p].stale = 1'b1;
+    end
+    sd_blocks_arrived.delete();
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      automatic logic [63:0] word = fl_req_data[64 * p +: 64];
+
+      // request side
+      if (!core_rst_n)
+        req_stall[p] = 1'b0;
+      if (req_stall[p] && (!fl_req_valid[p] || word != req_held[p]))
+        fail($sformatf("port %0d request %h withdrawn or changed to %h (valid %b) before it was taken", p, req_held[p], word, fl_req_valid[p]));
+      if (fl_req_valid[p] && !req_stall[p])
+        req_first_valid[p] = cycle;
+      if (fl_req_valid[p] && fl_req_ready[p]) begin
+        automatic int id = flash_request(p, word, req_first_valid[p], cycle);
+        automatic flash_answer_t a;
+        if (id < 0)
+          fail(last_error);
+        port_requests[p]++;
+        if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle <= window_end))
+          port_window_requests[p]++;
+        a.id = id;
+        a.index = int'(word[45:42]);
+        a.word = {1'b0, ($urandom_range(99) < fl_error_pct) ? 1'b1 : 1'b0, word[61:56], word[55:48]};
+        a.due = cycle + $urandom_range(fl_latency_max, fl_latency_min);
+        a.stale = 1'b0;
+        a.wait_data = tasks[id].sd && tasks[id].write;
+        a.bogus = 1'b0;
+        answers[p].push_back(a);
+        if (id == sd_read_task)
+          sd_read_requested[a.index] = 1'b1;
+        if (latency_check && tasks[id].first_request_cycle == req_first_valid[p]) begin
+          automatic int latency = int'(req_first_valid[p] - tasks[id].last_beat_cycle);
+          if (latency > latency_worst)
+            latency_worst = latency;
+        end
+        req_stall[p] = 1'b0;
+      end else if (fl_req_valid[p]) begin
+        req_stall[p] = 1'b1;
+        req_held[p] = word;
+      end else begin
+        req_stall[p] = 1'b0;
+      end
+
+      // completion side
+      if (fl_cpl_valid[p] && fl_cpl_ready[p]) begin
+        automatic flash_answer_t a = answer_now[p];
+        if (!a.stale && !a.bogus && !tasks.exists(a.id))
+          fail("flash completion of a task the core reset removed was not marked stale");
+        if (a.stale)
+          stale_left--;
+        else if (a.bogus)
+          expected_dropped++;
+        else begin
+          flash_completion(a.id, a.index, a.word[14], cycle);
+          abort_settle(a.id);
+        end
+        fl_cpl_valid[p] <= 1'b0;
+        fl_cpl_data[16 * p +: 16] <= '0;
+      end
+      if (!(fl_cpl_valid[p] && !fl_cpl_ready[p])) begin
+        automatic int pick = -1;
+        automatic int due_count = 0;
+        foreach (answers[p][k]) begin
+          automatic flash_answer_t a = answers[p][k];
+          automatic bit ready_now = a.stale || a.bogus ||
+                          (!fl_hold && a.due <= cycle &&
+                           (!a.wait_data || (sd_blocks_arrived.exists(a.id) && sd_blocks_arrived[a.id] > a.index)));
+          if (ready_now) begin
+            due_count++;
+            if ($urandom_range(due_count - 1) == 0)
+              pick = k;
+          end
+        end
+        if (pick >= 0) begin
+          answer_now[p] = answers[p][pick];
+          answers[p].delete(pick);
+          fl_cpl_valid[p] <= 1'b1;
+          fl_cpl_data[16 * p +: 16] <= answer_now[p].word;
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 4; p++)
+      fl_req_ready[p] <= fl_ready_mask[p] && ($urandom_range(99) < fl_ready_pct);
+
+  // COMPLETION MONITOR
+  bit     cq_stall = 1'b0;
+  logic [127:0] cq_held;
+  longint cq_count = 0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      cq_stall = 1'b0;
+    if (cq_stall && (!cq_valid || cq_data != cq_held))
+      fail($sformatf("completion %h withdrawn or changed before it was taken", cq_held));
+    if (cq_valid && cq_ready) begin
+      if (!nvme_completion(cq_data, cycle))
+        fail(last_error);
+      cq_count++;
+      cq_stall = 1'b0;
+    end else begin
+      cq_stall = cq_valid;
+      cq_held = cq_data;
+    end
+    cq_ready <= $urandom_range(99) < cq_ready_pct;
+  end
+
+  // POINTER TABLE MODEL
+  logic [63:0] ptr_value[int];
+  longint      ptr_written[int];
+  int          ptr_owner[int];           // task holding the tag when index 0 or 1 was written
+  typedef struct packed {
+    logic [63:0] value;
+    bit          known;
+    longint      taken;
+    int          key;
+  } ptr_read_t;
+  ptr_read_t ptr_reads[$];
+  int     ptr_latency = -1;
+  longint ptr_checked = 0;
+
+  function automatic bit ptr_expect(int tag, int index, output logic [63:0] value);
+    int key = tag * 8 + index;
+    if (index >= 2) begin
+      if (!ptr_value.exists(key))
+        return 1'b0;
+      value = ptr_value[key];
+      return 1'b1;
+    end
+    if (tag_owner[tag] < 0 || !tasks.exists(tag_owner[tag]) || tasks[tag_owner[tag]].sd)
+      return 1'b0;
+    begin
+      automatic cqe_task t = tasks[tag_owner[tag]];
+      if (ptr_value.exists(key) && ptr_owner[key] == t.id)
+        value = ptr_value[key];
+      else if (ptr_value.exists(key) && ptr_written[key] + 8 >= t.last_beat_cycle)
+        return 1'b0;
+      else
+        value = index == 0 ? t.prp1 : t.prp2;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int pick_owned_tag();
+    int owned[$];
+    foreach (tag_owner[t])
+      if (tag_owner[t] >= 0 && tasks.exists(tag_owner[t]) && !tasks[tag_owner[t]].sd)
+        owned.push_back(t);
+    if (owned.size() == 0)
+      return -1;
+    return owned[$urandom_range(owned.size() - 1)];
+  endfunction
+
+  always @(posedge core_clk) begin
+    // write then read, so that a write meets a read in the same cycle
+    if (ptr_wr_valid && ptr_wr_ready) begin
+      automatic int key = int'(ptr_wr_tag) * 8 + int'(ptr_wr_index);
+      ptr_value[key] = ptr_wr_data;
+      ptr_written[key] = cycle;
+      ptr_owner[key] = tag_owner[ptr_wr_tag];
+    end
+    if (ptr_rd_valid && ptr_rd_ready) begin
+      automatic ptr_read_t r;
+      r.known = ptr_expect(int'(ptr_rd_tag), int'(ptr_rd_index), r.value);
+      r.taken = cycle;
+      r.key = int'(ptr_rd_tag) * 8 + int'(ptr_rd_index);
+      ptr_reads.push_back(r);
+    end
+    if (ptr_rsp_valid) begin
+      automatic ptr_read_t r;
+      if (ptr_reads.size() == 0)
+        fail("ptr_rsp_valid with no read outstanding");
+      r = ptr_reads.pop_front();
+      if (ptr_latency < 0)
+        ptr_latency = int'(cycle - r.taken);
+      else if (cycle - r.taken != ptr_latency)
+        fail($sformatf("pointer read of tag %0d index %0d answered after %0d cycles, earlier reads after %0d",
+                       r.key / 8, r.key % 8, cycle - r.taken, ptr_latency));
+      if (r.known && ptr_rsp_data !== r.value)
+        fail($sformatf("pointer read of tag %0d index %0d: %h, expected %h", r.key / 8, r.key % 8, ptr_rsp_data, r.value));
+      ptr_checked++;
+    end else if (ptr_reads.size() > 0 && cycle - ptr_reads[0].taken > (ptr_latency < 0 ? 24 : ptr_latency)) begin
+      fail($sformatf("pointer read of tag %0d index %0d taken in cycle %0d never answered", ptr_reads[0].key / 8,
+                     ptr_reads[0].key % 8, ptr_reads[0].taken));
+    end
+    if (!core_rst_n) begin
+      ptr_reads.delete();
+      ptr_value.delete();
+      ptr_written.delete();
+      ptr_owner.delete();
+    end
+
+    // next requests
+    if (!(ptr_wr_valid && !ptr_wr_ready)) begin
+      if (ptr_pct > 0 && $urandom_range(99) < ptr_pct) begin
+        automatic int tag = $urandom_range(255);
+        automatic int index = $urandom_range(7, 2);
+        if ($urandom_range(3) == 0) begin
+          automatic int owned = pick_owned_tag();
+          if (owned >= 0) begin
+            tag = owned;
+            index = $urandom_range(1);
+          end
+        end
+        ptr_wr_valid <= 1'b1;
+        ptr_wr_tag <= 8'(tag);
+        ptr_wr_index <= 3'(index);
+        ptr_wr_data <= {$urandom, $urandom};
+      end else
+        ptr_wr_valid <= 1'b0;
+    end
+    if (!(ptr_rd_valid && !ptr_rd_ready)) begin
+      if (ptr_pct > 0 && $urandom_range(99) < ptr_pct) begin
+        automatic int tag = $urandom_range(255);
+        automatic int index = $urandom_range(7);
+        if ($urandom_range(1) == 0) begin
+          automatic int owned = pick_owned_tag();
+          if (owned >= 0)
+            tag = owned;
+        end
+        if ($urandom_range(3) == 0 && ptr_wr_valid) begin
+          tag = int'(ptr_wr_tag);
+          index = int'(ptr_wr_index);
+        end
+        ptr_rd_valid <= 1'b1;
+        ptr_rd_tag <= 8'(tag);
+        ptr_rd_index <= 3'(index);
+      end else
+        ptr_rd_valid <= 1'b0;
+    end
+  end
+
+  // RESET AND X RULES OF THE CORE PORTS
+  always @(posedge core_clk) begin
+    if (started && core_quiet) begin
+      if (sq_ready || cq_valid || ptr_rd_ready || ptr_rsp_valid || ptr_wr_ready || sdd_tx_ready || sdd_rx_valid ||
+          fl_req_valid != 0 || fl_cpl_ready != 0)
+        fail($sformatf("core port ready or valid during core reset: sq_ready %b cq_valid %b ptr %b%b%b sdd %b%b fl_req_valid %b fl_cpl_ready %b",
+                       sq_ready, cq_valid, ptr_rd_ready, ptr_rsp_valid, ptr_wr_ready, sdd_tx_ready, sdd_rx_valid,
+                       fl_req_valid, fl_cpl_ready));
+    end
+    if (started && core_live && fl_cpl_ready !== 4'hf)
+      fail($sformatf("fl_cpl_ready %b while the core is out of reset", fl_cpl_ready));
+    if (started && core_rst_n && core_high >= 4) begin
+      if ($isunknown({sq_ready, cq_valid, ptr_rd_ready, ptr_rsp_valid, ptr_wr_ready, sdd_tx_ready, sdd_rx_valid,
+                      fl_req_valid, fl_cpl_ready, scan_out}))
+        fail("control output unknown after reset");
+      if ($isunknown(cq_data) && cq_valid)
+        fail("cq_data unknown while cq_valid");
+      if ($isunknown(fl_req_data) && fl_req_valid != 0)
+        fail("fl_req_data unknown while valid");
+    end
+  end
+
+  // SD DATA PORT TO THE DMA NEIGHBOR
+  logic [63:0] sdd_tx_source[$];        // beats of the SD read transfer
+  logic [7:0]  sd_read_bytes[$];        // bytes the host must see on DAT
+  bit     sdd_tx_filler = 1'b0;         // beat on offer is filler
+  int     sd_read_task = -1;            // model task of the SD read transfer
+  int     sd_read_block = 0;            // next block to hand to sdd_tx
+  bit [15:0] sd_read_requested;
+  typedef struct packed {
+    logic [63:0] data;
+    bit          error;
+  } rx_beat_t;
+  rx_beat_t sd_rx_expect[$];
+  int     sd_write_task = -1;           // model task of the SD write transfer
+  int     sd_write_beats = 0;
+  bit     sd_write_cut = 1'b0;          // abort filler allowed
+  bit     rx_stall = 1'b0;
+  logic [65:0] rx_held;
+  longint sdd_tx_dropped = 0;
+
+  always @(posedge core_clk) begin
+    if (sdd_tx_valid && sdd_tx_ready) begin
+      if (sdd_tx_filler)
+        sdd_tx_dropped++;
+      else begin
+        automatic logic [63:0] beat = sdd_tx_source.pop_front();
+        for (int b = 0; b < 8; b++)
+          sd_read_bytes.push_back(beat[8 * b +: 8]);
+      end
+    end
+    if (sd_read_task >= 0 && sdd_tx_source.size() == 0 && sd_read_block < 16 && sd_read_requested[sd_read_block]) begin
+      for (int k = 0; k < 512; k++)
+        sdd_tx_source.push_back({$urandom, $urandom});
+      sd_read_block++;
+    end
+    if (!(sdd_tx_valid && !sdd_tx_ready)) begin
+      if (sdd_tx_source.size() > 0) begin
+        sdd_tx_valid <= 1'b1;
+        sdd_tx_data <= sdd_tx_source[0];
+        sdd_tx_filler <= 1'b0;
+      end else if (sdd_tx_junk) begin
+        sdd_tx_valid <= 1'b1;
+        sdd_tx_data <= {$urandom, $urandom};
+        sdd_tx_filler <= 1'b1;
+      end else begin
+        sdd_tx_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      rx_stall = 1'b0;
+    if (rx_stall && (!sdd_rx_valid || {sdd_rx_error, sdd_rx_abort, sdd_rx_data} != rx_held))
+      fail("sdd_rx beat withdrawn or changed before it was taken");
+    if (sdd_rx_valid && sdd_rx_ready) begin
+      if (sd_write_task < 0)
+        fail("sdd_rx beat with no SD write transfer");
+      if (sdd_rx_abort) begin
+        if (!sd_write_cut)
+          fail("sdd_rx_abort beat while the write transfer was not cut off");
+        if (sdd_rx_data != 64'd0)
+          fail($sformatf("sdd_rx_abort beat with data %h", sdd_rx_data));
+        if (sd_rx_expect.size() > 0)
+          void'(sd_rx_expect.pop_front());
+      end else begin
+        automatic rx_beat_t e;
+        if (sd_rx_expect.size() == 0)
+          fail($sformatf("sdd_rx beat %h not sent by the host", sdd_rx_data));
+        e = sd_rx_expect.pop_front();
+        if (sdd_rx_data != e.data || sdd_rx_error != e.error)
+          fail($sformatf("sdd_rx beat %0d: data %h error %b, expected %h error %b", sd_write_beats, sdd_rx_data,
+                         sdd_rx_error, e.data, e.error));
+      end
+      sd_write_beats++;
+      if (sd_write_beats % 512 == 0)
+        sd_blocks_arrived[sd_write_task] = sd_write_beats / 512;
+      if (sd_write_beats > 512 * tasks[sd_write_task].blocks)
+        fail("sdd_rx beats beyond the end of the write transfer");
+      rx_stall = 1'b0;
+    end else begin
+      rx_stall = sdd_rx_valid;
+      rx_held = {sdd_rx_error, sdd_rx_abort, sdd_rx_data};
+    end
+    sdd_rx_ready <= $urandom_range(99) < sdd_rx_ready_pct;
+  end
+
+  // SD HOST
+  bit     sd_crc_pending = 1'b0;        // COM_CRC_ERROR due in the next response
+  bit     sd_illegal_pending = 1'b0;
+  bit     sd_error_pending = 1'b0;
+  int     sd_error_maybe = 0;           // responses in which ERROR may go either way
+  int     sd_state[32];                 // 0 free, 1 queued, 2 executing
+  bit     sd_read_dir[32];
+  int     sd_blocks[32];
+  logic [31:0] sd_lba[32];
+  int     sd_id[32];
+  int     sd_half = -1;                 // task named by CMD44, waiting for CMD45
+  bit     sd_half_read;
+  int     sd_half_blocks;
+  int     cmd_gap = -1;
+  int     token_gap = -1;
+  int     qsr_mask = 0;                 // queue status bits not checked
+  longint response_count = 0;
+
+  function automatic void sd_reset_state();
+    foreach (sd_state[t]) sd_state[t] = 0;
+    sd_half = -1;
+    sd_crc_pending = 1'b0;
+    sd_illegal_pending = 1'b0;
+    sd_error_pending = 1'b0;
+    sd_error_maybe = 0;
+  endfunction
+
+  task automatic sd_wait(input int count);
+    repeat (count) @(negedge sd_pad_clk);
+  endtask
+
+  // Sends one command and checks the R1 response bit for bit. Returns the argument of the response.
+  task automatic sd_command(input int index, input logic [31:0] arg, input bit corrupt, input bit answered,
+                            output logic [31:0] response);
+    logic [39:0] body = {1'b0, 1'b1, 6'(index), arg};
+    logic [6:0]  crc = sd_host_pkg::crc7_bits(body, 40);
+    logic [47:0] frame = {body, corrupt ? ~crc : crc, 1'b1};
+    logic [47:0] got;
+    longint end_edge;
+    longint start_edge = -1;
+    for (int i = 47; i >= 0; i--) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_cmd_oe)
+        fail($sformatf("card drives CMD while the host sends CMD%0d", index));
+      sd_host_pkg::host_cmd = frame[i];
+    end
+    end_edge = sd_host_pkg::edge_count + 1;
+    @(negedge sd_pad_clk);
+    sd_host_pkg::host_cmd = 1'b1;
+    for (int k = 0; k < 64 && start_edge < 0; k++) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_cmd_oe && sd_host_pkg::card_cmd == 1'b0)
+        start_edge = sd_host_pkg::edge_count;
+    end
+    if (!answered) begin
+      if (start_edge >= 0)
+        fail($sformatf("CMD%0d %h answered although it must get no response", index, arg));
+      response = '0;
+      return;
+    end
+    if (start_edge < 0)
+      fail($sformatf("CMD%0d %h got no response", index, arg));
+    if (cmd_gap < 0) begin
+      cmd_gap = int'(start_edge - end_edge);
+      if (cmd_gap < 2 || cmd_gap > 4)
+        fail($sformatf("response start bit %0d clocks after the end bit", cmd_gap));
+    end else if (start_edge - end_edge != cmd_gap)
+      fail($sformatf("response of CMD%0d starts %0d clocks after the end bit, earlier ones %0d", index, start_edge - end_edge, cmd_gap));
+    got[47] = 1'b0;
+    for (int i = 46; i >= 0; i--) begin
+      @(negedge sd_pad_clk);
+      if (!sd_host_pkg::card_cmd_oe)
+        fail($sformatf("CMD enable low in bit %0d of the response to CMD%0d", i, index));
+      got[i] = sd_host_pkg::card_cmd;
+    end
+    if (got[46] != 1'b0 || got[45:40] != 6'(index) || got[0] != 1'b1 ||
+        got[7:1] != sd_host_pkg::crc7_bits(got[47:8], 40))
+      fail($sformatf("response to CMD%0d is %h: direction, index, CRC7 or end bit wrong (CRC7 expected %h)", index, got,
+                     sd_host_pkg::crc7_bits(got[47:8], 40)));
+    response = got[39:8];
+    response_count++;
+  endtask
+
+  // CARD STATUS CHECK
+  task automatic sd_check_status(input int index, input logic [31:0] status);
+    logic [31:0] expected = (32'(sd_crc_pending) << 23) | (32'(sd_illegal_pending) << 22) |
+                            (32'(sd_error_pending) << 19) | (32'd4 << 9);
+    logic [31:0] mask = ~32'h0000_0100;
+    if (sd_error_maybe > 0)
+      mask[19] = 1'b0;
+    if ((status & mask) != (expected & mask))
+      fail($sformatf("card status in the response to CMD%0d is %h, expected %h (mask %h)", index, status, expected, mask));
+    sd_crc_pending = 1'b0;
+    sd_illegal_pending = 1'b0;
+    sd_error_pending = 1'b0;
+    if (sd_error_maybe > 0 && (status[19] || sd_error_maybe == 1))
+      sd_error_maybe = 0;
+    else if (sd_error_maybe > 0)
+      sd_error_maybe--;
+  endtask
+
+  // COMMANDS OF THE QUEUE
+  function automatic bit sd_legal(int index, logic [31:0] arg);
+    int number = int'(arg[20:16]);
+    case (index)
+      13, 43: return 1'b1;
+      44: return sd_state[number] == 0 && arg[15:0] >= 1 && arg[15:0] <= 16;
+      45: return sd_half >= 0;
+      46: return sd_state[number] == 1 && sd_read_dir[number];
+      47: return sd_state[number] == 1 && !sd_read_dir[number];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic sd_issue(input int index, input logic [31:0] arg, input bit corrupt, output logic [31:0] response);
+    bit legal = sd_legal(index, arg) && !corrupt;
+    int number = int'(arg[20:16]);
+    bit qsr = index == 13 && arg[15];
+    logic [31:0] expected_qsr = '0;
+    if (legal && (index == 46 || index == 47)) begin
+      sd_id[number] = admit(1'b1, index == 47, 1'b1, 8'h00, {8'd0, sd_lba[number]}, sd_blocks[number], -1, number,
+                            '0, '0, cycle);
+      tasks[sd_id[number]].sd_number = number;
+      if (index == 46) begin
+        sd_read_task = sd_id[number];
+        sd_read_block = 0;
+        sd_read_requested = '0;
+        sd_read_bytes.delete();
+      end else begin
+        sd_write_task = sd_id[number];
+        sd_write_beats = 0;
+        sd_write_cut = 1'b0;
+        sd_rx_expect.delete();
+      end
+    end
+    if (legal && index == 43 && (arg[3:0] == 4'd1 || arg[3:0] == 4'd2)) begin
+      abort_open(-1, 1'b1, 1'b1);
+      foreach (tasks[i])
+        if (tasks[i].sd && tasks[i].abort_state == 1 && arg[3:0] == 4'd2 && tasks[i].sd_number != number)
+          tasks[i].abort_state = 0;
+      if (sd_write_task >= 0 && tasks[sd_write_task].abort_state != 0)
+        sd_write_cut = 1'b1;
+    end
+    qsr_mask = 0;
+    foreach (sd_state[t])
+      if (sd_state[t] == 2)
+        qsr_mask[t] = 1'b1;
+    sd_wait(8);
+    sd_command(index, arg, corrupt, legal, response);
+    if (corrupt) begin
+      sd_crc_pending = 1'b1;
+      return;
+    end
+    if (!legal) begin
+      sd_illegal_pending = 1'b1;
+      return;
+    end
+    if (qsr) begin
+      foreach (sd_state[t])
+        expected_qsr[t] = sd_state[t] == 1;
+      if ((response & ~qsr_mask) != (expected_qsr & ~qsr_mask))
+        fail($sformatf("queue status %h, expected %h (mask %h)", response, expected_qsr, qsr_mask));
+    end else
+      sd_check_status(index, response);
+    case (index)
+      43: begin
+        if (arg[3:0] == 4'd1 || arg[3:0] == 4'd2) begin
+          sd_wait(8);
+          abort_close(cycle);
+        end
+      end
+      44: begin
+        sd_half = number;
+        sd_half_read = arg[30];
+        sd_half_blocks = int'(arg[15:0]);
+      end
+      45: begin
+        sd_state[sd_half] = 1;
+        sd_read_dir[sd_half] = sd_half_read;
+        sd_blocks[sd_half] = sd_half_blocks;
+        sd_lba[sd_half] = arg;
+        sd_half = -1;
+      end
+      46, 47:
+        sd_state[number] = 2;
+      default: ;
+    endcase
+  endtask
+
+  // Tasks whose flash work is over leave the queue; ERROR is due for flash errors and aborts.
+  task automatic sd_settle(input int cycles);
+    for (int k = 0; k < 20000; k++) begin
+      automatic bit open = 1'b0;
+      foreach (sd_state[n])
+        if (sd_state[n] == 2 && !tasks[sd_id[n]].finished &&
+            !(tasks[sd_id[n]].abort_state != 0 && tasks[sd_id[n]].outstanding == 0))
+          open = 1'b1;
+      if (!open)
+        break;
+      if (k == 19999)
+        fail("SD task never finished its flash requests");
+      @(negedge sd_pad_clk);
+    end
+    sd_wait(cycles);
+    foreach (sd_state[n]) begin
+      automatic cqe_task t;
+      if (sd_state[n] != 2)
+        continue;
+      t = tasks[sd_id[n]];
+      if (t.finished || (t.abort_state != 0 && t.outstanding == 0)) begin
+        sd_state[n] = 0;
+        if (t.flash_error || (t.abort_state != 0 && !t.finished_before_abort))
+          sd_error_pending = 1'b1;
+        if (!t.reported)
+          sd_retired(t.id);
+      end
+    end
+  endtask
+
+  // WRITE DATA FROM THE HOST
+  task automatic sd_send_block(input bit bad_crc);
+    logic [7:0]  bytes[512];
+    logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
+    logic [3:0]  nibble;
+    longint      end_edge;
+    longint      start_edge = -1;
+    logic [4:0]  token;
+    for (int b = 0; b < 512; b++)
+      bytes[b] = 8'($urandom);
+    for (int w = 0; w < 64; w++) begin
+      automatic rx_beat_t e;
+      for (int b = 0; b < 8; b++)
+        e.data[8 * b +: 8] = bytes[8 * w + b];
+      e.error = bad_crc && w == 63;
+      sd_rx_expect.push_back(e);
+    end
+    sd_wait(2);
+    @(negedge sd_pad_clk);
+    sd_host_pkg::host_dat = 4'h0;
+    for (int i = 0; i < 1024; i++) begin
+      nibble = i[0] ? bytes[i / 2][3:0] : bytes[i / 2][7:4];
+      for (int l = 0; l < 4; l++)
+        crc[l] = sd_host_pkg::crc16_step(crc[l], nibble[l]);
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_dat_oe)
+        fail("card drives DAT while the host sends a block");
+      sd_host_pkg::host_dat = nibble;
+    end
+    if (bad_crc)
+      crc[0] = crc[0] ^ 16'h0001;
+    for (int k = 15; k >= 0; k--) begin
+      @(negedge sd_pad_clk);
+      sd_host_pkg::host_dat = {crc[3][k], crc[2][k], crc[1][k], crc[0][k]};
+    end
+    @(negedge sd_pad_clk);
+    sd_host_pkg::host_dat = 4'hf;
+    end_edge = sd_host_pkg::edge_count + 1;
+    for (int k = 0; k < 16 && start_edge < 0; k++) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0)
+        start_edge = sd_host_pkg::edge_count;
+    end
+    if (start_edge < 0)
+      fail("no CRC status token after a write block");
+    if (token_gap < 0) begin
+      token_gap = int'(start_edge - end_edge);
+      if (token_gap < 2 || token_gap > 4)
+        fail($sformatf("CRC status token %0d clocks after the end bit", token_gap));
+    end else if (start_edge - end_edge != token_gap)
+      fail($sformatf("CRC status token %0d clocks after the end bit, earlier %0d", start_edge - end_edge, token_gap));
+    token[4] = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      @(negedge sd_pad_clk);
+      if (!sd_host_pkg::card_dat_oe)
+        fail("DAT enable low inside the CRC status token");
+      token[i] = sd_host_pkg::card_dat[0];
+    end
+    if (token != (bad_crc ? 5'b01011 : 5'b00101))
+      fail($sformatf("CRC status token %b, expected %b", token, bad_crc ? 5'b01011 : 5'b00101));
+    for (int k = 0; k < 40000; k++) begin
+      @(negedge sd_pad_clk);
+      if (!(sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0))
+        break;
+      if (k == 39999)
+        fail("DAT0 busy never ends after a write block");
+    end
+    for (int k = 0; k < 8 && sd_host_pkg::card_dat_oe; k++)
+      @(negedge sd_pad_clk);
+    if (sd_host_pkg::card_dat_oe)
+      fail("card still drives DAT after the busy signal");
+  endtask
+
+  // READ DATA TO THE HOST
+  task automatic sd_receive_block();
+    logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
+    logic [15:0] got[4];
+    logic [7:0]  value;
+    logic [3:0]  nibble;
+    for (int k = 0; k <= 60000; k++) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat == 4'h0)
+        break;
+      if (k == 60000)
+        fail("read block never started on DAT");
+    end
+    for (int i = 0; i < 1024; i++) begin
+      @(negedge sd_pad_clk);
+      nibble = sd_host_pkg::card_dat;
+      if (!sd_host_pkg::card_dat_oe)
+        fail($sformatf("DAT enable low in nibble %0d of a read block", i));
+      for (int l = 0; l < 4; l++)
+        crc[l] = sd_host_pkg::crc16_step(crc[l], nibble[l]);
+      if (!i[0])
+        value[7:4] = nibble;
+      else begin
+        value[3:0] = nibble;
+        if (sd_read_bytes.size() == 0)
+          fail("read block byte that never came over sdd_tx");
+        if (value != sd_read_bytes[0])
+          fail($sformatf("read block byte %0d is %h, expected %h", i / 2, value, sd_read_bytes[0]));
+        void'(sd_read_bytes.pop_front());
+      end
+    end
+    for (int k = 15; k >= 0; k--) begin
+      @(negedge sd_pad_clk);
+      for (int l = 0; l < 4; l++)
+        got[l][k] = sd_host_pkg::card_dat[l];
+    end
+    for (int l = 0; l < 4; l++)
+      if (got[l] != crc[l])
+        fail($sformatf("CRC16 of DAT%0d is %h, expected %h", l, got[l], crc[l]));
+    @(negedge sd_pad_clk);
+    if (!sd_host_pkg::card_dat_oe || sd_host_pkg::card_dat != 4'hf)
+      fail("end bit of a read block missing");
+  endtask
+
+  // PHY TRANSMIT ENABLES
+  always @(posedge core_clk)
+    if (started && (!sd_rst_n || switch_started || scan_mode) && (sd_host_pkg::live_cmd_oe || sd_host_pkg::live_dat_oe))
+      fail($sformatf("PHY transmit enable high (cmd %b dat %b) with sd_rst_n %b, CTRL.PCIE written %b, scan_mode %b",
+                     sd_host_pkg::live_cmd_oe, sd_host_pkg::live_dat_oe, sd_rst_n, switch_started, scan_mode));
+
+  // REGISTER PORT
+  bit     ack_prev = 1'b0;
+  bit     req_prev = 1'b0;
+  always @(posedge reg_clk) begin
+    if (started && reg_quiet && csr_ack)
+      fail("csr_ack high during the register reset");
+    if (started && reg_rst_n && reg_high >= 4) begin
+      if ($isunknown(csr_ack))
+        fail("csr_ack unknown after reset");
+      if (csr_ack && !ack_prev && !req_prev)
+        fail("csr_ack rose without a request");
+      if (!csr_ack && ack_prev && req_prev)
+        fail("csr_ack fell while csr_req was still high");
+      if (csr_ack && !ack_prev && core_quiet)
+        fail("register access acknowledged while the core is in reset");
+      if (csr_ack && $isunknown(csr_rdata))
+        fail("csr_rdata unknown while csr_ack");
+    end
+    ack_prev = csr_ack;
+    req_prev = csr_req;
+  end
+
+  task automatic csr_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    do @(negedge reg_clk); while (!csr_ack);
+    read_data = csr_rdata;
+    csr_req = 1'b0;
+    do @(negedge reg_clk); while (csr_ack);
+  endtask
+
+  task automatic csr_read_check(input logic [5:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    csr_access(1'b0, address, 32'd0, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic ctrl_write(input logic [1:0] value);
+    logic [31:0] unused;
+    if (value[0])
+      enable_possible = 1'b1;
+    if (value[1])
+      pcie_possible = 1'b1;
+    csr_access(1'b1, cqe_pkg::REG_CTRL, {30'd0, value}, unused);
+    if (!value[0])
+      enable_possible = 1'b0;
+    if (value[1])
+      switch_started = 1'b1;
+  endtask
+
+  task automatic abort_write(input int tag, input bit all);
+    logic [31:0] unused;
+    abort_open(tag, all, 1'b0);
+    csr_access(1'b1, cqe_pkg::REG_ABORT, {23'd0, all, 8'(tag)}, unused);
+    abort_close(cycle);
+  endtask
+
+  task automatic status_read(output logic [31:0] value);
+    csr_access(1'b0, cqe_pkg::REG_STATUS, 32'd0, value);
+  endtask
+
+  task automatic enter_pcie();
+    logic [31:0] status;
+    ctrl_write(2'b11);
+    for (int k = 0; k < 400; k++) begin
+      status_read(status);
+      if (status[0])
+        break;
+      if (k == 399)
+        fail("STATUS.SWITCH_DONE never rose after CTRL.PCIE");
+    end
+    if (status[1])
+      fail("STATUS.SWITCHING high after SWITCH_DONE");
+  endtask
+
+  // Idle engine: registers agree with the tasks seen.
+  task automatic check_idle_registers(input bit pcie);
+    logic [31:0] expected = {8'd0, 8'(DEPTH), 8'd0, 5'd0, 1'b0, 1'b0, pcie};
+    csr_read_check(cqe_pkg::REG_STATUS, expected, 32'hffff_ffff);
+    csr_read_check(cqe_pkg::REG_TASK_COUNT, 32'(retired), 32'hffff_ffff);
+    csr_read_check(cqe_pkg::REG_ERROR_COUNT, {16'(expected_dropped), 16'(flash_errors)}, 32'hffff_ffff);
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    flash_core_reset();
+    stale_left = 0;
+    for (int p = 0; p < 4; p++)
+      stale_left += answers[p].size() + (fl_cpl_valid[p] ? 1 : 0);
+    released_gone = 0;
+    beat0_count = 0;
+    expected_dropped = 0;
+    core_reset();
+    enable_possible = 1'b0;
+    pcie_possible = 1'b0;
+    switch_started = 1'b0;
+    #0.4;
+    core_rst_n = 1'b1;
+  endtask
+
+  // SUBMISSION HELPERS
+  int cid_next = 0;
+  function automatic int free_cid();
+    while (cid_in_use(cid_next) || cid_pending(cid_next))
+      cid_next = (cid_next + 1) % 65536;
+    cid_next = (cid_next + 1) % 65536;
+    return (cid_next + 65535) % 65536;
+  endfunction
+
+  function automatic bit cid_pending(int cid);
+    foreach (sq_pending[i])
+      if (int'(sq_pending[i][31:16]) == cid)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void submit(bit write, logic [39:0] lba, int blocks);
+    sq_pending.push_back(make_entry(write ? 8'h01 : 8'h02, 16'(free_cid()), {24'd0, lba}, 16'(blocks - 1),
+                                    {$urandom, $urandom}, {$urandom, $urandom}));
+  endfunction
+
+  function automatic void submit_illegal();
+    int kind = $urandom_range(2);
+    logic [63:0] slba = {24'd0, $urandom, 8'($urandom)};
+    logic [15:0] nlb = 16'($urandom_range(15));
+    logic [7:0]  opcode = $urandom_range(1) ? 8'h01 : 8'h02;
+    if (kind == 0)
+      opcode = 8'h80 | 8'($urandom_range(127));
+    else if (kind == 1)
+      nlb = 16'($urandom_range(65535, 16));
+    else
+      slba[63:40] = 24'($urandom_range(24'hffffff, 1));
+    sq_pending.push_back(make_entry(opcode, 16'(free_cid()), slba, nlb, {$urandom, $urandom}, {$urandom, $urandom}));
+  endfunction
+
+  function automatic logic [39:0] random_lba();
+    return {8'($urandom), $urandom} & 40'hff_ffff_fff0;
+  endfunction
+
+  // Tasks that have reported and that no open task waits on are dropped from the model.
+  function automatic void prune();
+    int lowest = next_id;
+    int gone[$];
+    foreach (tasks[i])
+      if (!tasks[i].reported && tasks[i].id < lowest)
+        lowest = tasks[i].id;
+    foreach (tasks[i])
+      if (tasks[i].reported && tasks[i].id < lowest && !tasks[i].sd)
+        gone.push_back(i);
+    foreach (gone[k]) begin
+      tasks.delete(gone[k]);
+      released_gone++;
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    if (cycle % 512 == 0)
+      prune();
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained(input int limit);
+    for (int k = 0; k < limit; k++) begin
+      automatic bit open = sq_pending.size() > 0 || cid_owner.size() > 0;
+      for (int p = 0; p < 4; p++)
+        open |= answers[p].size() > 0 || fl_cpl_valid[p];
+      if (!open)
+        break;
+      if (k == limit - 1)
+        fail($sformatf("traffic not drained: %0d entries unsent, %0d completions missing", sq_pending.size(), cid_owner.size()));
+      @(posedge core_clk);
+    end
+    wait_cycles(40);
+    if (fl_req_valid != 0 || cq_valid)
+      fail("flash request or completion valid with no task open");
+    if (!all_done(1'b0))
+      fail(last_error);
+  endtask
+
+  task automatic bring_up();
+    sd_reset_state();
+    init();
+    repeat (6) @(posedge core_clk);
+    started = 1'b1;
+    #0.3;
+    core_rst_n = 1'b1;
+    #1.1;
+    reg_rst_n = 1'b1;
+    #2.3;
+    sd_rst_n = 1'b1;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(20);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int count = 1200;
+    real task_interval;
+    real port_interval = 0.0;
+    watchdog_ns = 60000;
+    fl_latency_min = 8;
+    fl_latency_max = 62;
+    ptr_pct = 10;
+    enter_pcie();
+    for (int i = 0; i < count; i++) begin
+      while (sq_pending.size() > 8)
+        @(posedge core_clk);
+      submit($urandom_range(1), random_lba(), 16);
+      if (beat0_count >= 200 && window_start < 0)
+        window_start = cycle;
+      if (beat0_count >= 1000 && window_end < 0)
+        window_end = cycle;
+    end
+    wait_drained(4000);
+    if (window_start < 0 || window_end < 0)
+      fail("throughput window not reached");
+    task_interval = real'(beat0_cycles[1000] - beat0_cycles[200]) / 800.0;
+    for (int p = 0; p < 4; p++) begin
+      automatic real interval = real'(window_end - window_start) / real'(port_window_requests[p] > 0 ? port_window_requests[p] : 1);
+      if (interval > port_interval)
+        port_interval = interval;
+    end
+    $display("FIGURE task_interval_cycles %0.3f", task_interval);
+    $display("FIGURE port_interval_cycles %0.3f", port_interval);
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_idle();
+    watchdog_ns = 20000;
+    enter_pcie();
+    wait_cycles(4000);
+    if (fl_req_valid != 0 || cq_valid || ptr_rsp_valid || sdd_rx_valid)
+      fail("valid output in the idle run");
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_latency();
+    watchdog_ns = 40000;
+    latency_check = 1'b1;
+    enter_pcie();
+    for (int i = 0; i < 60; i++) begin
+      submit(1'b0, random_lba() | 40'($urandom_range(15)), 1);
+      while (sq_pending.size() > 0 || cid_owner.size() > 0)
+        @(posedge core_clk);
+      wait_cycles($urandom_range(12, 4));
+    end
+    wait_drained(2000);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > 10 || latency_worst < 1)
+      fail($sformatf("latency from the last submission beat to the first flash request is %0d cycles", latency_worst));
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_overlap();
+    watchdog_ns = 60000;
+    fl_latency_min = 1;
+    fl_latency_max = 9;
+    ptr_pct = 5;
+    enter_pcie();
+    for (int i = 0; i < 700; i++) begin
+      while (sq_pending.size() > 4)
+        @(posedge core_clk);
+      if ($urandom_range(19) == 0)
+        submit_illegal();
+      else
+        submit($urandom_range(1), 40'($urandom_range(40)), $urandom_range(4, 1));
+      if (i == 350) begin
+        fl_latency_min = 6;
+        fl_latency_max = 20;
+      end
+    end
+    wait_drained(4000);
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_table_full();
+    logic [31:0] status;
+    watchdog_ns = 80000;
+    enter_pcie();
+    fl_hold = 1'b1;
+    for (int i = 0; i < DEPTH + 4; i++)
+      submit($urandom_range(1), 40'(i * 64 + 4096), $urandom_range(16, 1));
+    wait_cycles(DEPTH * 4 + 400);
+    if (beat0_count != DEPTH)
+      fail($sformatf("%0d entries admitted with every flash completion held, expected ORDER_DEPTH %0d", beat0_count, DEPTH));
+    status_read(status);
+    if (status[15:8] != 8'(DEPTH) || status[23:16] != 8'd0)
+      fail($sformatf("STATUS %h with the table full: active %0d credits %0d", status, status[15:8], status[23:16]));
+    fl_hold = 1'b0;
+    wait_drained(8000);
+    check_idle_registers(1'b1);
+
+    // table kept full by slow flash
+    fl_latency_min = 60;
+    fl_latency_max = 160;
+    for (int i = 0; i < 420; i++) begin
+      while (sq_pending.size() > 4)
+        @(posedge core_clk);
+      if ($urandom_range(15) == 0)
+        submit_illegal();
+      else
+        submit($urandom_range(1), 40'($urandom_range(4000)), $urandom_range(16, 1));
+    end
+    wait_drained(8000);
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_backpressure();
+    watchdog_ns = 80000;
+    fl_ready_pct = 50;
+    cq_ready_pct = 45;
+    ptr_pct = 30;
+    fl_latency_min = 1;
+    fl_latency_max = 64;
+    fl_error_pct = 6;
+    sq_gap_max = 3;
+    enter_pcie();
+    for (int i = 0; i < 450; i++) begin
+      while (sq_pending.size() > 4)
+        @(posedge core_clk);
+      if ($urandom_range(19) == 0)
+        submit_illegal();
+      else
+        submit($urandom_range(1), 40'($urandom_range(3000)), $urandom_range(16, 1));
+      if (i == 300) begin
+        fl_ready_pct = 90;
+        cq_ready_pct = 10;
+      end
+    end
+    wait_drained(20000);
+    ptr_pct = 0;
+    wait_cycles(40);
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_abort();
+    int tag;
+    int first;
+    logic [31:0] status;
+    watchdog_ns = 60000;
+    enter_pcie();
+
+    // queued and issued requests of one task
+    fl_hold = 1'b1;
+    fl_ready_mask = 4'b0011;
+    first = next_id;
+    submit(1'b1, 40'h1000, 16);
+    submit(1'b0, 40'h2000, 4);
+    submit(1'b0, 40'h1008, 2);
+    wait_cycles(120);
+    if (!tasks[first].tag_known)
+      fail("no request of the first task left on ports 0 and 1");
+    tag = tasks[first].tag;
+    abort_write(tag, 1'b0);
+    wait_cycles(30);
+    fl_ready_mask = 4'hf;
+    wait_cycles(30);
+    fl_hold = 1'b0;
+    wait_drained(4000);
+    status_read(status);
+    if (status[2])
+      fail("STATUS.ABORT_BUSY still high after the abort retired");
+
+    // finished before the abort
+    first = next_id;
+    submit(1'b0, 40'h3000, 3);
+    for (int k = 0; k < 200 && !(tasks.exists(first) && tasks[first].tag_known); k++)
+      @(posedge core_clk);
+    if (!tasks.exists(first) || !tasks[first].tag_known)
+      fail("no flash request for a lone task");
+    tag = tasks[first].tag;
+    wait_drained(2000);
+    abort_write(tag, 1'b0);
+    wait_cycles(40);
+    if (cq_valid || fl_req_valid != 0)
+      fail("an abort of a finished task had an effect");
+
+    // abort of every task, one of them still waiting on another
+    fl_hold = 1'b1;
+    submit(1'b1, 40'h4000, 8);
+    submit(1'b0, 40'h4004, 4);
+    submit(1'b0, 40'h5000, 2);
+    submit(1'b1, 40'h6000, 16);
+    wait_cycles(80);
+    abort_write(0, 1'b1);
+    wait_cycles(20);
+    fl_hold = 1'b0;
+    wait_drained(4000);
+
+    // abort racing the last completions
+    fl_latency_min = 1;
+    fl_latency_max = 30;
+    for (int i = 0; i < 12; i++) begin
+      submit($urandom_range(1), 40'($urandom_range(200)), $urandom_range(16, 1));
+      wait_cycles($urandom_range(30, 4));
+      if (cid_owner.size() > 0 && $urandom_range(1)) begin
+        automatic int owned = pick_owned_tag();
+        if (owned >= 0)
+          abort_write(owned, 1'b0);
+      end
+    end
+    wait_drained(4000);
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    watchdog_ns = 60000;
+    csr_read_check(cqe_pkg::REG_ID, cqe_pkg::ID_VALUE, 32'hffff_ffff);
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd0, 32'hffff_ffff);
+    check_idle_registers(1'b0);
+    csr_read_check(cqe_pkg::REG_ABORT, 32'd0, 32'hffff_ffff);
+    for (int a = 6; a < 64; a += 19) begin
+      csr_access(1'b1, 6'(a), 32'hffff_ffff, value);
+      csr_read_check(6'(a), 32'd0, 32'hffff_ffff);
+    end
+    csr_access(1'b1, cqe_pkg::REG_ID, 32'h0, value);
+    csr_read_check(cqe_pkg::REG_ID, cqe_pkg::ID_VALUE, 32'hffff_ffff);
+
+    // ENABLE alone keeps NVMe entries out in SD mode
+    ctrl_write(2'b01);
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd1, 32'hffff_ffff);
+    submit(1'b0, 40'h100, 2);
+    wait_cycles(100);
+    if (beat0_count != 0)
+      fail("NVMe entry taken in SD mode");
+    enter_pcie();
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd3, 32'hffff_ffff);
+    wait_drained(2000);
+    ctrl_write(2'b01);
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd3, 32'hffff_ffff);
+    ctrl_write(2'b10);
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd2, 32'hffff_ffff);
+    submit(1'b1, 40'h200, 3);
+    wait_cycles(100);
+    if (sq_taken != 1)
+      fail("NVMe entry taken with CTRL.ENABLE clear");
+    ctrl_write(2'b11);
+    wait_drained(2000);
+
+    // counters
+    fl_error_pct = 100;
+    submit(1'b1, 40'h300, 2);
+    wait_drained(2000);
+    fl_error_pct = 0;
+    inject_bogus(1, 8'h5a, 6'd3);
+    inject_bogus(2, 8'h11, 6'(DEPTH - 1));
+    wait_cycles(20);
+    for (int i = 0; i < 20; i++)
+      submit($urandom_range(1), 40'($urandom_range(100)), $urandom_range(16, 1));
+    submit_illegal();
+    wait_drained(3000);
+    check_idle_registers(1'b1);
+
+    // access while the core is in reset waits for its end
+    fork
+      core_reset_pulse(80);
+      begin
+        wait_cycles(10);
+        csr_read_check(cqe_pkg::REG_ID, cqe_pkg::ID_VALUE, 32'hffff_ffff);
+      end
+    join
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd0, 32'hffff_ffff);
+    wait_cycles(10);
+    check_idle_registers(1'b0);
+
+    // register reset in the middle of an access
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = cqe_pkg::REG_ID;
+    @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1'b1;
+    do @(negedge reg_clk); while (!csr_ack);
+    if (csr_rdata != cqe_pkg::ID_VALUE)
+      fail($sformatf("ID reads %h in the first access after the register reset", csr_rdata));
+    csr_req = 1'b0;
+    do @(negedge reg_clk); while (csr_ack);
+    enter_pcie();
+    submit(1'b0, 40'h777, 5);
+    wait_drained(2000);
+    check_idle_registers(1'b1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    watchdog_ns = 120000;
+    fl_latency_min = 20;
+    fl_latency_max = 64;
+    ptr_pct = 20;
+    enter_pcie();
+
+    // core reset in the middle of traffic; stale completions arrive before ENABLE
+    for (int i = 0; i < 40; i++)
+      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+    wait_cycles(120);
+    core_reset_pulse(12);
+    sq_pending.delete();
+    wait_cycles(10);
+    for (int k = 0; k < 3000 && stale_left > 0; k++)
+      @(posedge core_clk);
+    if (stale_left > 0)
+      fail($sformatf("%0d flash completions from before the core reset were never taken", stale_left));
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd0, 32'hffff_ffff);
+    csr_read_check(cqe_pkg::REG_TASK_COUNT, 32'd0, 32'hffff_ffff);
+    enter_pcie();
+    for (int i = 0; i < 60; i++) begin
+      while (sq_pending.size() > 4)
+        @(posedge core_clk);
+      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+    end
+    wait_drained(8000);
+
+    // register reset alone while traffic runs
+    for (int i = 0; i < 30; i++)
+      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+    @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1'b0;
+    repeat (5) @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1'b1;
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd3, 32'hffff_ffff);
+    wait_drained(8000);
+
+    // SD reset alone in PCIe mode leaves NVMe work alone
+    for (int i = 0; i < 30; i++)
+      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+    wait_cycles(30);
+    #0.2;
+    sd_rst_n = 1'b0;
+    wait_cycles(40);
+    #0.2;
+    sd_rst_n = 1'b1;
+    wait_drained(8000);
+    ptr_pct = 0;
+    wait_cycles(40);
+    check_idle_registers(1'b1);
+
+    // core reset with the SD side idle invents no task
+    core_reset_pulse(10);
+    wait_cycles(200);
+    ctrl_write(2'b01);
+    wait_cycles(300);
+    if (fl_req_valid != 0)
+      fail("flash request after a core reset with no task");
+    check_idle_registers(1'b0);
+    sd_reset_state();
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+
+    // SD reset alone with a write transfer waiting for data
+    sd_issue(44, 32'h0003_0001, 1'b0, value);
+    sd_issue(45, 32'h0000_0240, 1'b0, value);
+    sd_issue(47, 32'h0003_0000, 1'b0, value);
+    sd_send_block(1'b0);
+    wait_cycles(100);
+    @(negedge sd_pad_clk);
+    #0.3;
+    sd_write_cut = 1'b1;
+    abort_open(-1, 1'b1, 1'b1);
+    sd_rst_n = 1'b0;
+    #1.0;
+    if (sd_host_pkg::live_cmd_oe || sd_host_pkg::live_dat_oe)
+      fail("PHY transmit enable high with sd_rst_n low");
+    sd_wait(8);
+    abort_close(cycle);
+    sd_reset_state();
+    sd_error_maybe = 3;
+    #0.3;
+    sd_rst_n = 1'b1;
+    sd_wait(4);
+    sd_issue(13, 32'd0, 1'b0, value);
+    wait_drained(8000);
+    for (int k = 0; k < 4000 && tasks[sd_id[3]].outstanding > 0; k++)
+      @(posedge core_clk);
+    if (sd_write_beats != 512)
+      fail($sformatf("%0d sdd_rx beats of the cut write transfer, expected 512", sd_write_beats));
+    sd_wait(300);
+    sd_retired(sd_id[3]);
+    sd_error_maybe = 3;
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_cycles(100);
+    if (fl_req_valid != 0)
+      fail("flash request after the SD reset with no task");
+    check_idle_registers(1'b0);
+  endtask
+
+  task automatic sd_queue_task(input int number, input bit read, input int blocks, input logic [31:0] lba);
+    logic [31:0] value;
+    sd_issue(44, {1'b0, read, 9'd0, 5'(number), 16'(blocks)}, 1'b0, value);
+    sd_issue(45, lba, 1'b0, value);
+  endtask
+
+  function automatic void mask_executing();
+    qsr_mask = 0;
+    foreach (sd_state[t])
+      if (sd_state[t] == 2)
+        qsr_mask[t] = 1'b1;
+  endfunction
+
+  task automatic test_sd_queue();
+    logic [31:0] value;
+    watchdog_ns = 160000;
+    ctrl_write(2'b01);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // write task
+    sd_queue_task(5, 1'b0, 1, 32'h0000_1235);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(47, 32'h0005_0000, 1'b0, value);
+    mask_executing();
+    for (int b = 0; b < 8; b++)
+      sd_send_block(1'b0);
+    sd_settle(200);
+    mask_executing();
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+
+    // read task
+    sd_queue_task(7, 1'b1, 1, 32'h0000_2002);
+    sd_queue_task(8, 1'b0, 2, 32'h0000_2000);
+    sd_issue(46, 32'h0007_0000, 1'b0, value);
+    mask_executing();
+    for (int b = 0; b < 8; b++)
+      sd_receive_block();
+    sd_settle(100);
+    mask_executing();
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // abort of a write task whose data never came
+    sd_issue(47, 32'h0008_0000, 1'b0, value);
+    mask_executing();
+    sd_wait(30);
+    sd_issue(43, 32'h0008_0002, 1'b0, value);
+    sd_settle(400);
+    mask_executing();
+    if (sd_write_beats != 1024)
+      fail($sformatf("%0d sdd_rx beats of the aborted write transfer, expected 1024", sd_write_beats));
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // scan mode forces the transmit enables off
+    fork
+      begin
+        automatic logic [31:0] unused;
+        sd_command(13, 32'd0, 1'b0, 1'b1, unused);
+      end
+      begin
+        wait (sd_host_pkg::live_cmd_oe);
+        #0.5;
+        scan_mode = 1'b1;
+        #0.5;
+        if (sd_host_pkg::live_cmd_oe || sd_host_pkg::live_dat_oe)
+          fail("PHY transmit enable high with scan_mode high");
+        if (errors == 0)
+          $display("BENCH PASS");
+        $finish;
+      end
+    join
+  endtask
+
+  task automatic test_sd_errors();
+    logic [31:0] value;
+    watchdog_ns = 100000;
+    ctrl_write(2'b01);
+    sd_issue(13, 32'd0, 1'b1, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(2, 32'h1234_5678, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(55, 32'd0, 1'b0, value);
+    sd_issue(45, 32'h10, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_queue_task(3, 1'b0, 1, 32'h0000_0100);
+    sd_issue(44, 32'h0003_0002, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(46, 32'h0003_0000, 1'b0, value);
+    sd_issue(46, 32'h0004_0000, 1'b0, value);
+    sd_issue(47, 32'h0009_0000, 1'b0, value);
+    sd_issue(44, 32'h0003_0001, 1'b1, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+
+    // CRC16 error on the first block, then an abort of all tasks
+    fl_error_pct = 100;
+    sd_issue(47, 32'h0003_0000, 1'b0, value);
+    mask_executing();
+    sd_send_block(1'b1);
+    sd_send_block(1'b0);
+    sd_issue(43, 32'h0000_0001, 1'b0, value);
+    sd_settle(600);
+    if (sd_write_beats != 512)
+      fail($sformatf("%0d sdd_rx beats of the aborted write transfer, expected 512", sd_write_beats));
+    mask_executing();
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
+  task automatic test_mode_switch();
+    logic [31:0] value;
+    logic [31:0] status;
+    watchdog_ns = 100000;
+    ctrl_write(2'b01);
+
+    // write with data missing, requests on every port, read data offered on sdd_tx
+    sd_queue_task(1, 1'b1, 2, 32'h0000_0040);
+    sd_queue_task(2, 1'b0, 4, 32'h0000_0080);
+    sd_issue(47, 32'h0002_0000, 1'b0, value);
+    mask_executing();
+    sd_send_block(1'b0);
+    sd_send_block(1'b0);
+    sd_send_block(1'b0);
+    wait_cycles(60);
+    for (int p = 0; p < 4; p++)
+      if (answers[p].size() == 0)
+        fail($sformatf("no SD write request in flight on port %0d", p));
+    sdd_tx_junk = 1'b1;
+
+    // stop sd_clk in the middle of a response, then switch
+    fork
+      begin
+        automatic logic [31:0] unused;
+        sd_command(13, 32'd0, 1'b0, 1'b1, unused);
+      end
+      begin
+        wait (sd_host_pkg::live_cmd_oe);
+        #7.0;
+        sd_clock_on = 1'b0;
+      end
+    join_any
+    wait_cycles(30);
+    sd_write_cut = 1'b1;
+    abort_open(-1, 1'b1, 1'b1);
+    ctrl_write(2'b11);
+    #1.0;
+    if (sd_host_pkg::live_cmd_oe || sd_host_pkg::live_dat_oe)
+      fail("PHY transmit enable high after CTRL.PCIE with sd_clk stopped");
+    for (int k = 0; k < 400; k++) begin
+      status_read(status);
+      if (status[0])
+        break;
+      if (k == 399)
+        fail($sformatf("switch to PCIe never finished with sd_clk stopped (STATUS %h)", status));
+    end
+    abort_close(cycle);
+    if (sdd_tx_dropped == 0)
+      fail("sdd_tx beats not taken during the switch");
+    if (sd_write_beats != 2048)
+      fail($sformatf("%0d sdd_rx beats of the cut write transfer, expected 2048", sd_write_beats));
+    for (int k = 0; k < 4000 && tasks[sd_id[2]].outstanding > 0; k++)
+      @(posedge core_clk);
+    sd_retired(sd_id[2]);
+    sdd_tx_junk = 1'b0;
+
+    // NVMe traffic afterwards
+    fl_latency_min = 4;
+    fl_latency_max = 40;
+    for (int i = 0; i < 80; i++) begin
+      while (sq_pending.size() > 4)
+        @(posedge core_clk);
+      submit($urandom_range(1), 40'($urandom_range(300)), $urandom_range(16, 1));
+    end
+    wait_drained(6000);
+    check_idle_registers(1'b1);
+  endtask
+
+  // MAIN
+  initial begin
+    #0.001;
+    bring_up();
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "latency":      test_latency();
+      "overlap":      test_overlap();
+      "table_full":   test_table_full();
+      "sd_queue":     test_sd_queue();
+      "sd_errors":    test_sd_errors();
+      "mode_switch":  test_mode_switch();
+      "abort":        test_abort();
+      "backpressure": test_backpressure();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
