@@ -402,6 +402,31 @@ after ``csr_ack`` is low. The registers are in the core domain. An access made w
 the core domain is in reset waits, and is done after the reset ends. An unknown
 address reads zero and ignores writes.
 
+The context window lets firmware find the tag of a command, for example to abort an
+NVMe command by its CID. A context holds these dwords:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dwords
+     - NVMe task
+     - SD task
+   * - 0
+     - CID (15:0), stored status code (23:16), opcode (31:24)
+     - zero
+   * - 1
+     - NSID
+     - zero
+   * - 2, 3
+     - start block (39:0), blocks (44:40, zero for an invalid entry), write (45), SD (46)
+     - the same, with the SD task number in 51:47
+   * - 4, 5
+     - SLBA (dwords 10 and 11 of the entry)
+     - start block
+   * - 6, 7
+     - dwords 12 and 13 of the entry
+     - blocks minus one in bits 15:0
+
 .. list-table::
    :header-rows: 1
 
@@ -432,7 +457,15 @@ address reads zero and ignores writes.
    * - 0x05
      - ``ERROR_COUNT``
      - RO
-     - bits 15:0 flash completions with error, bits 31:16 dropped completions
+     - bits 15:0 flash completions with error, bits 31:16 dropped completions (free slot, other tag, or taken before ``CTRL.ENABLE``)
+   * - 0x06
+     - ``CTX_SELECT``
+     - RW
+     - bits 7:0 tag, bits 10:8 dword; a write reads that context and is acknowledged once ``CTX_DATA`` holds the dword
+   * - 0x07
+     - ``CTX_DATA``
+     - RO
+     - dword of the context chosen by the last ``CTX_SELECT`` write; zero after core reset
 
 SD bus (south, through the PHY)
 -------------------------------

@@ -1,5 +1,5 @@
 Model checking of ordering and retirement
-========================================
+=========================================
 
 The ordering and retirement rules of ``cqe`` are checked with two Murphi models before
 ``cqe_order`` is written. The message model (``model/cqe_messages.m``) follows a task
@@ -49,7 +49,7 @@ Each unit acts on one message at a time, in any interleaving:
      - task running, not aborted
    * - queue head
      - request issued to flash, or skipped with count minus one if its tag is aborted
-     - task running with a count above zero
+     - task running
    * - flash completion
      - any outstanding request of a port, count minus one
      - task running with a count above zero
@@ -79,10 +79,10 @@ completion of an SD task until the switch starts.
 The checks are:
 
 - ownership: an entry belongs to exactly one waiting or running task and that task
-  holds it, a tag is taken only from the free list, no request is queued or at flash for a tag
-  that is not running (so a tag is never freed, and never reused, while a request or
-  completion of its previous task is in flight), and the request count of a running
-  task equals its requests queued and issued.
+  holds it, a tag is taken only from the free list, no request is queued or at flash
+  for a tag that is not running (so a tag is never freed, and never reused, while a
+  request or completion of its previous task is in flight), and the request count of
+  a running task equals its requests queued and issued.
 - order: when a request is issued, every task admitted earlier whose range overlaps,
   unless both are reads, has been released.
 - completions: the completion unit sends exactly one completion for every NVMe task
@@ -151,10 +151,11 @@ The checks are:
 
 - R1: no valid entry has a wait bit on a free slot.
 - R2: allocation always finds the precomputed free slot valid and that entry free.
-- R3: every request leaving an output register and every flash completion taken
-  belongs to a tag that holds an entry, in the slot it names. The request count of
-  every valid entry equals its requests in the queues, the output registers and at
-  flash, so an entry and its tag cannot be freed while a request of theirs exists.
+- R3: every request read at a queue head or leaving an output register, and every
+  flash completion taken, belongs to a tag that holds an entry, in the slot it names.
+  The request count of every valid entry equals its requests in the queues, the
+  output registers and at flash, so an entry and its tag cannot be freed while a
+  request of theirs exists.
 - order: the splitter writes no request while a task that took beat 0 earlier and
   overlaps it (unless both are reads) holds an entry or is still before allocation.
 - credits equal the free entries less the tasks between beat 0 and allocation, and a
@@ -167,12 +168,13 @@ stage), the mode switch, abort-all, flash errors, invalid entries, back-pressure
 the completion unit (``rel_ready`` is held high), the SRAM read latency of the port
 queues, more than one flash completion in a cycle, and gaps between the beats of an
 entry (a slower host only lengthens the time from beat 0 to allocation, with the
-credit already taken). Tag generations are not
-tracked, so a completion under a reused tag in the same slot is excluded by the count
-check above rather than seen directly; the message model covers that case. Block
-addresses 0 to 2 were tried first and gave more than 2.4 million states, with the
-liveness proof still running after ten minutes, so the model was cut down to two
-blocks.
+credit already taken).
+
+Tag generations are not tracked, so a completion under a reused tag in the same slot
+is excluded by the count check above rather than seen directly. The message model
+covers that case. A first version with block addresses 0 to 2 and a generation bit
+per tag reached about 2.4 million states, and its liveness proof was still running
+after ten minutes, so the model was cut down to two blocks without generations.
 
 Decisions
 ---------
@@ -244,14 +246,17 @@ including the liveness proof.
    * - ``pipeline``
      - 95,995
      - 2,338,684
-     - 82 s
+     - 83 s
      - no error
 
 Fault runs
 ----------
 
-Each fault run sets one switch in a copy of a model. Every run must end in a
-counterexample, which ``make model-faults`` checks.
+Each fault run sets its switches in a copy of a model, and every run must end in a
+counterexample, which ``make model-faults`` checks. Fault runs use one verifier thread,
+so the search is breadth first and each trace is a shortest one. The two R1 runs for
+single check cycles also turn off aborts, so that their traces show completion timing
+only. The R2 run takes about 95 s and the others a few seconds.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +285,10 @@ counterexample, which ``make model-faults`` checks.
      - ``FAULT_ABORT_FORGETS_QUEUED`` (message model)
      - R3
      - request queued for a released task, 7 steps
+   * - ``fault_pipeline_abort_forgets_queued``
+     - ``FAULT_ABORT_FORGETS_QUEUED`` (pipeline model)
+     - R3
+     - queued request of a freed tag reaches the queue head, 14 cycles
 
 The counterexamples follow in short form. Cycles are numbered from the first beat 0 of
 the trace. Each one is a testbench case, described in terms of the bench's own
@@ -298,11 +307,11 @@ From ``fault_no_bypass_check1``.
    * - cycle
      - event
    * - 0
-     - beat 0 of A (read, block 1, one block), last beat in cycle 3
+     - beat 0 of A (read, block 0, one block), last beat in cycle 3
    * - 6
-     - A allocated in slot 0; beat 0 of B (write, blocks 0 and 1), last beat in cycle 9
+     - A allocated in slot 0; beat 0 of B (write, block 0, one block), last beat in cycle 9
    * - 7 to 9
-     - A's request written to port 1, read, valid at ``fl_req`` port 1 in cycle 9 and taken
+     - A's request written to port 0, read, valid at ``fl_req`` port 0 in cycle 9 and taken
    * - 10
      - A's flash completion taken (B's decode cycle)
    * - 11
@@ -311,7 +320,7 @@ From ``fault_no_bypass_check1``.
      - B allocated with wait bit 0 set on a free slot
 
 Testbench case ``overlap: release in check cycle 1``: submit A, then B with its last
-beat six cycles after A's, and answer A's request on port 1 so that its completion is
+beat six cycles after A's, and answer A's request on port 0 so that its completion is
 taken one cycle after the request (B's cycle 1). Then submit C (any task overlapping
 B). B must issue after A's completion, C after B's, and no task may hang.
 
@@ -346,18 +355,17 @@ A's completion, C after B's, and no task may hang.
 Abort: release in check cycle 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``fault_no_release_bypass``. A (write, blocks 0 and 1, beat 0 in cycle 0) is
-allocated in cycle 6, and its two requests are written to ports 0 and 1 in cycle 7.
-An abort of A is taken in cycle 7. Both queue heads skip A's requests in cycle 8, A is
-released in cycle 9 during the check cycle 1 of B (read, block 0, beat 0 in cycle 4),
-and B is allocated in cycle 10 with a wait bit on the freed slot.
+From ``fault_no_release_bypass``. A (read, block 0, beat 0 in cycle 0) is allocated in
+cycle 6, and its request is written to the port 0 queue in cycle 7, in which an abort
+of A is also taken. The queue head skips the request in cycle 8, A is released in
+cycle 9 during the check cycle 1 of B (write, block 0, beat 0 in cycle 4), and B is
+allocated in cycle 10 with a wait bit on the freed slot.
 
 Testbench case ``abort: release during the check``: submit A, then B with its beat 0
-four cycles after A's, and write ``ABORT`` with A's tag so that it is taken in the
-cycle after A's allocation (A's cycle 4). Then submit C overlapping B. A completes
-once with status 0x07, and B and C issue in order without hanging. The bench should
-also run the case with the abort one cycle later, so that the release falls in B's
-check cycle 2.
+four cycles after A's, and write ``ABORT`` with A's tag. Sweep the cycle in which the
+abort is taken over A's cycles 3 to 6, so that A's release falls in B's check cycle 1
+in one run and in check cycle 2 in another. Then submit C overlapping B. A must
+complete once with status 0x07, and B and C must issue in order without hanging.
 
 Table full: beat 0 before the previous allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,13 +378,13 @@ From ``fault_credit_at_allocation``.
    * - cycle
      - event
    * - 0
-     - beat 0 of A (write, block 0)
+     - beat 0 of A (read, block 0)
    * - 4
      - beat 0 of B (read, block 0)
    * - 6
      - A allocated in slot 0 (one entry left), flash port 0 never ready
    * - 8
-     - beat 0 of C accepted: with credits counted at allocation, one credit still shows
+     - beat 0 of C (read, block 0) accepted: with credits counted at allocation, one credit still shows
    * - 10
      - B allocated in slot 1 (table full)
    * - 14
@@ -403,3 +411,35 @@ other four issue, write ``ABORT`` with its tag, then answer the four issued requ
 The queued requests must never appear on ``fl_req``, the task must complete once with
 status 0x07 after the last of the four completions, and a task submitted after that
 may reuse the tag only then.
+
+Abort: request queued behind a stalled port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``fault_pipeline_abort_forgets_queued``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - beat 0 of A (read, block 0)
+   * - 4
+     - beat 0 of B (read, block 0)
+   * - 7 to 8
+     - A's request written to port 0 and moved to its output register, port 0 not ready
+   * - 10
+     - B allocated in slot 1 (reads do not wait on each other)
+   * - 11
+     - B's request written to the port 0 queue behind A's; abort of B taken
+   * - 12
+     - B released with its request still queued (the fault writes it off at the abort)
+   * - 13
+     - port 0 ready: A's request leaves, B's request reaches the queue head with B's tag already freed
+
+Testbench case ``abort: request queued behind a stalled port``: submit two reads of the
+same block (A and B, four cycles apart) with ``fl_req_ready`` low on the block's port,
+write ``ABORT`` with B's tag after B's request has been queued, then raise
+``fl_req_ready``. B's request must never appear on ``fl_req``, B must complete once
+with status 0x07, and a task submitted after B's completion may take B's tag without
+any completion being counted against it.

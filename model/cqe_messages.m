@@ -1,5 +1,3 @@
--- Message-level model of task ordering and retirement in cqe.
-
 const
   TAGS: 2;
   ENTRIES: 2;

@@ -1,5 +1,3 @@
--- Cycle-level model of the cqe_order pipeline, its tables and the request path.
-
 const
   ENTRIES: 2;
   TAGS: 3;
@@ -13,6 +11,7 @@ const
   FAULT_NO_BYPASS_CHECK1: false;          -- hit vector ignores a release in check cycle 1
   FAULT_NO_BYPASS_CHECK2: false;          -- written wait mask ignores a release in check cycle 2
   FAULT_CREDIT_AT_ALLOCATION: false;      -- credit taken at allocation, not at beat 0
+  FAULT_ABORT_FORGETS_QUEUED: false;      -- abort writes off queued requests, head skips them uncounted
 
   -- Run switch: no aborts, so that counterexamples show completion timing only.
   WITHOUT_ABORTS: false;
@@ -159,6 +158,20 @@ begin
   return n;
 end;
 
+function queued_of(s: entry_t): count_t;
+var n: 0..PORTS*QUEUE_DEPTH;
+begin
+  n := 0;
+  for p: port_t do
+    for i: queue_index_t do
+      if i < port_queue[p].count then
+        if port_queue[p].item[i].slot = s then n := n + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
 function sq_ready(): boolean;
 begin
   return credit > 0
@@ -291,8 +304,11 @@ begin
     endif;
     if port_queue[q].count > 0 & !output[q].valid then
       r := port_queue[q].item[0];
+      check_owner(r);
       if entry[r.slot].aborted then
-        decrement[r.slot] := decrement[r.slot] + 1;
+        if !FAULT_ABORT_FORGETS_QUEUED then
+          decrement[r.slot] := decrement[r.slot] + 1;
+        endif;
       else
         output[q].valid := true;
         output[q].request := r;
@@ -406,6 +422,9 @@ begin
     for e: entry_t do
       if entry[e].valid & !release[e] then
         if entry[e].tag = t then
+          if FAULT_ABORT_FORGETS_QUEUED & !entry[e].aborted then
+            entry[e].count := entry[e].count - queued_of(e);
+          endif;
           entry[e].aborted := true;
           entry[e].split_done := true;
           if splitter.valid then
@@ -565,7 +584,8 @@ invariant "credits equal free entries less tasks past beat 0"
   | credit + front_count = free_entries();
 
 invariant "request count equals the requests queued and issued"
-  forall e: entry_t do
+  FAULT_ABORT_FORGETS_QUEUED
+  | forall e: entry_t do
     entry[e].valid -> entry[e].count = requests_of(e)
   endforall;
 

@@ -11,7 +11,8 @@ MODEL_FLAGS_cqe_order_pipeline := --deadlock-detection stuttering
 # CHECK ONE MODEL
 # $(1) run name, $(2) model, $(3) switches to set, $(4) pass or fail expected.
 # An expected failure must be a counterexample found by the verifier, not a
-# time-out or a build error.
+# time-out or a build error. Fault runs use one thread so that the search is
+# breadth first and the trace is the shortest one, the same on every run.
 define model_check
 	@mkdir -p $(MODEL_BUILD)
 	@cp $(MODEL_DIR)/$(2).m $(MODEL_BUILD)/$(1).m
@@ -20,7 +21,7 @@ define model_check
 	    || { echo "model $(1): switch $$switch not found in $(2).m" >&2; exit 1; }; \
 	  sed -i "s/^  $$switch: false;/  $$switch: true;/" $(MODEL_BUILD)/$(1).m; \
 	done
-	@rumur --quiet --threads $(MODEL_THREADS) $(MODEL_FLAGS_$(2)) \
+	@rumur --quiet --threads $(if $(filter fail,$(4)),1,$(MODEL_THREADS)) $(MODEL_FLAGS_$(2)) \
 	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	@start=$$(date +%s); status=0; \
@@ -65,3 +66,4 @@ model-faults: model-tools
 	$(call model_check,fault_no_bypass_check1,cqe_order_pipeline,FAULT_NO_BYPASS_CHECK1 WITHOUT_ABORTS,fail)
 	$(call model_check,fault_no_bypass_check2,cqe_order_pipeline,FAULT_NO_BYPASS_CHECK2 WITHOUT_ABORTS,fail)
 	$(call model_check,fault_credit_at_allocation,cqe_order_pipeline,FAULT_CREDIT_AT_ALLOCATION,fail)
+	$(call model_check,fault_pipeline_abort_forgets_queued,cqe_order_pipeline,FAULT_ABORT_FORGETS_QUEUED,fail)

@@ -151,6 +151,11 @@ module cqe
   logic [LBA_W-1:0]    sd_ctx_wr_lba;
 
   // CONTEXT READS
+  logic                fw_rd_req;
+  logic                fw_rd_ack;
+  logic [TAG_W-1:0]    fw_rd_tag;
+  logic                fw_rsp_valid;
+  logic [255:0]        fw_rsp_data;
   logic                cpl_rd_req;
   logic                cpl_rd_ack;
   logic [TAG_W-1:0]    cpl_rd_tag;
@@ -211,7 +216,6 @@ module cqe
   logic                   cmd_wr_valid;
   logic                   cmd_wr_ready;
   logic [SD_CMD_W-1:0]    cmd_wr_data;
-  logic                   cmd_wr_blocked;
   logic                   cmd_rd_valid;
   logic                   cmd_rd_ready;
   logic [SD_CMD_W-1:0]    cmd_rd_data;
@@ -225,11 +229,9 @@ module cqe
   logic                   st_rd_valid;
   logic                   st_rd_ready;
   logic [SD_STATUS_W-1:0] st_rd_data;
-  logic                   st_rd_blocked;
   logic                   rx_wr_valid;
   logic                   rx_wr_ready;
   logic [SD_RX_W-1:0]     rx_wr_data;
-  logic                   rx_wr_blocked;
   logic                   rx_rd_valid;
   logic                   rx_rd_ready;
   logic [SD_RX_W-1:0]     rx_rd_data;
@@ -243,7 +245,6 @@ module cqe
   logic                   tx_rd_valid;
   logic                   tx_rd_ready;
   logic [SD_TX_W-1:0]     tx_rd_data;
-  logic                   tx_rd_blocked;
 
   // PHY CORE SIDE
   logic       phy_rx_cmd;
@@ -308,6 +309,11 @@ module cqe
     .reg_wdata         (reg_wdata),
     .reg_done          (reg_done),
     .reg_rdata         (reg_rdata),
+    .ctx_rd_req        (fw_rd_req),
+    .ctx_rd_ack        (fw_rd_ack),
+    .ctx_rd_tag        (fw_rd_tag),
+    .ctx_rsp_valid     (fw_rsp_valid),
+    .ctx_rsp_data      (fw_rsp_data),
     .sd_abort_valid    (sd_abort_valid),
     .sd_abort_tag      (sd_abort_tag),
     .sd_abort_all      (sd_abort_all),
@@ -403,6 +409,11 @@ module cqe
     .sd_desc_lba    (sd_desc_lba),
     .sd_desc_blocks (sd_desc_blocks),
     .sd_desc_write  (sd_desc_write),
+    .fw_rd_req      (fw_rd_req),
+    .fw_rd_ack      (fw_rd_ack),
+    .fw_rd_tag      (fw_rd_tag),
+    .fw_rsp_valid   (fw_rsp_valid),
+    .fw_rsp_data    (fw_rsp_data),
     .busy           (context_busy)
   );
 
@@ -611,7 +622,7 @@ module cqe
     .wr_valid   (cmd_wr_valid),
     .wr_ready   (cmd_wr_ready),
     .wr_data    (cmd_wr_data),
-    .wr_blocked (cmd_wr_blocked),
+    .wr_blocked (),
     .rd_clk     (clk_core),
     .rd_rst_n   (rst_core_n),
     .rd_flush   (cmd_rd_flush),
@@ -635,7 +646,7 @@ module cqe
     .rd_valid   (st_rd_valid),
     .rd_ready   (st_rd_ready),
     .rd_data    (st_rd_data),
-    .rd_blocked (st_rd_blocked)
+    .rd_blocked ()
   );
 
   cqe_async_fifo #(.WIDTH(SD_RX_W), .DEPTH_LOG2(3)) u_rx_fifo (
@@ -645,7 +656,7 @@ module cqe
     .wr_valid   (rx_wr_valid),
     .wr_ready   (rx_wr_ready),
     .wr_data    (rx_wr_data),
-    .wr_blocked (rx_wr_blocked),
+    .wr_blocked (),
     .rd_clk     (clk_core),
     .rd_rst_n   (rst_core_n),
     .rd_flush   (rx_rd_flush),
@@ -669,7 +680,7 @@ module cqe
     .rd_valid   (tx_rd_valid),
     .rd_ready   (tx_rd_ready),
     .rd_data    (tx_rd_data),
-    .rd_blocked (tx_rd_blocked)
+    .rd_blocked ()
   );
 
   // SD FRONT END

@@ -44,6 +44,13 @@ module cqe_context
   output logic [BLOCKS_W-1:0] sd_desc_blocks,
   output logic                sd_desc_write,
 
+  // FIRMWARE READ
+  input  logic                fw_rd_req,
+  output logic                fw_rd_ack,
+  input  logic [TAG_W-1:0]    fw_rd_tag,
+  output logic                fw_rsp_valid,
+  output logic [255:0]        fw_rsp_data,
+
   output logic                busy
 );
 
@@ -128,25 +135,29 @@ module cqe_context
 
   // PORT ARBITRATION
   // Fixed priority: NVMe write, SD queue write, completion read, SD execute
-  // read. A user is masked in the cycle of its acknowledge, when its request
-  // is still high.
+  // read, firmware read. A user is masked in the cycle of its acknowledge,
+  // when its request is still high.
   logic grant_sd_wr;
   logic grant_cpl;
   logic grant_exe;
+  logic grant_fw;
 
   assign grant_sd_wr = sd_wr_req & ~sd_wr_ack & ~nv_wr_valid;
   assign grant_cpl   = cpl_rd_req & ~cpl_rd_ack & ~nv_wr_valid & ~grant_sd_wr;
   assign grant_exe   = exe_rd_req & ~exe_rd_ack & ~nv_wr_valid & ~grant_sd_wr & ~grant_cpl;
+  assign grant_fw    = fw_rd_req & ~fw_rd_ack & ~nv_wr_valid & ~grant_sd_wr & ~grant_cpl & ~grant_exe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sd_wr_ack  <= 1'b0;
       cpl_rd_ack <= 1'b0;
       exe_rd_ack <= 1'b0;
+      fw_rd_ack  <= 1'b0;
     end else begin
       sd_wr_ack  <= grant_sd_wr;
       cpl_rd_ack <= grant_cpl;
       exe_rd_ack <= grant_exe;
+      fw_rd_ack  <= grant_fw;
     end
   end
 
@@ -163,12 +174,15 @@ module cqe_context
                        12'd0, sd_wr_task, 1'b1, sd_wr_write, sd_wr_blocks, sd_wr_lba,
                        64'd0};
 
-  assign bank_ce    = nv_wr_valid | grant_sd_wr | grant_cpl | grant_exe;
+  assign bank_ce    = nv_wr_valid | grant_sd_wr | grant_cpl | grant_exe | grant_fw;
   assign bank_we    = nv_wr_valid | grant_sd_wr;
   assign bank_wdata = nv_wr_valid ? nv_wr_data : sd_wr_data;
 
   always_comb begin
-    bank_addr = {3'd0, exe_rd_task};
+    bank_addr = fw_rd_tag;
+    if (grant_exe) begin
+      bank_addr = {3'd0, exe_rd_task};
+    end
     if (nv_wr_valid) begin
       bank_addr = nv_wr_tag;
     end else if (grant_sd_wr) begin
@@ -192,19 +206,24 @@ module cqe_context
   // READ RESPONSES
   logic [2:0] cpl_pipe;
   logic [2:0] exe_pipe;
+  logic [2:0] fw_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_pipe <= '0;
       exe_pipe <= '0;
+      fw_pipe  <= '0;
     end else begin
       cpl_pipe <= {cpl_pipe[1:0], grant_cpl};
       exe_pipe <= {exe_pipe[1:0], grant_exe};
+      fw_pipe  <= {fw_pipe[1:0], grant_fw};
     end
   end
 
   assign cpl_rsp_valid = cpl_pipe[2];
   assign cpl_rsp_data  = bank_rdata;
+  assign fw_rsp_valid  = fw_pipe[2];
+  assign fw_rsp_data   = bank_rdata;
 
   // SD EXECUTE STAGE
   always_ff @(posedge clk) begin

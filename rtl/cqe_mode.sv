@@ -10,10 +10,17 @@ module cqe_mode
   input  logic                 reg_write,
   input  logic [5:0]           reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]          reg_wdata,      // bits 31:9 are not used by any register
+  input  logic [31:0]          reg_wdata,      // bits 31:11 are not used by any register
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                 reg_done,
   output logic [31:0]          reg_rdata,
+
+  // CONTEXT READ
+  output logic                 ctx_rd_req,
+  input  logic                 ctx_rd_ack,
+  output logic [TAG_W-1:0]     ctx_rd_tag,
+  input  logic                 ctx_rsp_valid,
+  input  logic [255:0]         ctx_rsp_data,
 
   // SD SIDE
   input  logic                 sd_abort_valid,
@@ -178,15 +185,50 @@ module cqe_mode
       REG_STATUS:      read_value = {8'd0, credit_count, active_count, 5'd0, abort_busy, switching, mode_pcie};
       REG_TASK_COUNT:  read_value = task_count;
       REG_ERROR_COUNT: read_value = {drop_count, flash_error_count};
+      REG_CTX_SELECT:  read_value = {21'd0, ctx_dword, ctx_rd_tag};
+      REG_CTX_DATA:    read_value = ctx_data;
       default:         read_value = '0;
     endcase
+  end
+
+  // CONTEXT WINDOW
+  // A write of CTX_SELECT is acknowledged only once the context dword is held,
+  // so the next read of CTX_DATA returns it.
+  logic       ctx_select_write;
+  logic [2:0] ctx_dword;
+  logic [31:0] ctx_data;
+
+  assign ctx_select_write = reg_access_write & (reg_addr == REG_CTX_SELECT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_rd_req <= 1'b0;
+      ctx_rd_tag <= '0;
+      ctx_dword  <= '0;
+    end else begin
+      if (ctx_select_write) begin
+        ctx_rd_req <= 1'b1;
+        ctx_rd_tag <= reg_wdata[TAG_W-1:0];
+        ctx_dword  <= reg_wdata[10:8];
+      end else if (ctx_rd_ack) begin
+        ctx_rd_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_data <= '0;
+    end else if (ctx_rsp_valid) begin
+      ctx_data <= ctx_rsp_data[32*ctx_dword +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_done <= 1'b0;
     end else begin
-      reg_done <= reg_valid;
+      reg_done <= (reg_valid & ~ctx_select_write) | ctx_rsp_valid;
     end
   end
 

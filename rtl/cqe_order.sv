@@ -151,7 +151,8 @@ module cqe_order
   logic                              abort_q_all;
   logic                              abort_q_sd_only;
 
-  // DISPATCH
+  // ROUND-ROBIN STATE
+  logic [DEPTH-1:0]                  disp_last;
   logic [DEPTH-1:0]                  disp_above;
   logic [DEPTH-1:0]                  rel_above;
 
@@ -221,9 +222,7 @@ module cqe_order
   logic [DEPTH-1:0] new_wait;
   logic             new_aborted;
   logic             new_abort_match;
-  logic             alloc_fire;
 
-  assign alloc_fire = alloc_valid;
   assign new_wait = hits & ~released;
   assign new_abort_match = abort_q_valid
                          & (abort_q_all | (abort_q_tag == new_tag))
@@ -249,7 +248,7 @@ module cqe_order
   assign table_fire = split_free & |eligible;
 
   // A task that waits on nothing goes to the splitter in its allocation cycle.
-  assign direct_fire = alloc_fire
+  assign direct_fire = alloc_valid
                      & new_nonzero
                      & ~|new_wait
                      & ~new_aborted
@@ -283,13 +282,16 @@ module cqe_order
   assign disp_valid = table_fire | direct_fire;
   assign disp_slot = table_fire ? encode(disp_onehot) : free_slot;
 
+  // The priority mask is derived from the last pick after the register, to keep the prefix off the pick path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      disp_above <= '0;
+      disp_last <= '0;
     end else if (table_fire) begin
-      disp_above <= prefix_or(disp_onehot) << 1;
+      disp_last <= disp_onehot;
     end
   end
+
+  assign disp_above = prefix_or(disp_last) << 1;
 
   // REQUEST COUNT EVENTS
   logic [DEPTH-1:0][2:0] inc_amount;
@@ -364,7 +366,7 @@ module cqe_order
       count       <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (alloc_fire && free_onehot[i]) begin
+        if (alloc_valid && free_onehot[i]) begin
           valid[i]       <= 1'b1;
           dispatched[i]  <= direct_fire;
           aborted[i]     <= new_aborted;
@@ -403,12 +405,10 @@ module cqe_order
   // Masks of free entries are never read, so they get no reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        if (alloc_fire && free_onehot[i]) begin
-          wait_mask[i][j] <= new_wait[j];
-        end else if (released[j]) begin
-          wait_mask[i][j] <= 1'b0;
-        end
+      if (alloc_valid && free_onehot[i]) begin
+        wait_mask[i] <= new_wait;
+      end else if (rel_fire) begin
+        wait_mask[i] <= wait_mask[i] & ~rel_onehot;
       end
     end
   end
@@ -416,7 +416,7 @@ module cqe_order
   // ENTRY DATA
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_fire && free_onehot[i]) begin
+      if (alloc_valid && free_onehot[i]) begin
         start_lba[i] <= new_start;
         end_low[i]   <= new_end_low;
         tag[i]       <= new_tag;
@@ -433,16 +433,18 @@ module cqe_order
   assign rel_pick = pick(rel_candidates, rel_above);
   assign rel_load = (~rel_valid | rel_ready) & |rel_candidates;
 
+  assign rel_above = prefix_or(rel_onehot) << 1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_valid <= 1'b0;
-      rel_above <= '0;
+      rel_valid  <= 1'b0;
+      rel_onehot <= '0;
     end else begin
       if (~rel_valid | rel_ready) begin
         rel_valid <= |rel_candidates;
       end
       if (rel_load) begin
-        rel_above <= prefix_or(rel_pick) << 1;
+        rel_onehot <= rel_pick;
       end
     end
   end
@@ -467,7 +469,6 @@ module cqe_order
 
   always_ff @(posedge clk) begin
     if (rel_load) begin
-      rel_onehot <= rel_pick;
       rel_tag    <= pick_tag;
       rel_sd     <= pick_sd;
       rel_status <= pick_aborted ? REL_ABORTED : (pick_error ? REL_FLASH : REL_OK);
@@ -491,11 +492,11 @@ module cqe_order
         credits <= credits_next;
       end
       credit_avail <= credits_next != '0;
-      if (credit_take || alloc_fire) begin
-        admitted <= admitted + COUNT_W'(credit_take) - COUNT_W'(alloc_fire);
+      if (credit_take || alloc_valid) begin
+        admitted <= admitted + COUNT_W'(credit_take) - COUNT_W'(alloc_valid);
       end
-      if (alloc_fire || rel_fire) begin
-        active <= active + COUNT_W'(alloc_fire) - COUNT_W'(rel_fire);
+      if (alloc_valid || rel_fire) begin
+        active <= active + COUNT_W'(alloc_valid) - COUNT_W'(rel_fire);
       end
       if (rel_fire) begin
         task_count <= task_count + 32'd1;

@@ -55,6 +55,8 @@ package cqe_pkg;
   parameter logic [5:0] REG_ABORT       = 6'h03;
   parameter logic [5:0] REG_TASK_COUNT  = 6'h04;
   parameter logic [5:0] REG_ERROR_COUNT = 6'h05;
+  parameter logic [5:0] REG_CTX_SELECT  = 6'h06;
+  parameter logic [5:0] REG_CTX_DATA    = 6'h07;
   parameter logic [31:0] ID_VALUE       = 32'h4351_4531;
 
 endpackage

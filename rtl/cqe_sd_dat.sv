@@ -67,6 +67,7 @@ module cqe_sd_dat (
   logic        token_q;                // token on DAT0
   logic [3:0]  token_shift_q;
   logic        busy_q;
+  logic [1:0]  quiet_q;                // own drive may still echo on the receive pins
   logic        hold_valid_q;
   logic [63:0] hold_data_q;
   logic [5:0]  beat_q;                 // beats of the block handed to the crossing
@@ -81,7 +82,8 @@ module cqe_sd_dat (
   end
 
   // LANE CRCS
-  assign receive_start = !receiving_q && !rx_dat_q[0] && receive_enable && !busy_q && !token_q && !checked_q;
+  assign receive_start = !receiving_q && !rx_dat_q[0] && receive_enable && !busy_q && !token_q && !checked_q &&
+                         quiet_q == 2'd0;
   assign crc_load      = send_start || receive_start ||
                          (sending_q && send_count_q <= LAST_CRC) || (receiving_q && receive_count_q <= LAST_CRC);
 
@@ -248,6 +250,16 @@ module cqe_sd_dat (
   always_ff @(posedge clk) begin
     if (receiving_q && receive_count_q == END_BIT) token_shift_q <= token_bits;
     else if (token_q)                              token_shift_q <= {token_shift_q[2:0], 1'b1};
+  end
+
+  // RECEIVE GUARD
+  // Start bits are ignored for two clocks after DAT is released, so the echo
+  // of busy is not taken for the next block. A host that keeps the two-clock
+  // gap after busy is still seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n)           quiet_q <= 2'd0;
+    else if (tx_dat_oe_q) quiet_q <= 2'd2;
+    else if (quiet_q != 2'd0) quiet_q <= quiet_q - 2'd1;
   end
 
   // PIN DRIVERS

@@ -19,6 +19,7 @@ sdc = ["flow/cqe_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
+model = ["views/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
