@@ -1,0 +1,49 @@
+# Build, check and sign-off targets of the cqe block.
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CONFIG := signoff/cqe.toml
+JOBS ?= 8
+KIT := $(FLOW_HOME)/platforms/asap7
+
+RTL := rtl/cqe_pkg.sv $(filter-out rtl/cqe_pkg.sv,$(wildcard rtl/*.sv))
+SIM_MODELS := views/fakeram_256x64.v views/fakeregfile_128x64.v views/fakeregfile_64x64.v \
+  $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all lint bench xcheck ci ci-flow early views signoff clean
+
+all: ci
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module cqe $(RTL) $(SIM_MODELS)
+
+bench:
+	signoff run $(CONFIG) --only design,bench -j $(JOBS) --out build/signoff/bench
+
+xcheck:
+	scripts/xcheck.sh
+
+# CONTINUOUS INTEGRATION
+# Lock, design, bench and mutants, the flow through global placement with the
+# early sign-off run on the placed database, and the project's own checks.
+ci: check-views xcheck
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	$(MAKE) ci-flow
+
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# SIGN-OFF
+# Every stage to GDS, then the whole command and the project's own scripts.
+signoff: final
+	signoff run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*
