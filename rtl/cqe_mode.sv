@@ -173,6 +173,9 @@ module cqe_mode
   end
 
   // REGISTER READ
+  logic        ctx_select_write;
+  logic [2:0]  ctx_dword;
+  logic [31:0] ctx_data;
   logic        abort_busy;
   logic [31:0] read_value;
 
@@ -194,9 +197,6 @@ module cqe_mode
   // CONTEXT WINDOW
   // A write of CTX_SELECT is acknowledged only once the context dword is held,
   // so the next read of CTX_DATA returns it.
-  logic       ctx_select_write;
-  logic [2:0] ctx_dword;
-  logic [31:0] ctx_data;
 
   assign ctx_select_write = reg_access_write & (reg_addr == REG_CTX_SELECT);
 

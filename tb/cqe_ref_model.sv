@@ -165,6 +165,12 @@ package cqe_ref_model;
     if (found < 0) begin
       $sformat(last_error, "request %h on port %0d (address %h index %0d tag %0d slot %0d write %0d sd %0d) belongs to no active task",
                word, port, address, index, tag, slot, word[40], word[41]);
+      foreach (tasks[i]) begin
+        cqe_task t = tasks[i];
+        if (t.legal && t.lba + 40'(index) == address)
+          last_error = {last_error, $sformatf("; task %0d lba %h blocks %0d write %0d tag %0d slot %0d requested %h completed %h finished %0d reported %0d",
+                                              t.id, t.lba, t.blocks, t.write, t.tag, t.slot, t.requested, t.completed, t.finished, t.reported)};
+      end
       return -1;
     end
     begin

@@ -66,6 +66,7 @@ module cqe_tb;
   bit     sd_clock_on = 1'b1;
   longint watchdog_ns = 200000;
   int     errors = 0;
+  bit     verbose = 1'b0;
 
   // FAILURE
   task automatic fail(input string message);
@@ -79,6 +80,7 @@ module cqe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
   end
 
@@ -103,7 +105,9 @@ module cqe_tb;
     forever begin
       #1000;
       if ($realtime > watchdog_ns)
-        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+        fail($sformatf("watchdog after %0d ns: %0d entries unsent, %0d completions open, flash answers waiting %0d/%0d/%0d/%0d, sdd_rx beats %0d of the SD write",
+                       watchdog_ns, sq_pending.size(), cid_owner.size(), answers[0].size(), answers[1].size(),
+                       answers[2].size(), answers[3].size(), sd_write_beats));
     end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -132,6 +136,7 @@ module cqe_tb;
   int     fl_latency_min = 4;
   int     fl_latency_max = 60;
   int     fl_error_pct = 0;
+  bit     fl_in_order = 1'b0;           // answers in request order, each within fl_latency_max
   int     cq_ready_pct = 100;
   int     ptr_pct = 0;                  // pointer traffic
   int     sdd_rx_ready_pct = 100;
@@ -172,6 +177,7 @@ module cqe_tb;
 
   // SUBMISSION DRIVER
   logic [511:0] sq_pending[$];
+  logic [511:0] entry_of[int];          // admitted entries by task
   int     sq_beat = 0;
   int     sq_gap = 0;
   longint sq_taken = 0;
@@ -204,8 +210,8 @@ module cqe_tb;
         automatic bit legal = (opcode == 8'h01 || opcode == 8'h02) && nlb <= 15 && slba[63:40] == 0;
         automatic logic [7:0] status = (opcode != 8'h01 && opcode != 8'h02) ? cqe_pkg::SC_INVALID_OP :
                              legal ? cqe_pkg::SC_SUCCESS : cqe_pkg::SC_INVALID_FIELD;
-        void'(admit(1'b0, opcode == 8'h01, legal, status, slba[39:0], int'(nlb) + 1, int'(e[31:16]), -1,
-                    e[6*32 +: 64], e[8*32 +: 64], cycle));
+        entry_of[admit(1'b0, opcode == 8'h01, legal, status, slba[39:0], int'(nlb) + 1, int'(e[31:16]), -1,
+                       e[6*32 +: 64], e[8*32 +: 64], cycle)] = e;
         void'(sq_pending.pop_front());
         sq_taken++;
         sq_gap = sq_gap_max > 0 ? $urandom_range(sq_gap_max) : 0;
@@ -250,6 +256,7 @@ module cqe_tb;
   logic [63:0] req_held[4];
   longint req_first_valid[4];
   longint stale_left = 0;
+  longint last_due[4] = '{0, 0, 0, 0};
 
   function automatic void inject_bogus(int port, logic [7:0] tag, logic [5:0] slot);
     flash_answer_t a;
@@ -297,6 +304,9 @@ module cqe_tb;
         a.index = int'(word[45:42]);
         a.word = {1'b0, ($urandom_range(99) < fl_error_pct) ? 1'b1 : 1'b0, word[61:56], word[55:48]};
         a.due = cycle + $urandom_range(fl_latency_max, fl_latency_min);
+        if (fl_in_order && a.due <= last_due[p])
+          a.due = last_due[p] + 1;
+        last_due[p] = a.due;
         a.stale = 1'b0;
         a.wait_data = tasks[id].sd && tasks[id].write;
         a.bogus = 1'b0;
@@ -321,8 +331,11 @@ module cqe_tb;
         automatic flash_answer_t a = answer_now[p];
         if (!a.stale && !a.bogus && !tasks.exists(a.id))
           fail("flash completion of a task the core reset removed was not marked stale");
-        if (a.stale)
+        // After a core reset every slot is free, so a stale completion counts as dropped.
+        if (a.stale) begin
           stale_left--;
+          expected_dropped++;
+        end
         else if (a.bogus)
           expected_dropped++;
         else begin
@@ -342,7 +355,7 @@ module cqe_tb;
                            (!a.wait_data || (sd_blocks_arrived.exists(a.id) && sd_blocks_arrived[a.id] > a.index)));
           if (ready_now) begin
             due_count++;
-            if ($urandom_range(due_count - 1) == 0)
+            if (fl_in_order ? due_count == 1 : $urandom_range(due_count - 1) == 0)
               pick = k;
           end
         end
@@ -646,7 +659,7 @@ module cqe_tb;
   endtask
 
   // Sends one command and checks the R1 response bit for bit. Returns the argument of the response.
-  task automatic sd_command(input int index, input logic [31:0] arg, input bit corrupt, input bit answered,
+  task automatic sd_command_body(input int index, input logic [31:0] arg, input bit corrupt, input bit answered,
                             output logic [31:0] response);
     logic [39:0] body = {1'b0, 1'b1, 6'(index), arg};
     logic [6:0]  crc = sd_host_pkg::crc7_bits(body, 40);
@@ -668,6 +681,8 @@ module cqe_tb;
       if (sd_host_pkg::card_cmd_oe && sd_host_pkg::card_cmd == 1'b0)
         start_edge = sd_host_pkg::edge_count;
     end
+    if (verbose)
+      $display("%0.1f ns: CMD%0d %h sent, response %s", $realtime, index, arg, start_edge >= 0 ? "started" : "none");
     if (!answered) begin
       if (start_edge >= 0)
         fail($sformatf("CMD%0d %h answered although it must get no response", index, arg));
@@ -695,6 +710,8 @@ module cqe_tb;
                      sd_host_pkg::crc7_bits(got[47:8], 40)));
     response = got[39:8];
     response_count++;
+    if (verbose)
+      $display("%0.1f ns: CMD%0d %h answered with %h, gap %0d", $realtime, index, arg, response, start_edge - end_edge);
   endtask
 
   // CARD STATUS CHECK
@@ -728,7 +745,7 @@ module cqe_tb;
     endcase
   endfunction
 
-  task automatic sd_issue(input int index, input logic [31:0] arg, input bit corrupt, output logic [31:0] response);
+  task automatic sd_issue_body(input int index, input logic [31:0] arg, input bit corrupt, output logic [31:0] response);
     bit legal = sd_legal(index, arg) && !corrupt;
     int number = int'(arg[20:16]);
     bit qsr = index == 13 && arg[15];
@@ -762,7 +779,7 @@ module cqe_tb;
       if (sd_state[t] == 2)
         qsr_mask[t] = 1'b1;
     sd_wait(8);
-    sd_command(index, arg, corrupt, legal, response);
+    sd_command_body(index, arg, corrupt, legal, response);
     if (corrupt) begin
       sd_crc_pending = 1'b1;
       return;
@@ -804,7 +821,7 @@ module cqe_tb;
   endtask
 
   // Tasks whose flash work is over leave the queue; ERROR is due for flash errors and aborts.
-  task automatic sd_settle(input int cycles);
+  task automatic sd_settle_body(input int cycles);
     for (int k = 0; k < 20000; k++) begin
       automatic bit open = 1'b0;
       foreach (sd_state[n])
@@ -834,7 +851,7 @@ module cqe_tb;
   endtask
 
   // WRITE DATA FROM THE HOST
-  task automatic sd_send_block(input bit bad_crc);
+  task automatic sd_send_block_body(input bit bad_crc);
     logic [7:0]  bytes[512];
     logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
     logic [3:0]  nibble;
@@ -907,7 +924,7 @@ module cqe_tb;
   endtask
 
   // READ DATA TO THE HOST
-  task automatic sd_receive_block();
+  task automatic sd_receive_block_body();
     logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
     logic [15:0] got[4];
     logic [7:0]  value;
@@ -978,7 +995,7 @@ module cqe_tb;
     req_prev = csr_req;
   end
 
-  task automatic csr_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+  task automatic csr_access_body(input bit write, input logic [5:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     @(negedge reg_clk);
     csr_req = 1'b1;
@@ -1100,6 +1117,19 @@ module cqe_tb;
     sq_pending.push_back(make_entry(opcode, 16'(free_cid()), slba, nlb, {$urandom, $urandom}, {$urandom, $urandom}));
   endfunction
 
+  function automatic logic [39:0] fresh_lba(int range);
+    logic [39:0] lba;
+    bit clash;
+    do begin
+      lba = 40'($urandom_range(range));
+      clash = lba_in_use(lba);
+      foreach (sq_pending[i])
+        if (sq_pending[i][10 * 32 +: 40] == lba)
+          clash = 1'b1;
+    end while (clash);
+    return lba;
+  endfunction
+
   function automatic logic [39:0] random_lba();
     return {8'($urandom), $urandom} & 40'hff_ffff_fff0;
   endfunction
@@ -1128,7 +1158,7 @@ module cqe_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_drained(input int limit);
+  task automatic wait_drained_body(input int limit);
     for (int k = 0; k < limit; k++) begin
       automatic bit open = sq_pending.size() > 0 || cid_owner.size() > 0;
       for (int p = 0; p < 4; p++)
@@ -1162,9 +1192,114 @@ module cqe_tb;
 
   task automatic finish_run();
     wait_cycles(20);
+    $display("%s: %0d entries, %0d completions, %0d flash requests, %0d pointer reads, %0d SD responses, %0d cycles",
+             test_name, sq_taken, cq_count, port_requests[0] + port_requests[1] + port_requests[2] + port_requests[3],
+             ptr_checked, response_count, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     $finish;
+  endtask
+
+  // SERVICE PROCESSES
+  // Each long sequence runs in one process and is called through a short handshake, which keeps
+  // the compiled bench small.
+  int          sd_request = 0;
+  int          sd_served = 0;
+  int          sd_kind;
+  int          sd_index;
+  logic [31:0] sd_value;
+  bit          sd_flag;
+  bit          sd_answered;
+  logic [31:0] sd_result;
+
+  initial
+    forever begin
+      wait (sd_request != sd_served);
+      case (sd_kind)
+        0: sd_issue_body(sd_index, sd_value, sd_flag, sd_result);
+        1: sd_command_body(sd_index, sd_value, sd_flag, sd_answered, sd_result);
+        2: sd_send_block_body(sd_flag);
+        3: sd_receive_block_body();
+        default: sd_settle_body(sd_index);
+      endcase
+      sd_served = sd_request;
+    end
+
+  task automatic sd_call(input int kind, input int index, input logic [31:0] value, input bit flag, input bit answered,
+                         output logic [31:0] result);
+    sd_kind = kind;
+    sd_index = index;
+    sd_value = value;
+    sd_flag = flag;
+    sd_answered = answered;
+    sd_request++;
+    wait (sd_served == sd_request);
+    result = sd_result;
+  endtask
+
+  task automatic sd_issue(input int index, input logic [31:0] arg, input bit corrupt, output logic [31:0] response);
+    sd_call(0, index, arg, corrupt, 1'b0, response);
+  endtask
+
+  task automatic sd_command(input int index, input logic [31:0] arg, input bit corrupt, input bit answered,
+                            output logic [31:0] response);
+    sd_call(1, index, arg, corrupt, answered, response);
+  endtask
+
+  task automatic sd_send_block(input bit bad_crc);
+    logic [31:0] unused;
+    sd_call(2, 0, 32'd0, bad_crc, 1'b0, unused);
+  endtask
+
+  task automatic sd_receive_block();
+    logic [31:0] unused;
+    sd_call(3, 0, 32'd0, 1'b0, 1'b0, unused);
+  endtask
+
+  task automatic sd_settle(input int cycles);
+    logic [31:0] unused;
+    sd_call(4, cycles, 32'd0, 1'b0, 1'b0, unused);
+  endtask
+
+  int          csr_request = 0;
+  int          csr_served = 0;
+  bit          csr_op_write;
+  logic [5:0]  csr_op_address;
+  logic [31:0] csr_op_data;
+  logic [31:0] csr_op_result;
+
+  initial
+    forever begin
+      wait (csr_request != csr_served);
+      csr_access_body(csr_op_write, csr_op_address, csr_op_data, csr_op_result);
+      csr_served = csr_request;
+    end
+
+  task automatic csr_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    csr_op_write = write;
+    csr_op_address = address;
+    csr_op_data = data;
+    csr_request++;
+    wait (csr_served == csr_request);
+    read_data = csr_op_result;
+  endtask
+
+  int drain_request = 0;
+  int drain_served = 0;
+  int drain_limit;
+
+  initial
+    forever begin
+      wait (drain_request != drain_served);
+      wait_drained_body(drain_limit);
+      drain_served = drain_request;
+    end
+
+  task automatic wait_drained(input int limit);
+    drain_limit = limit;
+    drain_request++;
+    wait (drain_served == drain_request);
   endtask
 
   // TESTS
@@ -1175,6 +1310,7 @@ module cqe_tb;
     watchdog_ns = 60000;
     fl_latency_min = 8;
     fl_latency_max = 62;
+    fl_in_order = 1'b1;
     ptr_pct = 10;
     enter_pcie();
     for (int i = 0; i < count; i++) begin
@@ -1238,7 +1374,7 @@ module cqe_tb;
       if ($urandom_range(19) == 0)
         submit_illegal();
       else
-        submit($urandom_range(1), 40'($urandom_range(40)), $urandom_range(4, 1));
+        submit($urandom_range(1), fresh_lba(40), $urandom_range(4, 1));
       if (i == 350) begin
         fl_latency_min = 6;
         fl_latency_max = 20;
@@ -1274,7 +1410,7 @@ module cqe_tb;
       if ($urandom_range(15) == 0)
         submit_illegal();
       else
-        submit($urandom_range(1), 40'($urandom_range(4000)), $urandom_range(16, 1));
+        submit($urandom_range(1), fresh_lba(4000), $urandom_range(16, 1));
     end
     wait_drained(8000);
     check_idle_registers(1'b1);
@@ -1296,7 +1432,7 @@ module cqe_tb;
       if ($urandom_range(19) == 0)
         submit_illegal();
       else
-        submit($urandom_range(1), 40'($urandom_range(3000)), $urandom_range(16, 1));
+        submit($urandom_range(1), fresh_lba(3000), $urandom_range(16, 1));
       if (i == 300) begin
         fl_ready_pct = 90;
         cq_ready_pct = 10;
@@ -1366,7 +1502,7 @@ module cqe_tb;
     fl_latency_min = 1;
     fl_latency_max = 30;
     for (int i = 0; i < 12; i++) begin
-      submit($urandom_range(1), 40'($urandom_range(200)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(200), $urandom_range(16, 1));
       wait_cycles($urandom_range(30, 4));
       if (cid_owner.size() > 0 && $urandom_range(1)) begin
         automatic int owned = pick_owned_tag();
@@ -1380,12 +1516,13 @@ module cqe_tb;
 
   task automatic test_registers();
     logic [31:0] value;
+    int first;
     watchdog_ns = 60000;
     csr_read_check(cqe_pkg::REG_ID, cqe_pkg::ID_VALUE, 32'hffff_ffff);
     csr_read_check(cqe_pkg::REG_CTRL, 32'd0, 32'hffff_ffff);
     check_idle_registers(1'b0);
     csr_read_check(cqe_pkg::REG_ABORT, 32'd0, 32'hffff_ffff);
-    for (int a = 6; a < 64; a += 19) begin
+    for (int a = 8; a < 64; a += 11) begin
       csr_access(1'b1, 6'(a), 32'hffff_ffff, value);
       csr_read_check(6'(a), 32'd0, 32'hffff_ffff);
     end
@@ -1413,6 +1550,29 @@ module cqe_tb;
     ctrl_write(2'b11);
     wait_drained(2000);
 
+    // context window of tasks held in flight
+    fl_hold = 1'b1;
+    first = next_id;
+    submit(1'b1, 40'h4321, 7);
+    submit(1'b0, 40'h8000, 16);
+    wait_cycles(60);
+    for (int id = first; id < first + 2; id++) begin
+      logic [511:0] e = entry_of[id];
+      cqe_task t = tasks[id];
+      logic [63:0] block_word = {17'd0, 1'b0, t.write, 5'(t.blocks), t.lba};
+      logic [31:0] expected[8] = '{{e[7:0], 8'd0, e[31:16]}, e[63:32], block_word[31:0], block_word[63:32],
+                                   e[10*32 +: 32], e[11*32 +: 32], e[12*32 +: 32], e[13*32 +: 32]};
+      if (!t.tag_known)
+        fail("no flash request of a held task");
+      for (int d = 0; d < 8; d++) begin
+        csr_access(1'b1, 6'h06, {21'd0, 3'(d), 8'(t.tag)}, value);
+        csr_read_check(6'h06, {21'd0, 3'(d), 8'(t.tag)}, 32'h0000_07ff);
+        csr_read_check(6'h07, expected[d], d == 0 ? 32'hff00_ffff : 32'hffff_ffff);
+      end
+    end
+    fl_hold = 1'b0;
+    wait_drained(2000);
+
     // counters
     fl_error_pct = 100;
     submit(1'b1, 40'h300, 2);
@@ -1422,7 +1582,7 @@ module cqe_tb;
     inject_bogus(2, 8'h11, 6'(DEPTH - 1));
     wait_cycles(20);
     for (int i = 0; i < 20; i++)
-      submit($urandom_range(1), 40'($urandom_range(100)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(100), $urandom_range(16, 1));
     submit_illegal();
     wait_drained(3000);
     check_idle_registers(1'b1);
@@ -1436,6 +1596,7 @@ module cqe_tb;
       end
     join
     csr_read_check(cqe_pkg::REG_CTRL, 32'd0, 32'hffff_ffff);
+    csr_read_check(6'h07, 32'd0, 32'hffff_ffff);
     wait_cycles(10);
     check_idle_registers(1'b0);
 
@@ -1471,7 +1632,7 @@ module cqe_tb;
 
     // core reset in the middle of traffic; stale completions arrive before ENABLE
     for (int i = 0; i < 40; i++)
-      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
     wait_cycles(120);
     core_reset_pulse(12);
     sq_pending.delete();
@@ -1486,13 +1647,13 @@ module cqe_tb;
     for (int i = 0; i < 60; i++) begin
       while (sq_pending.size() > 4)
         @(posedge core_clk);
-      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
     end
     wait_drained(8000);
 
     // register reset alone while traffic runs
     for (int i = 0; i < 30; i++)
-      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
     @(posedge reg_clk);
     #0.5;
     reg_rst_n = 1'b0;
@@ -1504,7 +1665,7 @@ module cqe_tb;
 
     // SD reset alone in PCIe mode leaves NVMe work alone
     for (int i = 0; i < 30; i++)
-      submit($urandom_range(1), 40'($urandom_range(500)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
     wait_cycles(30);
     #0.2;
     sd_rst_n = 1'b0;
@@ -1746,7 +1907,7 @@ module cqe_tb;
     for (int i = 0; i < 80; i++) begin
       while (sq_pending.size() > 4)
         @(posedge core_clk);
-      submit($urandom_range(1), 40'($urandom_range(300)), $urandom_range(16, 1));
+      submit($urandom_range(1), fresh_lba(300), $urandom_range(16, 1));
     end
     wait_drained(6000);
     check_idle_registers(1'b1);

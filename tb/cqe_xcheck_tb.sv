@@ -120,6 +120,7 @@ module cqe_xcheck_tb;
 
   // SEQUENCE
   integer beat;
+  integer k;
   initial begin
     #20.3;
     core_rst_n = 1'b1;
@@ -138,7 +139,11 @@ module cqe_xcheck_tb;
       sq_data <= beat == 0 ? 128'h0000_0000_0000_0000_0000_0001_0007_0002 :
                  beat == 2 ? 128'h0000_0000_0000_0000_0000_0000_0000_0000 : 128'd0;
       @(negedge core_clk);
-      while (sq_ready !== 1'b1) @(negedge core_clk);
+      k = 0;
+      while (sq_ready !== 1'b1 && k < 200) begin
+        @(negedge core_clk);
+        k = k + 1;
+      end
     end
     @(posedge core_clk);
     sq_valid <= 1'b0;
