@@ -39,7 +39,6 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_CANONICALIZE_TCL = $(CQE_FLOW_DIR)/synth_clock_gates.tcl
-export CQE_CLOCK_GATE_MIN_BITS = 4
 
 # FLOORPLAN
 # The core is sized in floorplan.tcl from the synthesized area; these values only seed the first outline.
@@ -53,10 +52,13 @@ export CQE_CHANNEL = 8
 export CQE_PHY_KEEPOUT = 5
 export FLOORPLAN_CANDIDATE ?= rows
 export FOOTPRINT_TCL = $(CQE_FLOW_DIR)/floorplan.tcl
+# The pin placer of the place stage would run again on the fixed pins unless it still sees FOOTPRINT_TCL.
+export KEEP_VARS = 1
 export POST_FLOORPLAN_TCL = $(CQE_FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(CQE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CQE_FLOW_DIR)/pdn_post.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

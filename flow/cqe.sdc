@@ -129,12 +129,16 @@ set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # The reset pins are asynchronous. Each reaches its own reset synchronizer, and sd_rst_n also forces the
-# PHY transmit enables off through gates. Each path is bounded by one period of its domain, without a hold check.
-set_max_delay $core_period -from [get_ports core_rst_n] ;# asynchronous reset pin
+# PHY transmit enables off through gates. Each is launched by its own domain's clock and bounded by one
+# period of that clock, without a hold check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock sd_clk [get_ports sd_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] ;# asynchronous reset pin
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous reset pin
-set_max_delay $sd_period -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
+set_max_delay -ignore_clock_latency $sd_period -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
 set_false_path -hold -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
-set_max_delay $reg_period -from [get_ports reg_rst_n] ;# asynchronous reset pin
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] ;# asynchronous reset pin
 set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous reset pin
 
 # scan_mode also forces the transmit enables off, but it is held by case analysis in every mode and needs no bound.

@@ -181,6 +181,10 @@ foreach row [$block getRows] {
   }
 }
 
+# The global placer does not read rows, so a hard blockage keeps it out of the keep-out as well.
+odb::dbBlockage_create $block [expr {round($keep_x0 * $dbu)}] [expr {round($keep_y0 * $dbu)}] \
+  [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}]
+
 # CHANNEL BLOCKAGES
 # Soft blockages keep the global placer's logic out of the pin channels, which stay free for the
 # SRAM input and output flops and their hold buffers.
@@ -224,7 +228,7 @@ set_io_pin_constraint -pin_names [ports_matching {csr_* scan_* core_clk reg_clk 
   -region "top:[join $north_range -]"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
-# Pins stay where they are: the place stage runs the pin placer again and leaves only fixed pins alone.
+# Pins stay where the floorplan put them: KEEP_VARS keeps FOOTPRINT_TCL set, so the place stage copies them.
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     $bpin setPlacementStatus LOCKED

@@ -1,6 +1,6 @@
 # ORFS flow of cqe, included by the top Makefile.
 FLOW_BUILD ?= build/flow
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= $(FLOORPLAN_CANDIDATE)
 FLOORPLAN_CANDIDATE ?= rows
 NUM_CORES ?= 4
 
@@ -40,9 +40,14 @@ final:
 check-views:
 	python3 scripts/check_views.py
 
-check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
-	  -db $(FLOW_RESULTS)/3_place.odb -config flow/config.mk
+$(FLOW_RESULTS)/3_3_place_gp.odb:
+	$(ORFS_MAKE) $(abspath $@)
+
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE) \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 flow-clean:
 	$(ORFS_MAKE) clean_all

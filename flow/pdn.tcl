@@ -17,7 +17,6 @@ set vdda [$block findNet VDDA]
 set vdda_pin [odb::dbBTerm_create $vdda VDDA]
 $vdda_pin setSigType POWER
 $vdda_pin setIoType INOUT
-set vdda_obstructions {}
 foreach geometry [[$phy_inst findITerm VDDA] getGeometries] {
   lassign $geometry layer box
   if {[$layer getName] ne "M9"} {
@@ -27,8 +26,8 @@ foreach geometry [[$phy_inst findITerm VDDA] getGeometries] {
   odb::dbBox_create $pin_shape $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   $pin_shape setPlacementStatus FIRM
   set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
-  lappend vdda_obstructions [odb::dbObstruction_create $block $m9 [expr {[$box xMin] - $clearance}] \
-    [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  odb::dbObstruction_create $block $m9 [expr {[$box xMin] - $clearance}] \
+    [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
 }
 
 # CORE GRID
@@ -46,9 +45,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays between the upper straps break the cut spacing rules (V6, V8).
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The core M5 straps cross the SRAMs' M4 supply pins.
@@ -59,10 +58,6 @@ add_pdn_connect -grid srams -layers {M4 M5}
 # PHY GRID
 # The PHY's VDD and VSS run on M6 across it; the core M7 straps over it land on them.
 define_pdn_grid -name phy -voltage_domains CORE -macro -cells sdphy -halo {0 0 0 0}
-add_pdn_connect -grid phy -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid phy -layers {M6 M7} -cut_pitch 0.078
 
-pdngen
-
-foreach obstruction $vdda_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
+# The flow runs pdngen once after this script; a second call in the same session never ends.

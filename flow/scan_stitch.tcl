@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc scan_flops_of {clock} {
   set found {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if {[string match SDF* [[$inst getMaster] getName]]} {
       lappend found $inst
     }

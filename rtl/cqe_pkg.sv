@@ -2,7 +2,7 @@
 package cqe_pkg;
 
   // TABLE SIZES
-  parameter int ORDER_DEPTH = 22;       // ordering-table entries, 19 to 64
+  parameter int ORDER_DEPTH = 35;       // ordering-table entries, 19 to 64
   parameter int SLOT_W      = 6;        // slot field in request and completion words
   parameter int TAG_W       = 8;
   parameter int TAGS        = 256;
@@ -41,7 +41,7 @@ package cqe_pkg;
   // SD CROSSING WORDS
   parameter int SD_CMD_W    = 56;
   parameter int SD_STATUS_W = 8;
-  parameter int SD_RX_W     = 65;
+  parameter int SD_RX_W     = 66;       // data, CRC error, padding
   parameter int SD_TX_W     = 64;
   parameter logic [1:0] SD_OP_QUEUE     = 2'd0;
   parameter logic [1:0] SD_OP_EXECUTE   = 2'd1;

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/cqe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cqe/base/6_final.odb"
-gds = "build/flow/results/asap7/cqe/base/6_final.gds"
+synth = "build/flow/results/asap7/cqe/rows/1_2_yosys.v"
+odb = "build/flow/results/asap7/cqe/rows/6_final.odb"
+gds = "build/flow/results/asap7/cqe/rows/6_final.gds"
 
 # MODES
 [[mode]]
@@ -49,5 +49,5 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # FAULTS
 [[fault]]
 patch = "tests/faults/sdphy_pin_off_edge.patch"
-command = "python3 scripts/check_views.py"
+command = "make check-views"
 says = "off the boundary"

@@ -1,0 +1,8 @@
+# VDDA CLEARANCE
+# The M9 obstructions around the VDDA pin only steered pdngen away from it.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M9"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
