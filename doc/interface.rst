@@ -251,10 +251,20 @@ SD data port (west, ``core_clk``)
 A beat holds eight bytes, byte 0 in bits 7:0. A 4 KiB block is 512 beats and eight
 SD blocks of 512 bytes. Data of a task moves in block order. The flash request of
 an SD write can be issued before its data; the DMA neighbor holds it until the data
-arrive. When an SD write transfer is cut off, the engine sends the rest of its
-beats with ``sdd_rx_abort`` high and data zero, so that each request can complete
-without programming. During a switch to PCIe the engine takes and drops every
-``sdd_tx`` beat.
+arrive. The flash side completes a read request of an SD task only after the
+request's data have been delivered on ``sdd_tx``.
+
+Every SD write transfer gives exactly ``blocks`` x 512 beats on ``sdd_rx``. When the
+transfer is cut off, the engine sends the rest of its beats with ``sdd_rx_abort``
+high and data zero, so that each request can complete without programming. This
+happens at once when the task is aborted (``CMD43``, register ``ABORT``, SD reset or
+switch), and the data that the host still sends for the task are discarded. The
+beats of the next write transfer follow and are never discarded.
+
+When the SD read task whose data are in transfer is aborted, the engine takes and
+drops every ``sdd_tx`` beat until the task has retired, so no data of it reach the
+host at the start of the next read. During a switch to PCIe the engine takes and
+drops every ``sdd_tx`` beat.
 
 A 4 KiB block that holds a beat flagged ``sdd_rx_error`` must not be programmed. The
 DMA neighbor completes its flash request with the error bit set, so the task ends
@@ -355,7 +365,14 @@ mode) or from ``CMD43`` (SD mode). For each active task it names, the engine:
 An abort that names no active task has no effect. A task waiting on an aborted task
 is released when the aborted task retires. An abort and the last completion of the
 same task in one cycle: the completion is taken first, so the task finishes with
-its own status.
+its own status. The data transfer of an aborted SD task ends on the SD data port
+as described in that section.
+
+When the SD front end stops a write transfer early (on ``CMD43``, or on the status
+update of a task aborted through ``ABORT``), it pads the rest of the transfer
+internally at up to one beat per ``sd_clk`` cycle (8192 beats at most). A write
+task executed before the padding is done finds DAT0 held low (busy) until it is,
+and the host must wait for DAT0 to go high before it sends the first block.
 
 Writing ``CTRL.PCIE`` starts the switch from SD bus to PCIe. The engine stops
 taking SD commands from the crossing, drops SD status updates, aborts every SD task

@@ -68,21 +68,31 @@ module cqe_async_fifo #(
     .clk (rd_clk), .rst_n (rd_rst_n), .d (wr_gray_q), .q (rd_far_gray)
   );
 
-  cqe_sync #(.WIDTH(2)) u_wr_handshake_sync (
-    .clk (rd_clk), .rst_n (rd_rst_n), .d ({wr_state_q[1], wr_ack_q}), .q ({rd_far_req, rd_far_ack})
+  // The acknowledge synchronizers keep running through the own reset, so that a
+  // side entering reset still sees whether the far side's last acknowledge is up.
+  cqe_sync u_wr_request_sync (
+    .clk (rd_clk), .rst_n (rd_rst_n), .d (wr_state_q[1]), .q (rd_far_req)
+  );
+
+  cqe_sync u_wr_ack_sync (
+    .clk (rd_clk), .rst_n (1'b1), .d (wr_ack_q), .q (rd_far_ack)
   );
 
   cqe_sync #(.WIDTH(PTR_W)) u_rd_gray_sync (
     .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_gray_q), .q (wr_far_gray)
   );
 
-  cqe_sync #(.WIDTH(2)) u_rd_handshake_sync (
-    .clk (wr_clk), .rst_n (wr_rst_n), .d ({rd_state_q[1], rd_ack_q}), .q ({wr_far_req, wr_far_ack})
+  cqe_sync u_rd_request_sync (
+    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_state_q[1]), .q (wr_far_req)
+  );
+
+  cqe_sync u_rd_ack_sync (
+    .clk (wr_clk), .rst_n (1'b1), .d (rd_ack_q), .q (wr_far_ack)
   );
 
   // WRITE HANDSHAKE
-  // Synchronizer outputs are held low by the own reset, so nothing is read from
-  // them until two cycles after its release.
+  // The request synchronizer is held low by the own reset, and no synchronizer
+  // output is read until two cycles after the release.
   assign wr_trust    = wr_settle_q[1];
   assign wr_see_ack  = wr_trust && wr_far_ack;
   assign wr_see_req  = wr_trust && wr_far_req;
@@ -103,15 +113,17 @@ module cqe_async_fifo #(
     endcase
   end
 
-  // A reset raises the request at once, except while the previous acknowledge
-  // is still high: it is raised again once that acknowledge has fallen.
+  // A reset raises the request at once, except while a release is waiting for the
+  // far acknowledge to fall. The acknowledge is read from its synchronizer, which
+  // the own reset leaves running, so an unknown state at power-up settles.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_settle_q  <= 2'b00;
       wr_ack_q     <= 1'b0;
       wr_blocked_q <= 1'b1;
-      if (wr_state_q == RELEASE) begin
+      if (wr_state_q == RELEASE && wr_far_ack) begin
         wr_pending_q <= 1'b1;
+        wr_state_q   <= RELEASE;
       end else begin
         wr_pending_q <= 1'b0;
         wr_state_q   <= REQUEST;
@@ -189,8 +201,9 @@ module cqe_async_fifo #(
       rd_settle_q  <= 2'b00;
       rd_ack_q     <= 1'b0;
       rd_blocked_q <= 1'b1;
-      if (rd_state_q == RELEASE) begin
+      if (rd_state_q == RELEASE && rd_far_ack) begin
         rd_pending_q <= 1'b1;
+        rd_state_q   <= RELEASE;
       end else begin
         rd_pending_q <= 1'b0;
         rd_state_q   <= REQUEST;

@@ -246,6 +246,44 @@ module cqe_sd
     end
   end
 
+  // WRITE PADDING
+  // A write transfer that is cut short is padded to its full length with
+  // zero beats flagged in bit 65, so the core side sees exactly blocks x 512
+  // beats of every write transfer. A write started during padding holds
+  // DAT0 busy until the padding has entered the crossing.
+  logic [13:0] receive_left_q;         // beats of the write transfer not yet in the crossing
+  logic [14:0] pad_left_q;
+  logic        padding, write_stop, receive_push, pad_push;
+  logic        dat_rxd_valid, dat_rxd_ready;
+  logic [64:0] dat_rxd_data;
+
+  assign padding      = pad_left_q != 15'd0;
+  assign write_stop   = transfer_stop && !transfer_read_q;
+  assign receive_push = dat_rxd_valid && dat_rxd_ready;
+  assign pad_push     = padding && rxd_ready;
+
+  always_ff @(posedge clk_sd) begin
+    if (!rst_sd_n) begin
+      receive_left_q <= 14'd0;
+      pad_left_q     <= 15'd0;
+    end else begin
+      if (write_stop) begin
+        receive_left_q <= 14'd0;
+      end else if (accept && is_write) begin
+        receive_left_q <= {task_blocks_q[arg_task], 9'd0};
+      end else if (receive_push) begin
+        receive_left_q <= receive_left_q - 14'd1;
+      end
+      if (write_stop || pad_push) begin
+        pad_left_q <= pad_left_q - 15'(pad_push) + (write_stop ? 15'(receive_left_q - 14'(receive_push)) : 15'd0);
+      end
+    end
+  end
+
+  assign rxd_valid     = padding || dat_rxd_valid;
+  assign rxd_data      = padding ? {1'b1, 65'd0} : {1'b0, dat_rxd_data};
+  assign dat_rxd_ready = rxd_ready && !padding;
+
   cqe_sd_dat u_dat (
     .clk            (clk_sd),
     .rst_n          (rst_sd_n),
@@ -253,15 +291,16 @@ module cqe_sd
     .tx_dat         (tx_dat),
     .tx_dat_oe      (tx_dat_oe),
     .send_enable    (transfer_q && transfer_read_q && !response_busy),
-    .receive_enable (transfer_q && !transfer_read_q),
+    .receive_enable (transfer_q && !transfer_read_q && !padding),
+    .receive_hold   (transfer_q && !transfer_read_q && padding),
     .stop           (transfer_stop),
     .block_done     (block_done),
     .txd_valid      (txd_valid),
     .txd_ready      (txd_ready),
     .txd_data       (txd_data),
-    .rxd_valid      (rxd_valid),
-    .rxd_ready      (rxd_ready),
-    .rxd_data       (rxd_data)
+    .rxd_valid      (dat_rxd_valid),
+    .rxd_ready      (dat_rxd_ready),
+    .rxd_data       (dat_rxd_data)
   );
 
 endmodule

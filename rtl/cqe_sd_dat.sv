@@ -11,6 +11,7 @@ module cqe_sd_dat (
   // TRANSFER CONTROL
   input  logic        send_enable,     // read transfer: a block may start
   input  logic        receive_enable,  // write transfer: a block may arrive
+  input  logic        receive_hold,    // write transfer waiting: hold DAT0 busy
   input  logic        stop,            // transfer cut off
   output logic        block_done,
 
@@ -285,6 +286,9 @@ module cqe_sd_dat (
       tx_dat_q    <= 4'hE;
     end else if (busy_q) begin
       tx_dat_q    <= 4'hF;
+    end else if (receive_hold) begin
+      tx_dat_q    <= 4'hE;
+      tx_dat_oe_q <= 1'b1;
     end else begin
       tx_dat_q    <= 4'hF;
       tx_dat_oe_q <= 1'b0;

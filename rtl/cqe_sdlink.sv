@@ -64,10 +64,14 @@ module cqe_sdlink
   input  logic                  exe_rd_ack,
   output logic [4:0]            exe_rd_task,
   input  logic                  sd_desc_valid,
+  input  logic [TAG_W-1:0]      sd_desc_tag,
   input  logic [BLOCKS_W-1:0]   sd_desc_blocks,
   input  logic                  sd_desc_write,
 
   // ABORTS
+  input  logic                  abort_valid,
+  input  logic [TAG_W-1:0]      abort_tag,
+  input  logic                  abort_all,
   output logic                  sd_abort_valid,
   output logic [TAG_W-1:0]      sd_abort_tag,
   output logic                  sd_abort_all,
@@ -99,7 +103,6 @@ module cqe_sdlink
   assign cmd_rd_flush = flush;
   assign st_wr_flush  = flush;
   assign rx_rd_flush  = flush;
-  assign tx_wr_flush  = flush;
 
   // COMMAND REGISTER
   logic                cmd_valid;
@@ -138,12 +141,14 @@ module cqe_sdlink
                    & enable & credit_avail & (exe_gap == 2'd0) & ~exe_pending;
   assign exe_drop  = cmd_valid & (cmd_op == SD_OP_EXECUTE) & ~exe_started & flush;
 
+  // An abort waits until the descriptor of an earlier execute has left, so
+  // the ordering table holds that task when the abort reaches it.
   always_comb begin
     cmd_done = 1'b0;
     case (cmd_op)
       SD_OP_QUEUE:   cmd_done = ctx_wr_ack;
       SD_OP_EXECUTE: cmd_done = exe_rd_ack | exe_drop;
-      default:       cmd_done = 1'b1;
+      default:       cmd_done = ~exe_pending;
     endcase
   end
 
@@ -190,7 +195,7 @@ module cqe_sdlink
         exe_gap <= exe_gap - 2'd1;
       end
 
-      sd_abort_valid <= cmd_valid & cmd_op[1];
+      sd_abort_valid <= cmd_valid & cmd_op[1] & ~exe_pending;
     end
   end
 
@@ -207,7 +212,6 @@ module cqe_sdlink
   // reset or flushing. Seen without a flush of our own, it means the SD
   // domain went through reset.
   logic cmd_blocked_q;
-  logic reset_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,80 +223,198 @@ module cqe_sdlink
     end
   end
 
-  // RECEIVE DATA
-  // rx_remaining counts the beats that SD write transfers still owe the DMA
-  // neighbor. When a transfer is cut off by a switch or an SD reset, the
-  // rest is sent as zero beats with sdd_rx_abort.
-  logic [18:0] rx_remaining;
-  logic        rx_count;
-  logic        rx_take;
-  logic        rx_out_free;
-  logic        fill_load;
-  logic        fill_mode;
-  logic        rx_valid_next;
-
-  assign fill_mode     = flush | reset_fill;
-  assign rx_take       = rx_rd_valid & rx_rd_ready;
-  assign rx_out_free   = ~sdd_rx_valid | sdd_rx_ready;
-  assign fill_load     = fill_mode & (rx_remaining != '0) & rx_out_free & ~rx_take;
-  assign rx_valid_next = rx_take | fill_load | (sdd_rx_valid & ~sdd_rx_ready);
-  assign rx_count      = (rx_take | fill_load) & (rx_remaining != '0);
+  // DESCRIPTOR DELAY
+  // A descriptor reaches the ordering table a cycle after it leaves here and
+  // is allocated two cycles later. It is held one cycle before the transfer
+  // slots take it, so an abort matches a transfer here exactly when it
+  // matches the task in the ordering table.
+  logic                desc_q_valid;
+  logic [TAG_W-1:0]    desc_q_tag;
+  logic [BLOCKS_W-1:0] desc_q_blocks;
+  logic                desc_q_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_remaining <= '0;
-      reset_fill   <= 1'b0;
-      sdd_rx_valid <= 1'b0;
-      rx_rd_ready  <= 1'b0;
+      desc_q_valid <= 1'b0;
     end else begin
-      if (sd_desc_valid && sd_desc_write) begin
-        rx_remaining <= rx_remaining + {5'd0, sd_desc_blocks, 9'd0} - 19'(rx_count);
-      end else if (rx_count) begin
-        rx_remaining <= rx_remaining - 19'd1;
-      end
-      if (sd_side_reset) begin
-        reset_fill <= 1'b1;
-      end else if (rx_remaining == '0) begin
-        reset_fill <= 1'b0;
-      end
-      sdd_rx_valid <= rx_valid_next;
-      rx_rd_ready  <= ~rx_valid_next & ~flush_next & ~sd_side_reset & ~reset_fill;
+      desc_q_valid <= sd_desc_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rx_take) begin
+    if (sd_desc_valid) begin
+      desc_q_tag    <= sd_desc_tag;
+      desc_q_blocks <= sd_desc_blocks;
+      desc_q_write  <= sd_desc_write;
+    end
+  end
+
+  // WRITE TRANSFER SLOTS
+  // The current slot holds the oldest write transfer that still owes beats
+  // on sdd_rx, the next slot the one after it. Beats that arrive before
+  // their descriptor drive the current count below zero. A cut transfer
+  // moves its remaining beats to the fill count, and to the drop count when
+  // the crossing will still bring them. A switch or an SD reset cuts every
+  // transfer without a drop count, because those crossings are reset.
+  logic                current_valid;
+  logic [TAG_W-1:0]    current_tag;
+  logic [15:0]         current_left;   // two's complement
+  logic                current_cut;
+  logic                next_valid;
+  logic [TAG_W-1:0]    next_tag;
+  logic [13:0]         next_left;
+  logic                next_cut;
+  logic [14:0]         fill_left;      // filler beats still to send
+  logic [14:0]         drop_left;      // crossing beats still to discard
+  logic                reset_fill;
+
+  logic                rx_take;
+  logic                rx_forward;
+  logic                rx_drop;
+  logic                rx_out_free;
+  logic                fill_load;
+  logic                rx_valid_next;
+  logic                cut_all;
+  logic                current_hit;
+  logic                next_hit;
+  logic                cut;
+  logic                advance;
+  logic [15:0]         current_loaded;
+  logic                current_rest;   // beats of the current transfer left after this cycle
+  logic                fill_more;
+  logic                drop_more;
+  logic [13:0]         desc_beats;
+
+  logic                current_valid_d;
+  logic [TAG_W-1:0]    current_tag_d;
+  logic [15:0]         current_left_d;
+  logic                current_cut_d;
+  logic                next_valid_d;
+  logic [TAG_W-1:0]    next_tag_d;
+  logic [13:0]         next_left_d;
+  logic                next_cut_d;
+  logic [14:0]         fill_left_d;
+  logic [14:0]         drop_left_d;
+
+  assign cut_all        = flush | reset_fill;
+  assign rx_take        = rx_rd_valid & rx_rd_ready;
+  assign rx_drop        = rx_take & (drop_left != '0);
+  assign rx_forward     = rx_take & (drop_left == '0);
+  assign rx_out_free    = ~sdd_rx_valid | sdd_rx_ready;
+  assign fill_load      = (fill_left != '0) & rx_out_free;
+  assign rx_valid_next  = rx_forward | fill_load | (sdd_rx_valid & ~sdd_rx_ready);
+  assign current_hit    = abort_valid & (abort_all | (abort_tag == current_tag));
+  assign next_hit       = abort_valid & (abort_all | (abort_tag == next_tag));
+  assign current_loaded = current_left - 16'(rx_forward);
+  assign current_rest   = ~((current_left == 16'd1) & rx_forward);
+  assign cut            = current_valid & (current_cut | current_hit | cut_all);
+  assign advance        = current_valid & (cut | ~current_rest);
+  assign desc_beats     = {desc_q_blocks, 9'd0};
+
+  always_comb begin
+    logic [15:0] desc_sum;
+    current_valid_d = current_valid;
+    current_tag_d   = current_tag;
+    current_left_d  = current_loaded;
+    current_cut_d   = current_cut;
+    next_valid_d    = next_valid;
+    next_tag_d      = next_tag;
+    next_left_d     = next_left;
+    next_cut_d      = next_cut | (next_valid & next_hit);
+    fill_left_d     = fill_left - 15'(fill_load);
+    drop_left_d     = drop_left - 15'(rx_drop);
+
+    // Advance
+    if (advance) begin
+      current_valid_d = next_valid;
+      current_tag_d   = next_tag;
+      current_left_d  = next_valid ? 16'(next_left) : 16'd0;
+      current_cut_d   = next_cut_d;
+      next_valid_d    = 1'b0;
+      next_cut_d      = 1'b0;
+    end
+
+    // Cut
+    if (cut) begin
+      fill_left_d = fill_left_d + 15'(current_loaded);
+      if (!cut_all) begin
+        drop_left_d = drop_left_d + 15'(current_loaded);
+      end
+    end
+    if (sd_side_reset || flush) begin
+      drop_left_d = '0;
+    end
+
+    // New write transfer
+    desc_sum = current_left_d + 16'(desc_beats);
+    if (desc_q_valid && desc_q_write) begin
+      if (!current_valid_d) begin
+        current_valid_d = ~desc_sum[15] & (desc_sum != '0);
+        current_tag_d   = desc_q_tag;
+        current_left_d  = desc_sum;
+        current_cut_d   = 1'b0;
+      end else begin
+        next_valid_d = 1'b1;
+        next_tag_d   = desc_q_tag;
+        next_left_d  = desc_beats;
+        next_cut_d   = 1'b0;
+      end
+    end
+  end
+
+  // Ready looks at whether the counts stay above zero, not at their sums,
+  // to keep the adders off the path to rx_rd_ready.
+  assign fill_more = ((fill_left != '0) & ~((fill_left == 15'd1) & fill_load)) | (cut & current_rest);
+  assign drop_more = ~sd_side_reset & ~flush
+                   & (((drop_left != '0) & ~((drop_left == 15'd1) & rx_drop)) | (cut & ~cut_all & current_rest));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_left  <= '0;
+      current_cut   <= 1'b0;
+      next_valid    <= 1'b0;
+      next_cut      <= 1'b0;
+      fill_left     <= '0;
+      drop_left     <= '0;
+      reset_fill    <= 1'b0;
+      sdd_rx_valid  <= 1'b0;
+      rx_rd_ready   <= 1'b0;
+    end else begin
+      current_valid <= current_valid_d;
+      current_left  <= current_left_d;
+      current_cut   <= current_cut_d;
+      next_valid    <= next_valid_d;
+      next_cut      <= next_cut_d;
+      fill_left     <= fill_left_d;
+      drop_left     <= drop_left_d;
+      if (sd_side_reset) begin
+        reset_fill <= 1'b1;
+      end else if (fill_left == '0 && !current_valid && !next_valid && !desc_q_valid) begin
+        reset_fill <= 1'b0;
+      end
+      sdd_rx_valid <= rx_valid_next;
+      rx_rd_ready  <= ~flush_next & ~sd_side_reset & ~reset_fill & (drop_more | (~rx_valid_next & ~fill_more));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance || (desc_q_valid && desc_q_write)) begin
+      current_tag <= current_tag_d;
+      next_tag    <= next_tag_d;
+      next_left   <= next_left_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_forward) begin
       sdd_rx_data  <= rx_rd_data[63:0];
       sdd_rx_error <= rx_rd_data[64];
-      sdd_rx_abort <= 1'b0;
+      sdd_rx_abort <= rx_rd_data[65];
     end else if (fill_load) begin
       sdd_rx_data  <= '0;
       sdd_rx_error <= 1'b0;
       sdd_rx_abort <= 1'b1;
-    end
-  end
-
-  // TRANSMIT DATA
-  // During and after a switch every sdd_tx beat is taken and dropped.
-  logic tx_take;
-  logic tx_valid_next;
-
-  assign tx_take       = sdd_tx_valid & sdd_tx_ready;
-  assign tx_valid_next = ~flush & ((tx_take) | (tx_wr_valid & ~tx_wr_ready));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_wr_valid  <= 1'b0;
-      sdd_tx_ready <= 1'b0;
-    end else begin
-      tx_wr_valid  <= tx_valid_next;
-      sdd_tx_ready <= flush_next | ~tx_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tx_take && !flush) begin
-      tx_wr_data <= sdd_tx_data;
     end
   end
 
@@ -319,12 +441,82 @@ module cqe_sdlink
     end
   end
 
+  // READ TRANSFER
+  // The newest read descriptor names the read whose data may be on sdd_tx.
+  // When that task is aborted, the transmit crossing is flushed and sdd_tx
+  // beats are dropped until its status update has passed, because the flash
+  // side completes a read request only after its data.
+  logic             read_valid;
+  logic [TAG_W-1:0] read_tag;
+  logic             read_hit;
+  logic             read_retired;
+  logic             tx_drop;
+  logic [4:0]       tx_drop_task;
+  logic             tx_drop_end;
+  logic             tx_drop_next;
+
+  assign read_hit     = read_valid & abort_valid & (abort_all | (abort_tag == read_tag));
+  assign read_retired = st_take & (sds_data[4:0] == read_tag[4:0]);
+  assign tx_drop_end  = tx_drop & st_take & (sds_data[4:0] == tx_drop_task);
+  assign tx_drop_next = read_hit | (tx_drop & ~tx_drop_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      tx_drop    <= 1'b0;
+    end else begin
+      if (desc_q_valid && !desc_q_write) begin
+        read_valid <= 1'b1;
+      end else if (read_hit || read_retired) begin
+        read_valid <= 1'b0;
+      end
+      tx_drop <= tx_drop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_q_valid && !desc_q_write) begin
+      read_tag <= desc_q_tag;
+    end
+    if (read_hit) begin
+      tx_drop_task <= read_tag[4:0];
+    end
+  end
+
+  // TRANSMIT DATA
+  // During a switch or a read abort every sdd_tx beat is taken and dropped.
+  logic tx_take;
+  logic tx_discard;
+  logic tx_valid_next;
+
+  assign tx_wr_flush   = flush | tx_drop;
+  assign tx_discard    = flush | tx_drop;
+  assign tx_take       = sdd_tx_valid & sdd_tx_ready;
+  assign tx_valid_next = ~tx_discard & (tx_take | (tx_wr_valid & ~tx_wr_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_wr_valid  <= 1'b0;
+      sdd_tx_ready <= 1'b0;
+    end else begin
+      tx_wr_valid  <= tx_valid_next;
+      sdd_tx_ready <= flush_next | tx_drop_next | ~tx_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_take && !tx_discard) begin
+      tx_wr_data <= sdd_tx_data;
+    end
+  end
+
   // QUIET
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sd_quiet <= 1'b0;
     end else begin
-      sd_quiet <= flush & ~cmd_valid & ~exe_pending & (rx_remaining == '0) & ~sdd_rx_valid
+      sd_quiet <= flush & ~cmd_valid & ~exe_pending & ~desc_q_valid & ~current_valid & ~next_valid
+                & (fill_left == '0) & ~sdd_rx_valid
                 & cmd_rd_blocked & st_wr_blocked & rx_rd_blocked & tx_wr_blocked;
     end
   end
@@ -335,6 +527,12 @@ module cqe_sdlink
   always_ff @(posedge clk) begin
     if (rst_n && cmd_take) begin
       assert (cmd_rd_data[SD_CMD_W-1:13+LBA_W] == '0);
+    end
+    if (rst_n) begin
+      assert (!(rx_forward && fill_load));
+      assert (!(desc_q_valid && desc_q_write && current_valid_d && next_valid && !advance));
+      assert (fill_more == (fill_left_d != '0));
+      assert (drop_more == (drop_left_d != '0));
     end
   end
 
