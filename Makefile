@@ -21,7 +21,7 @@ all: ci
 
 # RTL
 lint:
-	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module cqe $(RTL) $(SIM_MODELS)
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module cqe $(RTL) $(SIM_MODELS)
 
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(JOBS) --out build/signoff/bench

@@ -35,11 +35,6 @@
       "target_ns": 1.111
     },
     {
-      "port": "sd_pad_clk",
-      "period_ns": 4.807,
-      "target_ns": 4.807
-    },
-    {
       "port": "reg_clk",
       "period_ns": 4.0,
       "target_ns": 4.0

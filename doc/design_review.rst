@@ -6,7 +6,8 @@ through it: ordinary traffic, limits, errors and mode changes, and the budgets
 across the floorplan, clocks and power grid. Every finding below came with a case
 that fails, and the specification carries each fix. Rows R1 to R12 are the findings
 on the first plan. Rows S1 to S6 come from a second review of the plan after those
-fixes.
+fixes. Rows V1 to V3 were found later by the synthesis, the testbench and the
+four-state simulation.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ fixes.
      - Requests are counted from the queue write, aborted tags are dropped at the
        queue head with a decrement, output and skid stages count as issued, and the
        tag is freed only at count zero.
-     - abort run with queued and issued requests, and messages model
+     - abort run with queued and issued requests, and message model
    * - R4
      - One reset pin could not reset a domain alone. With ``sd_clk`` stopped, a core
        reset clears the FIFO read pointer while the write side keeps its value, so
@@ -70,8 +71,8 @@ fixes.
        plus the flash turnaround, so depth 16 allows only 52 cycles of turnaround,
        and nothing fixed the turnaround.
      - serious
-     - The workload's flash ports answer within 64 cycles, so the depth is at least
-       19. Within 19 to 64 it is set nearest 50,000 cells.
+     - The workload's flash ports answer within 64 cycles, which bounds the depth
+       from below (21 entries, see V1). Above that it is set nearest 50,000 cells.
      - workload run, ``task_interval_cycles`` at the chosen depth
    * - R7
      - Port = request index mod 4 put every one-block task on port 0 and sent one
@@ -169,11 +170,43 @@ fixes.
      - Before the context of an aborted NVMe task is freed, one completion with
        status 0x07 is sent. A task that finished before the abort keeps its own
        status.
-     - abort run and messages model
+     - abort run and message model
+   * - V1
+     - The plan's minimum depth of 19 rests on an entry living about 12 cycles plus
+       the flash turnaround. In this pipeline it lives about 17 plus the turnaround,
+       and a unit testbench with a turnaround of 64 ran at 4.08 to 4.3 cycles a task
+       at depths 19 and 20.
+     - serious
+     - The minimum is 21 entries. ``ORDER_DEPTH`` is 35, chosen nearest 50,000 logic
+       cells on the synthesis with leaf clock gates (49,815 cells).
+     - workload run, ``task_interval_cycles`` (4.000 at depth 35)
+   * - V2
+     - An SD write aborted by CMD43 or ``ABORT`` while its data were incomplete
+       never retired. Its issued flash requests waited for data on ``sdd_rx`` that
+       the host no longer sent, so the count never reached zero.
+     - serious
+     - The receive crossing carries exactly ``blocks`` x 512 beats of every SD write
+       transfer, padded by the SD front end when it is cut off. The core fills the
+       rest of an aborted transfer on ``sdd_rx`` with ``sdd_rx_abort`` beats and
+       drops the late beats. The remaining ``sdd_tx`` beats of an aborted SD read
+       are dropped until it retires, and a CMD47 accepted while padding runs waits
+       with DAT0 busy.
+     - sd_queue and sd_errors runs
+   * - V3
+     - Under reset, the flush state of an asynchronous FIFO side was chosen from
+       its own value. At power-up that value is unknown, and the four-state
+       simulation kept it unknown for ever.
+     - serious
+     - The choice under reset also depends on the far acknowledge, read from a
+       synchronizer that the own reset leaves running, so the state settles from
+       any power-up value.
+     - four-state simulation (``make xcheck``) and resets run
 
 The review also recomputed the budgets that the plan gave and found them closing
 on their estimates: the compare stage at depth 32, the SRAM read path with the 10%
 derate, the context write in cycle 1, the east and west port budgets with the port
 flops at the edge, the west pin count, the latency of six cycles (nine without the
-queue bypass) and the idle ratio. The specification derives each of them. They
-are estimates until the runs named there replace them.
+queue bypass) and the idle ratio. The specification derives each of them. The
+latency run has since measured the six cycles, and the synthesis has replaced the
+cell-count estimate. The others remain estimates until the runs named there replace
+them.

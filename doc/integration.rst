@@ -57,11 +57,10 @@ The chip and the firmware must keep these rules:
   entry and no SD execute and drops every flash completion, because requests issued
   before the reset may still complete. The PCIe controller starts again at beat 0
   of an entry.
-- While the engine is in PCIe mode, a core reset ends PCIe mode and with it the
-  force-off of the PHY transmit enables. The chip asserts ``sd_rst_n`` no later
-  than ``core_rst_n`` in that case, so that the enables stay off until the SD
-  domain has been reset. A return from PCIe to SD mode always goes through both
-  resets.
+- The engine returns from PCIe to SD mode only through a core reset, and the chip
+  asserts ``sd_rst_n`` no later than ``core_rst_n`` for it. The core reset ends
+  PCIe mode and with it the force-off of the PHY transmit enables, so the SD reset
+  must keep the enables off until the SD domain has been reset.
 - After scan, all three domains are reset before functional use. ``scan_mode``
   falls only while ``sd_rst_n`` is low.
 - A register reset alone drops an access in flight without its acknowledge, and
@@ -79,11 +78,11 @@ enable of every clock gate.
 Placement, PHY and supplies
 ---------------------------
 
-The PHY (40 x 20 um) is centered on the block's south edge with a 5 um keep-out, and
-the six ``sd_pad_`` pins sit on the south edge below it. They are analog and
-untimed, and the chip joins them to the card contacts without buffers. No chip
-signal is routed over the block, which uses M1 to M7 for signals and M8 and M9 for
-its top mesh.
+The block is 223.344 x 162.0 um. The PHY (40 x 20 um) is centered on its south edge
+with a 5 um keep-out, and the six ``sd_pad_`` pins sit on the south edge below it.
+They are analog and untimed, and the chip joins them to the card contacts without
+buffers. No chip signal is routed over the block, which uses M1 to M7 for signals
+and M8 and M9 for its top mesh.
 
 VDD and VSS are fed from bumps on a 50 um array per rail. The chip's bump array
 must match the block's, with one VDD and one VSS bump over the PHY. The PHY's VDDA
@@ -113,7 +112,13 @@ The flash controller (east, ``fl_``):
   echoing the request's tag and slot in the completion word,
 - sets the error bit for a failed request rather than withholding the completion,
 - answers within 64 core cycles in normal operation, which the task rate of one
-  task every four cycles assumes.
+  task every four cycles assumes (at ``ORDER_DEPTH`` 35 the rate holds up to about
+  120 cycles),
+- completes a read request of an SD task only after the DMA neighbor has delivered
+  the request's data on ``sdd_tx``. The engine retires the task on its last
+  completion, and after an abort it stops dropping ``sdd_tx`` beats at that
+  point, so a beat still in flight would reach the host at the start of the next
+  read.
 
 The DMA neighbor (west, ``ptr_`` and ``sdd_``):
 
@@ -122,9 +127,13 @@ The DMA neighbor (west, ``ptr_`` and ``sdd_``):
   task of more than eight pages it keeps the rest of the list itself,
 - delivers SD read data on ``sdd_tx`` in block order,
 - holds the flash request of an SD write until its data have arrived on ``sdd_rx``,
-- treats beats flagged ``sdd_rx_abort`` as filler and lets each request they belong
-  to complete without programming. During a switch to PCIe its ``sdd_tx`` beats are
-  taken and dropped, so it can finish an SD read normally.
+- receives exactly ``blocks`` x 512 beats on ``sdd_rx`` for every SD write task.
+  When the task is aborted (CMD43, ``ABORT``, SD reset or switch) the rest come at
+  once as filler, flagged ``sdd_rx_abort`` with data zero, and the neighbor lets
+  each request they belong to complete without programming,
+- finishes an SD read normally when its receiver is gone. After the task is
+  aborted, and during a switch to PCIe, its ``sdd_tx`` beats are taken and
+  dropped.
 
 The PCIe controller (west, ``sq_`` and ``cq_``) sends entries only after the switch
 to PCIe is done, fills SQ head, SQ ID and phase into each completion, and is
@@ -133,6 +142,15 @@ drained or reset together with a core reset of the engine.
 Firmware (north, ``csr_``) uses the four-phase handshake, writes ``CTRL.PCIE`` to
 start a switch and waits for ``STATUS.SWITCH_DONE``, and sets ``CTRL.ENABLE`` under
 the reset rule above.
+
+To abort an NVMe command, firmware finds its tag through the context window. It
+writes ``CTX_SELECT`` with a tag and dword 0, reads the CID from ``CTX_DATA``, and
+writes ``ABORT`` with the tag that matches. A context stays readable after its task
+has retired, until the tag is reused, so a CID can also match a finished command.
+An abort of a tag that holds no active task has no effect, but a tag reused between
+the read and the ``ABORT`` write aborts the new command. The context holds no
+submission queue ID, so with more than one queue the CID alone may match commands
+of several queues.
 
 Hand-off views
 --------------

@@ -19,9 +19,8 @@ Common rules
   flip-flop outputs and never depend on a valid input in the same cycle.
 - The logical block is 4 KiB on both host paths. Block addresses are 40 bits wide.
 - A task covers the blocks ``lba`` to ``lba + blocks - 1``, with 1 to 16 blocks.
-- ``ORDER_DEPTH`` (32) is the number of ordering-table entries. It bounds the tasks
-  that are active at once. It is set once, after the first full synthesis, within 19
-  to 64. Tags are 8 bits wide (256 contexts).
+- ``ORDER_DEPTH`` (35) is the number of ordering-table entries. It bounds the tasks
+  that are active at once. Tags are 8 bits wide (256 contexts).
 
 Clocks and resets
 -----------------

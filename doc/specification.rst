@@ -15,7 +15,7 @@ produces an NVMe completion or an SD queue-status update.
 
 What is seen at the ports and registers is given in *Interface of the command-queue
 engine*. This note covers how the engine is built and the sizes and margins that
-follow from it. Figures marked as estimates rest on the estimated cell count or on
+follow from it. Figures marked as estimates rest on hand calculation or on the
 typical-only macro views, and measured figures replace them as runs come in.
 
 Units
@@ -32,9 +32,9 @@ Units
    * - Ordering table
      - ``cqe_order``
      - core, gated
-     - ``ORDER_DEPTH`` entries in flip-flops (start and end block, tag, write flag,
-       wait mask, outstanding request count), overlap compare, free-slot search,
-       allocation, release, admission credits
+     - ``ORDER_DEPTH`` entries in flip-flops (start block, low bits of the end
+       block, tag, write flag, wait mask, outstanding request count), overlap
+       compare, free-slot search, allocation, release, admission credits
    * - Back end
      - ``cqe_backend``
      - core, gated
@@ -50,7 +50,7 @@ Units
      - ``cqe_context``
      - core
      - four 256x64 banks (one 256-bit context per tag), 256-bit free list with a
-       precomputed free tag, port arbitration, SD execute read stage
+       precomputed free tag, port arbitration, SD execute read stage, firmware read
    * - Pointer table
      - ``cqe_pointer``
      - core
@@ -64,17 +64,18 @@ Units
    * - Mode and abort
      - ``cqe_mode``
      - core
-     - core-side registers, switch to PCIe, abort sequencing
+     - core-side registers, context window, switch to PCIe, abort sequencing
    * - SD link
      - ``cqe_sdlink``
      - core
-     - core side of the SD crossings, ``sdd_`` ports, SD queue commands to contexts,
-       SD execute, CMD43, switch handling
+     - core side of the SD crossings, ``sdd_`` ports with the fill and drop counts of
+       cut write transfers, SD queue commands to contexts, SD execute, CMD43, switch
+       handling
    * - SD front end
      - ``cqe_sd``
      - sd
      - CMD framing with CRC7, CRC16 on four DAT lanes, command-queue commands,
-       32-task queue status
+       32-task queue status, padding of cut write transfers
    * - Register port
      - ``cqe_regs``
      - reg
@@ -109,14 +110,15 @@ submission beat is taken.
    * - 0
      - beat 3 registered, with the fields of beats 0 to 2 already held
    * - 1
-     - decode, tag from the precomputed free tag, end block = start + blocks - 1,
-       context and pointer writes issued, descriptor valid
+     - decode, tag from the precomputed free tag, context and pointer writes
+       issued, descriptor valid, neighbor groups and low end bits of the range
+       formed (see Compare stage)
    * - 2
-     - overlap compare of the registered range with every entry, hit vector
-       registered (check cycle 1)
+     - overlap compare of the registered range with every entry, hit vector and
+       free slot registered (check cycle 1)
    * - 3
-     - allocation into the precomputed free slot with wait mask = hits, visible to
-       the next compare (check cycle 2)
+     - allocation into the registered free slot with wait mask = hits not
+       released, visible to the next compare (check cycle 2)
    * - 4
      - first 4 KiB request formed from the registered task and written to its port
        queue
@@ -125,18 +127,19 @@ submission beat is taken.
    * - 6
      - output register, ``fl_req_valid`` high
 
-The first request is valid six cycles after the last beat against the limit of 10.
-Without the queue bypass the request is read from the macro, which takes three
-cycles (see Memories), so the count is nine. The spare cycles are kept for pipeline
-stages that placement may ask for. The measured figure comes from the latency run
-(``FIGURE latency_cycles``). *Figure pending from the RTL and the first latency
-run.*
+The first request is valid six cycles after the last beat against the limit of 10,
+and the latency run measures the same (see Targets). Without the
+queue bypass the request is read from the macro, which takes three cycles (see
+Memories), so the count is nine. The spare cycles are kept for pipeline stages that
+placement may ask for.
 
 The NVMe path never reads a context. On the SD path a CMD46 or CMD47 executes a task
 by number, so its context is read first. The four bank outputs are registered in one
 stage placed beside the ordering table, and the descriptor is formed from that stage
 before any compare. Admission takes at most one task every four cycles, which leaves
-context bank cycles for the completion reads.
+context bank cycles for the completion reads. SD execute starts are kept at least
+five cycles apart, so SD descriptors keep that spacing whatever the context port
+arbitration does.
 
 The splitter issues up to one request per port per cycle. A task's block ``a`` goes
 to port ``a mod 4`` (bits 1:0 of the block address), so one address always leaves
@@ -145,8 +148,8 @@ on one port and a 4 KiB random read uses all four ports evenly over many tasks.
 Ordering rules
 ~~~~~~~~~~~~~~
 
-The pipeline keeps three rules. They are the ones checked in the order pipeline
-model, and no other stall or bypass is assumed.
+The pipeline keeps three rules. They are the ones checked in the pipeline model
+(see Model checking), and no other stall or bypass is assumed.
 
 - Release bypass. An entry released in check cycle 1 or 2 is masked out of the hit
   vector and out of the wait mask written in check cycle 2 (hits and not released),
@@ -162,35 +165,101 @@ model, and no other stall or bypass is assumed.
   stages count as issued and are never withdrawn. The entry and the tag are freed
   only when the count is zero and the splitter is done with the task.
 
+The following details were settled with the models and are rules of the design.
+
+- A tag is reserved with beat 0, together with the credit, and its number is read
+  from the precomputed free tag at decode. A beat 0 four cycles after the previous
+  one falls in that task's decode cycle, and a tag taken only at decode would be
+  handed out twice.
+- Descriptors reach the ordering table in the order in which their beat 0 or SD
+  execute was taken, so allocation order is admission order.
+- The free slot is found in check cycle 1 from the registered valid bits. It can
+  still name a slot allocated in the cycle before, and sees a released slot only
+  from the second cycle after the release. This is safe because allocations are at
+  least four cycles apart and a credit guarantees a free entry.
+- When an entry is allocated in the cycle in which another is released, the new
+  mask is hits not released, and the release clears its column only in entries
+  that were already valid.
+- The splitter holds one task. When idle it takes a ready entry of the table in
+  round-robin order, or else the task allocated in this cycle if it waits on
+  nothing, which keeps the six-cycle latency. An entry whose last wait bit is
+  cleared by a release is ready in the same cycle. The splitter writes blocks in
+  order, up to four in a cycle, one per port, and writes a group only when every
+  port that it needs has room.
+- An abort of a task between beat 0 and allocation travels with the task. The
+  entry is allocated aborted and is released without being split. An aborted
+  entry is released at count zero whatever its wait mask, and the tasks that wait
+  on it stay blocked until then.
+- An abort stops the splitter from the next cycle. Requests written in the abort
+  cycle are counted and are skipped at the queue head later.
+- The queue head is skipped only in a cycle in which it could be read, that is,
+  when the output register is empty or being emptied. The aborted bit stays in
+  the entry and the queue head reads it through the request's slot. The slot
+  cannot be reused while it has counted requests, so the bit always belongs to
+  the request's task.
+- A task is finished once its count is zero and the splitter is done. An abort
+  that arrives after that has no effect, so the task keeps its own status.
+
 Ordering table size
 ~~~~~~~~~~~~~~~~~~~
 
 ``ORDER_DEPTH`` bounds the tasks that hold a credit at once. A credit is held from
-beat 0 to release, which is about 12 engine cycles plus the flash turnaround ``F``.
-At one task every four cycles the table must therefore hold
+beat 0 to release. The first estimate put that at 12 cycles plus the flash
+turnaround ``F``, which gave a minimum of 19 entries, but a unit testbench with
+``F`` = 64 ran at 4.08 to 4.3 cycles a task at depths 19 and 20. In this pipeline
+an entry lives about ``F`` + 17 cycles from beat 0. At one task every four cycles
+the table must therefore hold
 
-``ORDER_DEPTH`` >= (12 + F) / 4 = (12 + 64) / 4 = 19
+``ORDER_DEPTH`` >= (17 + F) / 4 = (17 + 64) / 4 = 20.25
 
-entries for the workload's ``F`` = 64 core cycles. The planned depth of 32 covers a
-turnaround of up to 4 x 32 - 12 = 116 cycles, and 16 would cover only 52. The
-slot field of request and completion words is six bits wide, so 64 is the largest
-depth. Within 19 to 64 the depth is set once, after the first full synthesis, to
-the value whose cell count comes nearest 50,000. *Depth pending from the first
-synthesis (32 until then).*
+that is, at least 21 entries for the workload's ``F`` = 64 core cycles. The slot
+field of request and completion words is six bits wide, so 64 is the largest
+depth. Within 21 to 64 the depth is the one whose logic-cell count (every mapped
+cell except buffers and ties) comes nearest 50,000 in the synthesis with leaf clock
+gates. The depths tried are recorded in *Synthesis size and the ordering-table
+depth*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - depth
+     - logic cells
+     - remark
+   * - 22
+     - 40,597
+     -
+   * - 32
+     - 47,427
+     -
+   * - 35
+     - 49,815
+     - chosen
+   * - 40
+     - 53,660
+     -
+
+At depth 35 the netlist has 53,093 cells with buffers, 12,697 flops and 316 clock
+gates. The depth covers a turnaround of up to about 4 x 35 - 17 = 123 cycles, and
+the workload run holds one task every four cycles at ``F`` = 64 (see Targets).
 
 Compare stage
 ~~~~~~~~~~~~~
 
-The compare in check cycle 1 is the widest logic in the block. Each entry holds two
-40-bit magnitude compares (new start against entry end, entry start against new
-end), and the registered range fans out to all of them. At SS the stage is
-estimated as follows.
+The compare in check cycle 1 is the widest logic in the block. A task spans at most
+16 blocks, so two ranges can meet only when their 16-block groups (block address
+bits 39:4) are equal or adjacent. Each entry therefore holds three 36-bit equality
+compares of its group against the new group and the new group plus and minus one,
+followed by 5-bit compares of the low bits, in place of two 40-bit magnitude
+compares. The new group plus and minus one and the low end bits are formed in
+cycle 1 and registered with the descriptor, and the registered range fans out to
+every entry. At SS the stage is estimated as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - item (SS, 0.63 V, 100 C, depth 32)
+   * - item (SS, 0.63 V, 100 C, depth 35)
      - ps
    * - period
      - 1,111
@@ -202,13 +271,13 @@ estimated as follows.
      - 1,041
    * - launch clock to output (SDFHx1, about 6 fF)
      - 100
-   * - fan-out of the range to 64 comparators, three buffer levels
+   * - fan-out of the range to 35 entries, three buffer levels
      - 130
    * - wire across the table, about 60 um
      - 60
-   * - 40-bit magnitude compare, eight levels
+   * - 36-bit group equality and 5-bit compare, at most eight levels
      - 250
-   * - hit term (both compares, valid, not both reads, release mask)
+   * - hit term (range meets, valid, not both reads, release mask)
      - 70
    * - 5% OCV on the data path
      - 30
@@ -307,15 +376,24 @@ The context store has one port into its four banks, shared by fixed priority:
 1. NVMe context write (cycle 1 of the pipeline, never delayed),
 2. SD queue write (CMD45),
 3. completion read,
-4. SD execute read.
+4. SD execute read,
+5. firmware read through the context window.
 
 NVMe and SD admission never run at once, because the mode selects one front end.
-The free list holds 256 bits. Beat 0 reserves a tag, so beat 3 always finds the
-precomputed free tag settled. A tag returns to the free list only after its
-completion or status update has been built. *Context bit layout pending from the
-RTL of the front ends.* The context holds at least the tag's source (NVMe or SD),
-the command identifier and namespace of an NVMe entry, the SD task number, start
-block, block count, direction and status.
+The free list holds 256 bits and serves NVMe tasks. Beat 0 reserves a tag, so beat
+3 always finds the precomputed free tag settled (the search takes three cycles). An
+SD task is stored under the tag equal to its task number (0 to 31), which needs no
+free list because SD and NVMe tasks are never active together. A tag returns to the
+free list only after its NVMe completion has been written. An SD task number is
+free again only after its status update has been queued or dropped.
+
+The bit layout of a context is given as dwords in *Interface of the command-queue
+engine*, section *Register port*, because firmware reads it there. Firmware writes
+``CTX_SELECT`` with a tag and dword, the firmware read takes its turn on the port,
+and the access is acknowledged once ``CTX_DATA`` holds the dword. This lets
+firmware find the tag of an NVMe command from its CID, for an abort through
+``ABORT``. A context stays in its tag after the task has retired, until the tag is
+written again.
 
 Pointer table
 ~~~~~~~~~~~~~
@@ -328,13 +406,17 @@ more than eight pages is beyond the table, and the neighbor keeps the rest of it
 list.
 
 Reads own the banks in the cycle after they are accepted, so their latency is
-fixed. Writes wait in a two-entry buffer, a read that meets a waiting write to its
-pointer takes the write's data, and ``ptr_rd_ready`` drops after a cycle in which a
-write had to wait. When the front end and the write channel write one pointer in
-the same cycle, the write channel's value is kept. A response leaves
-``PTR_LATENCY`` cycles after its read was accepted. *PTR_LATENCY pending from the
-pointer table RTL (three cycles of bank read plus the port and bank-select
-registers).*
+fixed. Writes wait in a two-entry buffer, and the front end's PRP1 and PRP2 wait in
+a buffer of their own that goes ahead of it. A read that meets a waiting write to
+its pointer returns that write's data, and ``ptr_rd_ready`` falls for one cycle
+after a cycle in which a write had to wait, so reads cannot starve the writes.
+When the front end and the write channel write one pointer in the same cycle, the
+write channel's value is kept.
+
+A response leaves ``PTR_LATENCY`` = 5 cycles after its read was accepted: one cycle
+to the bank-select stage, three through the bank wrapper (see Memories) and one in
+the response register. The testbench checks that every read is answered after the
+same number of cycles.
 
 Abort and mode switch
 ---------------------
@@ -345,14 +427,45 @@ splitter stops, the port queue heads drop its queued requests with a count
 decrement, and the engine waits for the completions of its issued requests. When
 the count reaches zero the entry is released with status aborted. The completion
 unit then sends exactly one NVMe completion with status 0x07, or one SD status
-update marked aborted, and only after that returns the tag to the free list. A task
-whose last completion was taken before the abort keeps its own status, and an abort
-and a last completion in the same cycle are resolved for the completion.
+update marked aborted, and only after that frees the tag. A task whose last
+completion was taken before the abort keeps its own status, and an abort and a last
+completion in the same cycle are resolved for the completion.
+
+SD data of an aborted task
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash requests of an SD write wait for their data on ``sdd_rx``, so a transfer
+that is cut off must still deliver every beat, or the task never retires. Every SD
+write transfer therefore brings exactly ``blocks`` x 512 beats through the receive
+crossing and onto ``sdd_rx``.
+
+- The SD front end pads a write transfer that it stops early (on CMD43, or on the
+  status update of a task aborted through ``ABORT``) with zero beats flagged as
+  padding, at up to one beat per ``sd_clk`` cycle and 8,192 beats at most. A CMD47
+  accepted while the padding runs finds DAT0 held low (busy) until the padding has
+  entered the crossing.
+- ``cqe_sdlink`` tracks the oldest write transfer that still owes beats on
+  ``sdd_rx`` and the one after it. When an abort names the task of either, its
+  remaining beats are sent at once as filler (data zero, ``sdd_rx_abort`` high), and
+  as many beats as the crossing still brings for it, data or padding, are taken and
+  dropped. The beats of the next write transfer are never dropped.
+- A switch or an SD reset resets the crossings, so every transfer is filled without
+  a drop count. After an SD reset ``cqe_sdlink`` takes nothing from the receive
+  crossing until the filler is out.
+- When the SD read whose data are in transfer is aborted, the transmit crossing is
+  flushed, and every ``sdd_tx`` beat is taken and dropped until the task's status
+  update has passed. The flash side completes a read request only after its data
+  have been delivered on ``sdd_tx``, so no beat of the aborted read is left to reach
+  the host at the start of the next read.
+
+Switch to PCIe
+~~~~~~~~~~~~~~
 
 A switch to PCIe starts when firmware writes ``CTRL.PCIE``. From that cycle the
 engine takes no SD command from the crossing, drops SD status updates, and aborts
-every SD task as above. SD data are handled without ``sd_clk``, because the host may
-stop it at any time:
+every SD task as above, including one that has taken its credit but is not yet
+allocated. SD data are handled without ``sd_clk``, because the host may stop it at
+any time:
 
 - every ``sdd_tx`` beat is taken and dropped, so the DMA neighbor can finish an SD
   read that lost its receiver,
@@ -362,9 +475,11 @@ stop it at any time:
 - the SD crossings are flushed from the core side.
 
 The switch is done when no SD task is active and ``cqe_sdlink`` reports the SD side
-quiet (no SD write transfer pending, crossings blocked from the core side). Then
-``STATUS.SWITCH_DONE`` rises and NVMe admission opens. SD status updates have their
-own queue, so an NVMe completion never waits on the SD crossing.
+quiet (no write transfer owing beats, no filler left, crossings blocked from the
+core side). None of this waits for the SD side. Then ``STATUS.SWITCH_DONE`` rises
+and NVMe admission opens. SD status updates have their own queue, so while
+``sd_clk`` is stopped in SD mode a full queue holds back SD tasks only, and an NVMe
+completion never waits on the SD crossing.
 
 Clocks
 ------
@@ -407,17 +522,24 @@ flops. The register port crosses to the core with a four-phase request/acknowled
 handshake whose address and data are held stable while the request is
 synchronized.
 
-A FIFO side that enters reset or a flush raises a flush request. The request flop
-is set by reset rather than cleared by it. The far side blocks its port and
-acknowledges through a synchronizer, and only then are the pointers cleared on both
-sides. The pointers are never on the direct domain reset. Clearing one side's
-pointer while the other side still reads it would let the far side see a Gray
-pointer move and take an entry that was never written, for example a false task
-command. On release the requester drops its request once its reset or flush is
-gone and its pointers are clear, the far side unblocks a cycle after it sees the
-request low, and the requester unblocks when it sees the acknowledge low. A side
-stays blocked while the other side's clock is stopped, and a FIFO never replays or
-invents an entry.
+A FIFO side that enters reset or a flush raises a flush request. The far side blocks
+its port and acknowledges through a synchronizer, and only then are the pointers
+cleared on both sides. The pointers are never on the direct domain reset. Clearing
+one side's pointer while the other side still reads it would let the far side see a
+Gray pointer move and take an entry that was never written, for example a false task
+command. On release the requester drops its request once its reset or flush is gone
+and its pointers are clear, the far side unblocks a cycle after it sees the request
+low, and the requester unblocks when it sees the acknowledge low. A side stays
+blocked while the other side's clock is stopped, and a FIFO never replays or invents
+an entry.
+
+Reset moves a side's flush state to the request at once, except while the side is
+releasing and the far acknowledge is still high. It then stays in the release and
+requests again once the acknowledge has fallen. The acknowledge is read from a
+synchronizer that the own reset leaves running, so the choice never depends on the
+flush state alone and the state settles from any power-up value within the
+synchronizer delay. The request and pointer synchronizers stay on the domain
+reset.
 
 Clock trees
 ~~~~~~~~~~~
@@ -445,8 +567,9 @@ a separate macro tree.
 
 The idle target is standard-cell power at most 15% of full load, measured at TT on
 the final netlist with extracted parasitics, from the bench's idle and workload
-runs, macros left out. The estimate below assumes about 10,500 flops and 40,000
-other cells at TT, 0.7 V. It is an estimate, not a run.
+runs, macros left out. The estimate below takes the cell counts of the synthesis
+at depth 35 (12,697 flops, 40,396 other cells with buffers, 316 leaf gates) at TT,
+0.7 V. It is an estimate, not a run.
 
 .. list-table::
    :header-rows: 1
@@ -457,22 +580,22 @@ other cells at TT, 0.7 V. It is an estimate, not a run.
      - idle (pJ)
    * - flop clock pins (0.73 fJ each, half the flops clocked in the workload,
        600 free-branch flops without enable at idle)
-     - 3.8
+     - 4.6
      - 0.44
-   * - clock buffers and gates
-     - 1.5
+   * - clock buffers and gates, scaled with the flop count
+     - 1.8
      - 0.55
-   * - data switching of flops and logic (15% activity, about 1 fJ a toggle)
-     - 6.0
+   * - data switching of the other cells (15% activity, about 1 fJ a toggle)
+     - 6.1
      - 0
    * - leakage
      - 0.01
      - 0.01
    * - total, and power at 900 MHz
-     - 11.3 (10.2 mW)
+     - 12.5 (11.3 mW)
      - 1.0 (0.9 mW)
 
-The estimated ratio is about 9% against 15%. SLVT cells raise leakage, which
+The estimated ratio is about 8% against 15%. SLVT cells raise leakage, which
 counts against this ratio, so RVT is the base threshold and LVT or SLVT cells go
 only on failing paths (SLVT at most 32% of cells).
 
@@ -513,17 +636,18 @@ which cannot be cleared while ``sd_clk`` is stopped (at power-up, when the host
 stops the clock and moves to PCIe, and during scan shift). A combinational gate
 next to the PHY (``cqe_tx_gate``) therefore forces both enables off:
 
-- while the SD domain is in reset, taken from its synchronized reset so that the
-  gate opens only after the enable flops have been cleared by three ``sd_clk``
-  edges,
+- while the synchronized SD reset is asserted. It asserts with the pin, without
+  ``sd_clk``, and releases on the third ``sd_clk`` edge after the pin rises, by
+  which time those edges have cleared the enable flops,
 - from the first cycle of a switch to PCIe on, for as long as the engine is in PCIe
-  mode,
+  mode (switching or PCIe),
 - while ``scan_mode`` is high.
 
 The gate inputs are asynchronous to ``sd_clk``. Their paths carry a 2.0 ns maximum
 delay and no hold check, because they only force the enables low and the gate
-releases only after the flops behind it are low. A core reset ends PCIe mode, so a
-return to SD mode needs an SD reset as well (see the integration notes).
+releases only after the flops behind it are low. The engine returns from PCIe to
+SD mode only through a core reset, which ends PCIe mode, so the SD reset must be
+asserted with it to keep the enables off (see the integration notes).
 
 Modes and scan
 --------------
@@ -618,8 +742,9 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized from the cell and macro areas at 54% utilization, and its outline
-is fixed at RTL freeze.
+The core is sized from the cell and macro areas at 54% utilization, about 1.4:1 with
+the long side south, and its outline is fixed at RTL freeze. The areas are those of
+the synthesis at depth 35, with every macro at its LEF outline.
 
 .. list-table::
    :header-rows: 1
@@ -627,10 +752,8 @@ is fixed at RTL freeze.
 
    * - item
      - area (um2)
-   * - standard cells, estimate: 10,500 SDFHx1 at 0.365 plus 39,500 cells at 0.10
-     - 7,780
-   * - taps and end caps, estimate
-     - 150
+   * - standard cells, 53,093 at synthesis
+     - 7,642.0
    * - 12 x ``fakeram_256x64`` (16.72 x 42.0 = 702.24)
      - 8,426.9
    * - 4 x ``fakeregfile_128x64`` (8.36 x 33.6 = 280.90)
@@ -640,15 +763,19 @@ is fixed at RTL freeze.
    * - PHY (40 x 20)
      - 800.0
    * - total
-     - 18,748.7
+     - 18,460.7
 
-*Standard-cell area pending from the first synthesis.* At 54% the core needs
-18,749 / 0.54 = 34,720 um2. At 1.4:1 that is 157.5 um high and 220.5 um wide.
-On the row (0.27 um) and site (0.054 um) grid the core is **220.54 x 157.68 um**
-(584 rows), 34,775 um2 at 53.9%. The die adds 5.0 um on each side, so that the
-PHY's keep-out on its south side stays inside the die: the die is **230.54 x
-167.68 um** (0.0387 mm2, 1.37:1). These figures are estimates until the cell area
-is known.
+Synthesis itself reports 18,256.9 um2, because it counts the macros at their Liberty
+areas, which are smaller than their outlines (687.97 against 702.24 um2 for
+``fakeram_256x64``). The floorplan step sizes the core from the outlines. At 54% the
+core needs 18,460.7 / 0.54 = 34,186 um2, or 218.8 um by 156.3 um at 1.4:1. Width and
+height are rounded up to multiples of 0.432 um and 2.16 um, so that sites, rows and
+the M4 and M5 tracks line up with the core edges where the macros sit. The core is
+**219.024 x 157.68 um** (584 rows), 34,536 um2, and is wider than the 216 um that
+the south row needs (see Macro rows). The floorplan run reports an effective
+utilization of 53.6%, on a netlist slightly larger than the one above (18,460.7 /
+34,536 = 53.5%). The die adds 2.16 um on each side and is **223.344 x 162.0 um**
+(0.0362 mm2, 1.38:1).
 
 Macro rows
 ~~~~~~~~~~
@@ -658,7 +785,7 @@ Macros sit flush with the core edges. Short rows beside a macro get no taps.
 - North row, from the west: pointer banks 0 to 3, then context banks 0 to 3, as
   mirrored pairs (MY, pin channel, R0), so that both macros of a pair face one
   channel. A pair is 16.72 + 8.0 + 16.72 = 41.44 um wide, and the four pairs take
-  165.76 um. The remaining 54.78 um in the north-east corner hold the register
+  165.76 um. The remaining 53.26 um in the north-east corner hold the register
   block and the north pins.
 - South row: pointer banks 4 to 7 west of the PHY, the PHY centered with its 5 um
   keep-out, then completion staging and the four port queues east of it, queues in
@@ -672,9 +799,11 @@ Macros sit flush with the core edges. Short rows beside a macro get no taps.
 The south row decides the minimum width. The PHY with its keep-out is 50 um wide
 and centered, so the room west of it is W/2 - 25 um, which must hold two pointer
 pairs of 82.88 um. That gives W >= 215.76 um, so the core is kept at least 216 um
-wide (up to 1.45:1). At 220.54 um the slack is 85.27 - 82.88 = 2.39 um. East of the
-PHY there are 85.27 um for the staging pair (24.72 um) and two queue pairs
-(49.44 um), 11.11 um spare.
+wide (up to 1.45:1). At 219.024 um the PHY, centered on the 0.432 um grid, starts
+89.42 um from the west core edge, and its keep-out leaves 84.42 - 82.88 = 1.54 um.
+East of the keep-out there are 84.60 um for the staging pair (24.72 um) and two
+queue pairs (49.44 um), 10.44 um spare. The PHY sits on the south core edge, so its
+keep-out covers its west, north and east sides.
 
 The band at the west edge is 157.68 - 42.0 - 42.0 = 73.68 um high. Above the PHY
 there are 157.68 - 42.0 - 25.0 = 90.68 um.
@@ -715,9 +844,9 @@ M5 (vertical, 0.048 um pitch), as in the ASAP7 technology LEF.
    * - north
      - ``csr_`` 73, scan 18, clocks and resets 5
      - 96
-     - north-east corner, 54.78 um
-     - 1,141
-     - 11.9
+     - north-east corner, 53.26 um
+     - 1,109
+     - 11.6
    * - south
      - ``sd_pad_`` 6
      - 6
@@ -728,8 +857,8 @@ M5 (vertical, 0.048 um pitch), as in the ASAP7 technology LEF.
 The west side is the tight one. Pins on every second track need 549 x 0.096 =
 52.7 um of the 73.68 um band, which leaves 21 um. West pins are kept within the band
 because a pin beside a north or south macro would have to route around it. The six
-pad pins join the PHY's pad pins straight across the keep-out, and they are the only
-signals that cross it.
+pad pins run on M5 straight down from the PHY's pad pins to the die edge, and they
+are the only signals below the PHY.
 
 The PHY LEF obstructs M1 to M5 over the whole PHY. Its core-side signal pins lie on
 its north edge on the track grid, and no signal runs over it below M6.
@@ -737,11 +866,37 @@ its north edge on the track grid, and no signal runs over it below M6.
 Candidates
 ~~~~~~~~~~
 
-A second candidate puts the pointer and context banks in columns at the west and
-the queues in a column at the east. Both are ranked by short trials (global
-placement, legalization and one global route) on the overflow of the worst
-20 x 20 um region and on wire length, before the full flow. *Ranking pending from the
-floorplan trials.*
+The macro rows above are the floorplan. A second candidate put the pointer and
+context banks in columns at the west and the queues in a column at the east. Both
+were ranked on one netlist at depth 35 by short trials (global placement,
+legalization and one global route) on the overflow of the worst 20 x 20 um region
+and on wire length, as recorded in *Floorplan trial: rows against columns*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - candidate
+     - worst region overflow
+     - wire length (um)
+     - M2 / M3 / M4 use
+     - M5 / M6 / M7 use
+   * - rows, kept
+     - 0
+     - 639,471
+     - 34.7 / 37.4 / 28.9%
+     - 12.4 / 13.0 / 1.2%
+   * - columns
+     - 0
+     - 635,818
+     - 32.9 / 35.3 / 24.3%
+     - 14.0 / 18.0 / 3.3%
+
+Neither overflows, and the wire lengths differ by 0.6%, less than the spread
+between two placements of one netlist. The rows are kept because their data flow
+runs straight from the west ports through the ordering table to the east ports,
+and because they use less of M6 and M7, which also carry the power straps and the
+clock trunks. Timing after placement and clock-tree length were not compared.
 
 Power grid
 ----------
@@ -836,23 +991,78 @@ Targets
      - own floorplan and scan check in CI
 
 The workload run states its flash turnaround ``F`` (64 cycles), because the task
-rate depends on it through ``ORDER_DEPTH``.
+rate depends on it through ``ORDER_DEPTH``. The figures measured so far are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - source
+   * - ``latency_cycles``
+     - 6
+     - latency run
+   * - ``task_interval_cycles``
+     - 4.000
+     - workload run, 1,200 tasks
+   * - ``port_interval_cycles``
+     - 1.000
+     - workload run, 19,200 requests
+   * - SLVT share
+     - 10.6%
+     - synthesis at depth 35, before placement
 
 Model checking
 --------------
 
-The ordering and retirement rules are checked in two Murphi models before
-``cqe_order`` is written (``make model``, outside CI).
+The ordering and retirement rules are checked exhaustively in two Murphi models
+(``make model``, outside CI), as described in *Model checking of ordering and
+retirement*. The details that they fixed are listed under Ordering rules.
 
-- The messages model covers admission, wait on overlap, dispatch, requests, flash
-  completions, abort and the mode switch, at two tasks, two ports and two ordering
-  entries. A message that a state does not expect is an error. It checks that a tag
-  is owned by one task at a time, that every NVMe task gets exactly one completion
-  with the right status, that tasks with overlapping ranges finish in order, and
-  that the system cannot deadlock.
-- The order pipeline model follows ``cqe_order`` cycle by cycle with its tables and
-  only the stalls and bypasses stated above (release bypass, admission credits,
-  aborted-tag skip).
+- The message model follows a task from admission to the freeing of its tag as
+  messages between the units, with aborts and the switch to PCIe, at two tags, two
+  ordering entries, two flash ports and three block addresses. It checks that an
+  entry and a tag belong to one task at a time, that no request is queued or at
+  flash for a task that is not running, that overlapping tasks issue in order,
+  that every NVMe task gets exactly one completion, and that from every state all
+  tags can become free and the switch can finish, also with ``sd_clk`` stopped.
+- The pipeline model runs ``cqe_order`` and the request path cycle by cycle with
+  their tables and only the stalls and bypasses given here, at two entries, three
+  tags, two ports and two block addresses. It checks the findings R1 to R3 of
+  *Design review* (no wait bit on a free slot, allocation always finds a free
+  entry, every request and completion belongs to the entry it names), order,
+  credits, and that the engine can always drain.
 
-Each counterexample becomes a testbench case. *Results, run times and what each
-model leaves out pending from the first ``make model`` run.*
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - model
+     - states
+     - time
+     - result
+   * - message
+     - 1,863,796
+     - 46 s
+     - no error
+   * - pipeline
+     - 95,995
+     - 83 s
+     - no error
+
+The times are wall time with four verifier threads, liveness proof included. The
+fault runs (``make model-faults``) remove the release bypass in either check cycle,
+count credits at allocation, or let an abort forget queued requests. Each of them
+ends in a counterexample for R1, R2 or R3, and each counterexample is a testbench
+case.
+
+Both models leave out the data ports, resets, flash errors and invalid NVMe
+entries. The message model also leaves out the SD queue commands and status
+queries, register accesses, the completion staging FIFO and all timing. The
+pipeline model also leaves out the SD execute path, the mode switch, abort-all,
+back-pressure from the completion unit, the SRAM latency of the port queues, gaps
+between entry beats and more than one flash completion in a cycle, and it does not
+track tag generations, which the message model covers. The deadlock of an aborted
+SD write (see SD data of an aborted task) lay in the data ports, outside both
+models, and was found by the testbench.

@@ -62,7 +62,8 @@ set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
 
 # The SRAM macros have a typical view only, so their delays and checks carry 10% at every corner.
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+# The PHY's three views give the same figures at every corner, so it is derated the same way.
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 sdphy} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
   set_timing_derate -cell_check -early 1.10 [get_lib_cells */$macro]

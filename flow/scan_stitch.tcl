@@ -1,3 +1,18 @@
+# PAD CLOCK
+# The host clock pad pin goes straight to the PHY. Global placement buffers every port, so the buffer
+# on sd_pad_clk is taken out again here.
+set pad_buffers {}
+foreach iterm [[[[ord::get_db_block] findBTerm sd_pad_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend pad_buffers [get_cells [$inst getName]]
+  }
+}
+# remove_buffers with no instance strips every buffer of the design.
+if {[llength $pad_buffers] > 0} {
+  remove_buffers $pad_buffers
+}
+
 # SCAN CHAINS
 # Eight chains, stitched by location: six share the core_clk flops, chain 6 takes the SD domain's flops
 # and chain 7 the register port's. A chain keeps to one clock. A synchronizer's first stage is always

@@ -717,7 +717,7 @@ module cqe
   cqe_tx_gate u_tx_gate (
     .cmd_oe_in    (sd_tx_cmd_oe),
     .dat_oe_in    (sd_tx_dat_oe),
-    .sd_rst_pin_n (rst_sd_n),
+    .sd_rst_n     (rst_sd_n),
     .sd_off       (switching | mode_pcie),
     .scan_mode    (scan_mode),
     .cmd_oe_out   (phy_tx_cmd_oe),

@@ -2,7 +2,7 @@
 package cqe_pkg;
 
   // TABLE SIZES
-  parameter int ORDER_DEPTH = 35;       // ordering-table entries, 19 to 64
+  parameter int ORDER_DEPTH = 35;       // ordering-table entries; 21 to 64 hold the task rate
   parameter int SLOT_W      = 6;        // slot field in request and completion words
   parameter int TAG_W       = 8;
   parameter int TAGS        = 256;

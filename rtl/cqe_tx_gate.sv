@@ -2,7 +2,7 @@
 module cqe_tx_gate (
   input  logic cmd_oe_in,
   input  logic dat_oe_in,
-  input  logic sd_rst_pin_n,           // pin, before synchronization
+  input  logic sd_rst_n,               // synchronized SD reset, asserts without sd_clk
   input  logic sd_off,                 // switching to PCIe or in PCIe mode
   input  logic scan_mode,
   output logic cmd_oe_out,
@@ -13,7 +13,7 @@ module cqe_tx_gate (
   // reset or after the host has moved to PCIe, and scan shift toggles them.
   logic allow;
 
-  assign allow      = sd_rst_pin_n && !sd_off && !scan_mode;
+  assign allow      = sd_rst_n && !sd_off && !scan_mode;
   assign cmd_oe_out = cmd_oe_in && allow;
   assign dat_oe_out = dat_oe_in && allow;
 

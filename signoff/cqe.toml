@@ -2,10 +2,17 @@ include = "signoff/cqe.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+power_run = "test=workload"    # the idle-power script runs power again with -D power_run=test=idle
+
 [files]
 synth = "build/flow/results/asap7/cqe/rows/1_2_yosys.v"
 odb = "build/flow/results/asap7/cqe/rows/6_final.odb"
 gds = "build/flow/results/asap7/cqe/rows/6_final.gds"
+
+# POWER
+[power]
+workload = "$power_run"
 
 # MODES
 [[mode]]
