@@ -26,6 +26,7 @@ package cqe_ref_model;
     longint      finish_cycle;
     bit          finished_before_abort;
     bit          reported;              // completion or status update seen
+    logic [7:0]  reported_status;
     int          predecessors[$];
     logic [63:0] prp1;
     logic [63:0] prp2;
@@ -329,6 +330,7 @@ package cqe_ref_model;
       end
     end
     t.reported = 1'b1;
+    t.reported_status = status;
     release_owners(t);
     cid_owner.delete(cid);
     retired++;
@@ -360,7 +362,8 @@ package cqe_ref_model;
                  t.id, t.cid, t.lba, t.blocks, t.requested, t.completed, t.abort_state);
         return 1'b0;
       end
-      if (t.legal && t.abort_state != 2 && t.requested != ((17'h1 << t.blocks) - 1) && !t.sd) begin
+      if (t.legal && t.abort_state != 2 && t.reported_status != cqe_pkg::SC_ABORTED &&
+          t.requested != ((17'h1 << t.blocks) - 1) && !t.sd) begin
         $sformat(last_error, "task %0d: blocks requested %h of %0d", t.id, t.requested, t.blocks);
         return 1'b0;
       end

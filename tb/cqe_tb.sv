@@ -142,6 +142,9 @@ module cqe_tb;
   int     sdd_rx_ready_pct = 100;
   bit     sdd_tx_junk = 1'b0;           // offer filler beats on sdd_tx
   int     sq_gap_max = 0;
+  int     sq_gap_next = -1;             // gap after the next entry, once
+  int     abort_armed = -1;             // task that an abort write in flight may name at admission
+  bit     prune_hold = 1'b0;            // keep reported tasks in the model
 
   // STATE THE FIRMWARE KNOWS
   bit     enable_possible = 1'b0;       // CTRL.ENABLE may be set in the core
@@ -210,11 +213,17 @@ module cqe_tb;
         automatic bit legal = (opcode == 8'h01 || opcode == 8'h02) && nlb <= 15 && slba[63:40] == 0;
         automatic logic [7:0] status = (opcode != 8'h01 && opcode != 8'h02) ? cqe_pkg::SC_INVALID_OP :
                              legal ? cqe_pkg::SC_SUCCESS : cqe_pkg::SC_INVALID_FIELD;
-        entry_of[admit(1'b0, opcode == 8'h01, legal, status, slba[39:0], int'(nlb) + 1, int'(e[31:16]), -1,
-                       e[6*32 +: 64], e[8*32 +: 64], cycle)] = e;
+        automatic int id = admit(1'b0, opcode == 8'h01, legal, status, slba[39:0], int'(nlb) + 1, int'(e[31:16]), -1,
+                                 e[6*32 +: 64], e[8*32 +: 64], cycle);
+        entry_of[id] = e;
+        if (id == abort_armed && legal)
+          tasks[id].abort_state = 1;
         void'(sq_pending.pop_front());
         sq_taken++;
         sq_gap = sq_gap_max > 0 ? $urandom_range(sq_gap_max) : 0;
+        if (sq_gap_next >= 0)
+          sq_gap = sq_gap_next;
+        sq_gap_next = -1;
       end
       sq_beat = (sq_beat + 1) % 4;
     end
@@ -252,6 +261,7 @@ module cqe_tb;
   flash_answer_t answers[4][$];
   flash_answer_t answer_now[4];
   int     sd_blocks_arrived[int];       // SD write blocks whose data reached sdd_rx
+  int     sd_blocks_sent[int];          // SD read blocks whose data left on sdd_tx
   bit     req_stall[4] = '{0, 0, 0, 0};
   logic [63:0] req_held[4];
   longint req_first_valid[4];
@@ -279,6 +289,14 @@ module cqe_tb;
       answer_now[p].stale = 1'b1;
     end
     sd_blocks_arrived.delete();
+    sd_blocks_sent.delete();
+  endfunction
+
+  // An SD request completes only once its block has moved on sdd_rx or sdd_tx.
+  function automatic bit sd_data_moved(int id, int index);
+    if (tasks[id].write)
+      return sd_blocks_arrived.exists(id) && sd_blocks_arrived[id] > index;
+    return sd_blocks_sent.exists(id) && sd_blocks_sent[id] > index;
   endfunction
 
   always @(posedge core_clk) begin
@@ -308,7 +326,7 @@ module cqe_tb;
           a.due = last_due[p] + 1;
         last_due[p] = a.due;
         a.stale = 1'b0;
-        a.wait_data = tasks[id].sd && tasks[id].write;
+        a.wait_data = tasks[id].sd;
         a.bogus = 1'b0;
         answers[p].push_back(a);
         if (id == sd_read_task)
@@ -351,8 +369,7 @@ module cqe_tb;
         foreach (answers[p][k]) begin
           automatic flash_answer_t a = answers[p][k];
           automatic bit ready_now = a.stale || a.bogus ||
-                          (!fl_hold && a.due <= cycle &&
-                           (!a.wait_data || (sd_blocks_arrived.exists(a.id) && sd_blocks_arrived[a.id] > a.index)));
+                          (!fl_hold && a.due <= cycle && (!a.wait_data || sd_data_moved(a.id, a.index)));
           if (ready_now) begin
             due_count++;
             if (fl_in_order ? due_count == 1 : $urandom_range(due_count - 1) == 0)
@@ -548,13 +565,18 @@ module cqe_tb;
   int     sd_read_task = -1;            // model task of the SD read transfer
   int     sd_read_block = 0;            // next block to hand to sdd_tx
   bit [15:0] sd_read_requested;
+  int     sd_tx_task = -1;              // task of the beats in sdd_tx_source
+  int     sd_tx_taken[int];             // beats of each SD read taken on sdd_tx
   typedef struct packed {
     logic [63:0] data;
     bit          error;
   } rx_beat_t;
-  rx_beat_t sd_rx_expect[$];
-  int     sd_write_task = -1;           // model task of the SD write transfer
+  rx_beat_t sd_rx_expect[int][$];       // beats sent by the host, by task
+  int     sd_write_task = -1;           // model task of the SD write transfer on sdd_rx
+  int     sd_write_next[$];             // executed write tasks whose beats follow
+  int     sd_host_write = -1;           // model task whose data the host sends
   int     sd_write_beats = 0;
+  int     sd_rx_beats[int];             // beats on sdd_rx, by task
   bit     sd_write_cut = 1'b0;          // abort filler allowed
   bit     rx_stall = 1'b0;
   logic [65:0] rx_held;
@@ -566,13 +588,18 @@ module cqe_tb;
         sdd_tx_dropped++;
       else begin
         automatic logic [63:0] beat = sdd_tx_source.pop_front();
-        for (int b = 0; b < 8; b++)
-          sd_read_bytes.push_back(beat[8 * b +: 8]);
+        if (sd_tx_task == sd_read_task)
+          for (int b = 0; b < 8; b++)
+            sd_read_bytes.push_back(beat[8 * b +: 8]);
+        sd_tx_taken[sd_tx_task] = sd_tx_taken.exists(sd_tx_task) ? sd_tx_taken[sd_tx_task] + 1 : 1;
+        if (sd_tx_taken[sd_tx_task] % 512 == 0)
+          sd_blocks_sent[sd_tx_task] = sd_tx_taken[sd_tx_task] / 512;
       end
     end
     if (sd_read_task >= 0 && sdd_tx_source.size() == 0 && sd_read_block < 16 && sd_read_requested[sd_read_block]) begin
       for (int k = 0; k < 512; k++)
         sdd_tx_source.push_back({$urandom, $urandom});
+      sd_tx_task = sd_read_task;
       sd_read_block++;
     end
     if (!(sdd_tx_valid && !sdd_tx_ready)) begin
@@ -598,27 +625,35 @@ module cqe_tb;
     if (sdd_rx_valid && sdd_rx_ready) begin
       if (sd_write_task < 0)
         fail("sdd_rx beat with no SD write transfer");
+      if (!sd_rx_expect.exists(sd_write_task))
+        sd_rx_expect[sd_write_task] = {};
       if (sdd_rx_abort) begin
-        if (!sd_write_cut)
+        if (!sd_write_cut && tasks[sd_write_task].abort_state == 0)
           fail("sdd_rx_abort beat while the write transfer was not cut off");
         if (sdd_rx_data != 64'd0)
           fail($sformatf("sdd_rx_abort beat with data %h", sdd_rx_data));
-        if (sd_rx_expect.size() > 0)
-          void'(sd_rx_expect.pop_front());
+        if (sd_rx_expect[sd_write_task].size() > 0)
+          void'(sd_rx_expect[sd_write_task].pop_front());
       end else begin
         automatic rx_beat_t e;
-        if (sd_rx_expect.size() == 0)
+        if (sd_rx_expect[sd_write_task].size() == 0)
           fail($sformatf("sdd_rx beat %h not sent by the host", sdd_rx_data));
-        e = sd_rx_expect.pop_front();
+        e = sd_rx_expect[sd_write_task].pop_front();
         if (sdd_rx_data != e.data || sdd_rx_error != e.error)
           fail($sformatf("sdd_rx beat %0d: data %h error %b, expected %h error %b", sd_write_beats, sdd_rx_data,
                          sdd_rx_error, e.data, e.error));
       end
       sd_write_beats++;
+      sd_rx_beats[sd_write_task] = sd_write_beats;
       if (sd_write_beats % 512 == 0)
         sd_blocks_arrived[sd_write_task] = sd_write_beats / 512;
       if (sd_write_beats > 512 * tasks[sd_write_task].blocks)
         fail("sdd_rx beats beyond the end of the write transfer");
+      if (sd_write_beats == 512 * tasks[sd_write_task].blocks && sd_write_next.size() > 0) begin
+        sd_write_task = sd_write_next.pop_front();
+        sd_write_beats = 0;
+        sd_write_cut = 1'b0;
+      end
       rx_stall = 1'b0;
     end else begin
       rx_stall = sdd_rx_valid;
@@ -632,6 +667,7 @@ module cqe_tb;
   bit     sd_illegal_pending = 1'b0;
   bit     sd_error_pending = 1'b0;
   int     sd_error_maybe = 0;           // responses in which ERROR may go either way
+  bit     sd_error_early = 1'b0;        // ERROR seen before the bench retired the task
   int     sd_state[32];                 // 0 free, 1 queued, 2 executing
   bit     sd_read_dir[32];
   int     sd_blocks[32];
@@ -642,7 +678,6 @@ module cqe_tb;
   int     sd_half_blocks;
   int     cmd_gap = -1;
   int     token_gap = -1;
-  int     qsr_mask = 0;                 // queue status bits not checked
   longint response_count = 0;
 
   function automatic void sd_reset_state();
@@ -652,6 +687,7 @@ module cqe_tb;
     sd_illegal_pending = 1'b0;
     sd_error_pending = 1'b0;
     sd_error_maybe = 0;
+    sd_error_early = 1'b0;
   endfunction
 
   task automatic sd_wait(input int count);
@@ -723,6 +759,8 @@ module cqe_tb;
       mask[19] = 1'b0;
     if ((status & mask) != (expected & mask))
       fail($sformatf("card status in the response to CMD%0d is %h, expected %h (mask %h)", index, status, expected, mask));
+    if (sd_error_maybe > 0 && status[19] && !sd_error_pending)
+      sd_error_early = 1'b1;
     sd_crc_pending = 1'b0;
     sd_illegal_pending = 1'b0;
     sd_error_pending = 1'b0;
@@ -760,10 +798,14 @@ module cqe_tb;
         sd_read_requested = '0;
         sd_read_bytes.delete();
       end else begin
-        sd_write_task = sd_id[number];
-        sd_write_beats = 0;
-        sd_write_cut = 1'b0;
-        sd_rx_expect.delete();
+        sd_host_write = sd_id[number];
+        sd_rx_expect[sd_id[number]] = {};
+        if (sd_write_task < 0 || sd_write_beats >= 512 * tasks[sd_write_task].blocks) begin
+          sd_write_task = sd_id[number];
+          sd_write_beats = 0;
+          sd_write_cut = 1'b0;
+        end else
+          sd_write_next.push_back(sd_id[number]);
       end
     end
     if (legal && index == 43 && (arg[3:0] == 4'd1 || arg[3:0] == 4'd2)) begin
@@ -774,10 +816,6 @@ module cqe_tb;
       if (sd_write_task >= 0 && tasks[sd_write_task].abort_state != 0)
         sd_write_cut = 1'b1;
     end
-    qsr_mask = 0;
-    foreach (sd_state[t])
-      if (sd_state[t] == 2)
-        qsr_mask[t] = 1'b1;
     sd_wait(8);
     sd_command_body(index, arg, corrupt, legal, response);
     if (corrupt) begin
@@ -791,8 +829,8 @@ module cqe_tb;
     if (qsr) begin
       foreach (sd_state[t])
         expected_qsr[t] = sd_state[t] == 1;
-      if ((response & ~qsr_mask) != (expected_qsr & ~qsr_mask))
-        fail($sformatf("queue status %h, expected %h (mask %h)", response, expected_qsr, qsr_mask));
+      if (response != expected_qsr)
+        fail($sformatf("queue status %h, expected %h", response, expected_qsr));
     end else
       sd_check_status(index, response);
     case (index)
@@ -842,7 +880,9 @@ module cqe_tb;
       t = tasks[sd_id[n]];
       if (t.finished || (t.abort_state != 0 && t.outstanding == 0)) begin
         sd_state[n] = 0;
-        if (t.flash_error || (t.abort_state != 0 && !t.finished_before_abort))
+        if ((t.flash_error || (t.abort_state != 0 && !t.finished_before_abort)) && sd_error_early)
+          sd_error_early = 1'b0;
+        else if (t.flash_error || (t.abort_state != 0 && !t.finished_before_abort))
           sd_error_pending = 1'b1;
         if (!t.reported)
           sd_retired(t.id);
@@ -851,7 +891,9 @@ module cqe_tb;
   endtask
 
   // WRITE DATA FROM THE HOST
-  task automatic sd_send_block_body(input bit bad_crc);
+  // The data of a discarded block, sent for an aborted task, must never reach sdd_rx. The card
+  // may still answer such a block with a CRC status token.
+  task automatic sd_send_block_body(input bit bad_crc, input bit discarded);
     logic [7:0]  bytes[512];
     logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
     logic [3:0]  nibble;
@@ -860,13 +902,19 @@ module cqe_tb;
     logic [4:0]  token;
     for (int b = 0; b < 512; b++)
       bytes[b] = 8'($urandom);
-    for (int w = 0; w < 64; w++) begin
+    for (int w = 0; w < 64 && !discarded; w++) begin
       automatic rx_beat_t e;
       for (int b = 0; b < 8; b++)
         e.data[8 * b +: 8] = bytes[8 * w + b];
       e.error = bad_crc && w == 63;
-      sd_rx_expect.push_back(e);
+      sd_rx_expect[sd_host_write].push_back(e);
     end
+
+    // busy from the padding of a cut-off transfer
+    for (int k = 0; k < 12000 && sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0; k++)
+      @(negedge sd_pad_clk);
+    if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0)
+      fail("DAT0 busy never ends before a write block");
     sd_wait(2);
     @(negedge sd_pad_clk);
     sd_host_pkg::host_dat = 4'h0;
@@ -893,6 +941,8 @@ module cqe_tb;
       if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0)
         start_edge = sd_host_pkg::edge_count;
     end
+    if (start_edge < 0 && discarded)
+      return;
     if (start_edge < 0)
       fail("no CRC status token after a write block");
     if (token_gap < 0) begin
@@ -1151,7 +1201,7 @@ module cqe_tb;
   endfunction
 
   always @(posedge core_clk)
-    if (cycle % 512 == 0)
+    if (cycle % 512 == 0 && !prune_hold)
       prune();
 
   task automatic wait_cycles(input int count);
@@ -1218,7 +1268,7 @@ module cqe_tb;
       case (sd_kind)
         0: sd_issue_body(sd_index, sd_value, sd_flag, sd_result);
         1: sd_command_body(sd_index, sd_value, sd_flag, sd_answered, sd_result);
-        2: sd_send_block_body(sd_flag);
+        2: sd_send_block_body(sd_flag, sd_answered);
         3: sd_receive_block_body();
         default: sd_settle_body(sd_index);
       endcase
@@ -1249,6 +1299,11 @@ module cqe_tb;
   task automatic sd_send_block(input bit bad_crc);
     logic [31:0] unused;
     sd_call(2, 0, 32'd0, bad_crc, 1'b0, unused);
+  endtask
+
+  task automatic sd_send_discarded_block();
+    logic [31:0] unused;
+    sd_call(2, 0, 32'd0, 1'b0, 1'b1, unused);
   endtask
 
   task automatic sd_receive_block();
@@ -1362,12 +1417,45 @@ module cqe_tb;
     check_idle_registers(1'b1);
   endtask
 
+  // A read, B write and C read of one block. A's flash request is answered at once, so the gap
+  // between A and B moves A's release across B's check cycles.
+  task automatic overlap_release(input int gap);
+    int first = next_id;
+    fl_latency_min = 0;
+    fl_latency_max = 0;
+    prune_hold = 1'b1;
+    sq_gap_next = gap;
+    submit(1'b0, 40'h100, 1);
+    submit(1'b1, 40'h100, 1);
+    submit(1'b0, 40'h100, 1);
+    wait_drained(2000);
+    if (verbose)
+      $display("overlap case: B's last beat %0d cycles after A's, A finished in cycle %0d, B issued in cycle %0d",
+               tasks[first + 1].last_beat_cycle - tasks[first].last_beat_cycle, tasks[first].finish_cycle,
+               tasks[first + 1].first_request_cycle);
+    if (tasks[first + 1].first_request_cycle <= tasks[first].finish_cycle ||
+        tasks[first + 2].first_request_cycle <= tasks[first + 1].finish_cycle)
+      fail("overlapping tasks issued out of order");
+    prune_hold = 1'b0;
+  endtask
+
   task automatic test_overlap();
     watchdog_ns = 60000;
-    fl_latency_min = 1;
-    fl_latency_max = 9;
     ptr_pct = 5;
     enter_pcie();
+
+    // overlap: release in check cycle 1
+    overlap_release(2);
+
+    // overlap: release in check cycle 2
+    overlap_release(1);
+
+    // releases around both check cycles
+    for (int gap = 0; gap < 6; gap++)
+      overlap_release(gap);
+
+    fl_latency_min = 1;
+    fl_latency_max = 9;
     for (int i = 0; i < 700; i++) begin
       while (sq_pending.size() > 4)
         @(posedge core_clk);
@@ -1388,12 +1476,30 @@ module cqe_tb;
     logic [31:0] status;
     watchdog_ns = 80000;
     enter_pcie();
+
+    // table_full: beat 0 before the previous allocation
+    fl_ready_mask = 4'h0;
+    for (int i = 0; i < DEPTH + 4; i++)
+      submit(1'b0, 40'h40, 1);
+    wait_cycles(DEPTH * 4 + 200);
+    if (beat0_count != DEPTH)
+      fail($sformatf("%0d entries admitted with every flash port not ready, expected ORDER_DEPTH %0d", beat0_count, DEPTH));
+    status_read(status);
+    if (status[15:8] != 8'(DEPTH) || status[23:16] != 8'd0)
+      fail($sformatf("STATUS %h with every flash port not ready: active %0d credits %0d", status, status[15:8], status[23:16]));
+    fl_ready_mask = 4'hf;
+    wait_drained(8000);
+    if (beat0_count != DEPTH + 4)
+      fail($sformatf("%0d entries admitted after the ports were released, expected %0d", beat0_count, DEPTH + 4));
+    check_idle_registers(1'b1);
+
+    // completions held with requests issued
     fl_hold = 1'b1;
     for (int i = 0; i < DEPTH + 4; i++)
-      submit($urandom_range(1), 40'(i * 64 + 4096), $urandom_range(16, 1));
+      submit($urandom_range(1), (random_lba() & 40'hff_ffff_0000) | 40'(i * 64 + 4096), $urandom_range(16, 1));
     wait_cycles(DEPTH * 4 + 400);
-    if (beat0_count != DEPTH)
-      fail($sformatf("%0d entries admitted with every flash completion held, expected ORDER_DEPTH %0d", beat0_count, DEPTH));
+    if (beat0_count != 2 * DEPTH + 4)
+      fail($sformatf("%0d entries admitted with every flash completion held, expected ORDER_DEPTH %0d", beat0_count - DEPTH - 4, DEPTH));
     status_read(status);
     if (status[15:8] != 8'(DEPTH) || status[23:16] != 8'd0)
       fail($sformatf("STATUS %h with the table full: active %0d credits %0d", status, status[15:8], status[23:16]));
@@ -1444,17 +1550,57 @@ module cqe_tb;
     check_idle_registers(1'b1);
   endtask
 
+  // ABORT HELPERS
+  // Marks one model task as named by the write, for a tag that the bench has not yet seen on fl_req.
+  task automatic abort_task_write(input int id, input int tag);
+    logic [31:0] unused;
+    if (tasks.exists(id) && tasks[id].legal && !tasks[id].finished && !tasks[id].reported)
+      tasks[id].abort_state = 1;
+    csr_access(1'b1, cqe_pkg::REG_ABORT, {23'd0, 1'b0, 8'(tag)}, unused);
+    abort_close(cycle);
+  endtask
+
+  // The tag policy is free, so two lone probes give the step from one tag to the next.
+  task automatic guess_next_tag(output int guess);
+    int seen[2];
+    for (int i = 0; i < 2; i++) begin
+      automatic int id = next_id;
+      submit(1'b0, 40'h7f0, 1);
+      wait_drained(2000);
+      seen[i] = tasks[id].tag;
+    end
+    guess = (2 * seen[1] - seen[0]) & 255;
+  endtask
+
+  // Firmware finds the tag of an NVMe command through the context window.
+  task automatic find_tag(input int cid, input int start, output int tag);
+    logic [31:0] value;
+    tag = -1;
+    for (int k = 0; k < 256 && tag < 0; k++) begin
+      automatic int candidate = (start + k) & 255;
+      csr_access(1'b1, cqe_pkg::REG_CTX_SELECT, {21'd0, 3'd0, 8'(candidate)}, value);
+      csr_access(1'b0, cqe_pkg::REG_CTX_DATA, 32'd0, value);
+      if (int'(value[15:0]) == cid)
+        tag = candidate;
+    end
+    if (tag < 0)
+      fail($sformatf("no context holds CID %h", cid));
+  endtask
+
   task automatic test_abort();
     int tag;
     int first;
+    int aborted = 0;
+    int skipped = 0;
     logic [31:0] status;
     watchdog_ns = 60000;
     enter_pcie();
 
-    // queued and issued requests of one task
+    // abort: requests queued and issued
     fl_hold = 1'b1;
     fl_ready_mask = 4'b0011;
     first = next_id;
+    prune_hold = 1'b1;
     submit(1'b1, 40'h1000, 16);
     submit(1'b0, 40'h2000, 4);
     submit(1'b0, 40'h1008, 2);
@@ -1464,13 +1610,109 @@ module cqe_tb;
     tag = tasks[first].tag;
     abort_write(tag, 1'b0);
     wait_cycles(30);
-    fl_ready_mask = 4'hf;
-    wait_cycles(30);
     fl_hold = 1'b0;
+    wait_cycles(120);
+    if (tasks[first].reported)
+      fail("aborted task completed while requests of it were held in stalled ports");
+    fl_ready_mask = 4'hf;
     wait_drained(4000);
+    if (tasks[first].reported_status != cqe_pkg::SC_ABORTED)
+      fail($sformatf("task aborted with requests queued completed with status %h", tasks[first].reported_status));
     status_read(status);
     if (status[2])
       fail("STATUS.ABORT_BUSY still high after the abort retired");
+    submit(1'b1, 40'h1004, 4);
+    wait_drained(2000);
+
+    // abort: request queued behind a stalled port
+    fl_ready_mask = 4'b1110;
+    first = next_id;
+    submit(1'b0, 40'h300, 1);
+    submit(1'b0, 40'h300, 1);
+    while (!tasks.exists(first + 1))
+      @(posedge core_clk);
+    wait_cycles(30);
+    if (!fl_req_valid[0])
+      fail("no request held on the stalled port 0");
+    find_tag(tasks[first + 1].cid, int'(fl_req_data[55:48]) + 1, tag);
+    abort_task_write(first + 1, tag);
+    wait_cycles(30);
+    fl_ready_mask = 4'hf;
+    wait_drained(2000);
+    if (tasks[first + 1].reported_status != cqe_pkg::SC_ABORTED)
+      fail($sformatf("read aborted behind a stalled port completed with status %h", tasks[first + 1].reported_status));
+    first = next_id;
+    submit(1'b1, 40'h300, 1);
+    submit(1'b0, 40'h304, 2);
+    wait_drained(2000);
+    if (verbose)
+      $display("tag %0d aborted with %0d requests issued, next task took tag %0d", tag, tasks[first - 1].requested, tasks[first].tag);
+
+    // abort: release during the check
+    fl_latency_min = 0;
+    fl_latency_max = 0;
+    for (int offset = -12; offset < 8; offset++) begin
+      guess_next_tag(tag);
+      first = next_id;
+      fork
+        begin
+          automatic longint count_before = beat0_count;
+          automatic logic [31:0] unused;
+          wait_cycles(offset > 0 ? offset : 0);
+          abort_armed = first;
+          if (tasks.exists(first) && !tasks[first].finished)
+            tasks[first].abort_state = 1;
+          // An abort written before A's beat 0 may or may not reach A, so A keeps both outcomes open.
+          if (beat0_count > count_before) begin
+            csr_access(1'b1, cqe_pkg::REG_ABORT, {24'd0, 8'(tag)}, unused);
+            abort_close(cycle);
+          end else
+            csr_access(1'b1, cqe_pkg::REG_ABORT, {24'd0, 8'(tag)}, unused);
+          abort_armed = -1;
+        end
+        begin
+          wait_cycles(offset < 0 ? -offset : 0);
+          submit(1'b0, 40'h200, 1);
+          submit(1'b1, 40'h200, 1);
+          submit(1'b0, 40'h200, 1);
+        end
+      join
+      wait_drained(2000);
+      if (verbose)
+        $display("abort offset %0d: A status %h, %0d requests", offset, tasks[first].reported_status, tasks[first].requested);
+      if (tasks[first].reported_status == cqe_pkg::SC_ABORTED)
+        aborted++;
+      if (tasks[first].requested == 0)
+        skipped++;
+      if (tasks[first + 1].reported_status != cqe_pkg::SC_SUCCESS || tasks[first + 2].reported_status != cqe_pkg::SC_SUCCESS)
+        fail("abort of one tag changed the status of the tasks behind it");
+    end
+    if (verbose)
+      $display("abort sweep: A aborted in %0d of 20, dropped from its queue in %0d", aborted, skipped);
+    if (aborted == 0 || skipped == 0)
+      fail("the abort sweep never dropped A's request from its queue");
+    prune_hold = 1'b0;
+    fl_latency_min = 4;
+    fl_latency_max = 60;
+
+    // aborts of the tasks in even slots, then odd slots, of a full table
+    for (int parity = 0; parity < 2; parity++) begin
+      automatic int victims[$];
+      fl_hold = 1'b1;
+      fl_ready_pct = 30;
+      for (int i = 0; i < DEPTH + 6; i++)
+        submit($urandom_range(1), fresh_lba(400), $urandom_range(16, 1));
+      wait_cycles(DEPTH * 4 + 80);
+      foreach (tasks[i])
+        if (tasks[i].legal && tasks[i].tag_known && !tasks[i].reported && !tasks[i].finished && tasks[i].slot % 2 == parity)
+          victims.push_back(tasks[i].tag);
+      foreach (victims[k])
+        abort_write(victims[k], 1'b0);
+      fl_hold = 1'b0;
+      wait_cycles(100);
+      fl_ready_pct = 100;
+      wait_drained(6000);
+    end
 
     // finished before the abort
     first = next_id;
@@ -1496,6 +1738,13 @@ module cqe_tb;
     abort_write(0, 1'b1);
     wait_cycles(20);
     fl_hold = 1'b0;
+    wait_drained(4000);
+
+    // a full table after the abort of every task
+    fl_latency_min = 60;
+    fl_latency_max = 64;
+    for (int i = 0; i < DEPTH + 8; i++)
+      submit($urandom_range(1), fresh_lba(400), $urandom_range(4, 1));
     wait_drained(4000);
 
     // abort racing the last completions
@@ -1725,6 +1974,16 @@ module cqe_tb;
     if (fl_req_valid != 0)
       fail("flash request after the SD reset with no task");
     check_idle_registers(1'b0);
+
+    // write transfer after the SD reset
+    sd_queue_task(2, 1'b0, 1, 32'h0000_0250);
+    sd_issue(47, 32'h0002_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_send_block(1'b0);
+    sd_settle(200);
+    sd_issue(13, 32'd0, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
   endtask
 
   task automatic sd_queue_task(input int number, input bit read, input int blocks, input logic [31:0] lba);
@@ -1733,16 +1992,20 @@ module cqe_tb;
     sd_issue(45, lba, 1'b0, value);
   endtask
 
-  function automatic void mask_executing();
-    qsr_mask = 0;
-    foreach (sd_state[t])
-      if (sd_state[t] == 2)
-        qsr_mask[t] = 1'b1;
-  endfunction
+  // The card ends a cut-off transfer on DAT once its task has retired.
+  task automatic sd_dat_quiet();
+    int idle = 0;
+    for (int k = 0; k < 20000 && idle < 32; k++) begin
+      @(negedge sd_pad_clk);
+      idle = sd_host_pkg::card_dat_oe ? 0 : idle + 1;
+    end
+    if (idle < 32)
+      fail("card still drives DAT long after its transfer was aborted");
+  endtask
 
   task automatic test_sd_queue();
     logic [31:0] value;
-    watchdog_ns = 160000;
+    watchdog_ns = 300000;
     ctrl_write(2'b01);
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
@@ -1751,11 +2014,9 @@ module cqe_tb;
     sd_queue_task(5, 1'b0, 1, 32'h0000_1235);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     sd_issue(47, 32'h0005_0000, 1'b0, value);
-    mask_executing();
     for (int b = 0; b < 8; b++)
       sd_send_block(1'b0);
     sd_settle(200);
-    mask_executing();
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     sd_issue(13, 32'd0, 1'b0, value);
 
@@ -1763,24 +2024,59 @@ module cqe_tb;
     sd_queue_task(7, 1'b1, 1, 32'h0000_2002);
     sd_queue_task(8, 1'b0, 2, 32'h0000_2000);
     sd_issue(46, 32'h0007_0000, 1'b0, value);
-    mask_executing();
     for (int b = 0; b < 8; b++)
       sd_receive_block();
     sd_settle(100);
-    mask_executing();
     sd_issue(13, 32'h0000_8000, 1'b0, value);
 
     // abort of a write task whose data never came
     sd_issue(47, 32'h0008_0000, 1'b0, value);
-    mask_executing();
     sd_wait(30);
     sd_issue(43, 32'h0008_0002, 1'b0, value);
     sd_settle(400);
-    mask_executing();
     if (sd_write_beats != 1024)
       fail($sformatf("%0d sdd_rx beats of the aborted write transfer, expected 1024", sd_write_beats));
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // abort of a read task in the middle of its data
+    sd_queue_task(9, 1'b1, 2, 32'h0000_3000);
+    sd_issue(46, 32'h0009_0000, 1'b0, value);
+    for (int b = 0; b < 3; b++)
+      sd_receive_block();
+    sd_issue(43, 32'h0009_0002, 1'b0, value);
+    sd_settle(400);
+    sd_dat_quiet();
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // abort of a read after a write task retired during its transfer
+    sd_queue_task(11, 1'b0, 1, 32'h0000_3100);
+    sd_queue_task(12, 1'b1, 2, 32'h0000_3200);
+    fl_hold = 1'b1;
+    sd_issue(47, 32'h000b_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_send_block(1'b0);
+    sd_issue(46, 32'h000c_0000, 1'b0, value);
+    fl_hold = 1'b0;
+    sd_receive_block();
+    sd_receive_block();
+    if (!tasks[sd_id[11]].finished)
+      fail("write task still open during the read transfer");
+    sd_issue(43, 32'h000c_0002, 1'b0, value);
+    sd_settle(400);
+    sd_dat_quiet();
+    sd_issue(13, 32'd0, 1'b0, value);
+
+    // the next read carries its own data only
+    sd_queue_task(10, 1'b1, 1, 32'h0000_3001);
+    sd_issue(46, 32'h000a_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_receive_block();
+    sd_settle(100);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     wait_drained(2000);
     check_idle_registers(1'b0);
@@ -1807,7 +2103,7 @@ module cqe_tb;
 
   task automatic test_sd_errors();
     logic [31:0] value;
-    watchdog_ns = 100000;
+    watchdog_ns = 200000;
     ctrl_write(2'b01);
     sd_issue(13, 32'd0, 1'b1, value);
     sd_issue(13, 32'd0, 1'b0, value);
@@ -1830,17 +2126,53 @@ module cqe_tb;
     // CRC16 error on the first block, then an abort of all tasks
     fl_error_pct = 100;
     sd_issue(47, 32'h0003_0000, 1'b0, value);
-    mask_executing();
     sd_send_block(1'b1);
     sd_send_block(1'b0);
     sd_issue(43, 32'h0000_0001, 1'b0, value);
     sd_settle(600);
     if (sd_write_beats != 512)
       fail($sformatf("%0d sdd_rx beats of the aborted write transfer, expected 512", sd_write_beats));
-    mask_executing();
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     sd_issue(13, 32'd0, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // ABORT register on a write task in the middle of its data
+    fl_error_pct = 0;
+    sd_queue_task(4, 1'b0, 2, 32'h0000_0200);
+    sd_queue_task(6, 1'b0, 1, 32'h0000_0300);
+    sd_issue(47, 32'h0004_0000, 1'b0, value);
+    for (int b = 0; b < 3; b++)
+      sd_send_block(1'b0);
+    for (int k = 0; k < 2000 && !tasks[sd_id[4]].tag_known; k++)
+      @(posedge core_clk);
+    if (!tasks[sd_id[4]].tag_known)
+      fail("no flash request of the SD write task");
+    abort_write(tasks[sd_id[4]].tag, 1'b0);
+    sd_error_maybe = 2;
+    sd_send_discarded_block();
+
+    // the next write waits behind DAT0 busy and carries no filler
+    sd_issue(47, 32'h0006_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_send_block(1'b0);
+    sd_settle(400);
+    if (sd_rx_beats[sd_id[4]] != 1024 || sd_rx_beats[sd_id[6]] != 512)
+      fail($sformatf("%0d and %0d sdd_rx beats of the write cut by ABORT and the next write, expected 1024 and 512",
+                     sd_rx_beats[sd_id[4]], sd_rx_beats[sd_id[6]]));
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // every task number keeps its own direction
+    for (int t = 0; t < 32; t++)
+      sd_queue_task(t, t % 2 == 1, $urandom_range(16, 1), $urandom);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    for (int t = 0; t < 32; t++)
+      sd_issue(t % 2 == 1 ? 47 : 46, {11'd0, 5'(t), 16'd0}, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
     wait_drained(2000);
     check_idle_registers(1'b0);
   endtask
@@ -1855,7 +2187,6 @@ module cqe_tb;
     sd_queue_task(1, 1'b1, 2, 32'h0000_0040);
     sd_queue_task(2, 1'b0, 4, 32'h0000_0080);
     sd_issue(47, 32'h0002_0000, 1'b0, value);
-    mask_executing();
     sd_send_block(1'b0);
     sd_send_block(1'b0);
     sd_send_block(1'b0);
