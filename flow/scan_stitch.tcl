@@ -137,11 +137,26 @@ proc stitch {index flops} {
   puts "cqe scan: chain $index has [llength $flops] flops"
 }
 
-set core_chains [serpentine_chains [scan_units [scan_flops_of core_clk]] $::env(CQE_SCAN_CORE_CHAINS)]
+# The SD flops also reach core_clk through the test clock mux, so every flop is given to one chain
+# group only: SD and register port first, the core chains take the rest.
+set sd_flops [scan_flops_of sd_clk]
+set reg_flops [scan_flops_of reg_clk]
+set taken {}
+foreach inst [concat $sd_flops $reg_flops] {
+  dict set taken $inst 1
+}
+set core_flops {}
+foreach inst [scan_flops_of core_clk] {
+  if {![dict exists $taken $inst]} {
+    lappend core_flops $inst
+  }
+}
+
+set core_chains [serpentine_chains [scan_units $core_flops] $::env(CQE_SCAN_CORE_CHAINS)]
 set index 0
 foreach chain $core_chains {
   stitch $index $chain
   incr index
 }
-stitch 6 [lindex [serpentine_chains [scan_units [scan_flops_of sd_clk]] 1] 0]
-stitch 7 [lindex [serpentine_chains [scan_units [scan_flops_of reg_clk]] 1] 0]
+stitch 6 [lindex [serpentine_chains [scan_units $sd_flops] 1] 0]
+stitch 7 [lindex [serpentine_chains [scan_units $reg_flops] 1] 0]

@@ -42,6 +42,27 @@ lef = "views/sdphy.lef"
 lib = { slow = "views/sdphy_ss.lib", typical = "views/sdphy_tt.lib", fast = "views/sdphy_ff.lib" }
 model = ["tb/sd_host_pkg.sv", "views/sdphy_model.sv"]
 
+# PORTS
+# Every input is driven by a BUFx4 and every output sees 10 fF (the specification's
+# interface section); in shift mode the functional ports keep their budgets and the
+# scan ports have 3 ns of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[timing.analog_port]]
 name = ["sd_pad_clk", "sd_pad_cmd", "sd_pad_dat*"]
 reason = "pads of the SD bus PHY, wired straight to its analog pad pins"
