@@ -300,7 +300,9 @@ module cqe_sdlink
   assign rx_take        = rx_rd_valid & rx_rd_ready;
   assign rx_drop        = rx_take & (drop_left != '0);
   assign rx_forward     = rx_take & (drop_left == '0);
-  assign rx_out_free    = ~sdd_rx_valid | sdd_rx_ready;
+  // A beat is loaded only into an empty output register, so sdd_rx_ready reaches
+  // no counter. One beat every two cycles is far above the SD bus rate.
+  assign rx_out_free    = ~sdd_rx_valid;
   assign fill_load      = (fill_left != '0) & rx_out_free;
   assign rx_valid_next  = rx_forward | fill_load | (sdd_rx_valid & ~sdd_rx_ready);
   assign current_hit    = abort_valid & (abort_all | (abort_tag == current_tag));
