@@ -30,15 +30,18 @@ xcheck:
 	scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-# Lock, design, bench and mutants, the flow through global placement with the
-# early sign-off run on the placed database, and the project's own checks.
+# Lock, design, bench and mutants, the flow through detailed placement with the
+# early sign-off run on the placed database, and the project's own checks. The
+# floorplan check needs legal placement, since global placement still leaves
+# cells inside the PHY keep-out.
 ci: check-views xcheck
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
 	$(MAKE) ci-flow
 
-ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+ci-flow:
+	$(MAKE) place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff/early
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
 # Every stage to GDS, then the whole command and the project's own scripts.

@@ -38,38 +38,67 @@ proc location_of {inst} {
 }
 
 # Units are single flops, or a synchronizer's two stages kept in order.
+# A synchronizer's second stage is the flop of the same synchronizer whose D follows the first stage's
+# QN through a few gates (an inverter and the reset gate). Synthesis renames second stages after the nets
+# they drive, so names alone can't pair them.
+proc second_stage_of {inst} {
+  set prefix [string range [$inst getName] 0 [expr {[string first sync_stage1_q [$inst getName]] - 1}]]
+  set frontier [list [[$inst findITerm QN] getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || $cell eq $inst} {
+          continue
+        }
+        if {[string match SDF* [[$cell getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D" && [string first $prefix [$cell getName]] == 0} {
+            return $cell
+          }
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_frontier [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return NULL
+}
+
 proc scan_units {flops} {
-  set block [ord::get_db_block]
+  set members {}
+  foreach inst $flops {
+    dict set members $inst 1
+  }
   set second_stages {}
   foreach inst $flops {
-    set name [$inst getName]
-    if {[string first sync_stage1_q $name] >= 0} {
-      set second [$block findInst [string map {sync_stage1_q sync_stage2_q} $name]]
-      if {$second ne "NULL" && [lsearch -exact $flops $second] >= 0} {
-        lappend second_stages $second
+    if {[string first sync_stage1_q [$inst getName]] >= 0} {
+      set second [second_stage_of $inst]
+      if {$second ne "NULL" && [dict exists $members $second]} {
+        dict set second_stages $second $inst
+        dict set pairs $inst $second
       }
     }
   }
   set units {}
   foreach inst $flops {
-    if {[lsearch -exact $second_stages $inst] >= 0} {
+    if {[dict exists $second_stages $inst]} {
       continue
     }
-    set name [$inst getName]
     set unit [list $inst]
-    if {[string first sync_stage1_q $name] >= 0} {
-      set second [$block findInst [string map {sync_stage1_q sync_stage2_q} $name]]
-      if {$second ne "NULL" && [lsearch -exact $second_stages $second] >= 0} {
-        lappend unit $second
-      }
+    if {[info exists pairs] && [dict exists $pairs $inst]} {
+      lappend unit [dict get $pairs $inst]
     }
     lappend units [concat [location_of $inst] [list $unit]]
   }
   return $units
 }
 
-# Splits units into the given number of horizontal bands of equal count, each walked in a serpentine
-# of 5.4 um rows.
 proc serpentine_chains {units chain_count} {
   set units [lsort -real -index 1 $units]
   set per_chain [expr {int(ceil([llength $units] / double($chain_count)))}]

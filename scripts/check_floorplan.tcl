@@ -234,6 +234,62 @@ proc clock_roots {iterm} {
   return [lindex [lsearch -all -inline -not $roots scan_mode] 0]
 }
 
+# A chain may pass buffers and inverters that repair put on its net: follow them a few levels.
+proc buffered_nets {net} {
+  set found [list $net]
+  set frontier [list $net]
+  for {set level 0} {$level < 4} {incr level} {
+    set next_frontier {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_frontier [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    lappend found {*}$next_frontier
+    set frontier $next_frontier
+  }
+  return $found
+}
+
+# A synchronizer's second stage is the flop of the same synchronizer whose D follows the first stage's
+# QN through a few gates (an inverter and the reset gate). Synthesis renames second stages after the nets
+# they drive, so names alone can't pair them.
+proc second_stage {inst} {
+  set prefix [string range [$inst getName] 0 [expr {[string first sync_stage1_q [$inst getName]] - 1}]]
+  set frontier [list [[$inst findITerm QN] getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || $cell eq $inst} {
+          continue
+        }
+        if {[string match SDF* [[$cell getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D" && [string first $prefix [$cell getName]] == 0} {
+            return $cell
+          }
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_frontier [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return NULL
+}
+
 set on_chain {}
 for {set index 0} {$index < 8} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -241,26 +297,31 @@ for {set index 0} {$index < 8} {incr index} {
   set net [$scan_in getNet]
   set chain {}
   set problems {}
+  set ends_at_port 0
   while {1} {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+    foreach candidate [buffered_nets $net] {
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {[lsearch -exact [lmap bterm [$candidate getBTerms] {$bterm getName}] [$scan_out getName]] >= 0} {
+        set ends_at_port 1
       }
     }
     if {$next eq "" || [lsearch -exact $chain $next] >= 0} {
       break
     }
+    set ends_at_port 0
     lappend chain $next
     set net [[$next findITerm QN] getNet]
   }
-  set ends_at_port [expr {$net eq [$scan_out getNet]}]
   set domains [lsort -unique [lmap flop $chain {clock_roots [$flop findITerm CLK]}]]
-  set names [lmap flop $chain {$flop getName}]
-  for {set i 0} {$i < [llength $names]} {incr i} {
-    set name [lindex $names $i]
-    if {[string first sync_stage1_q $name] >= 0 &&
-        [lindex $names [expr {$i + 1}]] ne [string map {sync_stage1_q sync_stage2_q} $name]} {
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    set flop [lindex $chain $i]
+    set name [$flop getName]
+    if {[string first sync_stage1_q $name] >= 0 && [lindex $chain [expr {$i + 1}]] ne [second_stage $flop]} {
       lappend problems "first stage $name not followed by its second"
     }
   }
