@@ -539,7 +539,7 @@ response and sets ``COM_CRC_ERROR`` or ``ILLEGAL_COMMAND`` in the next response.
 
 Card status bits: 23 ``COM_CRC_ERROR``, 22 ``ILLEGAL_COMMAND``, 19 ``ERROR`` (a
 task ended with a flash error or was aborted), 12:9 current state (4), 8
-``READY_FOR_DATA``. Bits 23, 22 and 19 clear once sent. Queueing a task number that
+``READY_FOR_DATA`` (no data transfer is active). Bits 23, 22 and 19 clear once sent. Queueing a task number that
 is still in use, executing one that is not queued or has the other direction, and
 CMD45 without CMD44 are illegal commands.
 
@@ -547,6 +547,10 @@ Data go in 512-byte SD blocks: start 0 on all four lines, 1024 four-bit nibbles
 (byte 0 first, high nibble first), CRC16 of each lane, end 1. On a write the
 engine answers each block on DAT0 with a CRC status token (start 0, 010 accepted or
 101 CRC error, end 1) two clocks after the end bit, then holds DAT0 low (busy) until
-it can take the next block. One data transfer is active at a time. A task retires
+it can take the next block. The receive crossing holds eight beats, so when the
+DMA neighbor keeps ``sdd_rx_ready`` low for longer than a block can wait (about
+600 ns at 208 MHz), the block loses data. It is then padded with zero beats,
+flagged with ``sdd_rx_error`` and answered with the 101 token. One data transfer
+is active at a time. A task retires
 from the SD queue when its flash requests are done; its number may then be queued
 again.

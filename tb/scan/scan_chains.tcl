@@ -67,8 +67,20 @@ proc next_edge {half rising} {
   return $half
 }
 
-set table [open $::env(SCAN_CHAINS) w]
 set failures 0
+
+# PORT NAMES
+# A net that keeps the name of a port after the port was moved to another net is joined to that
+# port in the written netlist.
+foreach term [$block getBTerms] {
+  set named [$block findNet [$term getName]]
+  if {$named ne "NULL" && $named ne [$term getNet]} {
+    puts "FAIL net [$named getName] is not on the port of its name"
+    incr failures
+  }
+}
+
+set table [open $::env(SCAN_CHAINS) w]
 for {set index 0} {$index < 8} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]

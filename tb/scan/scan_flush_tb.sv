@@ -82,7 +82,6 @@ module scan_flush_tb;
     logic [CHAINS-1:0] seen [$];
     int cycles = 0;
     int failures = 0;
-    int checked = 0;
     int errors;
     int first;
     int found;
@@ -119,6 +118,7 @@ module scan_flush_tb;
       found = -1;
       found_polarity = 0;
       if (!traced[chain]) begin
+        failures++;
         $display("chain %0d: not traced, not shifted", chain);
         continue;
       end
@@ -131,7 +131,6 @@ module scan_flush_tb;
             first = n;
         end
       end
-      checked++;
       if (errors == 0) begin
         polarity = inverting[chain] ? "inverted" : "true";
         $display("chain %0d: %0d flops, %0d bits out after %0d cycles, %s", chain, flops[chain],
@@ -164,7 +163,7 @@ module scan_flush_tb;
         $display("chain %0d: the pattern does not come out", chain);
     end
 
-    if (failures == 0 && checked > 0)
+    if (failures == 0)
       $display("SCAN FLUSH PASS");
     else
       $display("SCAN FLUSH FAIL");

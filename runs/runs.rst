@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run of the flow on the full design, slow corner unless noted. Slack figures
+before the clock tree use ideal clocks; the limit at placement is -56 ps (5% of
+the 1.111 ns period). Area is standard-cell area from the stage's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - record
+   * - synthesis, depth 32, no leaf gates
+     - cb62a5b
+     - synthesis
+     - \+121 (no wires)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 8,740
+     - Synthesis size and the ordering-table depth
+   * - floorplan trial, rows
+     - 85a2bd4
+     - one global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Floorplan trial: rows against columns
+   * - floorplan trial, columns
+     - 85a2bd4
+     - one global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Floorplan trial: rows against columns
+   * - rows, first full pass
+     - b8148c2
+     - clock tree (stopped in repair)
+     - -120.7 placed, -104.7 after the tree
+     - -760 placed
+     - n/a
+     - n/a
+     - n/a
+     - 8,681
+     - Placed timing and the sdd_rx counter path
+   * - rows, second full pass
+     - 5606eb2
+     - see below
+     - -54.5 placed, -161.2 after the tree
+     - -1,061 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Placed timing and the sdd_rx counter path
+
+The first full pass was stopped in the repair after the clock tree, once the
+filler-count fix and the scan-chain fix of the next commits were known; its
+placement also showed scan chains broken where SD flops had been stitched twice.
