@@ -19,6 +19,8 @@ include model/model.mk
 
 all: ci
 
+include scripts/own.mk
+
 # RTL
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module cqe $(RTL) $(SIM_MODELS)
@@ -30,12 +32,12 @@ xcheck:
 	scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-# Lock, design, bench and mutants, the flow through detailed placement with the
+# Lock, design, bench, coverage and mutants, the flow through detailed placement with the
 # early sign-off run on the placed database, and the project's own checks. The
 # floorplan check needs legal placement, since global placement still leaves
 # cells inside the PHY keep-out.
 ci: check-views xcheck
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci
 	$(MAKE) ci-flow
 
 ci-flow:
@@ -43,10 +45,26 @@ ci-flow:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff/early
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb
 
+# HAND-OFF VIEWS
+# One session a corner, so that each timing view keeps its own corner's delays.
+VIEWS := build/views
+VIEW_SPEF ?= build/signoff/cqe/parasitics/typical.spef
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cqe.gds
+	cp $(VIEW_SPEF) $(VIEWS)/cqe.spef
+	for corner in slow typical fast; do \
+	  VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_SPEF) VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) \
+	    openroad -no_init -exit -threads $(NUM_CORES) scripts/write_views.tcl || exit 1; \
+	done
+
 # SIGN-OFF
 # Every stage to GDS, then the whole command and the project's own scripts.
 signoff: final
+	BUMP_DB=$(FLOW_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	signoff run $(CONFIG) -j $(JOBS)
+	$(MAKE) slvt scan-flush idle-power phy-ir
 
 clean:
 	rm -rf build/*

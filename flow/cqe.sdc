@@ -71,8 +71,11 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 sdphy} {
 }
 
 # BOARD DRIVE AND LOAD
-# Every input is driven by a BUFx4 and every output sees 10 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Every input is driven by a BUFx4 and every output sees 10 fF. The block's timing views are
+# written without the driver, which write_timing_model would count into every arc.
+if {![info exists ::cqe_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

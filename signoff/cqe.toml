@@ -1,4 +1,4 @@
-include = "signoff/cqe.limits.toml"
+include = ["signoff/cqe.limits.toml", "signoff/cqe_bumps.toml"]
 design = "design.json"
 patience = 4
 
