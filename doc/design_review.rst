@@ -6,8 +6,8 @@ through it: ordinary traffic, limits, errors and mode changes, and the budgets
 across the floorplan, clocks and power grid. Every finding below came with a case
 that fails, and the specification carries each fix. Rows R1 to R12 are the findings
 on the first plan. Rows S1 to S6 come from a second review of the plan after those
-fixes. Rows V1 to V3 were found later by the synthesis, the testbench and the
-four-state simulation.
+fixes. Rows V1 to V6 were found later by the synthesis, the testbench, the
+four-state simulation, the floorplan and scan check and the placed timing.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +201,27 @@ four-state simulation.
        synchronizer that the own reset leaves running, so the state settles from
        any power-up value.
      - four-state simulation (``make xcheck``) and resets run
+   * - V4
+     - The SD flops reach ``core_clk`` through the test clock mux, so the stitcher
+       put them on a core chain and on the SD chain. Each second stitch cut a core
+       chain, and six of the eight chains did not reach their ``scan_out``.
+     - serious
+     - Each flop is given to one chain group, SD and register port first.
+     - floorplan and scan check in CI; scan flush (``make scan-flush``)
+   * - V5
+     - Synthesis renamed synchronizer second stages after the nets they drive, so
+       the stitcher paired stages by name and failed. First stages of FIFO and
+       register-port synchronizers then fed the next flop of the chain.
+     - serious
+     - The second stage is found through the gates behind the first stage's
+       output.
+     - floorplan and scan check in CI; sign-off crossings
+   * - V6
+     - ``sdd_rx_ready`` reached the filler counters of ``cqe_sdlink`` through two
+       adders, and the first placement missed setup there by 121 ps.
+     - serious
+     - A beat is loaded only into an empty output register.
+     - placement timing (the run table)
 
 The review also recomputed the budgets that the plan gave and found them closing
 on their estimates: the compare stage at depth 32, the SRAM read path with the 10%
