@@ -10,15 +10,52 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 ![layout](runs/cqe_layout.png)
 
-LAYOUT_CAPTION
+Placement of commit 5606eb2 (detailed placement, before the clock tree): SRAM macros in blue in a
+north and a south row, the SD PHY in orange on the south edge, standard cells in grey.
+Drawn by `scripts/placement_boxes.tcl` and `scripts/layout_image.py`.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures from commit 5606eb2 (RTL as at the current commit), run "rows, second full
+pass" of the run table, unless a row says otherwise. The layout is not routed yet,
+so no timing or power figure here is a sign-off figure.
+
+| target | limit | measured | where |
+|---|---|---|---|
+| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | setup -54.5 ps placed (ideal clocks); -22.8 ps during repair after the clock tree | flow; sign-off timing not run yet |
+| placed WNS within 5% of the period | >= -56 ps | -54.5 ps | flow, detailed placement |
+| last submission beat to first flash request | <= 10 cycles | 6 | bench `latency` run (FIGURE latency_cycles) |
+| one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
+| one request per cycle per port | <= 1 | 1.000 | bench `workload` run (FIGURE port_interval_cycles) |
+| overlap check and allocation | within 2 cycles | holds | assertion in `cqe_order`, every bench run |
+| SLVT share of cells | <= 32% | 6.3% (placed) | `make slvt` |
+| idle standard-cell power | <= 15% of full load | not measured (needs the routed layout) | `make idle-power` |
+| static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the routed layout) | sign-off `ir`, `make phy-ir` |
+| cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers) | sign-off `size` |
+| line and branch coverage | >= 90% | 98.1% lines, 97.7% branches | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 17 of 20 | sign-off `mutants` (open item) |
+
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. Closed so far: the specification, interface and
+review table; the two Murphi models (`make model`); the RTL at full size with
+`ORDER_DEPTH` 35; the testbench (all twelve runs pass in the sign-off command,
+7 s together) with coverage; the four-state check; the PHY views and their test;
+constraints for both modes, which pass the early sign-off run on the placed
+database; the flow through placement on the rows floorplan, with scan chains and
+the power grid up to M9.
+
+Open:
+
+- Clock-tree repair, routing, GDS and the whole sign-off run are still to be run
+  on this commit. The hand-off views (`make views`) need the routed database.
+- Mutants: 23 of 30 over all modules are caught against 26 (listed in
+  `signoff/pending` with the survivors' reasons); control logic passes.
+- The dispatch pick of `cqe_order` into the splitter is the worst placed path
+  (-54.5 ps); it is the next RTL change if routing does not close it.
+- Idle power, IR drop and the drop at the PHY pins have no figure yet.
+
 
 ## Tools
 
