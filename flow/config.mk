@@ -67,6 +67,9 @@ export CQE_SCAN_CORE_CHAINS = 6
 
 # CLOCK TREE AND REPAIR
 export HOLD_SLACK_MARGIN = 20
+# Repair after the tree takes the worst tenth of the failing endpoints: the full pass ran over
+# 40 minutes on 97 endpoints and was still on the last 20 ps when it was stopped.
+export TNS_END_PERCENT = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CQE_FLOW_DIR)/cts_pre.tcl
