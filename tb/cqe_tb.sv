@@ -140,6 +140,10 @@ module cqe_tb;
   int     cq_ready_pct = 100;
   int     ptr_pct = 0;                  // pointer traffic
   int     sdd_rx_ready_pct = 100;
+  int     rx_stall_nibble = -1;         // nibble of the next write block that starts an sdd_rx stall
+  real    rx_stall_ns = 0.0;
+  bit     rx_stall_loses = 1'b0;        // the stall outlasts the receive crossing
+  real    rx_hold_until = 0.0;          // sdd_rx_ready held low until then
   bit     sdd_tx_junk = 1'b0;           // offer filler beats on sdd_tx
   int     sq_gap_max = 0;
   int     sq_gap_next = -1;             // gap after the next entry, once
@@ -290,6 +294,7 @@ module cqe_tb;
     end
     sd_blocks_arrived.delete();
     sd_blocks_sent.delete();
+    sd_rx_flagged.delete();
   endfunction
 
   // An SD request completes only once its block has moved on sdd_rx or sdd_tx.
@@ -379,6 +384,10 @@ module cqe_tb;
         if (pick >= 0) begin
           answer_now[p] = answers[p][pick];
           answers[p].delete(pick);
+          // A 4 KiB block that holds an sdd_rx_error beat is not programmed.
+          if (!answer_now[p].stale && !answer_now[p].bogus && sd_rx_flagged.exists(answer_now[p].id) &&
+              sd_rx_flagged[answer_now[p].id][answer_now[p].index])
+            answer_now[p].word[14] = 1'b1;
           fl_cpl_valid[p] <= 1'b1;
           fl_cpl_data[16 * p +: 16] <= answer_now[p].word;
         end
@@ -570,6 +579,7 @@ module cqe_tb;
   typedef struct packed {
     logic [63:0] data;
     bit          error;
+    bit          lossy;                 // block stalled past the receive crossing
   } rx_beat_t;
   rx_beat_t sd_rx_expect[int][$];       // beats sent by the host, by task
   int     sd_write_task = -1;           // model task of the SD write transfer on sdd_rx
@@ -578,6 +588,11 @@ module cqe_tb;
   int     sd_write_beats = 0;
   int     sd_rx_beats[int];             // beats on sdd_rx, by task
   bit     sd_write_cut = 1'b0;          // abort filler allowed
+  bit [15:0] sd_rx_flagged[int];        // 4 KiB blocks with an sdd_rx_error beat, by task
+  int     lossy_seen = 0;               // beats of a lossy block taken so far
+  int     lossy_next = 0;               // first host beat of it that may still arrive
+  bit     lossy_padding = 1'b0;
+  int     lossy_kept = 0;
   bit     rx_stall = 1'b0;
   logic [65:0] rx_held;
   longint sdd_tx_dropped = 0;
@@ -617,6 +632,39 @@ module cqe_tb;
     end
   end
 
+  // A block that lost data keeps the host's beats that arrived, in order, followed by zero
+  // beats up to 64, and flags its last beat.
+  task automatic lossy_beat();
+    int found = -1;
+    if (!lossy_padding)
+      for (int k = lossy_next; k < 64 && found < 0; k++)
+        if (sd_rx_expect[sd_write_task][k].data == sdd_rx_data)
+          found = k;
+    if (found >= 0) begin
+      lossy_next = found + 1;
+      lossy_kept++;
+    end else if (sdd_rx_data == 64'd0)
+      lossy_padding = 1'b1;
+    else
+      fail($sformatf("beat %0d of a block stalled on sdd_rx is %h: neither the host's next data nor a zero pad",
+                     lossy_seen, sdd_rx_data));
+    if (sdd_rx_error != (lossy_seen == 63))
+      fail($sformatf("beat %0d of a block stalled on sdd_rx has sdd_rx_error %b", lossy_seen, sdd_rx_error));
+    lossy_seen++;
+    if (lossy_seen == 64) begin
+      if (!lossy_padding)
+        fail("block stalled on sdd_rx past the receive crossing lost no data");
+      if (verbose)
+        $display("%0.1f ns: stalled block kept %0d host beats, padded %0d", $realtime, lossy_kept, 64 - lossy_kept);
+      for (int k = 0; k < 64; k++)
+        void'(sd_rx_expect[sd_write_task].pop_front());
+      lossy_seen = 0;
+      lossy_next = 0;
+      lossy_padding = 1'b0;
+      lossy_kept = 0;
+    end
+  endtask
+
   always @(posedge core_clk) begin
     if (!core_rst_n)
       rx_stall = 1'b0;
@@ -634,6 +682,8 @@ module cqe_tb;
           fail($sformatf("sdd_rx_abort beat with data %h", sdd_rx_data));
         if (sd_rx_expect[sd_write_task].size() > 0)
           void'(sd_rx_expect[sd_write_task].pop_front());
+      end else if (sd_rx_expect[sd_write_task].size() >= 64 && sd_rx_expect[sd_write_task][0].lossy) begin
+        lossy_beat();
       end else begin
         automatic rx_beat_t e;
         if (sd_rx_expect[sd_write_task].size() == 0)
@@ -642,6 +692,11 @@ module cqe_tb;
         if (sdd_rx_data != e.data || sdd_rx_error != e.error)
           fail($sformatf("sdd_rx beat %0d: data %h error %b, expected %h error %b", sd_write_beats, sdd_rx_data,
                          sdd_rx_error, e.data, e.error));
+      end
+      if (sdd_rx_error) begin
+        if (!sd_rx_flagged.exists(sd_write_task))
+          sd_rx_flagged[sd_write_task] = '0;
+        sd_rx_flagged[sd_write_task][sd_write_beats / 512] = 1'b1;
       end
       sd_write_beats++;
       sd_rx_beats[sd_write_task] = sd_write_beats;
@@ -659,7 +714,7 @@ module cqe_tb;
       rx_stall = sdd_rx_valid;
       rx_held = {sdd_rx_error, sdd_rx_abort, sdd_rx_data};
     end
-    sdd_rx_ready <= $urandom_range(99) < sdd_rx_ready_pct;
+    sdd_rx_ready <= ($urandom_range(99) < sdd_rx_ready_pct) && $realtime >= rx_hold_until;
   end
 
   // SD HOST
@@ -679,6 +734,18 @@ module cqe_tb;
   int     cmd_gap = -1;
   int     token_gap = -1;
   longint response_count = 0;
+  int     sd_transfer_id = -1;          // model task whose data transfer is active on DAT
+  int     sd_transfer_left = 0;         // its SD blocks still to move
+  bit     sd_transfer_loose = 1'b0;     // response of a command that starts or stops the transfer
+
+  // One SD block of the active transfer has moved on DAT.
+  function automatic void sd_transfer_step(int id);
+    if (id < 0 || id != sd_transfer_id)
+      return;
+    sd_transfer_left--;
+    if (sd_transfer_left == 0)
+      sd_transfer_id = -1;
+  endfunction
 
   function automatic void sd_reset_state();
     foreach (sd_state[t]) sd_state[t] = 0;
@@ -688,6 +755,7 @@ module cqe_tb;
     sd_error_pending = 1'b0;
     sd_error_maybe = 0;
     sd_error_early = 1'b0;
+    sd_transfer_id = -1;
   endfunction
 
   task automatic sd_wait(input int count);
@@ -753,10 +821,13 @@ module cqe_tb;
   // CARD STATUS CHECK
   task automatic sd_check_status(input int index, input logic [31:0] status);
     logic [31:0] expected = (32'(sd_crc_pending) << 23) | (32'(sd_illegal_pending) << 22) |
-                            (32'(sd_error_pending) << 19) | (32'd4 << 9);
-    logic [31:0] mask = ~32'h0000_0100;
+                            (32'(sd_error_pending) << 19) | (32'd4 << 9) | (32'(sd_transfer_id < 0) << 8);
+    logic [31:0] mask = 32'hffff_ffff;
     if (sd_error_maybe > 0)
       mask[19] = 1'b0;
+    // A transfer aborted through ABORT ends when its status update reaches the SD side.
+    if (sd_transfer_loose || (sd_transfer_id >= 0 && tasks.exists(sd_transfer_id) && tasks[sd_transfer_id].abort_state != 0))
+      mask[8] = 1'b0;
     if ((status & mask) != (expected & mask))
       fail($sformatf("card status in the response to CMD%0d is %h, expected %h (mask %h)", index, status, expected, mask));
     if (sd_error_maybe > 0 && status[19] && !sd_error_pending)
@@ -818,6 +889,7 @@ module cqe_tb;
     end
     sd_wait(8);
     sd_command_body(index, arg, corrupt, legal, response);
+    sd_transfer_loose = legal && (index == 46 || index == 47 || (index == 43 && sd_transfer_id >= 0));
     if (corrupt) begin
       sd_crc_pending = 1'b1;
       return;
@@ -836,6 +908,9 @@ module cqe_tb;
     case (index)
       43: begin
         if (arg[3:0] == 4'd1 || arg[3:0] == 4'd2) begin
+          if (sd_transfer_id >= 0 && (arg[3:0] == 4'd1 || !tasks.exists(sd_transfer_id) ||
+                                      tasks[sd_transfer_id].sd_number == number))
+            sd_transfer_id = -1;
           sd_wait(8);
           abort_close(cycle);
         end
@@ -852,8 +927,11 @@ module cqe_tb;
         sd_lba[sd_half] = arg;
         sd_half = -1;
       end
-      46, 47:
+      46, 47: begin
         sd_state[number] = 2;
+        sd_transfer_id = sd_id[number];
+        sd_transfer_left = 8 * sd_blocks[number];
+      end
       default: ;
     endcase
   endtask
@@ -880,6 +958,8 @@ module cqe_tb;
       t = tasks[sd_id[n]];
       if (t.finished || (t.abort_state != 0 && t.outstanding == 0)) begin
         sd_state[n] = 0;
+        if (t.id == sd_transfer_id && t.abort_state != 0)
+          sd_transfer_id = -1;
         if ((t.flash_error || (t.abort_state != 0 && !t.finished_before_abort)) && sd_error_early)
           sd_error_early = 1'b0;
         else if (t.flash_error || (t.abort_state != 0 && !t.finished_before_abort))
@@ -900,13 +980,15 @@ module cqe_tb;
     longint      end_edge;
     longint      start_edge = -1;
     logic [4:0]  token;
+    bit          failed = bad_crc || rx_stall_loses;
     for (int b = 0; b < 512; b++)
       bytes[b] = 8'($urandom);
     for (int w = 0; w < 64 && !discarded; w++) begin
       automatic rx_beat_t e;
       for (int b = 0; b < 8; b++)
         e.data[8 * b +: 8] = bytes[8 * w + b];
-      e.error = bad_crc && w == 63;
+      e.error = failed && w == 63;
+      e.lossy = rx_stall_loses;
       sd_rx_expect[sd_host_write].push_back(e);
     end
 
@@ -926,6 +1008,8 @@ module cqe_tb;
       if (sd_host_pkg::card_dat_oe)
         fail("card drives DAT while the host sends a block");
       sd_host_pkg::host_dat = nibble;
+      if (i == rx_stall_nibble)
+        rx_hold_until = $realtime + rx_stall_ns;
     end
     if (bad_crc)
       crc[0] = crc[0] ^ 16'h0001;
@@ -958,8 +1042,8 @@ module cqe_tb;
         fail("DAT enable low inside the CRC status token");
       token[i] = sd_host_pkg::card_dat[0];
     end
-    if (token != (bad_crc ? 5'b01011 : 5'b00101))
-      fail($sformatf("CRC status token %b, expected %b", token, bad_crc ? 5'b01011 : 5'b00101));
+    if (token != (failed ? 5'b01011 : 5'b00101))
+      fail($sformatf("CRC status token %b, expected %b", token, failed ? 5'b01011 : 5'b00101));
     for (int k = 0; k < 40000; k++) begin
       @(negedge sd_pad_clk);
       if (!(sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0))
@@ -971,6 +1055,10 @@ module cqe_tb;
       @(negedge sd_pad_clk);
     if (sd_host_pkg::card_dat_oe)
       fail("card still drives DAT after the busy signal");
+    rx_stall_nibble = -1;
+    rx_stall_loses = 1'b0;
+    if (!discarded)
+      sd_transfer_step(sd_host_write);
   endtask
 
   // READ DATA TO THE HOST
@@ -1015,6 +1103,7 @@ module cqe_tb;
     @(negedge sd_pad_clk);
     if (!sd_host_pkg::card_dat_oe || sd_host_pkg::card_dat != 4'hf)
       fail("end bit of a read block missing");
+    sd_transfer_step(sd_read_task);
   endtask
 
   // PHY TRANSMIT ENABLES
@@ -2010,20 +2099,33 @@ module cqe_tb;
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
 
-    // write task
+    // write task, sdd_rx_ready toggling and one short stall
     sd_queue_task(5, 1'b0, 1, 32'h0000_1235);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     sd_issue(47, 32'h0005_0000, 1'b0, value);
-    for (int b = 0; b < 8; b++)
+    sd_issue(13, 32'd0, 1'b0, value);
+    sdd_rx_ready_pct = 60;
+    for (int b = 0; b < 8; b++) begin
+      if (b == 3) begin
+        rx_stall_nibble = 900;
+        rx_stall_ns = 250.0;
+      end
       sd_send_block(1'b0);
+      if (b == 4)
+        sd_issue(13, 32'd0, 1'b0, value);
+    end
     sd_settle(200);
+    sdd_rx_ready_pct = 100;
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     sd_issue(13, 32'd0, 1'b0, value);
 
-    // read task
+    // read task, READY_FOR_DATA low before its data
     sd_queue_task(7, 1'b1, 1, 32'h0000_2002);
     sd_queue_task(8, 1'b0, 2, 32'h0000_2000);
+    fl_ready_mask = 4'h0;
     sd_issue(46, 32'h0007_0000, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    fl_ready_mask = 4'hf;
     for (int b = 0; b < 8; b++)
       sd_receive_block();
     sd_settle(100);
@@ -2161,6 +2263,25 @@ module cqe_tb;
     if (sd_rx_beats[sd_id[4]] != 1024 || sd_rx_beats[sd_id[6]] != 512)
       fail($sformatf("%0d and %0d sdd_rx beats of the write cut by ABORT and the next write, expected 1024 and 512",
                      sd_rx_beats[sd_id[4]], sd_rx_beats[sd_id[6]]));
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // sdd_rx stall past the receive crossing, over the end of block 2
+    sd_queue_task(13, 1'b0, 1, 32'h0000_0400);
+    sd_issue(47, 32'h000d_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++) begin
+      if (b == 2) begin
+        rx_stall_nibble = 700;
+        rx_stall_ns = 2500.0;
+        rx_stall_loses = 1'b1;
+      end
+      sd_send_block(1'b0);
+    end
+    sd_settle(400);
+    if (sd_rx_beats[sd_id[13]] != 512)
+      fail($sformatf("%0d sdd_rx beats of the write stalled on sdd_rx, expected 512", sd_rx_beats[sd_id[13]]));
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     wait_drained(2000);
