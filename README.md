@@ -33,7 +33,7 @@ so no timing or power figure here is a sign-off figure.
 | static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the routed layout) | sign-off `ir`, `make phy-ir` |
 | cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers) | sign-off `size` |
 | line and branch coverage | >= 90% | 98.1% lines, 97.7% branches | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 17 of 20 | sign-off `mutants` (open item) |
+| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 | sign-off `mutants` (open item) |
 
 
 ## Status
@@ -50,7 +50,7 @@ Open:
 
 - Clock-tree repair, routing, GDS and the whole sign-off run are still to be run
   on this commit. The hand-off views (`make views`) need the routed database.
-- Mutants: 23 of 30 over all modules are caught against 26 (listed in
+- Mutants: 24 of 30 over all modules are caught against 26 (listed in
   `signoff/pending` with the survivors' reasons); control logic passes.
 - The dispatch pick of `cqe_order` into the splitter is the worst placed path
   (-54.5 ps); it is the next RTL change if routing does not close it.
