@@ -60,14 +60,14 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Placed timing and the sdd_rx counter path
    * - rows, second full pass
      - 5606eb2
-     - see below
-     - -54.5 placed, -161.2 after the tree
-     - -1,061 placed
+     - clock tree, in hold repair
+     - -54.5 placed, -161.2 after the tree, +0.2 after repair
+     - -1,061 placed, 0 after repair
+     - -317 during repair
      - n/a
      - n/a
      - n/a
-     - n/a
-     - Placed timing and the sdd_rx counter path
+     - Placed timing and the sdd_rx counter path; Repair after the clock tree, second full pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -22,7 +22,7 @@ so no timing or power figure here is a sign-off figure.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | setup -54.5 ps placed (ideal clocks); -22.8 ps during repair after the clock tree | flow; sign-off timing not run yet |
+| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | setup +0.2 ps after the clock tree and repair (flow estimate, slow corner); hold -317 ps while hold repair ran | flow; sign-off timing not run yet |
 | placed WNS within 5% of the period | >= -56 ps | -54.5 ps | flow, detailed placement |
 | last submission beat to first flash request | <= 10 cycles | 6 | bench `latency` run (FIGURE latency_cycles) |
 | one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
@@ -52,8 +52,10 @@ Open:
   on this commit. The hand-off views (`make views`) need the routed database.
 - Mutants: 24 of 30 over all modules are caught against 26 (listed in
   `signoff/pending` with the survivors' reasons); control logic passes.
-- The dispatch pick of `cqe_order` into the splitter is the worst placed path
-  (-54.5 ps); it is the next RTL change if routing does not close it.
+- The dispatch pick of `cqe_order` into the splitter is the worst path at placement
+  (-54.5 ps) and after the tree (-161 ps before repair, closed by repair).
+- Hold repair after the tree meets 9,353 failing endpoints (scan shift links and
+  the SD receive bits); it had not finished when this commit was made.
 - Idle power, IR drop and the drop at the PHY pins have no figure yet.
 
 
@@ -71,7 +73,7 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check |
+| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database, and the floorplan and scan check (about 30 minutes on 8 cores) |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
 | `make signoff` | every stage to GDS, then the whole sign-off run and the project's own scripts |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC |
