@@ -6,8 +6,8 @@ through it: ordinary traffic, limits, errors and mode changes, and the budgets
 across the floorplan, clocks and power grid. Every finding below came with a case
 that fails, and the specification carries each fix. Rows R1 to R12 are the findings
 on the first plan. Rows S1 to S6 come from a second review of the plan after those
-fixes. Rows V1 to V6 were found later by the synthesis, the testbench, the
-four-state simulation, the floorplan and scan check and the placed timing.
+fixes. Rows V1 to V7 were found later by the synthesis, the testbench, the
+four-state simulation, the floorplan and scan check and the placed and clock-tree timing.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,14 @@ four-state simulation, the floorplan and scan check and the placed timing.
      - serious
      - A beat is loaded only into an empty output register.
      - placement timing (the run table)
+   * - V7
+     - The receive window assumed a 60 ps ``sd_clk`` tree and about 75 ps of hold
+       delay on the five receive bits. After the tree, hold at the receive flops
+       missed by 354 ps before repair.
+     - serious
+     - Hold repair adds the delay at the receive flops; the budget is to be
+       corrected from the insertion delay of the routed tree.
+     - sign-off timing, hold at the fast corner on the PHY paths
 
 The review also recomputed the budgets that the plan gave and found them closing
 on their estimates: the compare stage at depth 32, the SRAM read path with the 10%
