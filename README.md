@@ -73,7 +73,7 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database, and the floorplan and scan check (about 30 minutes on 8 cores) |
+| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database, and the floorplan and scan check (about 32 minutes on 8 cores on a fresh clone) |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
 | `make signoff` | every stage to GDS, then the whole sign-off run and the project's own scripts |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC |
