@@ -292,7 +292,7 @@ only. The R2 run takes about 95 s and the others a few seconds.
 
 The counterexamples follow in short form. Cycles are numbered from the first beat 0 of
 the trace. Each one is a testbench case, described in terms of the bench's own
-stimulus. At ``ORDER_DEPTH`` 32 the bench first fills the entries that the case does
+stimulus. At ``ORDER_DEPTH`` 35 the bench first fills the entries that the case does
 not use with tasks whose flash completions are held back, where the case needs a full
 table.
 
