@@ -55,6 +55,20 @@ while the PHY may change its outputs right at the clock edge::
      - not read
      - -317.2
      - 3,334
+   * - hold repair, iteration 3,100 (stopped)
+     - not read
+     - not read
+     - -317.2
+     - about 3,600
+
+Hold repair was stopped after 70 minutes because it no longer converged: the
+total went from -137.1 ns to -77.3 ns in the first 2,970 iterations and only to
+-76.4 ns in the next 130, with the worst receive bit unchanged at -317 ps. The
+flow's list of cells not to use bars every ``*xp*`` cell, which takes the HB
+delay cells away from the repair, so each scan link is padded with ordinary
+buffers. The next run frees the HB cells for hold repair (the usual cure on this
+kit) and reads the ``sd_clk`` insertion delay before choosing the receive-bit
+delay.
 
 Not finished in this run: hold repair, routing, GDS and sign-off. The receive-bit
 hold of about 320 ps is larger than the 75 ps that the specification budgeted

@@ -60,10 +60,10 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Placed timing and the sdd_rx counter path
    * - rows, second full pass
      - 5606eb2
-     - clock tree, in hold repair
+     - clock tree, hold repair stopped (not converging)
      - -54.5 placed, -161.2 after the tree, +0.2 after repair
      - -1,061 placed, 0 after repair
-     - -317 during repair
+     - -317 when stopped
      - n/a
      - n/a
      - n/a

@@ -22,7 +22,7 @@ so no timing or power figure here is a sign-off figure.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | setup +0.2 ps after the clock tree and repair (flow estimate, slow corner); hold -317 ps while hold repair ran | flow; sign-off timing not run yet |
+| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | setup +0.2 ps after the clock tree and repair (flow estimate, slow corner); hold -317 ps when hold repair was stopped | flow; sign-off timing not run yet |
 | placed WNS within 5% of the period | >= -56 ps | -54.5 ps | flow, detailed placement |
 | last submission beat to first flash request | <= 10 cycles | 6 | bench `latency` run (FIGURE latency_cycles) |
 | one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
@@ -54,8 +54,9 @@ Open:
   `signoff/pending` with the survivors' reasons); control logic passes.
 - The dispatch pick of `cqe_order` into the splitter is the worst path at placement
   (-54.5 ps) and after the tree (-161 ps before repair, closed by repair).
-- Hold repair after the tree meets 9,353 failing endpoints (scan shift links and
-  the SD receive bits); it had not finished when this commit was made.
+- Hold repair after the tree met 9,353 failing endpoints (scan shift links and
+  the SD receive bits) and was stopped when it no longer converged; the flow bars
+  the HB delay cells, which the next run frees for hold repair.
 - Idle power, IR drop and the drop at the PHY pins have no figure yet.
 
 
