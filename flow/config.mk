@@ -66,7 +66,7 @@ export POST_GLOBAL_PLACE_TCL = $(CQE_FLOW_DIR)/scan_stitch.tcl
 export CQE_SCAN_CORE_CHAINS = 6
 
 # CLOCK TREE AND REPAIR
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 # Repair after the tree takes the worst tenth of the failing endpoints: the full pass ran over
 # 40 minutes on 97 endpoints and was still on the last 20 ps when it was stopped.
 export TNS_END_PERCENT = 10
