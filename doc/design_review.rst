@@ -227,8 +227,10 @@ four-state simulation, the floorplan and scan check and the placed and clock-tre
        delay on the five receive bits. After the tree, hold at the receive flops
        missed by 354 ps before repair.
      - serious
-     - Hold repair adds the delay at the receive flops; the budget is to be
-       corrected from the insertion delay of the routed tree.
+     - The budget is corrected from the tree as built (344 ps at SS, where hold
+       binds): six HB4 delay cells on each receive bit, added by the flow's
+       own script (``flow/sd_receive_hold.tcl``) before the general hold repair,
+       since the stock repair stopped on these bits with 134 ps added.
      - sign-off timing, hold at the fast corner on the PHY paths
 
 The review also recomputed the budgets that the plan gave and found them closing

@@ -673,8 +673,9 @@ SD PHY timing
 The PHY drives ``sd_clk`` at up to 208 MHz (4.807 ns). Receive data are valid at
 most 0.9 ns and at least 0 ns after the rising edge at the PHY pin, and transmit
 data and enables need 0.5 ns setup and 0.2 ns hold to the rising edge at the PHY
-pin. The SD front end's flops sit within about 30 um of the PHY, and the ``sd_clk``
-tree is kept to about 60 ps of insertion delay ``T``.
+pin. The SD front end's flops sit within about 30 um of the PHY. The plan kept the
+``sd_clk`` tree to about 60 ps of insertion delay ``T``; the tree as built is longer
+(next section).
 
 Receive window
 ~~~~~~~~~~~~~~
@@ -684,12 +685,17 @@ capturing flop sees the next edge ``T`` later. With ``d`` the delay from PHY pin
 flop:
 
 - setup at SS: 0.9 + d + 0.040 + 0.150 <= 4.807 + T, so d <= 3.72 ns + T,
-- hold at FF: 0 + d >= T + hold + 0.010, so d >= about 75 ps with T = 60 ps.
+- hold at each corner: 0 + d >= T + hold + 0.010.
 
-The tree delay thus moves the window rather than shrinking it, and each of the five
-receive bits (``rx_cmd``, ``rx_dat[3:0]``) gets about 75 ps of hold delay, about five
-hold buffers at FF. The same buffers add about 160 ps at SS, far inside the setup
-room.
+The PHY gives the same 0 ns earliest change at every corner, so hold binds at SS,
+where ``T`` is longest. The first plan took ``T`` = 60 ps and budgeted about 75 ps.
+The tree builder balances the SD branch with ``core_clk`` behind the test clock mux,
+and the tree as built in the third full pass has ``T`` = 186 ps at FF and 344 ps at
+SS at the receive flops (placement parasitics, clock wires on M5). Each of the five
+receive bits (``rx_cmd``, ``rx_dat[3:0]``) therefore gets a chain of six HB4 delay
+cells beside its capture flop, about 440 ps at SS, which leaves 35 to 40 ps of hold
+slack at SS and takes 0.44 ns of the 3.7 ns setup room (review finding V7). The
+chains are added by the flow's own script before the general hold repair.
 
 Transmit hold delay
 ~~~~~~~~~~~~~~~~~~~

@@ -77,6 +77,8 @@ export POST_CTS_TCL = $(CQE_FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # ROUTING
+# Endpoints that hold repair left under the margin get delay cells before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(CQE_FLOW_DIR)/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(CQE_FLOW_DIR)/final_pre.tcl

@@ -27,20 +27,16 @@ foreach entry $::cqe_sram_clocks {
   }
 }
 
+# THE TREE AS BUILT
+# Saved before any repair, so that repair can be tried again without building the tree again.
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # TIMING REPAIR AFTER THE TREE
 # Port budgets follow the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
-
-# HOLD REPAIR WITH DELAY CELLS
-# The platform's list of cells not to use bars every *xp* cell, the HB delay cells among them.
-# Padding each scan link and the SD receive bits with plain buffers did not converge, so the
-# delay cells are freed for hold repair only (synthesis and setup repair still leave them out).
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-report_worst_slack -min
-report_tns -min
-repair_timing_helper -hold
+source $::env(CQE_FLOW_DIR)/cts_hold.tcl
 detailed_placement
 check_placement -verbose
