@@ -13,7 +13,11 @@ puts "cqe receive hold: [cqe_receive_hold $::env(HOLD_SLACK_MARGIN) 12] delay ce
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing_helper -hold -max_passes 4
+# Then every other endpoint under the margin, one delay cell at a time before its pin. The stock
+# hold repair (repair_timing -hold) ran 30 minutes in the third pass and stopped adding to the
+# endpoints that bound it (port flops at -59 ps), so it is not used here.
+source $::env(CQE_FLOW_DIR)/hold_delay.tcl
+cqe_hold_delay $::env(HOLD_SLACK_MARGIN) 20 6
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end

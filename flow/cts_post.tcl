@@ -37,6 +37,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
+orfs_write_db $::env(RESULTS_DIR)/4_1_setup.odb
 source $::env(CQE_FLOW_DIR)/cts_hold.tcl
 detailed_placement
 check_placement -verbose

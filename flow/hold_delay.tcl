@@ -1,43 +1,90 @@
 # HOLD DELAY BEFORE FAILING ENDPOINTS
-# The stock hold repair leaves some endpoints failing without adding to them (the receive bits and
-# port flops in the third full pass). Each endpoint still under the margin gets HB delay cells right
-# before its pin, one at a time, as long as its setup slack stays above the setup floor.
-proc cqe_hold_delay {margin setup_floor max_cells} {
-  # Endpoint names are taken first: the path objects do not survive the edits.
-  set names {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    lappend names [get_full_name [get_property $path endpoint]]
-  }
-  set added 0
-  set left 0
-  set index 0
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      puts "cqe hold delay: $name is a port, left to the port budget"
-      incr left
-      continue
+# The stock hold repair stopped adding to some endpoints in the third full pass (the receive bits,
+# port flops) and ran on for half an hour. Here every endpoint under the margin gets HB delay cells
+# right before its pin, in sweeps: the slacks are read once, every endpoint gets the cells that its
+# deficit asks for at the fast corner's delays with a light load (an underestimate where hold binds at SS), and the
+# timing is read again for the next sweep. A cell that takes the pin's setup slack under the floor
+# is taken out again, and that endpoint is left as it is.
+set ::cqe_hold_cells {HB4xp67_ASAP7_75t_R 38 HB3xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 22 HB1xp67_ASAP7_75t_R 15}
+
+proc cqe_hold_plan {need} {
+  # Cells whose fast-corner delays add up to the deficit, largest first.
+  set plan {}
+  foreach {cell delay} $::cqe_hold_cells {
+    while {$need > $delay} {
+      lappend plan $cell
+      set need [expr {$need - $delay}]
     }
-    set count 0
-    while {[set hold [get_property $pin slack_min]] < $margin} {
-      set setup [get_property $pin slack_max]
-      set need [expr {$margin - $hold}]
-      set cell [expr {$need > 40 ? "HB4xp67_ASAP7_75t_R" : ($need > 20 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R")}]
-      if {$count >= $max_cells || $setup < $setup_floor + 2 * $need} {
-        puts "cqe hold delay: $name left at [format %.1f $hold] ps (setup [format %.1f $setup] ps, $count cells)"
-        incr left
-        break
+  }
+  if {$need > 0} {
+    lappend plan HB1xp67_ASAP7_75t_R
+  }
+  return $plan
+}
+
+proc cqe_hold_delay {margin setup_floor max_sweeps} {
+  set added 0
+  set index 0
+  set skipped {}
+  for {set sweep 1} {$sweep <= $max_sweeps} {incr sweep} {
+    # Endpoint names and slacks are read first: the path objects do not survive the edits.
+    # Any later timing query invalidates the path objects, so only names and slacks are kept.
+    set found {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      lappend found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set work {}
+    foreach {name slack} $found {
+      if {[get_pins -quiet $name] eq "" || [lsearch -exact $skipped $name] >= 0} {
+        continue
       }
+      lappend work [list $name [expr {$margin - $slack}]]
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set made {}
+    foreach item $work {
+      lassign $item name need
+      set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
-      set buffer cqe_hold_${index}
-      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $buffer -net_name ${buffer}_net
-      incr index
-      incr count
-      incr added
+      foreach cell [cqe_hold_plan $need] {
+        set buffer cqe_hold_${index}_
+        incr index
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name $buffer -net_name ${buffer}net
+        lappend made [list $name $buffer]
+        incr added
+      }
     }
+    # Setup check of this sweep's cells: an endpoint pushed under the floor loses its new cells.
+    set undo 0
+    foreach item $made {
+      lassign $item name buffer
+      if {[lsearch -exact $skipped $name] < 0 && [get_property [get_pins $name] slack_max] < $setup_floor} {
+        lappend skipped $name
+      }
+    }
+    foreach item $made {
+      lassign $item name buffer
+      if {[lsearch -exact $skipped $name] >= 0} {
+        set cell [get_cells -quiet ${buffer}*]
+        if {[llength $cell] != 1} {
+          error "cqe hold delay: cannot find the cell $buffer inserted before $name"
+        }
+        remove_buffers $cell
+        incr added -1
+        incr undo
+      }
+    }
+    puts "cqe hold delay: sweep $sweep, [llength $work] endpoints under $margin ps, [expr {[llength $made] - $undo}] cells kept, $undo taken out again"
   }
-  puts "cqe hold delay: [llength $names] endpoints under $margin ps, $added delay cells added, $left left"
+  set left 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    puts "cqe hold delay: [get_full_name [get_property $path endpoint]] left at [format %.1f [get_property $path slack]] ps"
+    incr left
+  }
+  puts "cqe hold delay: $added delay cells in all, $left endpoints left under $margin ps"
   return $left
 }

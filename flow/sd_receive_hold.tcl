@@ -25,9 +25,9 @@ proc cqe_receive_hold {margin max_cells} {
         puts "cqe receive hold: $pin_name still at [format %.1f $slack] ps after $count cells"
         break
       }
-      set name cqe_rx_hold_[string map {[ _ ] _} $pin_name]_$count
+      set name cqe_rx_hold_[string map {[ _ ] _} $pin_name]_${count}_
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $load -location $location \
-        -buffer_name $name -net_name ${name}_net
+        -buffer_name $name -net_name ${name}net
       incr count
       incr added
     }
