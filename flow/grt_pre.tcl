@@ -1,4 +1,4 @@
-# Before global routing: endpoints that the hold repair after the tree left under the margin get
+# Before global routing: endpoints that the hold sweeps after the tree left under the margin get
 # HB delay cells before their pins (flow/hold_delay.tcl), then the cells are legalized.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
@@ -6,3 +6,9 @@ source $::env(CQE_FLOW_DIR)/hold_delay.tcl
 cqe_hold_delay $::env(HOLD_SLACK_MARGIN) 20 6
 detailed_placement
 check_placement -verbose
+
+# The stage's own repair after global routing then takes only real hold misses (margin 0): with
+# the margin of 10 ps it would pad every endpoint that global-route parasitics move by a few ps,
+# with plain buffers, since the stage bars the HB cells again. This reaches repair_timing_helper,
+# which reads the margin from the environment when it is called.
+set ::env(HOLD_SLACK_MARGIN) 0
