@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # hold repair (repair_timing -hold) ran 30 minutes in the third pass and stopped adding to the
 # endpoints that bound it (port flops at -59 ps), so it is not used here.
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
-cqe_hold_delay $::env(HOLD_SLACK_MARGIN) 20 6
+cqe_hold_delay cqe_hold_cts $::env(HOLD_SLACK_MARGIN) 20 6
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end

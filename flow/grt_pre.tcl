@@ -3,7 +3,7 @@
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
-cqe_hold_delay $::env(HOLD_SLACK_MARGIN) 20 6
+cqe_hold_delay cqe_hold_grt $::env(HOLD_SLACK_MARGIN) 20 6
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,8 @@ proc cqe_hold_plan {need} {
   return $plan
 }
 
-proc cqe_hold_delay {margin setup_floor max_sweeps} {
+proc cqe_hold_delay {prefix margin setup_floor max_sweeps} {
+  # prefix keeps the cell names of each stage apart, so that an undo finds only its own cell.
   set added 0
   set index 0
   set skipped {}
@@ -50,7 +51,7 @@ proc cqe_hold_delay {margin setup_floor max_sweeps} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
       foreach cell [cqe_hold_plan $need] {
-        set buffer cqe_hold_${index}_
+        set buffer ${prefix}_${index}_
         incr index
         insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
           -buffer_name $buffer -net_name ${buffer}net
