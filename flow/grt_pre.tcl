@@ -1,3 +1,7 @@
+# The SD pad nets join the bus pins to the PHY's analog pad pins: no buffer may go on them, and
+# repair_design after global routing stops on them (RSZ-0074, a pad net routed to two pins).
+set_dont_touch [get_nets {sd_pad_clk sd_pad_cmd sd_pad_dat[*]}]
+
 # Before global routing: endpoints that the hold sweeps after the tree left under the margin get
 # HB delay cells before their pins (flow/hold_delay.tcl), then the cells are legalized.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
