@@ -18,6 +18,16 @@ engine*. This note covers how the engine is built and the sizes and margins that
 follow from it. Figures marked as estimates rest on hand calculation or on the
 typical-only macro views, and measured figures replace them as runs come in.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5606eb2 (the last change under ``rtl/``), the RTL of the
+third full pass to GDS. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and the commit that makes it names
+that reason. Coverage is measured in CI from the freeze on (98.1% of lines and
+97.7% of branches over all runs at the freeze). The outline that the 54% starting
+utilization gives at the freeze is in Floorplan, Outline.
+
 Units
 -----
 
@@ -783,12 +793,13 @@ areas, which are smaller than their outlines (687.97 against 702.24 um2 for
 ``fakeram_256x64``). The floorplan step sizes the core from the outlines. At 54% the
 core needs 18,460.7 / 0.54 = 34,186 um2, or 218.8 um by 156.3 um at 1.4:1. Width and
 height are rounded up to multiples of 0.432 um and 2.16 um, so that sites, rows and
-the M4 and M5 tracks line up with the core edges where the macros sit. The core is
-**219.024 x 157.68 um** (584 rows), 34,536 um2, and is wider than the 216 um that
-the south row needs (see Macro rows). The floorplan run reports an effective
-utilization of 53.6%, on a netlist slightly larger than the one above (18,460.7 /
-34,536 = 53.5%). The die adds 2.16 um on each side and is **223.344 x 162.0 um**
-(0.0362 mm2, 1.38:1).
+the M4 and M5 tracks line up with the core edges where the macros sit.
+
+Outline at RTL freeze: the synthesis of the frozen RTL (third full pass) gives
+18,512 um2 of cells and macro outlines, and the floorplan step makes the core
+**219.456 x 157.680 um** (34,604 um2, 584 rows, effective utilization 53.5%), wider
+than the 216 um that the south row needs (see Macro rows). The die adds 2.16 um on
+each side and is **223.776 x 162.000 um** (36,252 um2, 1.38:1, long side south).
 
 Macro rows
 ~~~~~~~~~~

@@ -68,6 +68,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - n/a
      - n/a
      - Placed timing and the sdd_rx counter path; Repair after the clock tree, second full pass
+   * - rows, third full pass
+     - 5606eb2 (RTL), f6f5d08 (flow)
+     - global route (detailed routing under way)
+     - -56.7 placed, -101.8 after the tree, +0.08 after repair, -15.3 after global route
+     - -985 placed, -58 after global route
+     - -352.8 after the tree; -143.8 after the delay-cell sweeps (194 endpoints where setup has no room); -23.0 after global route
+     - 0
+     - n/a
+     - 20,379 after the tree (before hold cells)
+     - Third full pass: clock trees, hold delay, routing and the first whole sign-off run
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -1,0 +1,93 @@
+Third full pass: clock trees, hold delay, routing and the first whole sign-off run
+==================================================================================
+
+The flow ran from synthesis on the RTL of commit 5606eb2 (unchanged since), with
+the rows floorplan, scan stitching that pairs synchronizer stages by structure,
+a hold margin of 10 ps, and the HB delay cells freed for hold work after the
+tree. Threads: 8 (``NUM_CORES=8``). Logs: ``build/flow/logs/asap7/cqe/rows``.
+
+Synthesis, floorplan and placement
+----------------------------------
+
+- Synthesis: 53,678 instances, 18,309 um2 of cells (``synth_stat.txt``).
+- Floorplan: die 223.776 x 162.000 um (36,252 um2), core 219.456 x 157.680 um
+  (34,604 um2) at the specification's 54% starting utilization, 1.39:1 with the
+  long side south.
+- Detailed placement (ideal clocks, slow corner)::
+
+    detailed place report_wns
+    wns max -56.69
+    tns max -985.24
+
+  5% of the period is -55.6 ps, so the placed WNS misses that goal by 1.1 ps. The
+  worst path is again the dispatch pick of ``cqe_order`` into the splitter.
+
+Clock tree and setup repair
+---------------------------
+
+The SRAM clock pins were held off the tree and hung on the register tree after
+it; clock wires were estimated on M5. The tree builder balanced the gated and
+free ``core_clk`` branches with ten delay buffers on the free branch, which puts
+the flops 600 to 715 ps after the clock port at SS, and it balances the SD branch
+with ``core_clk`` behind the test clock mux: the SD receive flops sit 186 ps (FF)
+and 344 ps (SS) after the PHY's ``sd_clk`` pin. With the constraints read again,
+setup repair (worst tenth of the endpoints) closed setup in 8 minutes::
+
+  [INFO RSZ-0094] Found 88 endpoints with setup violations.
+      final | ... |    0.082 |   -42517.3 |        0.0 |      0 | u_order.rel_status\[1\]$_SDFF_PP1_/D
+
+Hold
+----
+
+Before hold work, 5,470 endpoints failed the 10 ps margin (worst -352.8 ps at the
+SD receive bits, total -146.7 ns). The stock ``repair_timing -hold`` was run twice
+and stopped both times as not converging: on the first try it left the receive
+bits at -218.6 ps after 134 ps of added delay and ran on for 30 minutes; on the
+second, with the receive bits already padded, it stayed at -59.4 ps on the port
+flop ``u_nvme.opcode[6]`` (clocked 120 ps after the mean of the port registers)
+with the total falling by about 10 ps a second. The project's own scripts replace it:
+
+- ``flow/sd_receive_hold.tcl``: six HB4 cells before each of the five receive
+  flops, 35 to 40 ps of hold slack at SS on placement parasitics.
+- ``flow/hold_delay.tcl``: every other endpoint under the margin gets HB cells
+  before its pin for its deficit at fast-corner delays, in sweeps; a cell that
+  would take setup under 20 ps is taken out again. After the tree: 5,470
+  endpoints, 11,026 cells in four sweeps (under a minute), 194 endpoints left.
+  Before global routing: 1,561 endpoints under the margin again after detailed
+  placement, 1,692 more cells, 192 left.
+
+The endpoints left are the completion data registers of ``cqe_backend``
+(``u_backend.cpl_in_data[*]``, -144 ps at worst) and others where setup has no
+room for the delay: their launching and capturing clocks are far apart (the SRAM
+clock pins hung on leaves of another branch), so setup and hold cannot both be
+met by delay on the data path. This is a clock-tree fault, left for the next pass.
+
+Global routing
+--------------
+
+The SD pad nets are set dont_touch first: the repair after global routing had
+stopped on ``sd_pad_dat[3]`` (RSZ-0074, a pad net routed to two pins). Global
+routing on M2 to M7 ended with no overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              625031        234717           37.55%             0 /  0 /  0
+  M3              873484        351134           40.20%             0 /  0 /  0
+  M4              671375        221699           33.02%             0 /  0 /  0
+  M5              754512        155133           20.56%             0 /  0 /  0
+  M6              578654        104824           18.12%             0 /  0 /  0
+  M7              593192         35223            5.94%             0 /  0 /  0
+  Total          4096248       1102730           26.92%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 759905 um
+
+The stage's repair (hold margin 0 there, HB cells barred again) then met 98
+setup endpoints (-74.0 ps) and 123 hold endpoints::
+
+      final | ... |   -0.634 |   -42669.0 |       -0.6 |      1 | _89885_/ENA
+      final |       0 |      42 |            0 |    +0.2% | -22.992 | -383.758 | u_backend.cpl_in_data[27]$_DFF_P_/D
+
+and the stage report read -15.3 ps WNS and -58 ps TNS for setup. The hold misses
+left are port input flops of the flash completion port (``fl_cpl_data`` into
+``u_backend.cpl_in_data``): they are clocked well after the mean arrival that the
+port budget counts from, so the input's 600 ps setup budget leaves no room for the
+delay that hold asks. The cure is in the clock tree (port registers within 30 ps
+of the mean, as the specification's clock section asks), not on the data path.

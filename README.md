@@ -10,55 +10,65 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 ![layout](runs/cqe_layout.png)
 
-Placement of commit 5606eb2 (detailed placement, before the clock tree): SRAM macros in blue in a
-north and a south row, the SD PHY in orange on the south edge, standard cells in grey.
-Drawn by `scripts/placement_boxes.tcl` and `scripts/layout_image.py`.
+Placement of the third full pass after global routing (RTL of commit 5606eb2, flow
+of commit f6f5d08): SRAM macros in blue in a north and a south row, the SD PHY in
+orange on the south edge, standard cells in grey. Drawn by
+`scripts/placement_boxes.tcl` and `scripts/layout_image.py`.
 
 ## Targets and results
 
-Figures from commit 5606eb2 (RTL as at the current commit), run "rows, second full
-pass" of the run table, unless a row says otherwise. The layout is not routed yet,
-so no timing or power figure here is a sign-off figure.
+Figures from the third full pass (run "rows, third full pass" of the run table:
+RTL of commit 5606eb2, which is the RTL at freeze, flow of commit f6f5d08)
+unless a row says otherwise. No figure here is from a whole sign-off run yet.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | setup +0.2 ps after the clock tree and repair (flow estimate, slow corner); hold -317 ps when hold repair was stopped | flow; sign-off timing not run yet |
-| placed WNS within 5% of the period | >= -56 ps | -54.5 ps | flow, detailed placement |
+| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | after global routing (flow estimate): setup -15.3 ps (stage report), hold -23.0 ps on port-input flops that repair left | flow; sign-off timing not run on the routed layout yet |
+| placed WNS within 5% of the period | >= -55.6 ps | -56.7 ps (missed by 1.1 ps) | flow, detailed placement |
 | last submission beat to first flash request | <= 10 cycles | 6 | bench `latency` run (FIGURE latency_cycles) |
 | one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
 | one request per cycle per port | <= 1 | 1.000 | bench `workload` run (FIGURE port_interval_cycles) |
 | overlap check and allocation | within 2 cycles | holds | assertion in `cqe_order`, every bench run |
-| SLVT share of cells | <= 32% | 6.3% (placed) | `make slvt` |
-| idle standard-cell power | <= 15% of full load | not measured (needs the routed layout) | `make idle-power` |
-| static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the routed layout) | sign-off `ir`, `make phy-ir` |
+| SLVT share of cells | <= 32% | 6.3% (placed, second pass) | `make slvt` |
+| idle standard-cell power | <= 15% of full load | not measured (needs the final layout) | `make idle-power` |
+| static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the final layout) | sign-off `ir`, `make phy-ir` |
 | cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers) | sign-off `size` |
-| line and branch coverage | >= 90% | 98.1% lines, 97.7% branches | sign-off `coverage` |
+| line and branch coverage | >= 90% | 98.1% lines, 97.7% branches | sign-off `coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 | sign-off `mutants` (open item) |
-
+| global routing | no overflow | 0 overflow, 759,905 um | flow, global route |
 
 ## Status
 
-The design is **not signed off**. Closed so far: the specification, interface and
-review table; the two Murphi models (`make model`); the RTL at full size with
-`ORDER_DEPTH` 35; the testbench (all twelve runs pass in the sign-off command,
-7 s together) with coverage; the four-state check; the PHY views and their test;
-constraints for both modes, which pass the early sign-off run on the placed
-database; the flow through placement on the rows floorplan, with scan chains and
-the power grid up to M9.
+The design is **not signed off**. The RTL is frozen at commit 5606eb2 (see the
+specification, RTL freeze); the outline at freeze is a die of 223.776 x 162.000 um
+and a core of 219.456 x 157.680 um (34,604 um2) at the 54% starting utilization.
+
+Closed so far: the specification, interface and review table; the two Murphi
+models (`make model`); the RTL at full size with `ORDER_DEPTH` 35; the testbench
+(all twelve runs pass in the sign-off command) with coverage in CI; the four-state
+check; the PHY views and their test; constraints for both modes; the flow through
+clock trees, hold delay and global routing on the rows floorplan, with scan chains
+(the floorplan and scan check passes on the placed database), the power grid up to
+M9, and the crossing and structure entries of the sign-off configuration (both
+checks pass on the placed database).
 
 Open:
 
-- Clock-tree repair, routing, GDS and the whole sign-off run are still to be run
-  on this commit. The hand-off views (`make views`) need the routed database.
+- Detailed routing, GDS and the whole sign-off run of this pass: STATUSROUTE
+- Clock tree: the tree builder balanced the gated and free `core_clk` branches with
+  ten delay buffers, and port registers end up to 120 ps from the mean arrival
+  that port budgets count from. Port-input flops of the flash completion port
+  keep hold misses (-23 ps after global routing) because their setup budget leaves
+  no room for delay; the port registers are to be balanced after the tree.
+- The SD tree is balanced with `core_clk` behind the test clock mux (344 ps at SS),
+  so each receive bit carries six HB4 delay cells (review row V7).
+- The dispatch pick of `cqe_order` into the splitter is the worst setup path at
+  every stage; placed WNS misses its goal by 1.1 ps.
 - Mutants: 24 of 30 over all modules are caught against 26 (listed in
   `signoff/pending` with the survivors' reasons); control logic passes.
-- The dispatch pick of `cqe_order` into the splitter is the worst path at placement
-  (-54.5 ps) and after the tree (-161 ps before repair, closed by repair).
-- Hold repair after the tree met 9,353 failing endpoints (scan shift links and
-  the SD receive bits) and was stopped when it no longer converged; the flow bars
-  the HB delay cells, which the next run frees for hold repair.
-- Idle power, IR drop and the drop at the PHY pins have no figure yet.
-
+- Idle power, IR drop, the drop at the PHY pins, the SLVT share on the final
+  layout, the scan flush on the final netlist and the hand-off views need the
+  final database.
 
 ## Tools
 
