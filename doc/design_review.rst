@@ -6,7 +6,7 @@ through it: ordinary traffic, limits, errors and mode changes, and the budgets
 across the floorplan, clocks and power grid. Every finding below came with a case
 that fails, and the specification carries each fix. Rows R1 to R12 are the findings
 on the first plan. Rows S1 to S6 come from a second review of the plan after those
-fixes. Rows V1 to V7 were found later by the synthesis, the testbench, the
+fixes. Rows V1 to V8 were found later by the synthesis, the testbench, the
 four-state simulation, the floorplan and scan check and the placed and clock-tree timing.
 
 .. list-table::
@@ -231,7 +231,17 @@ four-state simulation, the floorplan and scan check and the placed and clock-tre
        binds): six HB4 delay cells on each receive bit, added by the flow's
        own script (``flow/sd_receive_hold.tcl``) before the general hold repair,
        since the stock repair stopped on these bits with 134 ps added.
-     - sign-off timing, hold at the fast corner on the PHY paths
+     - sign-off timing, hold at both corners on the PHY paths
+   * - V8
+     - The tree builder balanced the gated and free ``core_clk`` branches with ten
+       delay buffers on the free branch, and port registers end up to 120 ps from
+       the mean arrival that port budgets count from (the rule is 30 ps). Port
+       input flops of the flash completion port then miss hold by up to 144 ps
+       after the tree with no setup room for delay on the data path.
+     - serious
+     - Open: the port registers are to be balanced after the tree, as the
+       specification's clock section asks, before the next pass.
+     - sign-off clocks (port registers near the mean) and slack
 
 The review also recomputed the budgets that the plan gave and found them closing
 on their estimates: the compare stage at depth 32, the SRAM read path with the 10%
