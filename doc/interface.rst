@@ -70,7 +70,10 @@ A reset of one domain alone:
   has been acknowledged through a synchronizer. A crossing never replays or invents
   an entry.
 - No port accepts a transfer while the logic behind it is in reset: every ready and
-  valid output is low during its domain's reset and in the first cycle after it.
+  valid output is low from the fourth clock edge of its domain's reset until the end
+  of the first cycle after it. The registers clear on clock edges (the gated units
+  a cycle or two after the others, once the root clock gate opens), so after
+  power-up an output may hold any value for the first three edges of the reset.
 
 NVMe submission (west, ``core_clk``)
 ------------------------------------

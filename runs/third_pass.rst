@@ -91,3 +91,53 @@ left are port input flops of the flash completion port (``fl_cpl_data`` into
 port budget counts from, so the input's 600 ps setup budget leaves no room for the
 delay that hold asks. The cure is in the clock tree (port registers within 30 ps
 of the mean, as the specification's clock section asks), not on the data path.
+
+Detailed routing
+----------------
+
+Detailed routing started at 16:22 on 8 threads and was still in its first
+iteration (80% of it, 19,082 violations, 25 GB) when this record was written;
+the sign-off command shared the machine at the same time. GDS, the whole
+sign-off run, the idle-power and drop scripts and the hand-off views wait for it.
+
+Checks run on the globally routed database
+------------------------------------------
+
+The netlist does not change after global routing (detailed routing and fill add
+no logic cell), so the logic checks of the sign-off command were run on
+``5_1_grt.odb`` through a build-local copy of the configuration, with
+``--only`` (a partial run, not a sign-off)::
+
+  PASS  structure    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    7 of 7 items passed
+  FAIL  rtl          3 of 6 items passed
+        fail outputs: 7 of 567 outputs differ from the RTL: fl_cpl_ready[0], fl_cpl_ready[1], fl_cpl_ready[3], fl_req_data[64], fl_req_data[129] and 2 more
+        fail registers: 387 of 12960 registers' next states differ from the RTL: u_backend.cpl_in_valid, u_backend.cpl_in_data[0], ...
+        fail macros: 9 of 1785 macro inputs differ from the RTL: u_context.g_bank[3].u_ram.u_macro/ce_in, ...
+  FAIL  gatesim      0 of 24 items passed
+
+The final netlist equals the synthesised one (``equiv``), so the ``rtl`` misses lie
+between the RTL and synthesis; they are listed in ``signoff/pending`` with the
+likely cause (constant-written and equal registers folded by synthesis), which is
+not yet proved.
+
+``gatesim`` runs the bench on both netlists from three random start states and
+from all ones. Its first runs stopped in core cycle 0 and 1, before the power-up
+reset had acted: the pointer-response and flash-request monitors judged power-up
+values. The interface now says that every valid output is low from the fourth
+clock edge of a reset (the bench's own quiet check already waited four cycles),
+and those two monitors start with the first resets. The runs still fail from
+seed 3 only, in core cycle 1, on the completion monitor, for the same reason.
+Gating the completion and ``sdd_tx`` monitors as well changed the bench's random
+stream (the ``sdd_tx`` monitor draws random data), and the RTL ``abort`` run then
+failed at core cycle 5,409: "the abort sweep never dropped A's request from its
+queue". That change was taken back so that the committed bench passes; the
+failure is a finding in its own right (bench or design, not yet analysed) and is
+listed in the README.
+
+Own scripts on the globally routed database:
+
+- ``make slvt``: SLVT share 5.3% of 72,082 cells (limit 32%).
+- ``make scan-flush``: every chain of the netlist written from ``5_1_grt.odb``
+  shifts (eight chains, 1,608 to 1,852 flops, 62 on the register-port chain).

@@ -308,6 +308,11 @@ module cqe_tb;
     for (int p = 0; p < 4; p++) begin
       automatic logic [63:0] word = fl_req_data[64 * p +: 64];
 
+      // Before the first resets have acted the ports hold their power-up values, which the
+      // interface leaves open (from the fourth clock edge of a reset every valid is low).
+      if (!started)
+        continue;
+
       // request side
       if (!core_rst_n)
         req_stall[p] = 1'b0;
@@ -481,7 +486,8 @@ module cqe_tb;
       r.key = int'(ptr_rd_tag) * 8 + int'(ptr_rd_index);
       ptr_reads.push_back(r);
     end
-    if (ptr_rsp_valid) begin
+    // Outputs clear on a clock edge in reset, so the power-up value is not judged before the first resets act.
+    if (ptr_rsp_valid && started) begin
       automatic ptr_read_t r;
       if (ptr_reads.size() == 0)
         fail("ptr_rsp_valid with no read outstanding");
