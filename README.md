@@ -29,13 +29,15 @@ unless a row says otherwise. No figure here is from a whole sign-off run yet.
 | one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
 | one request per cycle per port | <= 1 | 1.000 | bench `workload` run (FIGURE port_interval_cycles) |
 | overlap check and allocation | within 2 cycles | holds | assertion in `cqe_order`, every bench run |
-| SLVT share of cells | <= 32% | 6.3% (placed, second pass) | `make slvt` |
+| SLVT share of cells | <= 32% | 5.3% of 72,082 cells (globally routed) | `make slvt` |
 | idle standard-cell power | <= 15% of full load | not measured (needs the final layout) | `make idle-power` |
 | static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the final layout) | sign-off `ir`, `make phy-ir` |
 | cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers) | sign-off `size` |
 | line and branch coverage | >= 90% | 98.1% lines, 97.7% branches | sign-off `coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 | sign-off `mutants` (open item) |
 | global routing | no overflow | 0 overflow, 759,905 um | flow, global route |
+| scan shift through every chain | every chain shifts | 8 of 8 chains (netlist of the globally routed database) | `make scan-flush` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items (globally routed database) | sign-off `equiv` (partial run) |
 
 ## Status
 
@@ -54,7 +56,21 @@ checks pass on the placed database).
 
 Open:
 
-- Detailed routing, GDS and the whole sign-off run of this pass: STATUSROUTE
+- Detailed routing, GDS, the whole sign-off run in both modes, idle power, IR drop,
+  the drop at the PHY pins and the hand-off views (`make views`): detailed routing
+  of the third pass was in its first iteration when these figures were written, so
+  none of these has run on a routed layout yet.
+- `rtl` (sign-off, run on the globally routed database): 7 outputs, 387 registers
+  and 9 macro inputs differ between the RTL and the netlist, which `equiv` proves
+  equal to the synthesised one; listed in `signoff/pending` with the likely cause
+  (registers written only with constants, and equal registers, folded by
+  synthesis), not yet proved.
+- `gatesim`: every run fails from random start seed 3 in core cycle 1, where the
+  completion monitor judges the power-up value before the reset acts (listed in
+  `signoff/pending`). Gating that monitor and the `sdd_tx` monitor to the first
+  resets changed the bench's random stream, and the RTL `abort` run then failed at
+  core cycle 5,409 ("the abort sweep never dropped A's request from its queue");
+  that bench change is not committed, and the failure is not yet analysed.
 - Clock tree: the tree builder balanced the gated and free `core_clk` branches with
   ten delay buffers, and port registers end up to 120 ps from the mean arrival
   that port budgets count from. Port-input flops of the flash completion port
