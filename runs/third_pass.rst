@@ -95,8 +95,9 @@ of the mean, as the specification's clock section asks), not on the data path.
 Detailed routing
 ----------------
 
-Detailed routing started at 16:22 on 8 threads and was still in its first
-iteration (80% of it, 19,082 violations, 25 GB) when this record was written;
+Detailed routing started at 16:22 on 8 threads; its first iteration took 74
+minutes (peak 27.6 GB), and it had begun the first optimization iteration when
+this record was written;
 the sign-off command shared the machine at the same time. GDS, the whole
 sign-off run, the idle-power and drop scripts and the hand-off views wait for it.
 
