@@ -413,13 +413,13 @@ module cqe_tb;
       cq_stall = 1'b0;
     if (cq_stall && (!cq_valid || cq_data != cq_held))
       fail($sformatf("completion %h withdrawn or changed before it was taken", cq_held));
-    if (cq_valid && cq_ready) begin
+    if (started && cq_valid && cq_ready) begin
       if (!nvme_completion(cq_data, cycle))
         fail(last_error);
       cq_count++;
       cq_stall = 1'b0;
     end else begin
-      cq_stall = cq_valid;
+      cq_stall = started && cq_valid;
       cq_held = cq_data;
     end
     cq_ready <= $urandom_range(99) < cq_ready_pct;
@@ -604,7 +604,7 @@ module cqe_tb;
   longint sdd_tx_dropped = 0;
 
   always @(posedge core_clk) begin
-    if (sdd_tx_valid && sdd_tx_ready) begin
+    if (started && sdd_tx_valid && sdd_tx_ready) begin
       if (sdd_tx_filler)
         sdd_tx_dropped++;
       else begin
@@ -676,7 +676,7 @@ module cqe_tb;
       rx_stall = 1'b0;
     if (rx_stall && (!sdd_rx_valid || {sdd_rx_error, sdd_rx_abort, sdd_rx_data} != rx_held))
       fail("sdd_rx beat withdrawn or changed before it was taken");
-    if (sdd_rx_valid && sdd_rx_ready) begin
+    if (started && sdd_rx_valid && sdd_rx_ready) begin
       if (sd_write_task < 0)
         fail("sdd_rx beat with no SD write transfer");
       if (!sd_rx_expect.exists(sd_write_task))
@@ -717,7 +717,7 @@ module cqe_tb;
       end
       rx_stall = 1'b0;
     end else begin
-      rx_stall = sdd_rx_valid;
+      rx_stall = started && sdd_rx_valid;
       rx_held = {sdd_rx_error, sdd_rx_abort, sdd_rx_data};
     end
     sdd_rx_ready <= ($urandom_range(99) < sdd_rx_ready_pct) && $realtime >= rx_hold_until;
