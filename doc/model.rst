@@ -203,10 +203,13 @@ specification should state them.
    keeps the six-cycle latency. An entry whose last wait bit is cleared by a release
    is ready in the same cycle. It writes up to one request a port a cycle, blocks in
    order, and stops at the first block whose queue is full.
-7. An abort of a task between beat 0 and allocation is carried with the task; the
+7. An abort of a task between beat 0 and allocation is carried with the task. The
    entry is allocated aborted and split done and is released in the next cycle. An
    aborted entry is released when its count is zero, whatever its wait mask, and it
-   blocks the tasks that wait on it until then.
+   blocks the tasks that wait on it until then. The model lets a tag abort name a task
+   from its beat 0. The design takes a tag abort only from decode, when the task has
+   its tag number, and an abort-all from beat 0, so its aborts are a subset of the
+   model's.
 8. An abort stops the splitter from the next cycle. Requests written in the abort cycle
    are counted and are skipped at the queue head later.
 9. The queue head is skipped only in a cycle in which it could be read, that is, when

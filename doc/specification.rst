@@ -196,7 +196,11 @@ The following details were settled with the models and are rules of the design.
   cleared by a release is ready in the same cycle. The splitter writes blocks in
   order, up to four in a cycle, one per port, and writes a group only when every
   port that it needs has room.
-- An abort of a task between beat 0 and allocation travels with the task. The
+- An abort of all tasks or of all SD tasks travels with every task that it names
+  from the task's beat 0 or SD execute up to its allocation, counted in the cycle
+  in which ``cqe_order`` holds the registered pulse. An abort of a tag travels with
+  the task only from the cycle in which its descriptor is valid (decode), when the
+  task has its tag number, so an earlier abort of that number leaves it alone. The
   entry is allocated aborted and is released without being split. An aborted
   entry is released at count zero whatever its wait mask, and the tasks that wait
   on it stay blocked until then.

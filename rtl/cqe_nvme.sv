@@ -10,9 +10,13 @@ module cqe_nvme
   output logic                sq_ready,
   input  logic [127:0]        sq_data,
 
-  // MODE
+  // MODE AND ABORT
   input  logic                mode_pcie,
   input  logic                enable,
+  input  logic                abort_q_valid,  // abort pulse as registered in the ordering table
+  input  logic                abort_q_all,
+  input  logic                abort_q_sd_only,
+  output logic                admit_aborted,  // abort of all tasks since beat 0 or the SD execute
 
   // CREDITS AND TAGS
   input  logic                credit_avail,
@@ -35,6 +39,7 @@ module cqe_nvme
   output logic [63:0]         ptr_fe_prp2,
 
   // SD EXECUTE DESCRIPTOR
+  input  logic                exe_pending,
   input  logic                sd_desc_valid,
   input  logic [TAG_W-1:0]    sd_desc_tag,
   input  logic [LBA_W-1:0]    sd_desc_lba,
@@ -90,6 +95,24 @@ module cqe_nvme
     end else begin
       tag_reserve <= take_first;
       credit_take <= tag_reserve;
+    end
+  end
+
+  // ABORT BEFORE DECODE
+  // A task has no tag number before decode, so only an abort of all tasks can name it. The flag is
+  // reloaded in every cycle without an open task, which keeps sq_valid out of it, and is read in
+  // the descriptor cycle.
+  logic admit_open;
+  logic admit_abort;
+
+  assign admit_open  = (beat != 2'd0) | exe_pending;
+  assign admit_abort = abort_q_valid & abort_q_all & (~abort_q_sd_only | ~mode_pcie);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_aborted <= 1'b0;
+    end else begin
+      admit_aborted <= admit_abort | (admit_aborted & admit_open);
     end
   end
 

@@ -31,7 +31,12 @@ module cqe_order
   input  logic [TAG_W-1:0]                 abort_tag,
   input  logic                             abort_all,
   input  logic                             abort_sd_only,
+  input  logic                             admit_aborted,  // abort of all tasks before decode, read with desc_valid
   input  logic                             sd_stop,        // new SD tasks are aborted at allocation
+  output logic                             abort_q_valid,
+  output logic                             abort_q_all,
+  output logic                             abort_q_sd_only,
+  output logic                             desc_aborted,   // task in the descriptor cycle named by an abort
 
   // DISPATCH
   input  logic                             split_free,
@@ -146,10 +151,7 @@ module cqe_order
   logic [COUNT_W-1:0]                active;
 
   // ABORT
-  logic                              abort_q_valid;
   logic [TAG_W-1:0]                  abort_q_tag;
-  logic                              abort_q_all;
-  logic                              abort_q_sd_only;
 
   // ROUND-ROBIN STATE
   logic [DEPTH-1:0]                  disp_last;
@@ -218,16 +220,40 @@ module cqe_order
     end
   end
 
+  // ABORT BEFORE ALLOCATION
+  // The task has no entry yet, so the registered pulse is matched in the descriptor cycle and in
+  // check cycle 1 and held for allocation. The pulse of the allocation cycle is matched one cycle
+  // early, before its register, to keep the tag compare off the direct dispatch path.
+  logic desc_abort_match;
+  logic new_abort_match;
+  logic next_abort_match;
+  logic new_abort_held;
+
+  assign desc_abort_match = abort_q_valid
+                          & (abort_q_all | (abort_q_tag == desc_tag))
+                          & (~abort_q_sd_only | desc_sd);
+  assign new_abort_match  = abort_q_valid
+                          & (abort_q_all | (abort_q_tag == new_tag))
+                          & (~abort_q_sd_only | new_sd);
+  assign next_abort_match = abort_valid
+                          & (abort_all | (abort_tag == new_tag))
+                          & (~abort_sd_only | new_sd);
+  assign desc_aborted = admit_aborted | desc_abort_match;
+
+  always_ff @(posedge clk) begin
+    if (desc_valid) begin
+      new_abort_held <= desc_aborted;
+    end else if (check_valid) begin
+      new_abort_held <= new_abort_held | new_abort_match | next_abort_match;
+    end
+  end
+
   // ALLOCATION
   logic [DEPTH-1:0] new_wait;
   logic             new_aborted;
-  logic             new_abort_match;
 
   assign new_wait = hits & ~released;
-  assign new_abort_match = abort_q_valid
-                         & (abort_q_all | (abort_q_tag == new_tag))
-                         & (~abort_q_sd_only | new_sd);
-  assign new_aborted = new_nonzero & ((sd_stop & new_sd) | new_abort_match);
+  assign new_aborted = new_nonzero & ((sd_stop & new_sd) | new_abort_held);
 
   // DISPATCH SELECT
   logic [DEPTH-1:0] wait_empty;

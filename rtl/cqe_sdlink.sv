@@ -63,6 +63,7 @@ module cqe_sdlink
   output logic                  exe_rd_req,
   input  logic                  exe_rd_ack,
   output logic [4:0]            exe_rd_task,
+  output logic                  exe_pending,    // execute started, descriptor not yet out
   input  logic                  sd_desc_valid,
   input  logic [TAG_W-1:0]      sd_desc_tag,
   input  logic [BLOCKS_W-1:0]   sd_desc_blocks,
@@ -72,6 +73,7 @@ module cqe_sdlink
   input  logic                  abort_valid,
   input  logic [TAG_W-1:0]      abort_tag,
   input  logic                  abort_all,
+  input  logic                  desc_aborted,   // ordering table, descriptor cycle
   output logic                  sd_abort_valid,
   output logic [TAG_W-1:0]      sd_abort_tag,
   output logic                  sd_abort_all,
@@ -133,7 +135,6 @@ module cqe_sdlink
   // spacing whatever the context port arbitration does.
   logic       exe_start;
   logic       exe_started;
-  logic       exe_pending;
   logic       exe_drop;
   logic [1:0] exe_gap;
 
@@ -227,7 +228,8 @@ module cqe_sdlink
   // A descriptor reaches the ordering table a cycle after it leaves here and
   // is allocated two cycles later. It is held one cycle before the transfer
   // slots take it, so an abort matches a transfer here exactly when it
-  // matches the task in the ordering table.
+  // matches the task in the ordering table. A task that an abort named
+  // before that point is loaded already cut, as the table allocates it aborted.
   logic                desc_q_valid;
   logic [TAG_W-1:0]    desc_q_tag;
   logic [BLOCKS_W-1:0] desc_q_blocks;
@@ -284,6 +286,7 @@ module cqe_sdlink
   logic                fill_more;
   logic                drop_more;
   logic [13:0]         desc_beats;
+  logic                desc_q_hit;
 
   logic                current_valid_d;
   logic [TAG_W-1:0]    current_tag_d;
@@ -312,6 +315,7 @@ module cqe_sdlink
   assign cut            = current_valid & (current_cut | current_hit | cut_all);
   assign advance        = current_valid & (cut | ~current_rest);
   assign desc_beats     = {desc_q_blocks, 9'd0};
+  assign desc_q_hit     = desc_aborted | (abort_valid & (abort_all | (abort_tag == desc_q_tag)));
 
   always_comb begin
     logic [15:0] desc_sum;
@@ -354,12 +358,12 @@ module cqe_sdlink
         current_valid_d = ~desc_sum[15] & (desc_sum != '0);
         current_tag_d   = desc_q_tag;
         current_left_d  = desc_sum;
-        current_cut_d   = 1'b0;
+        current_cut_d   = desc_q_hit;
       end else begin
         next_valid_d = 1'b1;
         next_tag_d   = desc_q_tag;
         next_left_d  = desc_beats;
-        next_cut_d   = 1'b0;
+        next_cut_d   = desc_q_hit;
       end
     end
   end

@@ -1682,13 +1682,303 @@ module cqe_tb;
       fail($sformatf("no context holds CID %h", cid));
   endtask
 
+  // ABORT ARRIVAL SWEEP
+  // Every case starts from the same phase of reg_clk against core_clk, so that an ABORT write
+  // always takes the same number of core cycles to reach the ordering table. The phase recurs
+  // because both periods are whole picoseconds.
+  real    core_rise_ns = 0.0;
+  real    core_step_ns = 1.0;
+  real    sd_rise_ns = 0.0;
+  real    sd_step_ns = 1.0;
+  real    sweep_phase_ns = -1.0;
+  int     sweep_cid = -1;
+  longint sweep_completion_cycle = -1;
+  int     sweep_offset[$];              // A's last beat after the aligned reg_clk fall, in core cycles
+  int     sweep_outcome[$];             // 0 own status, 1 aborted with no request, 2 aborted after it
+  int     sweep_reported[$];            // A's completion after its last beat, in core cycles
+
+  always @(posedge core_clk) begin
+    core_step_ns = $realtime - core_rise_ns;
+    core_rise_ns = $realtime;
+    if (cq_valid && cq_ready && sweep_cid >= 0 && int'(cq_data[111:96]) == sweep_cid)
+      sweep_completion_cycle <= cycle;
+  end
+
+  always @(posedge sd_pad_clk) begin
+    sd_step_ns = $realtime - sd_rise_ns;
+    sd_rise_ns = $realtime;
+  end
+
+  task automatic reg_phase_align();
+    for (int k = 0; k < 4000; k++) begin
+      automatic real phase;
+      @(negedge reg_clk);
+      phase = $realtime - core_rise_ns;
+      if (sweep_phase_ns < 0.0 && phase > 0.3 && phase < 0.8)    // clear of core_clk rises
+        sweep_phase_ns = phase;
+      if (sweep_phase_ns >= 0.0 && phase > sweep_phase_ns - 0.002 && phase < sweep_phase_ns + 0.002)
+        return;
+    end
+    fail("reg_clk never came back to the phase of the abort sweep");
+  endtask
+
+  function automatic string pipeline_cycle(int reached, bit sd);
+    string names[8] = '{"beat 0", "beat 1", "beat 2", "beat 3", "decode", "check cycle 1", "allocation",
+                        "first request written"};
+    if (sd && reached <= 0)
+      return $sformatf("cycle %0d, %0d before the descriptor", reached, 1 - reached);
+    if (sd && reached == 1)
+      return "cycle 1 (descriptor)";
+    if (reached >= -3 && reached <= 4)
+      return $sformatf("cycle %0d (%s)", reached, names[reached + 3]);
+    return $sformatf("cycle %0d", reached);
+  endfunction
+
+  function automatic string outcome_text(int outcome);
+    case (outcome)
+      0: return "own status after a flash request";
+      1: return "status 07 with no flash request";
+      2: return "status 07 after a flash request";
+      3: return "own status, or status 07 after a flash request";
+      default: return "no abort";
+    endcase
+  endfunction
+
+  // A is a one-block read, submitted `lead` cycles after the aligned reg_clk fall, and the
+  // ABORT write starts at the next fall. Behind a tag abort, B writes the same block.
+  task automatic abort_sweep(input bit all, input int leads);
+    sweep_offset.delete();
+    sweep_outcome.delete();
+    sweep_reported.delete();
+    for (int lead = 1; lead <= leads; lead++) begin
+      automatic int tag = 0;
+      automatic int first;
+      automatic int outcome;
+      automatic longint start;
+      automatic logic [31:0] value;
+      if (!all)
+        guess_next_tag(tag);
+      first = next_id;
+      abort_armed = first;
+      sweep_completion_cycle = -1;
+      reg_phase_align();
+      start = cycle;
+      fork
+        begin
+          @(negedge reg_clk);
+          csr_access(1'b1, cqe_pkg::REG_ABORT, {23'd0, all, 8'(tag)}, value);
+        end
+        begin
+          wait_cycles(lead);
+          submit(1'b0, 40'h200, 1);
+          sweep_cid = int'(sq_pending[sq_pending.size() - 1][31:16]);
+          if (!all)
+            submit(1'b1, 40'h200, 1);
+        end
+      join
+      wait_drained(2000);
+      abort_armed = -1;
+
+      // tag of A and status of B
+      if (!all) begin
+        csr_access(1'b1, cqe_pkg::REG_CTX_SELECT, {21'd0, 3'd0, 8'(tag)}, value);
+        csr_access(1'b0, cqe_pkg::REG_CTX_DATA, 32'd0, value);
+        if (int'(value[15:0]) != tasks[first].cid)
+          fail($sformatf("abort sweep: A (CID %h) did not take the guessed tag %0d", tasks[first].cid, tag));
+        if (tasks[first + 1].reported_status != cqe_pkg::SC_SUCCESS)
+          fail($sformatf("abort of A's tag ended B with status %h", tasks[first + 1].reported_status));
+      end
+
+      // outcome of A
+      if (tasks[first].reported_status == cqe_pkg::SC_SUCCESS && tasks[first].requested == 16'h1)
+        outcome = 0;
+      else if (tasks[first].reported_status == cqe_pkg::SC_ABORTED)
+        outcome = tasks[first].requested == 0 ? 1 : 2;
+      else
+        fail($sformatf("abort sweep: A ended with status %h after requesting blocks %h", tasks[first].reported_status,
+                       tasks[first].requested));
+      sweep_offset.push_back(int'(tasks[first].last_beat_cycle - start));
+      sweep_outcome.push_back(outcome);
+      sweep_reported.push_back(int'(sweep_completion_cycle - tasks[first].last_beat_cycle));
+      if (verbose)
+        $display("abort sweep, %s: A's last beat %0d cycles after the reg_clk fall, %s, completion %0d cycles later",
+                 all ? "abort-all" : "tag abort", sweep_offset[$], outcome_text(outcome), sweep_reported[$]);
+    end
+    sweep_cid = -1;
+  endtask
+
+  // The SD read A is executed while CTRL.ENABLE is low, so that the engine holds it until an
+  // aligned CTRL.ENABLE write. sd_rst_n falls 1 ns before a chosen sd_clk rise, which resets the
+  // SD side on that rise, and the abort of every SD task then reaches the core a fixed number of
+  // cycles after the next core_clk rise. The cases are binned by that core_clk rise, counted
+  // from the aligned reg_clk fall. An A that the abort misses waits for sdd_tx beats that the
+  // reset SD side never takes, so a tag abort retires it.
+  task automatic sd_abort_sweep(input int lowest, input int highest);
+    int outcome_of[64];
+    bit seen[64];
+    foreach (seen[n])
+      seen[n] = 1'b0;
+    for (int round = lowest; round <= highest; round++) begin
+      automatic int id;
+      automatic int outcome;
+      automatic int bin = -1;
+      automatic real fall_ns;
+      automatic bit retired = 1'b0;
+      automatic logic [31:0] value;
+      ctrl_write(2'b00);
+      sd_error_maybe = 3;
+      sd_queue_task(6, 1'b1, 1, 32'h0000_0500);
+      sd_issue(46, 32'h0006_0000, 1'b0, value);
+      id = sd_id[6];
+      tasks[id].abort_state = 1;
+      wait_cycles(60);
+
+      // sd_clk rise on an open bin, away from core_clk rises
+      for (int tries = 0; tries < 200 && bin < 0; tries++) begin
+        reg_phase_align();
+        for (int k = 1; k < 8 && bin < 0; k++) begin
+          automatic real edge_ns = sd_rise_ns + k * sd_step_ns;
+          automatic real position = (edge_ns - core_rise_ns) / core_step_ns;
+          automatic real fraction = position - $floor(position);
+          automatic int  candidate = int'($floor(position)) + 1;
+          if (edge_ns - 1.0 > $realtime && fraction > 0.15 && fraction < 0.85 && candidate >= lowest &&
+              candidate <= highest && !seen[candidate]) begin
+            bin = candidate;
+            fall_ns = edge_ns - 1.0;
+          end
+        end
+      end
+      if (bin < 0)
+        fail("abort sweep: no sd_clk rise found for an open bin of the SD reset");
+
+      fork
+        begin
+          @(negedge reg_clk);
+          ctrl_write(2'b01);
+        end
+        begin
+          #(fall_ns - $realtime);
+          sd_rst_n = 1'b0;
+        end
+      join
+      sd_wait(8);
+      sd_reset_state();
+      sd_error_maybe = 3;
+      #0.3;
+      sd_rst_n = 1'b1;
+      sd_wait(4);
+
+      // retired by the SD reset, or else by a tag abort
+      for (int k = 0; k < 60 && !retired; k++) begin
+        status_read(value);
+        retired = value[15:8] == 8'd0;
+      end
+      if (retired)
+        outcome = tasks[id].requested == 0 ? 1 : 2;
+      else begin
+        outcome = -1;
+        abort_task_write(id, 6);
+        for (int k = 0; k < 60 && !retired; k++) begin
+          status_read(value);
+          retired = value[15:8] == 8'd0;
+        end
+        if (!retired)
+          fail("abort sweep: SD read missed by the SD reset was not retired by an abort of its tag");
+      end
+      sd_retired(id);
+      sd_read_task = -1;
+      wait_cycles(100);
+      seen[bin] = 1'b1;
+      outcome_of[bin] = outcome;
+      if (verbose)
+        $display("abort sweep, SD reset: core_clk rise %0d after the reg_clk fall, %s, blocks requested %h", bin,
+                 outcome_text(outcome), tasks[id].requested);
+    end
+
+    sweep_offset.delete();
+    sweep_outcome.delete();
+    sweep_reported.delete();
+    for (int n = highest; n >= lowest; n--) begin
+      sweep_offset.push_back(-n);
+      sweep_outcome.push_back(outcome_of[n]);
+      sweep_reported.push_back(1000);
+    end
+  endtask
+
+  // The ports do not show the cycle in which the abort reaches the ordering table. It is taken
+  // from the first case in which the abort drops A's request after one in which it did not. By
+  // the task pipeline that abort came in cycle 4, because the request is written to its port
+  // queue in cycle 4 and read in cycle 5, and an abort stops the splitter from the next cycle.
+  function automatic int sweep_arrival();
+    for (int k = 1; k < sweep_offset.size(); k++)
+      if (sweep_outcome[k] == 1 && sweep_outcome[k - 1] == 2 && sweep_offset[k] == sweep_offset[k - 1] + 1)
+        return sweep_offset[k] + 4;
+    return -1000;
+  endfunction
+
+  // Cycles are counted as in the task pipeline, with the descriptor in cycle 1. A's request is
+  // valid in cycle 6 and completes in cycle 7 at the earliest, so an abort up to cycle 6 still
+  // finds A active, and a later one may meet its last completion. An SD read cannot complete
+  // here, because its data wait on sdd_tx. Its execute comes at least four cycles before the
+  // descriptor (three for the context read and one for the bank output stage), so its window
+  // opens in cycle -3 at the latest. An earlier abort, on a task the engine still holds, is
+  // not judged.
+  task automatic sweep_judge(input int kind, input int arrival, inout int wrong, inout string first_wrong);
+    string name = kind == 0 ? "tag abort" : kind == 1 ? "abort-all" : "SD reset (abort of all SD tasks)";
+    int lowest = 1000;
+    int highest = -1000;
+    bit finished_seen = 1'b0;
+    for (int k = sweep_offset.size() - 1; k >= 0; k--) begin
+      automatic int reached = arrival - sweep_offset[k];
+      automatic int got = sweep_outcome[k];
+      automatic int expected;
+      if (k < sweep_offset.size() - 1 && sweep_offset[k] != sweep_offset[k + 1] - 1)
+        fail($sformatf("abort sweep, %s: cases %0d and %0d are not one cycle apart", name, sweep_offset[k + 1],
+                       sweep_offset[k]));
+      lowest = reached < lowest ? reached : lowest;
+      highest = reached > highest ? reached : highest;
+      if (kind == 2)
+        expected = reached < -3 ? -1 : reached <= 4 ? 1 : 2;
+      else if (reached < (kind == 1 ? -3 : 1) || reached > sweep_reported[k] || (reached > 6 && finished_seen))
+        expected = 0;
+      else if (reached <= 4)
+        expected = 1;
+      else if (reached <= 6)
+        expected = 2;
+      else
+        expected = 3;
+      if (reached > 6 && got == 0)
+        finished_seen = 1'b1;
+      if (got != expected && expected >= 0 && !(expected == 3 && got != 1)) begin
+        automatic string text = $sformatf("%s reaching the ordering table in A's %s: got %s, expected %s",
+                                          name, pipeline_cycle(reached, kind == 2), outcome_text(got),
+                                          outcome_text(expected));
+        $display("abort sweep: %s", text);
+        if (first_wrong == "")
+          first_wrong = text;
+        wrong++;
+      end
+    end
+    if (lowest > -6 || highest < 7)
+      fail($sformatf("abort sweep, %s: the abort reaches A's cycles %0d to %0d only", name, lowest, highest));
+  endtask
+
   task automatic test_abort();
     int tag;
     int first;
-    int aborted = 0;
-    int skipped = 0;
+    int arrival;
+    int wrong = 0;
+    string first_wrong[3] = '{"", "", ""};
+    string summary = "";
     logic [31:0] status;
-    watchdog_ns = 60000;
+    watchdog_ns = 200000;
+
+    // SD reset arriving around the execute of an SD read
+    sd_abort_sweep(6, 28);
+    arrival = sweep_arrival();
+    if (arrival < -100)
+      fail("abort sweep: no SD reset dropped the request of the SD read in the case before one that let it through");
+    sweep_judge(2, arrival, wrong, first_wrong[2]);
     enter_pcie();
 
     // abort: requests queued and issued
@@ -1743,49 +2033,21 @@ module cqe_tb;
     if (verbose)
       $display("tag %0d aborted with %0d requests issued, next task took tag %0d", tag, tasks[first - 1].requested, tasks[first].tag);
 
-    // abort: release during the check
+    // abort arriving around the admission of A
     fl_latency_min = 0;
     fl_latency_max = 0;
-    for (int offset = -12; offset < 8; offset++) begin
-      guess_next_tag(tag);
-      first = next_id;
-      fork
-        begin
-          automatic longint count_before = beat0_count;
-          automatic logic [31:0] unused;
-          wait_cycles(offset > 0 ? offset : 0);
-          abort_armed = first;
-          if (tasks.exists(first) && !tasks[first].finished)
-            tasks[first].abort_state = 1;
-          // An abort written before A's beat 0 may or may not reach A, so A keeps both outcomes open.
-          if (beat0_count > count_before) begin
-            csr_access(1'b1, cqe_pkg::REG_ABORT, {24'd0, 8'(tag)}, unused);
-            abort_close(cycle);
-          end else
-            csr_access(1'b1, cqe_pkg::REG_ABORT, {24'd0, 8'(tag)}, unused);
-          abort_armed = -1;
-        end
-        begin
-          wait_cycles(offset < 0 ? -offset : 0);
-          submit(1'b0, 40'h200, 1);
-          submit(1'b1, 40'h200, 1);
-          submit(1'b0, 40'h200, 1);
-        end
-      join
-      wait_drained(2000);
-      if (verbose)
-        $display("abort offset %0d: A status %h, %0d requests", offset, tasks[first].reported_status, tasks[first].requested);
-      if (tasks[first].reported_status == cqe_pkg::SC_ABORTED)
-        aborted++;
-      if (tasks[first].requested == 0)
-        skipped++;
-      if (tasks[first + 1].reported_status != cqe_pkg::SC_SUCCESS || tasks[first + 2].reported_status != cqe_pkg::SC_SUCCESS)
-        fail("abort of one tag changed the status of the tasks behind it");
-    end
-    if (verbose)
-      $display("abort sweep: A aborted in %0d of 20, dropped from its queue in %0d", aborted, skipped);
-    if (aborted == 0 || skipped == 0)
-      fail("the abort sweep never dropped A's request from its queue");
+    abort_sweep(1'b0, 24);
+    arrival = sweep_arrival();
+    if (arrival < -100)
+      fail("abort sweep: no tag abort dropped A's request in the case after one that let it through");
+    sweep_judge(0, arrival, wrong, first_wrong[0]);
+    abort_sweep(1'b1, 24);
+    sweep_judge(1, arrival, wrong, first_wrong[1]);
+    foreach (first_wrong[kind])
+      if (first_wrong[kind] != "")
+        summary = {summary, summary == "" ? "" : "; ", first_wrong[kind]};
+    if (wrong > 0)
+      fail($sformatf("abort sweep: %0d cases wrong, the first of each kind: %s", wrong, summary));
     prune_hold = 1'b0;
     fl_latency_min = 4;
     fl_latency_max = 60;
