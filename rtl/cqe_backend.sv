@@ -62,7 +62,7 @@ module cqe_backend
     end
   endfunction
 
-  // Constant fields are forced so that synthesis drops their flops.
+  // Constant fields are forced at the port, so that no flop is loaded with a constant.
   function automatic logic [63:0] tidy(input logic [63:0] word, input logic [1:0] port);
     tidy = word;
     tidy[1:0]   = port;
@@ -99,7 +99,7 @@ module cqe_backend
       offset = 2'(p) - sp_lba[1:0];
       need[p] = {1'b0, offset} < take;
       request[p] = '0;
-      request[p][REQ_LBA_LSB +: LBA_W] = {(2'(p) < sp_lba[1:0]) ? upper_next : sp_lba[LBA_W-1:2], 2'(p)};
+      request[p][REQ_LBA_LSB +: LBA_W] = {(2'(p) < sp_lba[1:0]) ? upper_next : sp_lba[LBA_W-1:2], 2'b00};
       request[p][REQ_WRITE] = sp_write;
       request[p][REQ_SD] = sp_sd;
       request[p][REQ_INDEX_LSB +: 4] = sp_index + 4'(offset);
@@ -286,7 +286,7 @@ module cqe_backend
     always_ff @(posedge clk) begin
       for (int j = 0; j < HEAD_DEPTH; j++) begin
         if (push && h_wr == 2'(j)) begin
-          h_data[j] <= tidy(incoming_data, 2'(p));
+          h_data[j] <= incoming_data;
         end
       end
     end
@@ -302,12 +302,12 @@ module cqe_backend
 
     always_ff @(posedge clk) begin
       if (o_load) begin
-        o_data <= tidy(cand_data, 2'(p));
+        o_data <= cand_data;
       end
     end
 
     assign fl_req_valid[p] = o_valid;
-    assign fl_req_data[64*p +: 64] = o_data;
+    assign fl_req_data[64*p +: 64] = tidy(o_data, 2'(p));
     assign port_busy[p] = w_valid | (ram_count != 8'd0) | (pipe != 3'd0) | h_nonempty | o_valid;
   end
 
