@@ -2,6 +2,12 @@
 # repair_design after global routing stops on them (RSZ-0074, a pad net routed to two pins).
 set_dont_touch [get_nets {sd_pad_clk sd_pad_cmd sd_pad_dat[*]}]
 
+# Detailed routing of the third pass took 75 minutes for its first iteration and left most of its
+# 31,304 violations on M2 (end-of-line keep-out, shorts): global routing takes less of M2 and M3.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
 # Before global routing: endpoints that the hold sweeps after the tree left under the margin get
 # HB delay cells before their pins (flow/hold_delay.tcl), then the cells are legalized.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
