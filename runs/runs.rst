@@ -70,7 +70,7 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Placed timing and the sdd_rx counter path; Repair after the clock tree, second full pass
    * - rows, third full pass
      - 5606eb2 (RTL), f6f5d08 (flow)
-     - global route (detailed routing under way)
+     - detailed routing (third iteration running)
      - -56.7 placed, -101.8 after the tree, +0.08 after repair, -15.3 after global route
      - -985 placed, -58 after global route
      - -352.8 after the tree; -143.8 after the delay-cell sweeps (194 endpoints where setup has no room); -23.0 after global route
@@ -78,6 +78,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - n/a
      - 20,379 after the tree (before hold cells)
      - Third full pass: clock trees, hold delay, routing and the first whole sign-off run
+   * - rows, fourth full pass
+     - d230667
+     - global route (running)
+     - -29.7 placed, -119.6 after the tree, +0.2 after repair
+     - -216 placed
+     - -349.4 after the tree; -123.3 after the delay-cell sweeps (120 port-input endpoints)
+     - running
+     - n/a
+     - 19,661 placed
+     - Fourth full pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -142,3 +142,36 @@ Own scripts on the globally routed database:
 - ``make slvt``: SLVT share 5.3% of 72,082 cells (limit 32%).
 - ``make scan-flush``: every chain of the netlist written from ``5_1_grt.odb``
   shifts (eight chains, 1,608 to 1,852 flops, 62 on the register-port chain).
+
+Monitors and the abort run
+--------------------------
+
+The completion, ``sdd_tx`` and ``sdd_rx`` monitors now take beats only once the first
+resets have acted, and every random draw still runs in every cycle, so the bench's
+stream is unchanged. Gatesim on ``5_1_grt.odb`` then passed 24 of 24 items (96 runs,
+three random starts and all ones), with coverage at 98.6% of lines and 98.3% of
+branches.
+
+The earlier ``abort`` failure was a design fault, not a bench fault. A seed sweep of
+the run failed for 14 of 300 seeds on this RTL, and the cause and its fix are in the
+record "Abort before allocation". The fix changes the RTL after freeze, so this
+layout still carries the fault. The strengthened ``abort`` run fails on it.
+
+Detailed routing
+----------------
+
+Detailed routing was restarted from ``5_1_grt.odb`` with eight threads. It is slow on
+this layout. Each of the first three iterations took 75 to 90 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time (min)
+   * - 0
+     - 31,304
+     - 75
+   * - 1
+     - 5,778
+     - about 110

@@ -17,74 +17,77 @@ orange on the south edge, standard cells in grey. Drawn by
 
 ## Targets and results
 
-Figures from the third full pass (run "rows, third full pass" of the run table:
-RTL of commit 5606eb2, which is the RTL at freeze, flow of commit f6f5d08)
-unless a row says otherwise. No figure here is from a whole sign-off run yet.
+Figures from the third full pass (run "rows, third full pass" of the run table: RTL
+of commit 5606eb2, which is the RTL at freeze, flow of commit f6f5d08) unless a row
+names the fourth pass (RTL and flow of commit d230667, run "rows, fourth full pass").
+No figure here is from a whole sign-off run yet.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | after global routing (flow estimate): setup -15.3 ps (stage report), hold -23.0 ps on port-input flops that repair left | flow; sign-off timing not run on the routed layout yet |
-| placed WNS within 5% of the period | >= -55.6 ps | -56.7 ps (missed by 1.1 ps) | flow, detailed placement |
+| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | third pass after global routing (flow estimate): setup -15.3 ps, hold -23.0 ps on port-input flops. Fourth pass after the tree (repair log): setup +0.2 ps, hold -123.3 ps on 120 port-input flops | flow; sign-off timing not run on a routed layout yet |
+| placed WNS within 5% of the period | >= -55.6 ps | fourth pass -29.7 ps (third pass -56.7 ps) | flow, detailed placement report |
 | last submission beat to first flash request | <= 10 cycles | 6 | bench `latency` run (FIGURE latency_cycles) |
 | one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
 | one request per cycle per port | <= 1 | 1.000 | bench `workload` run (FIGURE port_interval_cycles) |
 | overlap check and allocation | within 2 cycles | holds | assertion in `cqe_order`, every bench run |
-| SLVT share of cells | <= 32% | 5.3% of 72,082 cells (globally routed) | `make slvt` |
+| SLVT share of cells | <= 32% | 5.3% of 72,082 cells (third pass, globally routed) | `make slvt` |
 | idle standard-cell power | <= 15% of full load | not measured (needs the final layout) | `make idle-power` |
 | static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the final layout) | sign-off `ir`, `make phy-ir` |
-| cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers) | sign-off `size` |
-| line and branch coverage | >= 90% | 98.1% lines, 97.7% branches | sign-off `coverage`, in CI |
-| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 | sign-off `mutants` (open item) |
-| global routing | no overflow | 0 overflow, 759,905 um | flow, global route |
-| scan shift through every chain | every chain shifts | 8 of 8 chains (netlist of the globally routed database) | `make scan-flush` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items (globally routed database) | sign-off `equiv` (partial run) |
+| cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers), third pass | sign-off `size` |
+| line and branch coverage | >= 90% | 98.6% lines, 98.3% branches (RTL at freeze, bench of commit 76d7fd6) | sign-off `coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 (RTL at freeze) | sign-off `mutants` (open item) |
+| global routing | no overflow | 0 overflow, 759,905 um (third pass) | flow, global route |
+| scan shift through every chain | every chain shifts | 8 of 8 chains (third pass, globally routed netlist) | `make scan-flush` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items (third pass, globally routed database) | sign-off `equiv` (partial run) |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 5606eb2 (see the
-specification, RTL freeze); the outline at freeze is a die of 223.776 x 162.000 um
+The design is **not signed off**. The RTL was frozen at commit 5606eb2 (see the
+specification, RTL freeze). The outline at freeze is a die of 223.776 x 162.000 um
 and a core of 219.456 x 157.680 um (34,604 um2) at the 54% starting utilization.
+Two RTL changes have been made since, each for a failing check:
+
+- Abort before allocation (commit 7485780): a seed sweep of the `abort` run failed
+  for 14 of 300 seeds, because `cqe_order` lost an abort that reached it in a
+  task's descriptor cycle or first check cycle. Record "Abort before allocation".
+- Constant request bits forced at the port, with a synthesis hook that keeps
+  merged registers apart (commit e13f603): the sign-off `rtl` check failed on the
+  third pass. Record "RTL against the netlist".
 
 Closed so far: the specification, interface and review table; the two Murphi
 models (`make model`); the RTL at full size with `ORDER_DEPTH` 35; the testbench
-(all twelve runs pass in the sign-off command) with coverage in CI; the four-state
-check; the PHY views and their test; constraints for both modes; the flow through
-clock trees, hold delay and global routing on the rows floorplan, with scan chains
-(the floorplan and scan check passes on the placed database), the power grid up to
-M9, and the crossing and structure entries of the sign-off configuration (both
-checks pass on the placed database).
+(all twelve runs pass in the sign-off command, and gatesim passes on the third
+pass's globally routed netlist) with coverage in CI; the four-state check; the PHY
+views and their test; constraints for both modes; the flow through clock trees,
+hold delay and global routing on the rows floorplan, with scan chains, the power
+grid up to M9, and the crossing and structure entries of the sign-off
+configuration.
 
 Open:
 
 - Detailed routing, GDS, the whole sign-off run in both modes, idle power, IR drop,
-  the drop at the PHY pins and the hand-off views (`make views`): detailed routing
-  of the third pass was in its first iteration when these figures were written, so
-  none of these has run on a routed layout yet.
-- `rtl` (sign-off, run on the globally routed database): 7 outputs, 387 registers
-  and 9 macro inputs differ between the RTL and the netlist, which `equiv` proves
-  equal to the synthesised one; listed in `signoff/pending` with the likely cause
-  (registers written only with constants, and equal registers, folded by
-  synthesis), not yet proved.
-- `gatesim`: every run fails from random start seed 3 in core cycle 1, where the
-  completion monitor judges the power-up value before the reset acts (listed in
-  `signoff/pending`). Gating that monitor and the `sdd_tx` monitor to the first
-  resets changed the bench's random stream, and the RTL `abort` run then failed at
-  core cycle 5,409 ("the abort sweep never dropped A's request from its queue");
-  that bench change is not committed, and the failure is not yet analysed.
-- Clock tree: the tree builder balanced the gated and free `core_clk` branches with
-  ten delay buffers, and port registers end up to 120 ps from the mean arrival
-  that port budgets count from. Port-input flops of the flash completion port
-  keep hold misses (-23 ps after global routing) because their setup budget leaves
-  no room for delay; the port registers are to be balanced after the tree.
+  the drop at the PHY pins and the hand-off views (`make views`). Detailed routing
+  of the third pass takes 75 to 110 minutes an iteration on this layout and was
+  still running when these figures were written. The third pass also carries the
+  abort fault and the `rtl` misses, which the fourth pass removes.
+- Fourth pass (RTL and flow of commit d230667): placed and clock trees built,
+  global routing running when these figures were written. Global routing now
+  takes less of M2 and M3, where most detailed-routing violations of the third
+  pass lay.
+- Clock tree (review row V8): port registers of the third pass sit from 45 ps
+  before to 73 ps after the mean arrival (SS, globally routed) that port budgets
+  count from, against 30 ps or 5% of the period, and port-input flops of the flash
+  completion port and the pointer write channel keep hold misses (-123 ps after
+  the tree of the fourth pass) because their setup budget leaves no room for
+  delay. The port registers are to be balanced after the tree.
 - The SD tree is balanced with `core_clk` behind the test clock mux (344 ps at SS),
   so each receive bit carries six HB4 delay cells (review row V7).
-- The dispatch pick of `cqe_order` into the splitter is the worst setup path at
-  every stage; placed WNS misses its goal by 1.1 ps.
 - Mutants: 24 of 30 over all modules are caught against 26 (listed in
   `signoff/pending` with the survivors' reasons); control logic passes.
-- Idle power, IR drop, the drop at the PHY pins, the SLVT share on the final
-  layout, the scan flush on the final netlist and the hand-off views need the
-  final database.
+- `rtl` misses of the third pass are listed in `signoff/pending` until a whole run
+  on the fourth layout shows the fix.
+- A tag abort that arrives between an SD execute and its decode leaves the task
+  running, as the specification now states.
 
 ## Tools
 
