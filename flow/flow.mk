@@ -16,32 +16,50 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cqe/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route final check-views check-floorplan flow-clean
+# STAGE STAMPS
+# ORFS judges a stage by file dates, which every fresh checkout renews. Stages whose inputs
+# hash the same as their stamp get new result dates before ORFS runs, and the first stage that
+# differs is removed with every later one. NUM_CORES is left out, as it changes run time only.
+FLOW_STAMPS = python3 scripts/flow_stamps.py --config flow/config.mk --results $(FLOW_RESULTS) --logs $(FLOW_LOGS) \
+  --setting DONT_USE_CELLS="$(FLOW_DONT_USE)" --setting FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE)
+
+# Stamps are also written after a failed run, so that the stages it finished are kept.
+define orfs_stamped
+$(FLOW_STAMPS) check
+$(ORFS_MAKE) $(1); status=$$?; $(FLOW_STAMPS) write || exit 1; exit $$status
+endef
+
+.PHONY: synth floorplan place cts route final flow-adopt check-views check-floorplan flow-clean
 
 synth:
-	$(ORFS_MAKE) synth
+	$(call orfs_stamped,synth)
 
 floorplan:
-	$(ORFS_MAKE) floorplan
+	$(call orfs_stamped,floorplan)
 
 place:
-	$(ORFS_MAKE) place
+	$(call orfs_stamped,place)
 
 cts:
-	$(ORFS_MAKE) cts
+	$(call orfs_stamped,cts)
 
 route:
-	$(ORFS_MAKE) route
+	$(call orfs_stamped,route)
 
 final:
-	$(ORFS_MAKE) finish
+	$(call orfs_stamped,finish)
+
+# Only for a cache built before stages were stamped, whose finished stages are trusted as they are.
+flow-adopt:
+	$(FLOW_STAMPS) adopt
 
 check-views:
 	python3 scripts/check_views.py
 
 $(FLOW_RESULTS)/3_3_place_gp.odb:
-	$(ORFS_MAKE) $(abspath $@)
+	$(call orfs_stamped,$(abspath $@))
 
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -51,3 +69,4 @@ check-floorplan:
 
 flow-clean:
 	$(ORFS_MAKE) clean_all
+	rm -rf $(FLOW_RESULTS)/stamps

@@ -108,9 +108,19 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make signoff` | every stage to GDS, then the whole sign-off run and the project's own scripts |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC |
 | `make model` | the two Murphi models (outside CI) |
+| `make flow-adopt` | stamps the finished stages of a `build/` folder made before stages were stamped |
 
 `build/` holds every result and is never committed; every result is rebuilt from
 the committed files.
+
+Each flow stage keeps a stamp beside its results (`stamps/` in the results
+folder), a SHA-256 over the contents of its inputs and the stamp of the stage
+before it. Before ORFS runs, the results of every stage whose stamp still
+matches get the current date, so a `build/` folder kept from an earlier
+checkout is reused as long as nothing in it changed. The first stage whose
+inputs differ is removed with every later stage. A changed hook script thus
+reruns its own stage, which ORFS alone would not notice. A `build/` folder made
+before stamps existed is taken over once with `make flow-adopt`.
 
 ## Contents
 
@@ -121,7 +131,7 @@ the committed files.
 | `views/` | SD PHY LEF, Liberty and model; models of the register-file macros |
 | `flow/` | ORFS configuration, constraints by mode and the flow hooks |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the stage stamps |
 | `model/` | Murphi models of the ordering protocol |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout picture |
