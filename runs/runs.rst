@@ -70,7 +70,7 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Placed timing and the sdd_rx counter path; Repair after the clock tree, second full pass
    * - rows, third full pass
      - 5606eb2 (RTL), f6f5d08 (flow)
-     - detailed routing (third iteration running)
+     - detailed routing, stopped in iteration 3 (4,871 violations after iteration 2, not converging)
      - -56.7 placed, -101.8 after the tree, +0.08 after repair, -15.3 after global route
      - -985 placed, -58 after global route
      - -352.8 after the tree; -143.8 after the delay-cell sweeps (194 endpoints where setup has no room); -23.0 after global route

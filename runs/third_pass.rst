@@ -160,8 +160,9 @@ layout still carries the fault. The strengthened ``abort`` run fails on it.
 Detailed routing
 ----------------
 
-Detailed routing was restarted from ``5_1_grt.odb`` with eight threads. It is slow on
-this layout. Each of the first three iterations took 75 to 90 minutes.
+Detailed routing was restarted from ``5_1_grt.odb`` with eight threads. It was
+stopped in its fourth iteration because it was not converging, at a rate that would
+not reach a clean layout in the hours left. No GDS was written from this pass.
 
 .. list-table::
    :header-rows: 1
@@ -174,4 +175,22 @@ this layout. Each of the first three iterations took 75 to 90 minutes.
      - 75
    * - 1
      - 5,778
-     - about 110
+     - 113
+   * - 2
+     - 4,871
+     - 87
+
+After the third iteration (iteration 2) the violations lay mostly on M2 to M4::
+
+  Viol/Layer      M2     M3     M4
+  EOL            224     90    122
+  Metal Spacing   93    726    197
+  Short          243    185    149
+  eolKeepOut    1065    316    576
+
+Global routing had shown 37.6% of M2 in use and no overflow, and no 10 um bin of the
+placement is above 89% cell area, so the difficulty is local pin access rather than
+congestion. The layout holds 12,618 HB delay cells (17% of the cells) in 6,019 chains. The
+last cell of 3,549 chains drives a scan input and of 1,224 a data input, so most of
+them pad scan shift links against clock skew, which a tighter clock tree would save.
+The fourth pass takes less of M2 and M3 in global routing.

@@ -67,9 +67,10 @@ Open:
 
 - Detailed routing, GDS, the whole sign-off run in both modes, idle power, IR drop,
   the drop at the PHY pins and the hand-off views (`make views`). Detailed routing
-  of the third pass takes 75 to 110 minutes an iteration on this layout and was
-  still running when these figures were written. The third pass also carries the
-  abort fault and the `rtl` misses, which the fourth pass removes.
+  of the third pass took 75 to 113 minutes an iteration and was stopped in its
+  fourth iteration with 4,871 violations left, because it was not converging
+  (record "Third full pass"). The third pass also carries the abort fault and the
+  `rtl` misses, which the fourth pass removes.
 - Fourth pass (RTL and flow of commit d230667): placed and clock trees built,
   global routing running when these figures were written. Global routing now
   takes less of M2 and M3, where most detailed-routing violations of the third
