@@ -34,8 +34,8 @@ No figure here is from a whole sign-off run yet.
 | idle standard-cell power | <= 15% of full load | not measured (needs the final layout) | `make idle-power` |
 | static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the final layout) | sign-off `ir`, `make phy-ir` |
 | cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers), third pass | sign-off `size` |
-| line and branch coverage | >= 90% | 98.6% lines, 98.3% branches (RTL at freeze, bench of commit 76d7fd6) | sign-off `coverage`, in CI |
-| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 (RTL at freeze) | sign-off `mutants` (open item) |
+| line and branch coverage | >= 90% | 98.6% lines, 98.3% branches (RTL and bench of commit 650f1f7) | sign-off `coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 (RTL of commit 650f1f7) | sign-off `mutants` (open item) |
 | global routing | no overflow | 0 overflow, 759,905 um (third pass) | flow, global route |
 | scan shift through every chain | every chain shifts | 8 of 8 chains (third pass, globally routed netlist) | `make scan-flush` |
 | final netlist equal to the synthesised one | proved | 6 of 6 items (third pass, globally routed database) | sign-off `equiv` (partial run) |
