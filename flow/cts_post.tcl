@@ -36,6 +36,12 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
 estimate_parasitics -placement
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains are put in a new order once the clock arrivals are known, before any repair pads them.
+source $::env(CQE_FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 orfs_write_db $::env(RESULTS_DIR)/4_1_setup.odb
 source $::env(CQE_FLOW_DIR)/cts_hold.tcl
