@@ -5,7 +5,8 @@ The fourth pass takes the two RTL changes after freeze (abort before allocation,
 constant request bits forced at the port), the synthesis hook that keeps merged
 registers apart, and global-routing layer adjustments of 0.5 on M2 and 0.35 on M3.
 Everything else is as in the third pass. Eight threads went to the third pass's
-detailed routing, so this pass ran on four.
+detailed routing, so this pass ran on four, and it ran in a separate checkout of
+those commits.
 
 Synthesis and placement
 -----------------------
@@ -39,5 +40,24 @@ These flops are clocked well after the mean arrival that their input budgets cou
 from, and their setup budget leaves no room for delay cells. This is review row V8,
 and the fix is to balance the port registers after the tree.
 
-Not yet run: global routing was running when this record was written, and nothing
-after it.
+Global routing
+--------------
+
+With the new layer adjustments global routing found no overflow after 9 extra
+iterations. The demand on M2 fell by a quarter, and M7 took more::
+
+  Layer   Resource   Demand   Usage
+  M2       412438    175446   42.54%   (third pass 234717 of 625031)
+  M3       726214    310845   42.80%
+  M4       668203    247826   37.09%
+  M7       592060     48387    8.17%
+  Total wirelength: 754986 um (third pass 759905)
+
+The stage's repair then closed setup at +1.4 ps (its own estimate) and found 176
+hold endpoints, worst -128.6 ps on ``u_backend.cpl_in_data[37]``. The stock hold
+repair made no headway on the port-input flops (-128.6 to -122.8 ps in 20
+iterations), so the run was stopped there. No ``5_1_grt.odb`` was written.
+
+The pass was not continued, because the scan chains are now put in clock-leaf order
+after the tree (next record row), which changes the tree stage and every stage after
+it.

@@ -80,11 +80,11 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Third full pass: clock trees, hold delay, routing and the first whole sign-off run
    * - rows, fourth full pass
      - d230667
-     - global route (running)
-     - -29.7 placed, -119.6 after the tree, +0.2 after repair
+     - global route, stopped in its hold repair
+     - -29.7 placed, -119.6 after the tree, +0.2 after repair, +1.4 after global route
      - -216 placed
-     - -349.4 after the tree; -123.3 after the delay-cell sweeps (120 port-input endpoints)
-     - running
+     - -349.4 after the tree; -123.3 after the delay-cell sweeps (120 port-input endpoints); -128.6 at global route (176 endpoints)
+     - 0
      - n/a
      - 19,661 placed
      - Fourth full pass
