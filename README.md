@@ -71,10 +71,13 @@ Open:
   fourth iteration with 4,871 violations left, because it was not converging
   (record "Third full pass"). The third pass also carries the abort fault and the
   `rtl` misses, which the fourth pass removes.
-- Fourth pass (RTL and flow of commit d230667): placed and clock trees built,
-  global routing running when these figures were written. Global routing now
-  takes less of M2 and M3, where most detailed-routing violations of the third
-  pass lay.
+- Fourth pass (RTL and flow of commit d230667): placed, clock trees built and
+  globally routed with no overflow and a quarter less demand on M2, then stopped
+  in the hold repair of global routing (176 port-input endpoints, record "Fourth
+  full pass"). Scan chains are now put in clock-leaf order after the tree
+  (commit e5407e2), which on the third pass's tree cut the scan inputs below
+  10 ps of hold slack from 3,033 to 524, and with them most HB delay cells. The
+  next pass, from the tree stage on, was running when these figures were written.
 - Clock tree (review row V8): port registers of the third pass sit from 45 ps
   before to 73 ps after the mean arrival (SS, globally routed) that port budgets
   count from, against 30 ps or 5% of the period, and port-input flops of the flash
