@@ -99,7 +99,7 @@ for {set index 0} {$index < 8} {incr index} {
   set flops {}
   set tail ""
   while {1} {
-    set loads [scan_loads_of $net $scan_out 3]
+    set loads [scan_loads_of $net $scan_out 8]
     if {[llength $loads] != 1} {
       error "cqe scan restitch: chain $index has [llength $loads] scan loads after [llength $flops] flops"
     }
