@@ -88,6 +88,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - n/a
      - 19,661 placed
      - Fourth full pass
+   * - rows, fifth pass (fourth pass's placement)
+     - a0ab921
+     - clock tree (setup repair running)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Scan order by clock leaf
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
