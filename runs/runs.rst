@@ -90,10 +90,10 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Fourth full pass
    * - rows, fifth pass (fourth pass's placement)
      - a0ab921
-     - clock tree (setup repair running)
+     - clock tree
+     - +0.7 after repair
      - n/a
-     - n/a
-     - n/a
+     - -123.3 after the delay-cell sweeps (120 port-input endpoints); 7,337 delay cells against 11,354 in the fourth pass
      - n/a
      - n/a
      - n/a

@@ -66,5 +66,12 @@ leaves, before and after)::
   chain 6, 1614 flops, 256 links between clock leaves (was 1278)
   chain 7, 62 flops, 7 links between clock leaves (was 29)
 
-Not yet measured in the flow: the number of HB cells that the hold sweep then adds,
-and the routing time that follows.
+The setup repair after the tree then ended at +0.7 ps (37 minutes, eight threads),
+and the hold sweeps added fewer delay cells than on the same placement without the
+new order::
+
+  fourth pass (location order): cqe hold delay: 11354 delay cells in all, 120 endpoints left under 10 ps
+  fifth pass (clock-leaf order): cqe hold delay: 7337 delay cells in all, 120 endpoints left under 10 ps
+
+The 120 endpoints left are the same port-input flops in both (review row V8). Not
+yet measured: global and detailed routing of this database.

@@ -77,7 +77,10 @@ Open:
   full pass"). Scan chains are now put in clock-leaf order after the tree
   (commit e5407e2), which on the third pass's tree cut the scan inputs below
   10 ps of hold slack from 3,033 to 524, and with them most HB delay cells. The
-  next pass, from the tree stage on, was running when these figures were written.
+  fifth pass (the fourth pass's placement, tree stage again) has its clock trees
+  built with setup at +0.7 ps and 7,337 delay cells from the hold sweeps, against
+  11,354 on the same placement before (record "Scan order by clock leaf"); global
+  routing has not run on it.
 - Clock tree (review row V8): port registers of the third pass sit from 45 ps
   before to 73 ps after the mean arrival (SS, globally routed) that port budgets
   count from, against 30 ps or 5% of the period, and port-input flops of the flash
