@@ -73,5 +73,8 @@ new order::
   fourth pass (location order): cqe hold delay: 11354 delay cells in all, 120 endpoints left under 10 ps
   fifth pass (clock-leaf order): cqe hold delay: 7337 delay cells in all, 120 endpoints left under 10 ps
 
-The 120 endpoints left are the same port-input flops in both (review row V8). Not
-yet measured: global and detailed routing of this database.
+The 120 endpoints left are the same port-input flops in both (review row V8). On
+the fifth pass's ``4_cts.odb`` the scan flush passes on all eight chains (1,836,
+1,836, 1,852, 1,839, 1,839, 1,835, 1,614 and 62 flops) and the floorplan and scan
+check passes 61 of 61. Not yet measured: global and detailed routing of this
+database.
