@@ -1,0 +1,154 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+set eco_dir [file dirname [file normalize [info script]]]
+
+# DESIGN
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+# ECO_EDIT_ONLY stops the run after global routing, for trials on a copy of the global route stage.
+set edit_only [expr {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)}]
+
+# CONSTRAINTS
+# The SDC is read after the parasitics, so that its reference register for port budgets is chosen
+# on this database.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(CQE_SDC)
+
+# STARTING POINT
+# Each net's pins and each cell's place are kept, so that the wires of every changed net can be
+# taken out before detailed routing.
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $names]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+set start_places [dict create]
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Every cell already placed is locked, so that the legalizer moves only new cells. The legalizer is
+# run once here as well: buffer insertion crashes in it (DPL, SIGFPE) until it has been set up.
+# Names are kept rather than handles, since repair takes some of these cells out again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+detailed_placement
+
+# PORT REGISTER CLOCKS
+# The clock edits are chosen on placement estimates, which stay consistent while pins are moved by odb.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+source $eco_dir/port_clock_balance.tcl
+cqe_balance_port_clocks core_clk 25 3
+detailed_placement
+global_route -end_incremental
+if {$edit_only} {
+  # The copy of the global route stage is routed afresh, so that its parasitics are comparable.
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# HOLD CELLS AND SETUP
+# Hold cells that were added for the late port registers are taken out where setup now fails, then
+# new hold misses get delay cells (flow/hold_delay.tcl) and setup is repaired by sizing.
+global_route -start_incremental
+cqe_trim_hold_cells cqe_hold 10
+source $::env(CQE_FLOW_DIR)/hold_delay.tcl
+cqe_hold_delay cqe_hold_eco 5 20 6
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
+cqe_hold_delay cqe_hold_eco_setup 5 20 6
+
+# Cells that repair resized are freed again, so that the legalizer can move them off their neighbours.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+if {$edit_only} {
+  write_db $::env(RESULTS_DIR)/eco_edit.odb
+  exit
+}
+
+# CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set moved [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$moved || ![dict exists $start_places [$inst getName]] || [dict get $start_places [$inst getName]] ne [$inst getLocation]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "cqe eco: wires of $changed changed nets taken out"
+
+# ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rules again.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
