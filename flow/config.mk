@@ -81,4 +81,5 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(CQE_FLOW_DIR)/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_DETAIL_ROUTE_TCL = $(CQE_FLOW_DIR)/drt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(CQE_FLOW_DIR)/final_pre.tcl

@@ -3,6 +3,8 @@ FLOW_BUILD ?= build/flow
 FLOW_VARIANT ?= $(FLOORPLAN_CANDIDATE)
 FLOORPLAN_CANDIDATE ?= rows
 NUM_CORES ?= 4
+# Iterations of detailed routing (flow/drt_pre.tcl): two fit a working day at this size.
+CQE_DRT_END_ITERATION ?= 2
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -13,6 +15,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE) \
   NUM_CORES=$(NUM_CORES) \
+  CQE_DRT_END_ITERATION=$(CQE_DRT_END_ITERATION) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(FLOW_VARIANT)
@@ -23,7 +26,8 @@ FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cqe/$(FLOW_VARIANT)
 # hash the same as their stamp get new result dates before ORFS runs, and the first stage that
 # differs is removed with every later one. NUM_CORES is left out, as it changes run time only.
 FLOW_STAMPS = python3 scripts/flow_stamps.py --config flow/config.mk --results $(FLOW_RESULTS) --logs $(FLOW_LOGS) \
-  --setting DONT_USE_CELLS="$(FLOW_DONT_USE)" --setting FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE)
+  --setting DONT_USE_CELLS="$(FLOW_DONT_USE)" --setting FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE) \
+  --setting CQE_DRT_END_ITERATION=$(CQE_DRT_END_ITERATION)
 
 # Stamps are also written after a failed run, so that the stages it finished are kept.
 define orfs_stamped

@@ -22,3 +22,18 @@ check_placement -verbose
 # with plain buffers, since the stage bars the HB cells again. This reaches repair_timing_helper,
 # which reads the margin from the environment when it is called.
 set ::env(HOLD_SLACK_MARGIN) 0
+
+# The stage's repair after global routing takes setup only. Its hold pass (repair_timing -hold)
+# ran without end on the fourth pass: 176 port-input endpoints at -128.6 ps whose setup budgets
+# leave no room for delay (review row V8, port registers against the mean clock arrival). Hold
+# stays with the delay-cell sweep above; what it leaves is listed from sign-off. The stage calls
+# repair_timing_helper without arguments, so the helper is wrapped here to add -setup.
+if {[info procs ::cqe_stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::cqe_stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    if {[lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0} {
+      lappend args -setup
+    }
+    ::cqe_stock_repair_timing_helper {*}$args
+  }
+}

@@ -68,7 +68,7 @@ STAGES = [
         "files": [],
         "variables": [],
         "steps": ["DETAIL_ROUTE", "FILLCELL"],
-        "settings": [],
+        "settings": ["CQE_DRT_END_ITERATION"],
         "required": ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
         "patterns": ["5_2_*", "5_3_*", "5_route.*"],
     },
