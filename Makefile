@@ -13,6 +13,7 @@ SIM_MODELS := views/fakeram_256x64.v views/fakeregfile_128x64.v views/fakeregfil
   $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 
 .PHONY: all lint bench xcheck ci ci-flow early views signoff clean
@@ -48,14 +49,15 @@ ci-flow:
 # HAND-OFF VIEWS
 # One session a corner, so that each timing view keeps its own corner's delays.
 VIEWS := build/views
-VIEW_SPEF ?= build/signoff/cqe/parasitics/typical.spef
+# Parasitics of the sign-off run, one SPEF a corner (signoff's parasitics/CORNER.spef).
+VIEW_PARASITICS ?= build/signoff/cqe/parasitics
 
 views: final
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cqe.gds
-	cp $(VIEW_SPEF) $(VIEWS)/cqe.spef
+	cp $(VIEW_PARASITICS)/typical.spef $(VIEWS)/cqe.spef
 	for corner in slow typical fast; do \
-	  VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_SPEF) VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) \
+	  VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_PARASITICS)/$$corner.spef VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) \
 	    openroad -no_init -exit -threads $(NUM_CORES) scripts/write_views.tcl || exit 1; \
 	done
 
@@ -63,7 +65,7 @@ views: final
 # Every stage to GDS, then the whole command and the project's own scripts.
 signoff: final
 	BUMP_DB=$(FLOW_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) --record -j $(JOBS)
 	$(MAKE) slvt scan-flush idle-power phy-ir
 
 clean:

@@ -5,6 +5,11 @@ set ::cqe_balance_slew 60
 set ::cqe_balance_inputs {sq_* cq_* ptr_* sdd_* fl_* scan_in*}
 set ::cqe_balance_outputs {sq_* cq_* ptr_* sdd_* fl_* scan_out*}
 set ::cqe_balance_index 0
+# Dead band: a group already within the sign-off rule (30 ps or 5% of the period) is left alone,
+# even where it lies beyond the target that an edit aims at. On the third pass's copy, a gate that
+# other groups' edits moved from within the target to 26 ps took a delay cell and broke hold on
+# its output registers.
+set ::cqe_balance_rule 30
 
 # PORT REGISTERS
 proc cqe_port_clock_pins {clock} {
@@ -270,7 +275,7 @@ proc cqe_best_delay {pins registers clock means target best_cost_name {location 
 proc cqe_balance_group {group clock means target} {
   lassign $group kind edit_pins registers
   set start [cqe_group_cost $registers $clock $means]
-  if {$start <= $target} {
+  if {$start <= max($target, $::cqe_balance_rule)} {
     return ""
   }
   set offset [cqe_group_offset $registers $clock $means]

@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 power_run = "test=workload"    # the idle-power script runs power again with -D power_run=test=idle
+layout = "rows"                # flow variant of the layout; -D layout=rows_eco reads the ECO's
 
 [files]
 synth = "build/flow/results/asap7/cqe/rows/1_2_yosys.v"
-odb = "build/flow/results/asap7/cqe/rows/6_final.odb"
-gds = "build/flow/results/asap7/cqe/rows/6_final.gds"
+odb = "build/flow/results/asap7/cqe/$layout/6_final.odb"
+gds = "build/flow/results/asap7/cqe/$layout/6_final.gds"
 
 # POWER
 [power]

@@ -56,15 +56,32 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # PORT REGISTER CLOCKS
-# The clock edits are chosen on placement estimates, which stay consistent while pins are moved by odb.
+# ECO_BALANCE = 1 moves port registers toward the mean clock arrival (flow/port_clock_balance.tcl).
+# The constraints choose their reference register when they are read, so they are read again after
+# the edits; the old input and output delays are taken out first, since a delay with another
+# reference pin would otherwise stand beside them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-source $eco_dir/port_clock_balance.tcl
-cqe_balance_port_clocks core_clk 25 3
-detailed_placement
+set balance [expr {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)}]
+if {$balance} {
+  # The clock edits are chosen on placement estimates, which stay consistent while pins are moved by odb.
+  source $eco_dir/port_clock_balance.tcl
+  cqe_balance_port_clocks core_clk 25 3
+  detailed_placement
+  estimate_parasitics -placement
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  read_sdc $::env(CQE_SDC)
+}
 global_route -end_incremental
 if {$edit_only} {
-  # The copy of the global route stage is routed afresh, so that its parasitics are comparable.
+  # A copy of the global route stage is routed afresh, with the flow's layer adjustments, so that
+  # its parasitics are comparable.
   source $::env(FASTROUTE_TCL)
+  foreach {layer adjustment} {M2 0.5 M3 0.35 M4-M7 0.25} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 estimate_parasitics -global_routing
@@ -73,12 +90,38 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+# SCAN MODE FANOUT
+# The flow times functional mode, where scan_mode is held at 0, so the nets that scan_mode gates
+# are constant there and repair_design left them alone: after global routing of the fifth pass a
+# NAND2x1 drove 57 loads at 1.4 ns of slew (the limit is 320 ps). They are repaired with the shift
+# mode's constraints loaded, in which they switch, and the flow's constraints are read again.
+global_route -start_incremental
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(CQE_SDC)
+estimate_parasitics -placement
+repair_design -slew_margin 10
+unset ::env(SIGNOFF_MODE)
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(CQE_SDC)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # HOLD CELLS AND SETUP
 # Hold cells that were added for the late port registers are taken out where setup now fails, then
 # new hold misses get delay cells (flow/hold_delay.tcl) and setup is repaired by sizing.
 global_route -start_incremental
-cqe_trim_hold_cells cqe_hold 10
+if {$balance} {
+  cqe_trim_hold_cells cqe_hold 10
+}
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
+# Delay cells are planned here with their slow-corner delays (light load). On the fifth pass the
+# port-input flops of the completion port missed hold at the slow corner by up to 125 ps with 375 ps
+# of setup slack: planned with fast-corner delays they took four HB4 cells, which at the slow
+# corner cost more than the setup slack, so the sweep took them out again. Planned slow, the
+# cells fall short at the fast corner instead, and the next sweep adds what is left.
+set ::cqe_hold_cells {HB4xp67_ASAP7_75t_R 80 HB3xp67_ASAP7_75t_R 62 HB2xp67_ASAP7_75t_R 46 HB1xp67_ASAP7_75t_R 30}
 cqe_hold_delay cqe_hold_eco 5 20 6
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 cqe_hold_delay cqe_hold_eco_setup 5 20 6
@@ -136,6 +179,10 @@ puts "cqe eco: wires of $changed changed nets taken out"
 # ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+# The same iteration limit as the flow's detailed routing (flow/drt_pre.tcl).
+if {[info exists ::env(CQE_DRT_END_ITERATION)] && $::env(CQE_DRT_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(CQE_DRT_END_ITERATION)
+}
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rules again.
