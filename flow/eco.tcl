@@ -56,23 +56,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # PORT REGISTER CLOCKS
-# ECO_BALANCE = 1 moves port registers toward the mean clock arrival (flow/port_clock_balance.tcl).
-# The constraints choose their reference register when they are read, so they are read again after
-# the edits; the old input and output delays are taken out first, since a delay with another
-# reference pin would otherwise stand beside them.
+# Port budgets take their reference register when the constraints are read, and the constraints
+# cannot be read a second time in one session (an input delay with a reference pin can be neither
+# replaced nor unset), so moving port registers toward the mean clock arrival
+# (flow/port_clock_balance.tcl) belongs in the tree stage, before its read_sdc. ECO_BALANCE = 1 is
+# refused here.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set balance [expr {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)}]
-if {$balance} {
-  # The clock edits are chosen on placement estimates, which stay consistent while pins are moved by odb.
-  source $eco_dir/port_clock_balance.tcl
-  cqe_balance_port_clocks core_clk 25 3
-  detailed_placement
-  estimate_parasitics -placement
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
-  }
-  read_sdc $::env(CQE_SDC)
+if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
+  error "cqe eco: port registers are balanced in the tree stage, not in the ECO"
 }
 global_route -end_incremental
 if {$edit_only} {
@@ -93,28 +84,21 @@ report_tns -min
 # SCAN MODE FANOUT
 # The flow times functional mode, where scan_mode is held at 0, so the nets that scan_mode gates
 # are constant there and repair_design left them alone: after global routing of the fifth pass a
-# NAND2x1 drove 57 loads at 1.4 ns of slew (the limit is 320 ps). They are repaired with the shift
-# mode's constraints loaded, in which they switch, and the flow's constraints are read again.
+# NAND2x1 drove 57 loads at 1.4 ns of slew (the limit is 320 ps). They are repaired with the case
+# analysis on scan_mode lifted, so that they switch, and it is set again afterwards.
 global_route -start_incremental
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(CQE_SDC)
-estimate_parasitics -placement
-repair_design -slew_margin 10
-unset ::env(SIGNOFF_MODE)
-unset_case_analysis [get_ports scan_en]
-read_sdc $::env(CQE_SDC)
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # HOLD CELLS AND SETUP
-# Hold cells that were added for the late port registers are taken out where setup now fails, then
-# new hold misses get delay cells (flow/hold_delay.tcl) and setup is repaired by sizing.
+# Hold misses get delay cells (flow/hold_delay.tcl).
 global_route -start_incremental
-if {$balance} {
-  cqe_trim_hold_cells cqe_hold 10
-}
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
 # Delay cells are planned here with their slow-corner delays (light load). On the fifth pass the
 # port-input flops of the completion port missed hold at the slow corner by up to 125 ps with 375 ps
@@ -123,8 +107,9 @@ source $::env(CQE_FLOW_DIR)/hold_delay.tcl
 # cells fall short at the fast corner instead, and the next sweep adds what is left.
 set ::cqe_hold_cells {HB4xp67_ASAP7_75t_R 80 HB3xp67_ASAP7_75t_R 62 HB2xp67_ASAP7_75t_R 46 HB1xp67_ASAP7_75t_R 30}
 cqe_hold_delay cqe_hold_eco 5 20 6
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
-cqe_hold_delay cqe_hold_eco_setup 5 20 6
+# No setup repair follows: on a copy of the fifth pass's global route stage, repair_timing -setup
+# after these sweeps stopped with a crash in the timer (ORD-2018, signal 11). The sweeps keep no cell
+# that takes setup under 20 ps.
 
 # Cells that repair resized are freed again, so that the legalizer can move them off their neighbours.
 foreach name $locked {
