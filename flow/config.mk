@@ -24,7 +24,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_VIEWS)/lef/fakeram_256x64.lef \
                          $(PLATFORM_VIEWS)/lef/fakeregfile_64x64.lef \
                          $(CQE_ROOT)/views/sdphy.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(CQE_ROOT)/views/sdphy_ss.lib
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.* sdphy
+# One regular expression (def2stream.py compiles it whole), so the names are joined with |.
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|sdphy
 
 # CORNERS
 export CORNER = WC

@@ -3,7 +3,8 @@ FLOW_BUILD ?= build/flow
 FLOW_VARIANT ?= $(FLOORPLAN_CANDIDATE)
 FLOORPLAN_CANDIDATE ?= rows
 NUM_CORES ?= 4
-# Iterations of detailed routing (flow/drt_pre.tcl): two fit a working day at this size.
+# Last iteration of detailed routing, counted from 0 (flow/drt_pre.tcl): 2 runs three, which fit a
+# working day at this size.
 CQE_DRT_END_ITERATION ?= 2
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.

@@ -46,3 +46,43 @@ Two causes were read from these paths:
   the net is constant there and ``repair_design`` passed it by; it has been there
   since placement (64 slew violations in ``3_resizer.rpt``). The ECO stage repairs
   these nets with the case analysis on ``scan_mode`` lifted.
+
+Detailed routing
+----------------
+
+``CQE_DRT_END_ITERATION`` = 2 is passed to the router as ``-droute_end_iter 2``,
+which runs iterations 0, 1 and 2, three in all (``5_2_route.log``, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - minutes
+     - violations after it
+     - third pass (8 threads)
+   * - 0
+     - 47.9
+     - 23,367
+     - 31,304 (80 min)
+   * - 1
+     - 74.5
+     - 3,341
+     - 5,778 (113 min)
+   * - 2
+     - 49.3
+     - 2,549
+     - 4,871 (87 min)
+
+The whole step took 2 h 52 min, peak memory 31.9 GB, wire length 622,352 um and
+739,700 vias. The 2,549 violations left, by kind and layer::
+
+  Viol/Layer       M1   M2  V2   M3  V3   M4  V4  M5  V5  M6
+  Corner Spacing    0    0   0    0   0    1   0   0   0   0
+  CutSpcTbl         0    0   0    0  94    0  54   0   9   0
+  EOL               0  111   0   41   0   48   0   5   0   0
+  Metal Spacing    11   45   0  433   0   73   0  18   0   2
+  Recheck          10  247   0  202   0   32   0   1   0   0
+  Short             0   60   5   73   1   46   1   1   0   0
+  eolKeepOut        0  534   0  149   0  224   0  18   0   0
+
+Antenna check after routing: 0 net and 0 pin violations.

@@ -32,6 +32,18 @@ if input.endswith(".txt"):
 else:
     view.load_layout(input, True)
     view.load_layer_props(os.path.join(kit, "KLayout", "asap7.lyp"))
+    # With shown=NAME,NAME only those layers are drawn, filled solid, so that the routing reads at
+    # a small size; the kit's hatching turns the whole die into one shade.
+    shown = [name for name in globals().get("shown", "").split(",") if name]
+    if shown:
+        node = view.begin_layers()
+        while not node.at_end():
+            properties = node.current()
+            keep = any(name in properties.name for name in shown)
+            properties.visible = keep
+            if keep:
+                properties.dither_pattern = 0
+            node.next()
 view.max_hier()
 view.zoom_fit()
 
