@@ -49,15 +49,15 @@ ci-flow:
 # HAND-OFF VIEWS
 # One session a corner, so that each timing view keeps its own corner's delays.
 VIEWS := build/views
-# Parasitics of the sign-off run, one SPEF a corner (signoff's parasitics/CORNER.spef).
+# Parasitics of the sign-off run, one SPEF a corner (parasitics/SS.spef, TT.spef, FF.spef).
 VIEW_PARASITICS ?= build/signoff/cqe/parasitics
 
 views: final
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cqe.gds
-	cp $(VIEW_PARASITICS)/typical.spef $(VIEWS)/cqe.spef
-	for corner in slow typical fast; do \
-	  VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_PARASITICS)/$$corner.spef VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) \
+	cp $(VIEW_PARASITICS)/TT.spef $(VIEWS)/cqe.spef
+	for pair in slow:SS typical:TT fast:FF; do corner=$${pair%%:*}; \
+	  VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_PARASITICS)/$${pair##*:}.spef VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) \
 	    openroad -no_init -exit -threads $(NUM_CORES) scripts/write_views.tcl || exit 1; \
 	done
 

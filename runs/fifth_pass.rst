@@ -86,3 +86,77 @@ The whole step took 2 h 52 min, peak memory 31.9 GB, wire length 622,352 um and
   eolKeepOut        0  534   0  149   0  224   0  18   0   0
 
 Antenna check after routing: 0 net and 0 pin violations.
+
+Finishing and hand-off views
+----------------------------
+
+The finishing stage's own report (``6_finish.rpt``, one SPEF) read setup -21.8 ps
+(16 endpoints), 129 hold violations and 124 slew violations. The GDS merge first
+stopped because ``GDS_ALLOW_EMPTY`` held three names with spaces, where
+``def2stream.py`` compiles one regular expression; joined with ``|`` it passed, and
+the merge alone ran again. ``make views`` wrote the GDS, LEF abstract, netlist,
+SDC, the typical SPEF and a Liberty view for each corner, each corner in its own
+session from the sign-off run's SPEF of that corner.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cqe.toml --record -j 12`` on this layout, both modes, took
+34 minutes and ended ``SIGNOFF FAIL``: 19 checks passed, 9 failed (equiv, rtl,
+routing, ir, drc, lvs, slack, clocks, electrical), mutants open, and frozen,
+antenna, rebuilt, levels and record not applicable (the record was written for the
+first time: ``runs/signoff.csv``). Figures from its report::
+
+  PASS  lock, design, bench (16), coverage, gatesim (24 of 24), size, structure,
+        crossings, placement, macros, grid, power, corners, parasitics, sdc,
+        constrained, exceptions, goals, faults
+  FAIL  slack       setup/func/SS -21.8 ps (16 endpoints); hold/func SS -134.9 ps
+                    (125), TT -100.0 ps (124), FF -73.5 ps (127); hold/shift SS
+                    -656.1 ps (369), TT -463.7 ps, FF -351.2 ps (380);
+                    output_hold/shift/FF -1.6 ps (5)
+  FAIL  clocks      port skew func SS 87.4 ps (limit 55.6, 34 of 1,216 port
+                    registers), func TT 65.2 ps (2), shift SS 637.9 ps (limit
+                    500, 2); clock pin slew 139.9 ps at TT (limit 60, 43 pins)
+  FAIL  electrical  slew 123 pins at SS (worst 1.397 ns, limit 320 ps);
+                    capacitance 87.4 fF on one net in shift (limit 46.1);
+                    scan_out[7] without a buffer
+  FAIL  equiv       u_order.hits[0] (1 of 12,723 registers)
+  FAIL  rtl         u_order.hits[0] (1 of 12,979 registers); outputs and macro
+                    inputs match
+  FAIL  routing     27 of 30 rule items (unfinished detailed routing)
+  FAIL  drc         165 markers in 8 rules, around (145-175, 80-100) um
+  FAIL  lvs         88 shorts
+  FAIL  ir          VSS 6.35%, VDD 4.56% (limit 2%), worst at south-row SRAMs
+  OPEN  mutants     24 of 30 (bar 26), 19 of 20 in control logic
+
+Own scripts on the same layout: SLVT share 5.4% of 66,020 cells (limit 32%);
+scan flush passes on all eight chains (1,836 to 62 flops); idle standard-cell
+power 23.3% of the workload's (2.80 mW against 12.05 mW, limit 15%), of which
+1.89 mW is clock power; drop at the PHY's pins VDD 23.2 mV (3.31%) and VSS
+33.3 mV (4.76%), limit 14 mV.
+
+The final netlist against the synthesised one
+---------------------------------------------
+
+``equiv`` was run alone (``--only equiv``) on the stage databases to find where
+``u_order.hits[0]`` changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - equiv
+   * - ``4_1_tree.odb`` (tree as built)
+     - 6 of 6 pass
+   * - ``4_1_setup.odb`` (after the scan restitch and setup repair)
+     - fails on ``u_order.hits[0]``
+   * - ``4_cts.odb``, ``5_1_grt.odb``, ``6_final.odb``
+     - fail on ``u_order.hits[0]``
+
+A trace of the register's fan-in on both databases differs in one connection:
+``wire9838/A`` reads ``u_order.start_lba[0]`` in the tree as built, and after the
+repair reads ``rebuffer9919``, a buffer that the setup repair put in, whose input
+is on the QN net of ``u_backend.cpl_in_data[44]``. The scan restitch destroys and
+makes nets by odb in the same session just before that repair; whether it or the
+repair is at fault is not settled. The bench (gatesim, 24 runs) passes on this
+netlist. Equiv is now to run on the tree stage's database before routing.

@@ -98,6 +98,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - n/a
      - n/a
      - Scan order by clock leaf
+   * - rows, fifth pass to GDS
+     - 531338c
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - +0.07 after global-route repair; sign-off -21.8 (func, SS)
+     - sign-off -113
+     - -125.6 at global route; sign-off -134.9 (func, SS), -656.1 (shift, SS)
+     - 0 (744,006 um)
+     - router 2,549 after three iterations; sign-off drc 165 markers, lvs 88 shorts
+     - 10,018 (sign-off cell area)
+     - Fifth pass to GDS
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -10,35 +10,42 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 ![layout](runs/cqe_layout.png)
 
-Placement of the third full pass after global routing (RTL of commit 5606eb2, flow
-of commit f6f5d08): SRAM macros in blue in a north and a south row, the SD PHY in
-orange on the south edge, standard cells in grey. Drawn by
-`scripts/placement_boxes.tcl` and `scripts/layout_image.py`.
+GDS of the fifth pass (layout of commit 531338c), metal 3 to 7: SRAM macros in a
+north and a south row (empty cells in the GDS, crossed by the supply straps), the
+SD PHY on the south edge, the logic between them. Drawn by
+`scripts/layout_image.py` from `6_final.gds`.
 
 ## Targets and results
 
-Figures from the third full pass (run "rows, third full pass" of the run table: RTL
-of commit 5606eb2, which is the RTL at freeze, flow of commit f6f5d08) unless a row
-names the fourth pass (RTL and flow of commit d230667, run "rows, fourth full pass").
-No figure here is from a whole sign-off run yet.
+Figures from the fifth pass to GDS (run "rows, fifth pass to GDS" of the run table:
+RTL and synthesis of commit d230667, tree stage of commit be307ca, routing hooks of
+commit c999e88; layout and sign-off run of commit 531338c) and its whole sign-off
+run (`signoff run signoff/cqe.toml --record`, figures in `runs/signoff.csv`),
+unless a row says otherwise. The design is not signed off: that run ended
+`SIGNOFF FAIL`.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| setup and hold, SS and FF, 5% OCV, every mode | slack >= 0 | third pass after global routing (flow estimate): setup -15.3 ps, hold -23.0 ps on port-input flops. Fourth pass after the tree (repair log): setup +0.2 ps, hold -123.3 ps on 120 port-input flops | flow; sign-off timing not run on a routed layout yet |
-| placed WNS within 5% of the period | >= -55.6 ps | fourth pass -29.7 ps (third pass -56.7 ps) | flow, detailed placement report |
-| last submission beat to first flash request | <= 10 cycles | 6 | bench `latency` run (FIGURE latency_cycles) |
-| one task every four cycles | <= 4 | 4.000 | bench `workload` run (FIGURE task_interval_cycles) |
-| one request per cycle per port | <= 1 | 1.000 | bench `workload` run (FIGURE port_interval_cycles) |
+| setup, SS, 5% OCV, every mode | slack >= 0 | -21.8 ps (func, 16 endpoints); shift met | sign-off `slack` (open) |
+| hold, SS/TT/FF, every mode | slack >= 0 | func -134.9 / -100.0 / -73.5 ps on port-input flops; shift -656.1 / -463.7 / -351.2 ps on SD-domain flops | sign-off `slack` (open) |
+| port registers near the mean clock arrival | 55.6 ps (5%) | 87.4 ps at SS, 34 of 1,216 over | sign-off `clocks` (open) |
+| placed WNS within 5% of the period | >= -55.6 ps | -29.7 ps (fourth pass, whose placement the fifth pass keeps) | flow, detailed placement report |
+| last submission beat to first flash request | <= 10 cycles | 6 | sign-off `bench` (FIGURE latency_cycles) |
+| one task every four cycles | <= 4 | 4 | sign-off `bench` (FIGURE task_interval_cycles) |
+| one request per cycle per port | <= 1 | 1 | sign-off `bench` (FIGURE port_interval_cycles) |
 | overlap check and allocation | within 2 cycles | holds | assertion in `cqe_order`, every bench run |
-| SLVT share of cells | <= 32% | 5.3% of 72,082 cells (third pass, globally routed) | `make slvt` |
-| idle standard-cell power | <= 15% of full load | not measured (needs the final layout) | `make idle-power` |
-| static IR drop per rail, PHY VDD pins included | <= 2% (14 mV) | not measured (needs the final layout) | sign-off `ir`, `make phy-ir` |
-| cells | about 50,000 | 50,315 logic cells at synthesis (53,685 with buffers), third pass | sign-off `size` |
-| line and branch coverage | >= 90% | 98.6% lines, 98.3% branches (RTL and bench of commit 650f1f7) | sign-off `coverage`, in CI |
-| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 (RTL of commit 650f1f7) | sign-off `mutants` (open item) |
-| global routing | no overflow | 0 overflow, 759,905 um (third pass) | flow, global route |
-| scan shift through every chain | every chain shifts | 8 of 8 chains (third pass, globally routed netlist) | `make scan-flush` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items (third pass, globally routed database) | sign-off `equiv` (partial run) |
+| SLVT share of cells | <= 32% | 5.4% of 66,020 cells | `make slvt` |
+| idle standard-cell power | <= 15% of full load | 23.3% (2.80 of 12.05 mW) | `make idle-power` (open) |
+| static IR drop per rail | <= 2% (14 mV) | VSS 6.35%, VDD 4.56% | sign-off `ir` (open) |
+| drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 23.2 mV, VSS 33.3 mV | `make phy-ir` (open) |
+| cells | about 50,000 | 53,046 at synthesis | sign-off `size` |
+| line and branch coverage | >= 90% | 98.6% lines (1,451 of 1,471), 98.3% branches (694 of 706) | sign-off `coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 | sign-off `mutants` (open) |
+| gate-level simulation, synthesised and final netlist | every run passes | 24 of 24 | sign-off `gatesim` |
+| final netlist equal to the synthesised one | proved | 5 of 6: u_order.hits[0] differs | sign-off `equiv` (open) |
+| global routing | no overflow | 0 overflow, 744,006 um | flow, global route |
+| detailed routing, DRC, LVS | clean | 2,549 router violations after three iterations (stopped by design); 165 DRC markers; 88 shorts | flow; sign-off `routing`, `drc`, `lvs` (open) |
+| scan shift through every chain | every chain shifts | 8 of 8 chains | `make scan-flush` |
 
 ## Status
 
@@ -52,47 +59,48 @@ Two RTL changes have been made since, each for a failing check:
   task's descriptor cycle or first check cycle. Record "Abort before allocation".
 - Constant request bits forced at the port, with a synthesis hook that keeps
   merged registers apart (commit e13f603): the sign-off `rtl` check failed on the
-  third pass. Record "RTL against the netlist".
+  third pass. Record "RTL against the netlist". On the fifth pass the outputs and
+  macro inputs match the RTL.
 
 Closed so far: the specification, interface and review table; the two Murphi
 models (`make model`); the RTL at full size with `ORDER_DEPTH` 35; the testbench
-(all twelve runs pass in the sign-off command, and gatesim passes on the third
-pass's globally routed netlist) with coverage in CI; the four-state check; the PHY
-views and their test; constraints for both modes; the flow through clock trees,
-hold delay and global routing on the rows floorplan, with scan chains, the power
-grid up to M9, and the crossing and structure entries of the sign-off
-configuration.
+(all runs pass in the sign-off command, gatesim passes on the final netlist) with
+coverage in CI; the four-state check; the PHY views and their test; constraints
+for both modes; the flow to GDS on the rows floorplan, with scan chains, the
+power grid up to M9, and the crossing and structure entries of the sign-off
+configuration; a whole sign-off run in both modes with every miss listed in
+`signoff/pending`; the own scripts and `make views` on the routed layout.
 
-Open:
+Open, each with its figure in `signoff/pending` (record "Fifth pass to GDS"):
 
-- Detailed routing, GDS, the whole sign-off run in both modes, idle power, IR drop,
-  the drop at the PHY pins and the hand-off views (`make views`). Detailed routing
-  of the third pass took 75 to 113 minutes an iteration and was stopped in its
-  fourth iteration with 4,871 violations left, because it was not converging
-  (record "Third full pass"). The third pass also carries the abort fault and the
-  `rtl` misses, which the fourth pass removes.
-- Fourth pass (RTL and flow of commit d230667): placed, clock trees built and
-  globally routed with no overflow and a quarter less demand on M2, then stopped
-  in the hold repair of global routing (176 port-input endpoints, record "Fourth
-  full pass"). Scan chains are now put in clock-leaf order after the tree
-  (commit e5407e2), which on the third pass's tree cut the scan inputs below
-  10 ps of hold slack from 3,033 to 524, and with them most HB delay cells. The
-  fifth pass (the fourth pass's placement, tree stage again) has its clock trees
-  built with setup at +0.7 ps and 7,337 delay cells from the hold sweeps, against
-  11,354 on the same placement before (record "Scan order by clock leaf"); global
-  routing has not run on it.
-- Clock tree (review row V8): port registers of the third pass sit from 45 ps
-  before to 73 ps after the mean arrival (SS, globally routed) that port budgets
-  count from, against 30 ps or 5% of the period, and port-input flops of the flash
-  completion port and the pointer write channel keep hold misses (-123 ps after
-  the tree of the fourth pass) because their setup budget leaves no room for
-  delay. The port registers are to be balanced after the tree.
-- The SD tree is balanced with `core_clk` behind the test clock mux (344 ps at SS),
-  so each receive bit carries six HB4 delay cells (review row V7).
+- One wrong connection in the final netlist: `u_order.hits[0]` differs from the
+  synthesised netlist and the RTL. It appeared in the tree stage's setup repair,
+  which put a buffer before `wire9838/A` on the wrong net, right after the scan
+  restitch edited the database in the same session; which of the two is at fault
+  is not settled. The bench does not reach it (gatesim passes).
+- Detailed routing stops after three iterations by design (2,549 violations); the
+  sign-off `routing`, `drc` (165 markers) and `lvs` (88 shorts) misses follow from
+  that. Routing to the end takes longer than a working day at the current rate.
+- Hold at the port inputs (review row V8): port registers sit up to 134 ps after
+  the mean clock arrival that port budgets count from. The ECO stage
+  (`make eco`, `flow/eco.tcl`) plans delay cells with slow-corner delays and
+  repairs the nets gated by `scan_mode`; on a copy of the global-route stage it
+  removed 68 of 126 hold misses and left those whose D pin is a mux. Its routed
+  half (routing of the changed nets, fill) has not run yet, nor has the ECO on
+  this layout. Port-register balancing (`flow/port_clock_balance.tcl`)
+  belongs in the tree stage, since the constraints cannot be read twice in one
+  session.
+- Shift-mode hold (review row V7): the SD domain is clocked through the test mux
+  about 750 ps after core-domain flops at SS, so 369 endpoints miss by up to 656 ps.
+- Slew on the nets gated by `scan_mode` (1.4 ns): the flow holds `scan_mode` at 0,
+  so `repair_design` passed them by.
+- Setup -21.8 ps after routing (no repair after detailed routing yet).
+- IR drop (VSS 6.35%, VDD 4.56%) and the drop at the PHY pins, worst at the
+  south-row SRAMs; idle power 23.3%, most of it clock power.
+- Clock pin slew at TT (139.9 ps on 43 pins), `scan_out[7]` without a buffer:
+  causes not analysed yet.
 - Mutants: 24 of 30 over all modules are caught against 26 (listed in
   `signoff/pending` with the survivors' reasons); control logic passes.
-- `rtl` misses of the third pass are listed in `signoff/pending` until a whole run
-  on the fourth layout shows the fix.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification now states.
 
@@ -112,8 +120,9 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database, and the floorplan and scan check (about 32 minutes on 8 cores on a fresh clone) |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
-| `make signoff` | every stage to GDS, then the whole sign-off run and the project's own scripts |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | every stage to GDS, then the whole sign-off run (`--record`) and the project's own scripts |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC (after `make signoff`, from its SPEF of each corner) |
+| `make eco`, `make eco-final` | ECO stage on the routed database into the variant `rows_eco`, then its finishing stages; `signoff run signoff/cqe.toml -D layout=rows_eco` judges it |
 | `make model` | the two Murphi models (outside CI) |
 | `make flow-adopt` | stamps the finished stages of a `build/` folder made before stages were stamped |
 
