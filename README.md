@@ -97,8 +97,10 @@ Open, each with its figure in `signoff/pending` (record "Fifth pass to GDS"):
 - Setup -21.8 ps after routing (no repair after detailed routing yet).
 - IR drop (VSS 6.35%, VDD 4.56%) and the drop at the PHY pins, worst at the
   south-row SRAMs; idle power 23.3%, most of it clock power.
-- Clock pin slew at TT (139.9 ps on 43 pins), `scan_out[7]` without a buffer:
-  causes not analysed yet.
+- `scan_out[7]` has no output buffer: the scan restitch joins a chain's tail to
+  the last flop's output, and for chain 7 the tail is the port itself, so its
+  buffer was removed as an emptied repeater.
+- Clock pin slew at TT (139.9 ps on 43 pins): cause not analysed yet.
 - Mutants: 24 of 30 over all modules are caught against 26 (listed in
   `signoff/pending` with the survivors' reasons); control logic passes.
 - A tag abort that arrives between an SD execute and its decode leaves the task
