@@ -160,3 +160,16 @@ is on the QN net of ``u_backend.cpl_in_data[44]``. The scan restitch destroys an
 makes nets by odb in the same session just before that repair; whether it or the
 repair is at fault is not settled. The bench (gatesim, 24 runs) passes on this
 netlist. Equiv is now to run on the tree stage's database before routing.
+
+ECO stage on the routed database
+--------------------------------
+
+``make eco NUM_CORES=6`` on ``5_route.odb`` of this pass: ``repair_design`` with the
+case analysis on ``scan_mode`` lifted found 287 slew and 1 capacitance violations
+(slew margin 20%) and put 314 buffers on 149 nets, resizing 151 cells. The hold
+sweep then stopped with ``GRT-0013`` (net ``_16678_`` not present in FastRoute's
+structures when merging with ``cqe_hold_eco_139_net19505``): ``remove_buffers``,
+which takes a delay cell out again where it costs setup, does not work inside
+incremental global routing on a database read from disk. On the copy of the
+global-route stage, where global routing had run in the same session, the same
+sweep worked. No routed ECO database exists yet.

@@ -85,9 +85,11 @@ Open, each with its figure in `signoff/pending` (record "Fifth pass to GDS"):
   the mean clock arrival that port budgets count from. The ECO stage
   (`make eco`, `flow/eco.tcl`) plans delay cells with slow-corner delays and
   repairs the nets gated by `scan_mode`; on a copy of the global-route stage it
-  removed 68 of 126 hold misses and left those whose D pin is a mux. Its routed
-  half (routing of the changed nets, fill) has not run yet, nor has the ECO on
-  this layout. Port-register balancing (`flow/port_clock_balance.tcl`)
+  removed 68 of 126 hold misses and left those whose D pin is a mux. On this
+  routed layout it stopped in its hold sweep: taking a delay cell out again
+  (remove_buffers) failed in incremental global routing (GRT-0013, a net missing
+  from its structures), after `repair_design` had put 314 buffers on 149 nets. Its
+  routed half (routing of the changed nets, fill) has not run yet. Port-register balancing (`flow/port_clock_balance.tcl`)
   belongs in the tree stage, since the constraints cannot be read twice in one
   session.
 - Shift-mode hold (review row V7): the SD domain is clocked through the test mux
