@@ -1,6 +1,12 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest flop that shared its clock net before the tree.
+# Each SRAM clock pin is driven by a buffer of its own beside the macro, fed from the net above the
+# leaf of the nearest flop that shared its clock net before the tree, so the macro is clocked with
+# that leaf's flops. Hung straight on the leaves, up to four clock pins of 25 fF shared one leaf,
+# whose wire then ran to every macro, and the leaf's slew broke the clock-pin limit.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_index 0
 foreach entry $::cqe_sram_clocks {
   lassign $entry inst_name pin_name net_name sinks
   set inst [$block findInst $inst_name]
@@ -22,10 +28,34 @@ foreach entry $::cqe_sram_clocks {
   }
   if {$best eq ""} {
     $pin connect [$block findNet $net_name]
-  } else {
-    $pin connect [[$best findITerm CLK] getNet]
+    continue
   }
+
+  set leaf [[$best findITerm CLK] getNet]
+  set source $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set source [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
+  set name cqe_sram_clock_[incr sram_index]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set box [$inst getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - [$sram_buffer getWidth] - $dbu}]
+  } else {
+    set x [expr {[$box xMax] + $dbu}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
 }
+puts "cqe cts: $sram_index SRAM clock pins driven by buffers of their own"
 
 # THE TREE AS BUILT
 # Saved before any repair, so that repair can be tried again without building the tree again.
