@@ -71,9 +71,13 @@ proc cqe_hold_delay {prefix margin setup_floor max_sweeps} {
     set made {}
     foreach item $work {
       lassign $item name need
+      # The cells go at the pin itself: at a macro's origin, up to 40 um from its pin, an HB1 drove
+      # the wire to the pin at 398 ps of slew.
       set pin [cqe_hold_pin $name]
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      lassign [$inst getLocation] x y
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      }
       foreach cell [cqe_hold_plan $need] {
         set buffer ${prefix}_${index}_
         incr index
