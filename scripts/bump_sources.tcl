@@ -12,7 +12,8 @@ set die_y1 [expr {[$die yMax] / $dbu}]
 
 # BUMP ARRAY
 # One VDD and one VSS bump sit over the PHY, the VSS bump 25 um east of the VDD one;
-# each rail repeats every 50 um from there.
+# each rail repeats every 50 um from there. The chip's array runs on past the block's edges, so a
+# pad that only overlaps the block still feeds the straps under it.
 set phy [$block findInst u_phy]
 set phy_box [$phy getBBox]
 set phy_x [expr {([$phy_box xMin] + [$phy_box xMax]) / 2.0 / $dbu}]
@@ -40,11 +41,11 @@ foreach net_name {VDD VSS} {
     }
   }
   lassign $origin($net_name) x0 y0
-  set first_x [expr {$x0 - floor($x0 / $pitch) * $pitch}]
-  set first_y [expr {$y0 - floor($y0 / $pitch) * $pitch}]
+  set first_x [expr {$x0 - ceil(($x0 + $pad / 2) / $pitch) * $pitch + $pitch}]
+  set first_y [expr {$y0 - ceil(($y0 + $pad / 2) / $pitch) * $pitch + $pitch}]
   set points {}
-  for {set x $first_x} {$x < $die_x1} {set x [expr {$x + $pitch}]} {
-    for {set y $first_y} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+  for {set x $first_x} {$x - $pad / 2 < $die_x1} {set x [expr {$x + $pitch}]} {
+    for {set y $first_y} {$y - $pad / 2 < $die_y1} {set y [expr {$y + $pitch}]} {
       foreach strap $straps {
         lassign $strap sx0 sx1 sy0 sy1
         set centre [expr {($sx0 + $sx1) / 2.0}]
