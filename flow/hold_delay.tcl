@@ -71,14 +71,27 @@ proc cqe_hold_delay {prefix margin setup_floor max_sweeps} {
     set made {}
     foreach item $work {
       lassign $item name need
+      # The plan stays within the setup slack at the cells' pin, less the floor, so that no cell has
+      # to come out again: taking cells out of a routed database stops global routing (GRT-0013).
+      # A plan can exceed its deficit by up to one HB1 (30 ps), hence the allowance.
+      set pin [cqe_hold_pin $name]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup]} {
+        set setup 1e6
+      }
+      set room [expr {$setup - $setup_floor - 30}]
+      set plan [cqe_hold_plan [expr {min($need, $room)}]]
+      if {[llength $plan] == 0} {
+        lappend skipped $name
+        continue
+      }
       # The cells go at the pin itself: at a macro's origin, up to 40 um from its pin, an HB1 drove
       # the wire to the pin at 398 ps of slew.
-      set pin [cqe_hold_pin $name]
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       if {!$found} {
         lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
       }
-      foreach cell [cqe_hold_plan $need] {
+      foreach cell $plan {
         set buffer ${prefix}_${index}_
         incr index
         insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
