@@ -78,16 +78,40 @@ enable of every clock gate.
 Placement, PHY and supplies
 ---------------------------
 
-The block is 223.344 x 162.0 um. The PHY (40 x 20 um) is centered on its south edge
+The block is 223.776 x 162.0 um. The PHY (40 x 20 um) is centered on its south edge
 with a 5 um keep-out, and the six ``sd_pad_`` pins sit on the south edge below it.
 They are analog and untimed, and the chip joins them to the card contacts without
 buffers. No chip signal is routed over the block, which uses M1 to M7 for signals
-and M8 and M9 for its top mesh.
+and M8 and M9 for its top mesh. The PHY's pins, layers and placement rule are given
+in *SD bus PHY views*.
 
-VDD and VSS are fed from bumps on a 50 um array per rail. The chip's bump array
-must match the block's, with one VDD and one VSS bump over the PHY. The PHY's VDDA
-comes from its own bump beside them, lands on the PHY's M9 pin, and is never joined
-to VDD on the chip either. The positions are the supply pins of the block's LEF.
+VDD and VSS are fed from bumps with 16 um pads on a 50 um array per rail, which the
+chip's array must match. Sign-off assumed these bump centers, in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - -0.484, 49.516, 99.516, 149.516, 199.516
+     - 12.16, 62.16, 112.16, 162.16
+   * - VSS
+     - 24.516, 74.516, 124.516, 174.516, 224.516
+     - 12.16, 62.16, 112.16, 162.16
+
+One VDD and one VSS bump sit over the PHY, 12.5 um west and east of its center.
+Bumps centered just outside the block (x -0.484 and 224.516, y 162.16) are part of
+the same array, and the half of each pad that lies over the block feeds the M9
+straps under it. On the sixth pass's variant B (run record *Sixth pass*), VSS drop
+read 2.62% in the south-east corner without these bumps and 1.91% with them, against
+the 2% limit. Sign-off feeds every M9 strap of a bump's net under
+its pad at points 2 um apart (``scripts/bump_sources.tcl`` writes them from the
+routed database). The PHY's VDDA comes from its own bump beside the PHY's two, lands
+on the PHY's M9 pin, and is never joined to VDD on the chip either. The supply pins
+of the block's LEF are the M9 straps.
 
 The block's IR-drop limit is 14 mV (2% of 0.7 V) on each rail, counted from the
 bump pads to the cell pins. The drops of the levels add, so the chip owns
