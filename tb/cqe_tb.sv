@@ -2493,6 +2493,41 @@ module cqe_tb;
       wait_drained(6000);
     end
 
+    // a task split while every other entry holds an aborted task
+    // The reads keep their entries because their flash answers are withheld. The abort of all
+    // tasks is taken before the last entry's beat 0, which leaves that task alone, and it must
+    // issue all 16 blocks and end with success.
+    fl_hold = 1'b1;
+    prune_hold = 1'b1;
+    first = next_id;
+    for (int i = 0; i < DEPTH - 1; i++)
+      submit(1'b0, 40'h8000 + 40'(17 * i), 1);
+    for (int k = 0; k < 2000 && !(tasks.exists(first + DEPTH - 2) && tasks[first + DEPTH - 2].tag_known); k++)
+      @(posedge core_clk);
+    for (int id = first; id < first + DEPTH - 1; id++)
+      if (!tasks.exists(id) || !tasks[id].tag_known)
+        fail($sformatf("read %0d of %0d holding the table issued no request", id - first + 1, DEPTH - 1));
+    abort_write(0, 1'b1);
+    wait_cycles(20);
+    submit(1'b0, 40'h9000, 16);
+    for (int k = 0; k < 400 && !(tasks.exists(first + DEPTH - 1) && tasks[first + DEPTH - 1].requested == 16'hffff); k++)
+      @(posedge core_clk);
+    if (!tasks.exists(first + DEPTH - 1))
+      fail("no entry taken while one ordering entry was free");
+    if (tasks[first + DEPTH - 1].requested != 16'hffff)
+      fail($sformatf("task split while every other entry was aborted requested blocks %h of 16",
+                     tasks[first + DEPTH - 1].requested));
+    fl_hold = 1'b0;
+    wait_drained(4000);
+    for (int id = first; id < first + DEPTH - 1; id++)
+      if (tasks[id].reported_status != cqe_pkg::SC_ABORTED)
+        fail($sformatf("read %0d aborted while its request was at flash ended with status %h", id - first + 1,
+                       tasks[id].reported_status));
+    if (tasks[first + DEPTH - 1].reported_status != cqe_pkg::SC_SUCCESS)
+      fail($sformatf("task admitted after the abort of all tasks ended with status %h",
+                     tasks[first + DEPTH - 1].reported_status));
+    prune_hold = 1'b0;
+
     // finished before the abort
     first = next_id;
     submit(1'b0, 40'h3000, 3);
@@ -2713,6 +2748,22 @@ module cqe_tb;
     if (fl_req_valid != 0)
       fail("flash request after a core reset with no task");
     check_idle_registers(1'b0);
+
+    // SD reset held on an idle engine
+    // Nothing moves once the crossings have settled, and the core clock must then stop.
+    @(negedge sd_pad_clk);
+    #0.3;
+    sd_rst_n = 1'b0;
+    wait_cycles(100);
+    wait_stopped();
+    repeat (200) begin
+      @(negedge core_clk);
+      if (ptr_rd_ready || ptr_wr_ready || sdd_tx_ready)
+        fail("core clock running on an idle engine while sd_rst_n is held low");
+    end
+    #0.3;
+    sd_rst_n = 1'b1;
+    sd_wait(60);
 
     // transmit crossing after resets, with sdd_tx beats offered all along
     sdd_tx_junk = 1'b1;
