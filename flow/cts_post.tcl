@@ -61,13 +61,14 @@ puts "cqe cts: $sram_index SRAM clock pins driven by buffers of their own"
 # Saved before any repair, so that repair can be tried again without building the tree again.
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# TEST CLOCK TAP AND PORT REGISTERS
-# Both move clock pins, so they come before the constraints are read again: the port budgets then
+# FREE BRANCH, TEST CLOCK TAP AND PORT REGISTERS
+# All three move clock pins, so they come before the constraints are read again: the port budgets then
 # count from the balanced tree. The port balance measures the mean as the constraints' own helper
 # does, so that helper is loaded first.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(CQE_FLOW_DIR)/shift_clock_tap.tcl
+cqe_free_clock_tap
 cqe_shift_clock_tap
 source /opt/signoff/sdc.tcl
 source $::env(CQE_FLOW_DIR)/port_clock_balance.tcl

@@ -10,13 +10,13 @@ ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco eco-final
 
-eco:
+eco: $(FLOW_LIB_STAMP)
 	test -f $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb) ECO_BALANCE=$(ECO_BALANCE)
 
-eco-final:
+eco-final: $(FLOW_LIB_STAMP)
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS_MAKE) do-finish
 	$(ECO_ORFS_MAKE) do-gds

@@ -10,8 +10,19 @@ CQE_DRT_END_ITERATION ?=
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# KIT LIBERTY
+# The flow reads the kit's libraries from a folder of links, with copies of the sequential ones
+# (scripts/flow_libs.sh).
+FLOW_LIB_DIR = $(abspath $(FLOW_BUILD))/lib
+FLOW_LIB_STAMP = $(FLOW_LIB_DIR)/flow_libs.done
+
+$(FLOW_LIB_STAMP): scripts/flow_libs.sh
+	scripts/flow_libs.sh $(FLOW_HOME)/platforms/asap7/lib/NLDM $(FLOW_LIB_DIR)
+	touch $@
+
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
+  LIB_DIR=$(FLOW_LIB_DIR) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOORPLAN_CANDIDATE=$(FLOORPLAN_CANDIDATE) \
@@ -38,16 +49,16 @@ endef
 
 .PHONY: synth floorplan place cts equiv-tree route final flow-adopt check-views check-floorplan flow-clean
 
-synth:
+synth: $(FLOW_LIB_STAMP)
 	$(call orfs_stamped,synth)
 
-floorplan:
+floorplan: $(FLOW_LIB_STAMP)
 	$(call orfs_stamped,floorplan)
 
-place:
+place: $(FLOW_LIB_STAMP)
 	$(call orfs_stamped,place)
 
-cts:
+cts: $(FLOW_LIB_STAMP)
 	$(call orfs_stamped,cts)
 
 # The tree stage's database must match the synthesized netlist and the RTL before routing starts: its scan
@@ -55,11 +66,11 @@ cts:
 equiv-tree:
 	signoff run $(CONFIG) --only equiv,rtl -D stage=4_cts -D layout=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/equiv_tree
 
-route: cts
+route: cts $(FLOW_LIB_STAMP)
 	$(MAKE) equiv-tree
 	$(call orfs_stamped,route)
 
-final: route
+final: route $(FLOW_LIB_STAMP)
 	$(call orfs_stamped,finish)
 
 # Only for a cache built before stages were stamped, whose finished stages are trusted as they are.
@@ -69,7 +80,7 @@ flow-adopt:
 check-views:
 	python3 scripts/check_views.py
 
-$(FLOW_RESULTS)/3_3_place_gp.odb:
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_LIB_STAMP)
 	$(call orfs_stamped,$(abspath $@))
 
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb

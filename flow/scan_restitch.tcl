@@ -77,7 +77,10 @@ proc scan_leaf_of {inst} {
 proc scan_clock_arrival {inst} {
   set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
   set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_min_$edge]
-  return [expr {[string is double -strict $arrival] ? $arrival : 0.0}]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "cqe scan restitch: [$inst getName] has no clock arrival ($arrival)"
+  }
+  return $arrival
 }
 
 proc scan_cross_links {flops} {

@@ -15,7 +15,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STAGES = [
     {
         "name": "synth",
-        "files": ["flow/config.mk", "flow/flow.mk"],
+        "files": ["flow/config.mk", "flow/flow.mk", "scripts/flow_libs.sh"],
         "variables": ["VERILOG_FILES", "SDC_FILE", "ADDITIONAL_LEFS", "ADDITIONAL_LIBS",
                       "SLOW_LIB_FILES", "FAST_LIB_FILES", "SYNTH_CANONICALIZE_TCL"],
         "steps": [],
