@@ -6,7 +6,7 @@ through it: ordinary traffic, limits, errors and mode changes, and the budgets
 across the floorplan, clocks and power grid. Every finding below came with a case
 that fails, and the specification carries each fix. Rows R1 to R12 are the findings
 on the first plan. Rows S1 to S6 come from a second review of the plan after those
-fixes. Rows V1 to V8 were found later by the synthesis, the testbench, the
+fixes. Rows V1 to V9 were found later by the synthesis, the testbench, the
 four-state simulation, the floorplan and scan check and the placed and clock-tree timing.
 Rows G1 to G5 come from the review of the move to one clock gate at the root for the
 whole core domain and its SRAMs, which graded its findings high, medium and low.
@@ -245,6 +245,18 @@ whole core domain and its SRAMs, which graded its findings high, medium and low.
        from the same buffer cells as the gated one (G3). The port registers are
        checked against the mean on the next pass.
      - sign-off clocks (port registers near the mean) and slack
+   * - V9
+     - A second SD reset falls inside the release of the first, with ``sdd_tx``
+       beats offered all along. The core side of the transmit crossing takes beats
+       for about 12 core cycles after ``sd_rst_n`` falls (six beats in the resets
+       run), and the flush drops them. The interface says the far side holds its
+       port not ready until the release has been acknowledged, but not from when,
+       so a bench check of that sentence as worded fails the design.
+     - low
+     - Open: no beat is replayed or invented and every SD task is aborted by the
+       reset, so no data reaches the host. The interface is to give the cycles in
+       which the far side may still take a transfer after the reset falls.
+     - none yet
    * - G1
      - An idle engine takes NVMe beat 0 into free flops, and the PCIe controller
        pauses more than about six cycles before beat 1. Under the plan's wake rule
