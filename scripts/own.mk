@@ -2,7 +2,7 @@
 OWN_THREADS := 4
 OWN_PYTHON ?= python3
 
-.PHONY: slvt idle-power phy-ir scan-flush pictures picture-layout picture-congestion picture-markers picture-ir
+.PHONY: slvt idle-power phy-ir risk-figures scan-flush pictures picture-layout picture-congestion picture-markers picture-ir
 
 # SLVT SHARE
 SLVT_DB ?= $(FLOW_RESULTS)/6_final.odb
@@ -26,6 +26,14 @@ PHY_IR_RUN ?= build/signoff/cqe
 
 phy-ir:
 	$(OWN_PYTHON) scripts/phy_ir.py $(PHY_IR_RUN)
+
+# FIGURES OF THE KNOWN RISKS
+# Read from the sign-off run's timing tables and the router's last report.
+RISK_RUN ?= build/signoff/cqe
+
+risk-figures:
+	$(OWN_PYTHON) scripts/risk_figures.py $(RISK_RUN) $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  $(RISK_RUN)/layout/final.def
 
 # SCAN FLUSH
 SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
