@@ -16,7 +16,7 @@ include flow/flow.mk
 include flow/eco.mk
 include model/model.mk
 
-.PHONY: all lint bench xcheck ci ci-flow early views signoff clean
+.PHONY: all lint bench xcheck ci ci-flow early views write-views check-handoff handoff-block check-handoff-faults signoff clean
 
 all: ci
 
@@ -45,18 +45,70 @@ ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_GLOBAL=1
 
 # HAND-OFF VIEWS
-# One session a corner, so that each timing view keeps its own corner's delays.
-VIEWS := build/views
-# Parasitics of the sign-off run, one SPEF a corner (parasitics/SS.spef, TT.spef, FF.spef).
+# One session a corner, so that each timing model keeps its own corner's delays, and one a mode for the
+# constraints. write-views builds them from given files without the flow: VIEW_DB and VIEW_GDS name the
+# routed block, VIEW_PARASITICS the folder of its SS.spef, TT.spef and FF.spef.
+VIEWS ?= build/views
+VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEW_PARASITICS ?= build/signoff/cqe/parasitics
+VIEW_THREADS = $(NUM_CORES)
+VIEW_SESSION = VIEW_LIB_DIR=$(FLOW_LIB_DIR) VIEW_DB=$(VIEW_DB) VIEW_OUT=$(VIEWS) openroad -no_init -exit -threads $(VIEW_THREADS)
 
 views: final
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cqe.gds
-	cp $(VIEW_PARASITICS)/TT.spef $(VIEWS)/cqe.spef
-	for pair in slow:SS typical:TT fast:FF; do corner=$${pair%%:*}; \
-	  VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_PARASITICS)/$${pair##*:}.spef VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) \
-	    openroad -no_init -exit -threads $(NUM_CORES) scripts/write_views.tcl || exit 1; \
+	$(MAKE) write-views
+
+write-views: $(FLOW_LIB_STAMP)
+	mkdir -p $(VIEWS)/logs
+	rm -f $(VIEWS)/cqe* $(VIEWS)/logs/*
+	cp $(VIEW_GDS) $(VIEWS)/cqe.gds
+	for corner in SS TT FF; do \
+	  name=cqe_$${corner,,}; \
+	  cp $(VIEW_PARASITICS)/$$corner.spef $(VIEWS)/$$name.spef || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_PARASITICS)/$$corner.spef $(VIEW_SESSION) scripts/write_views.tcl \
+	    > $(VIEWS)/logs/$$name.log 2>&1 || { tail -n 5 $(VIEWS)/logs/$$name.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode VIEW_CORNER=SS VIEW_SPEF=$(VIEW_PARASITICS)/SS.spef $(VIEW_SESSION) scripts/write_view_sdc.tcl \
+	    > $(VIEWS)/logs/cqe_$$mode.log 2>&1 || { tail -n 5 $(VIEWS)/logs/cqe_$$mode.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+# HAND-OFF CHECK
+# The abstract and one corner's timing model are read back around a wrapper and held to the block
+# itself, timed at that corner with the same constraints. The block is timed afresh on every run,
+# because VIEW_DB may name another database than last time.
+HANDOFF := build/handoff
+HANDOFF_CORNER ?= SS
+HANDOFF_LEF ?= $(VIEWS)/cqe.lef
+HANDOFF_LIB ?= $(VIEWS)/cqe_$(shell echo $(HANDOFF_CORNER) | tr A-Z a-z).lib
+HANDOFF_CHECK = HANDOFF_FACTS=$(HANDOFF) openroad -no_init -exit scripts/check_handoff.tcl
+
+check-handoff: handoff-block
+	HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIB=$(HANDOFF_LIB) $(HANDOFF_CHECK)
+
+handoff-block: $(FLOW_LIB_STAMP)
+	mkdir -p $(HANDOFF)
+	VIEW_LIB_DIR=$(FLOW_LIB_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_PARASITICS)/$(HANDOFF_CORNER).spef VIEW_CORNER=$(HANDOFF_CORNER) HANDOFF_OUT=$(HANDOFF) \
+	  openroad -no_init -exit -threads $(VIEW_THREADS) scripts/handoff_block.tcl > $(HANDOFF)/block.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF)/block.log; exit 1; }
+
+# Each case damages a copy of the views, and its line '# says:' gives what the check must then print.
+# The clean views must pass first.
+HANDOFF_FAULTS := handoff_pin_off_edge handoff_direction_flipped handoff_arc_shifted
+
+check-handoff-faults: check-handoff
+	for fault in $(HANDOFF_FAULTS); do \
+	  copy=$(HANDOFF)/faults/$$fault; \
+	  rm -rf $$copy && mkdir -p $$copy && cp $(HANDOFF_LEF) $$copy/cqe.lef && cp $(HANDOFF_LIB) $$copy/cqe.lib || exit 1; \
+	  tclsh tests/cases/$$fault.tcl $$copy || exit 1; \
+	  says=$$(sed -n 's/^# says: //p' tests/cases/$$fault.tcl); \
+	  if [ -z "$$says" ]; then echo "FAIL $$fault gives no '# says:' line"; exit 1; fi; \
+	  if HANDOFF_LEF=$$copy/cqe.lef HANDOFF_LIB=$$copy/cqe.lib $(HANDOFF_CHECK) > $$copy/check.log 2>&1; then \
+	    echo "FAIL check-handoff passed on $$fault"; exit 1; \
+	  fi; \
+	  grep -q -- "$$says" $$copy/check.log || { echo "FAIL check-handoff on $$fault did not say '$$says'"; exit 1; }; \
+	  echo "PASS check-handoff fails on $$fault: $$(grep -m 1 -- "$$says" $$copy/check.log)"; \
 	done
 
 # SIGN-OFF
@@ -65,6 +117,7 @@ signoff: final
 	BUMP_DB=$(FLOW_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	signoff run $(CONFIG) --record -j $(JOBS)
 	$(MAKE) slvt scan-flush idle-power phy-ir
+	$(MAKE) write-views check-handoff-faults
 
 clean:
 	rm -rf build/*

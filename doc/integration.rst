@@ -180,8 +180,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the block's views from the routed database into
-``build/views/``. The PHY views are the project's sources and are held to each other
-by ``make check-views`` before they are handed off.
+``build/views/``. ``make write-views`` builds the same views from given files
+without running the flow: ``VIEW_DB`` and ``VIEW_GDS`` name the routed block, and
+``VIEW_PARASITICS`` the folder of the sign-off run's ``SS.spef``, ``TT.spef`` and
+``FF.spef``. The PHY views are the project's sources and are held to each other by
+``make check-views`` before they are handed off.
 
 .. list-table::
    :header-rows: 1
@@ -190,22 +193,52 @@ by ``make check-views`` before they are handed off.
    * - view
      - contents
    * - GDS
-     - the block's layout, with the PHY as a black box to be merged from the PHY
-       owner's GDS
+     - ``cqe.gds``, the block's layout, with the PHY as a black box to be merged from
+       the PHY owner's GDS
    * - LEF
-     - abstract: outline, pins, obstructions on M1 to M9, VDD and VSS pins at the
-       bump strap points, VDDA pin
+     - ``cqe.lef``, the abstract: outline, signal pins on the edges and on the
+       routing tracks, an obstruction over the whole block on each layer from M1 to
+       M9, VDD and VSS pins on the block's M9 straps, and the VDDA pin
    * - Liberty
-     - timing model of the block at SS and FF, with clock insertion delays
+     - ``cqe_ss.lib``, ``cqe_tt.lib`` and ``cqe_ff.lib``: setup and hold at each
+       input and clock-to-output at each output, against ``core_clk`` and
+       ``reg_clk`` at the block's pins, with the clock insertion delays
    * - netlist
-     - gate-level Verilog, ``u_phy`` as an instance of ``sdphy``
+     - ``cqe.v``, gate-level Verilog without fill, tap and decap cells, ``u_phy`` as
+       an instance of ``sdphy``
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``cqe_ss.spef``, ``cqe_tt.spef`` and ``cqe_ff.spef``, extracted parasitics of
+       the routed block
    * - SDC
-     - constraints of the modes ``func`` and ``shift``
+     - ``cqe_func.sdc`` and ``cqe_shift.sdc``, the constraints of the two modes as
+       the block is signed off, with the port budgets written against the
+       reference registers chosen at SS
    * - PHY views
-     - LEF, Liberty and the black-box model of ``sdphy``, accepted by the PHY owner
+     - LEF, Liberty and the black-box model of ``sdphy`` (*SD bus PHY views*), to be accepted by the PHY owner
+
+Each timing model is written in an OpenROAD session of its own from its corner's
+SPEF, with the functional constraints but without the board driver and load, which
+``write_timing_model`` would otherwise build into the arcs. The chip reads the
+models with its own drivers and loads, and with propagated clocks. With ideal
+clocks OpenSTA takes the block's insertion delay off the required times again.
+
+The models carry no OCV derate, since ``write_timing_model`` sets the derates aside
+while it measures, and each output has only its late clock-to-output delay. The chip
+applies its own derates, and judges hold at the neighbors' inputs that the block
+drives with flat timing from the netlist and SPEF, because the block's early
+clock-to-output delay is shorter than the model's figure.
+
+``make check-handoff`` reads the abstract and the SS model back around a wrapper
+that instantiates ``cqe`` once, and holds them to the routed database timed at SS
+with the models' constraints and without derates (``HANDOFF_CORNER`` selects
+another corner). Every pin must have the block's name, direction and edge and lie
+on the boundary and on a routing track, and the supply pins and obstructions must
+be there. Every setup and hold arc must agree with the block within 10 ps. A
+clock-to-output arc may differ by the delay of its port wire on top of that,
+because the model adds the chip's load at the output driver as a lumped
+capacitance, where the block sees it behind the wire's resistance.
 
 The macro views are typical only and carry a 10% derate, so every timing figure
 that involves an SRAM is an estimate. The README states whether the block is signed
 off and from which run the views were built.
+

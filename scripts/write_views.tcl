@@ -1,34 +1,38 @@
-# Writes the hand-off views of the routed block, one corner a session:
-# VIEW_DB, VIEW_SPEF, VIEW_CORNER (slow, typical or fast) and VIEW_OUT name the inputs and the folder.
-set corner $::env(VIEW_CORNER)
-set kit $::env(FLOW_HOME)/platforms/asap7
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-set phy [dict get {slow ss typical tt fast ff} $corner]
+source scripts/load_block.tcl
+set out $::env(VIEW_OUT)
+set name cqe_[string tolower $corner]
+file mkdir $out
 
-# LIBRARIES
-foreach library [glob $kit/lib/NLDM/*_${suffix}_nldm_*.lib*] {
-  if {![regexp {SRAM|DFFHQNV|DFFHQNH|DFHV} $library]} {
-    read_liberty $library
-  }
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
-read_liberty views/sdphy_$phy.lib
-
-# DESIGN
-read_db $::env(VIEW_DB)
-read_spef $::env(VIEW_SPEF)
-set ::clock_tree_built 1
+# TIMING MODEL
+# The functional constraints without the board driver, which write_timing_model would count into every
+# arc, and without the board load. The model's output tables start from the delay at the load that was
+# in place when timing first ran, which write_timing_model keeps, so the chip would count it twice.
 set ::cqe_timing_view 1
 set sdc_mode func
+rename set_load sdc_set_load
+proc set_load {args} {}
 source flow/cqe.sdc
+rename set_load ""
+rename sdc_set_load set_load
+write_timing_model -library_name $name $out/$name.lib
 
-# VIEWS
-file mkdir $::env(VIEW_OUT)
-write_timing_model -library_name cqe_$corner $::env(VIEW_OUT)/cqe_$corner.lib
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/cqe.lef
-  write_verilog $::env(VIEW_OUT)/cqe.v
-  write_sdc -no_timestamp $::env(VIEW_OUT)/cqe.sdc
+# ABSTRACT AND NETLIST
+# Fill, tap and decap cells have no signal pin and stay out of the netlist.
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $out/cqe.lef
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/cqe.v
 }
