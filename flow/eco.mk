@@ -4,7 +4,6 @@
 # run alone (ORFS do- targets, which check no earlier stage). Kept out of flow.mk, whose content
 # stamps the synthesis stage. The ECO has no stamp of its own and runs again each time.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_BALANCE ?= 0
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(ECO_VARIANT)
 ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -14,7 +13,7 @@ eco: $(FLOW_LIB_STAMP)
 	test -f $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb) ECO_BALANCE=$(ECO_BALANCE)
+	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb)
 
 eco-final: $(FLOW_LIB_STAMP)
 	test -f $(ECO_RESULTS)/5_route.odb

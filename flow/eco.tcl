@@ -7,7 +7,7 @@ read_db $::env(ECO_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-# ECO_EDIT_ONLY stops the run after global routing, for trials on a copy of the global route stage.
+# ECO_EDIT_ONLY stops the run before detailed routing and writes the edited database, for a trial.
 set edit_only [expr {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)}]
 
 # CONSTRAINTS
@@ -16,6 +16,9 @@ set edit_only [expr {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
 
 # STARTING POINT
 # Each net's pins and each cell's place are kept, so that the wires of every changed net can be
@@ -55,50 +58,12 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# PORT REGISTER CLOCKS
-# Port budgets take their reference register when the constraints are read, and the constraints
-# cannot be read a second time in one session (an input delay with a reference pin can be neither
-# replaced nor unset), so moving port registers toward the mean clock arrival
-# (flow/port_clock_balance.tcl) belongs in the tree stage, before its read_sdc. ECO_BALANCE = 1 is
-# refused here.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
-  error "cqe eco: port registers are balanced in the tree stage, not in the ECO"
-}
-global_route -end_incremental
-if {$edit_only} {
-  # A copy of the global route stage is routed afresh, with the flow's layer adjustments, so that
-  # its parasitics are comparable.
-  source $::env(FASTROUTE_TCL)
-  foreach {layer adjustment} {M2 0.5 M3 0.35 M4-M7 0.25} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-}
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-
-# SCAN MODE FANOUT
-# The flow times functional mode, where scan_mode is held at 0, so the nets that scan_mode gates
-# are constant there and repair_design left them alone: after global routing of the fifth pass a
-# NAND2x1 drove 57 loads at 1.4 ns of slew (the limit is 320 ps). They are repaired with the case
-# analysis on scan_mode lifted, so that they switch, and it is set again afterwards.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -global_routing
-repair_design -slew_margin 20
-set_case_analysis 0 [get_ports scan_mode]
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+estimate_parasitics -placement
 
 # HOLD CELLS AND SETUP
-# Hold misses get delay cells (flow/hold_delay.tcl).
-global_route -start_incremental
+# Hold misses get delay cells (flow/hold_delay.tcl). Timing reads placement parasitics throughout: a
+# database read from disk carries no global route, so estimates from it are empty (EST-0104).
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
 # Delay cells are planned here with their slow-corner delays (light load). On the fifth pass the
 # port-input flops of the completion port missed hold at the slow corner by up to 125 ps with 375 ps
@@ -127,7 +92,7 @@ foreach name $locked {
 }
 check_placement -verbose
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
