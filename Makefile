@@ -113,11 +113,15 @@ check-handoff-faults: check-handoff
 
 # SIGN-OFF
 # Every stage to GDS, then the whole command and the project's own scripts.
-signoff: final
-	BUMP_DB=$(FLOW_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
+# The signed-off layout is the ECO stage's, whose finishing stages write 6_final of its own variant.
+SIGNOFF_RESULTS = $(ECO_RESULTS)
+
+signoff: route
+	$(MAKE) eco eco-final
+	BUMP_DB=$(SIGNOFF_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	signoff run $(CONFIG) --record -j $(JOBS)
-	$(MAKE) slvt scan-flush idle-power phy-ir
-	$(MAKE) write-views check-handoff-faults
+	$(MAKE) slvt scan-flush idle-power phy-ir SLVT_DB=$(SIGNOFF_RESULTS)/6_final.odb SCAN_DB=$(SIGNOFF_RESULTS)/6_final.odb
+	$(MAKE) write-views check-handoff-faults VIEW_DB=$(SIGNOFF_RESULTS)/6_final.odb VIEW_GDS=$(SIGNOFF_RESULTS)/6_final.gds
 
 clean:
 	rm -rf build/*

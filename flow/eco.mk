@@ -11,9 +11,11 @@ ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco: $(FLOW_LIB_STAMP)
 	test -f $(FLOW_RESULTS)/5_route.odb
+	test -f $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb)
+	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb) \
+	  ECO_DRC_REPORT=$(abspath $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt)
 
 eco-final: $(FLOW_LIB_STAMP)
 	test -f $(ECO_RESULTS)/5_route.odb
