@@ -6,3 +6,7 @@ if {[info exists ::env(CQE_DRT_END_ITERATION)] && $::env(CQE_DRT_END_ITERATION) 
   set ::env(DETAILED_ROUTE_END_ITERATION) $::env(CQE_DRT_END_ITERATION)
 }
 puts "cqe route: detailed routing ends after iteration number [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : {64 (stock)}}]"
+
+# SUPPLY VIAS AT MACRO PIN EDGES
+source $::env(CQE_FLOW_DIR)/pin_edge_vias.tcl
+cqe_remove_pin_edge_vias [cqe_pin_edge_bands 0.3]

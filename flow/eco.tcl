@@ -21,91 +21,12 @@ report_worst_slack -min
 report_tns -min
 
 # SUPPLY VIAS AT MACRO PIN EDGES
-# Where a core strap on M5 runs within 0.6 um of a macro's pin edge, its via stack to each rail puts
-# pads on M2 to M4 in front of the pins. Along port queue 0's edge (a VSS strap 0.064 um from the pins)
-# the router still had 38 to 103 shorts and spacing violations with VSS after 25 iterations. The
-# stacks and pads in that band are taken out, and so are the wires of the signal nets that the
-# router's last report shows there, which are routed again from their guides. The rails keep the
-# stacks of the straps on either side, 5.4 um away.
-set pin_band 0.6
-set band_boxes {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "sdphy"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set band [expr {round($pin_band * $dbu)}]
-  if {[$inst getOrient] eq "MY"} {
-    lappend band_boxes [list [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]]
-  } else {
-    lappend band_boxes [list [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]]
-  }
-}
-proc in_band {bands x0 y0 x1 y1} {
-  foreach band $bands {
-    lassign $band bx0 by0 bx1 by1
-    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
-      return 1
-    }
-  }
-  return 0
-}
-# Only the stacks under a strap that itself lies in a band are taken out.
-set stacks {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [$shape getWireShapeType] eq "STRIPE"
-          && [in_band $band_boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        lappend stacks [list [$shape xMin] [$shape xMax]]
-      }
-    }
-  }
-}
-proc under_strap {stacks x0 x1} {
-  foreach stack $stacks {
-    lassign $stack sx0 sx1
-    if {$x0 >= $sx0 - 200 && $x1 <= $sx1 + 200} {
-      return 1
-    }
-  }
-  return 0
-}
-set removed {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape isVia]} {
-        set via [$shape getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$shape getTechVia]
-        }
-        set layer [[$via getTopLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        if {$layer eq "M5"} {
-          continue
-        }
-      }
-      if {$layer in {M2 M3 M4 M5} && [under_strap $stacks [$shape xMin] [$shape xMax]]
-          && [in_band $band_boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        lappend removed $shape
-        dict incr removed_by "$layer [expr {[$shape isVia] ? {via} : {pad}}]"
-      }
-    }
-  }
-}
-foreach shape $removed {
-  odb::dbSBox_destroy $shape
-}
-set removed [llength $removed]
-if {[info exists removed_by]} {
-  puts "cqe eco: supply shapes taken out by top layer: $removed_by"
-}
-puts "cqe eco: $removed supply vias and pads taken out at macro pin edges"
-
+# Detailed routing takes them out before it starts (flow/pin_edge_vias.tcl); a database routed before
+# that still has them. The wires of the signal nets that the router's last report shows in the bands
+# are taken out too, and routed again from their guides.
+source $::env(CQE_FLOW_DIR)/pin_edge_vias.tcl
+set band_boxes [cqe_pin_edge_bands 0.3]
+cqe_remove_pin_edge_vias $band_boxes
 set rerouted 0
 set report [open $::env(ECO_DRC_REPORT)]
 set nets {}
@@ -114,7 +35,7 @@ while {[gets $report line] >= 0} {
   if {[regexp {srcs: (.*)} $line -> sources]} {
     set names [regexp -all -inline {net:(\S+)} $sources]
   } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-    if {[in_band $band_boxes [expr {$x0 * $scale - 1}] [expr {$y0 * $scale - 1}] [expr {$x1 * $scale + 1}] [expr {$y1 * $scale + 1}]]} {
+    if {[cqe_in_band $band_boxes [expr {$x0 * $scale - 1}] [expr {$y0 * $scale - 1}] [expr {$x1 * $scale + 1}] [expr {$y1 * $scale + 1}]]} {
       foreach {match name} $names {
         if {$name ni {VDD VSS}} {
           dict set nets $name 1
