@@ -86,3 +86,79 @@ B's layout (``signoff run --only power,ir``, one routing iteration):
    * - VDD
      - 1.7% (12.0 mV)
      - 1.72% (12.0 mV)
+
+Flow results up to routing
+--------------------------
+
+With the flow's own Liberty copies the tree builder balanced the free branch itself:
+the free tap found its flops at 651.6 ps against 649.8 ps for the gated flops and
+left the gate where it was. The figures below are the flow's own (SS, 5% OCV is not
+applied in the flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement
+     - worst setup -14.8 ps (ideal clocks)
+   * - tree stage, after its repair
+     - setup +0.64 ps; 7,806 delay cells; 12 endpoints under the 10 ps hold margin,
+       worst -30.9 ps at ``u_backend.g_port[2].o_valid`` (no setup room on the port
+       branch for a delay cell)
+   * - ``make equiv-tree``
+     - equiv and rtl pass
+   * - global route
+     - 0 overflow, 700,135 um; setup -193.8 ps before the stage's repair and +0.29 ps
+       after it; 2,334 delay cells before it, 15 endpoints left under 10 ps
+   * - area
+     - 21,064 um2 of standard cells after global routing (61% of the core)
+
+Detailed routing
+----------------
+
+On variant B of the sixth pass, routed to the end at six threads while this pass
+was built, the second iteration brought 20,899 violations down to 2,470. This pass
+went the same way at twelve threads, then stalled::
+
+  iteration     0      1      2     3    4    5 ... 12   13 ... 41
+  violations 20,664  2,379  1,598  126   92   86     45   38     38
+
+From iteration 13 on, all 38 sat in one column at x 180.61 um, y 3 to 34 um: shorts,
+spacing, end-of-line and cut-spacing violations on M3 and M4 between VSS and the
+signal nets of port queue 0's pins (``macro_rdata``, hold cells, repeaters). That
+macro is mirrored, so its pins face east at x 180.536 um, and a VSS strap on M5 runs
+at x 180.600 um, 0.064 um from them. Its via stack to each rail puts pads on M2 to
+M4 right in front of the pins. Five straps on the rows floorplan lie within 0.3 um
+of a pin edge (port queues 0 and 3, context bank 2, pointer banks 0 and 4); the
+router found a way round all but this one.
+
+The run was stopped at iteration 41, after 1 h 53 min. Detailed routing now takes
+out the stacks and pads under such straps before it starts (188 stacks on this
+pass; the rails keep the stacks of the straps 5.4 um to either side). The ECO stage
+does the same on a database routed before the change, and routes the nets of the
+router's last report there again; on B's database that took out 63 stacks and the
+wires of 43 nets (edit-only trial).
+
+Stopping the router also lost the global-route stage's results: the stage stamps
+were not written, so the next stamp check took that stage as new. Global routing
+and detailed routing were started again from the tree stage.
+
+ECO stage
+---------
+
+The ECO stage on a database read from disk stopped in its hold sweep (EST-0104)
+once the placement repair of the ``scan_mode`` nets had moved out of it: parasitics
+estimated before the incremental global route started were no longer valid. The
+estimates are now taken after it starts. An edit-only trial on B's database
+(``ECO_EDIT_ONLY=1``) placed 29 delay cells in two sweeps, took none out, and left
+``u_backend.g_port[3].o_valid`` at -5.7 ps against the 5 ps margin. The stage has
+not yet run with detailed routing on a layout of this pass.
+
+What was not run
+----------------
+
+No layout of this pass reached the final stage in this session, so the sign-off
+run, the project's own scripts on the layout, the hand-off views of this layout and
+the known-risk figures remain to be made. The hand-off views and their check ran on
+B's database only.
