@@ -1236,6 +1236,63 @@ rate depends on it through ``ORDER_DEPTH``. The figures measured so far are thes
      - 10.6%
      - synthesis at depth 35, before placement
 
+Known risks
+-----------
+
+The requirements name four risks. We answer each with figures that
+``make risk-figures`` reads from a sign-off run's timing tables and the router's
+last report. The figures below come from the sixth pass's variant B (layout of
+commit f1e0ccd after one detailed-routing iteration, sign-off clocks and electrical
+run), so they are estimates on unfinished wiring, and every path through an SRAM
+rests on the typical-only macro views with the 10% derate. The final run replaces
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - risk and path
+     - figure
+     - worst path
+   * - overlap compare, setup at SS, paths ending in the ordering table
+     - -8.3 ps
+     - ``u_order.entry_valid[23]`` to ``u_order.held_lba[6]``
+   * - context bank outputs to the SD descriptor stage, setup at SS
+     - +809.9 ps
+     - ``u_context.g_bank[1].u_ram.rdata[41]`` to ``u_context.sd_desc_blocks[1]``
+   * - paths into the port queues, setup at SS
+     - +451.2 ps
+     - ``u_backend.g_port[2].ram_count[2]`` to the queue's write enable
+   * - four-macro context read, macro output to bank register, setup at SS
+     - +600.3 ps
+     - ``u_context.g_bank[1].u_ram.u_macro/rd_out[57]``
+   * - ``sd_clk`` insertion delay at SS
+     - 320.7 ps mean, 256.8 to 348.8 ps
+     - 1,617 sinks
+   * - ``sd_clk`` insertion delay at FF
+     - 170.3 ps mean, 135.8 to 185.9 ps
+     - 1,617 sinks
+   * - PHY receive window, setup at SS and hold at FF
+     - +3,222.8 ps and +34.2 ps
+     - ``u_phy/rx_dat[1]``, ``u_phy/rx_cmd``
+   * - PHY transmit, setup at SS and hold at FF
+     - +162.7 ps and -12.5 ps
+     - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat_oe`` to
+       ``u_phy/tx_dat_oe``
+   * - PHY pin access
+     - 4 of 20,899 router markers within 5 um of the PHY
+     - after the first detailed-routing iteration
+
+The compare stage is the tightest path of the block, and it misses by 8 ps at SS on
+this unfinished wiring, inside the ordering table and not between the banks and
+the queues. The bank reads and the queue writes keep hundreds of picoseconds. The
+receive window is wide: the insertion delay of ``sd_clk`` takes about 0.3 ns of the
+4.8 ns period at SS, and hold at FF keeps 34 ps. The transmit enable's hold at FF
+is 12.5 ps short on this layout, which the transmit hold delay (see Transmit hold
+delay) has to cover on the final one. Four of the router's markers lie within 5 um
+of the PHY after its first iteration, and pin access is judged again on the final
+route.
+
 Model checking
 --------------
 
