@@ -128,6 +128,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 20,899 after the first iteration
      - n/a
      - Sixth pass
+   * - rows, seventh pass
+     - 0f55ad0
+     - detailed routing, stopped at its 41st iteration
+     - +0.64 after the tree; +0.29 at global route
+     - n/a
+     - -30.9 after the tree; -32.9 at global route (15 endpoints under 10 ps)
+     - 0 (700,135 um)
+     - router 20,664 after the first iteration, 38 from the 13th to the 41st
+     - 21,064 (global route)
+     - Seventh pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
