@@ -138,6 +138,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 20,664 after the first iteration, 38 from the 13th to the 41st
      - 21,064 (global route)
      - Seventh pass
+   * - rows, seventh pass, rerun of routing
+     - aadd05d
+     - detailed routing to the end
+     - +0.29 at global route
+     - n/a
+     - -32.9 at global route (15 endpoints under 10 ps)
+     - 0 (700,135 um)
+     - router 0 after 8 iterations (1 h 4 min)
+     - 21,064 (global route)
+     - Seventh pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -144,6 +144,33 @@ Stopping the router also lost the global-route stage's results: the stage stamps
 were not written, so the next stamp check took that stage as new. Global routing
 and detailed routing were started again from the tree stage.
 
+The rerun (commit aadd05d, fourteen threads) reproduced the global route exactly
+(0 overflow, the same repair to +0.29 ps) and took out 188 stacks before detailed
+routing. The router then finished at its eighth iteration with no violation left,
+in 1 h 4 min::
+
+  iteration     0      1      2    3   4   5   6   7
+  violations 20,494  2,237  1,435  28   5   4   4   0
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed routing
+     - seventh pass, first run
+     - seventh pass, rerun
+   * - violations after the first iteration
+     - 20,664
+     - 20,494
+   * - violations at the end
+     - 38 (stopped at iteration 41)
+     - 0 (iteration 7)
+   * - time
+     - 1 h 53 min to the stop
+     - 1 h 4 min
+   * - peak memory
+     - 33.0 GB
+     - 33.0 GB
+
 ECO stage
 ---------
 
@@ -158,7 +185,8 @@ not yet run with detailed routing on a layout of this pass.
 What was not run
 ----------------
 
-No layout of this pass reached the final stage in this session, so the sign-off
-run, the project's own scripts on the layout, the hand-off views of this layout and
-the known-risk figures remain to be made. The hand-off views and their check ran on
+The routed database (``5_route.odb`` of commit aadd05d) has not yet been through the
+ECO stage, its finishing stages or the sign-off run, so the sign-off figures, the
+project's own scripts on the layout, the hand-off views of this layout and the
+known-risk figures from the final run remain to be made. The hand-off views and their check ran on
 B's database only.

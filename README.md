@@ -26,8 +26,9 @@ sign-off run has been made since the fifth pass. Each figure names its run:
   gate before its review fixes), routed with one detailed-routing iteration, with
   sign-off's clocks, electrical, power and IR checks run on it (records "Sixth
   pass" and "Seventh pass"). These are estimates.
-- *7th*: seventh pass (flow of commit 0f55ad0 on the RTL with the review fixes),
-  the flow's own figures up to detailed routing (record "Seventh pass").
+- *7th*: seventh pass (flow of commit 0f55ad0 on the RTL with the review fixes,
+  routing rerun at commit aadd05d), the flow's own figures up to detailed routing
+  (record "Seventh pass").
 - *RTL*: the sign-off command's RTL groups on the bench of commit 5a42aa2.
 
 | target | limit | measured | run | where |
@@ -51,7 +52,7 @@ sign-off run has been made since the fifth pass. Each figure names its run:
 | gate-level simulation | every run passes | 24 of 24 | 5th | sign-off `gatesim` |
 | final netlist equal to the synthesised one and to the RTL | proved | equiv and rtl pass on the tree stage's database | 7th | sign-off `equiv`, `rtl` (`make equiv-tree`) |
 | global routing | no overflow | 0 overflow, 700,135 um | 7th | flow, global route |
-| detailed routing, DRC, LVS | clean | 7th: 20,664 after the first iteration, 38 from iteration 13 to 41, all at one macro pin edge; rerun with the fix under way | 7th | flow; sign-off `routing`, `drc`, `lvs` (open) |
+| detailed routing, DRC, LVS | clean | 7th: router 0 violations after 8 iterations (1 h 4 min, layout of commit aadd05d); the first run had stalled at 38 at one macro pin edge. Sign-off not yet run | 7th | flow; sign-off `routing`, `drc`, `lvs` (open) |
 | scan shift through every chain | every chain shifts | 8 of 8 chains | 5th | `make scan-flush` |
 | hand-off views read back | pins, arcs agree | 31 of 31 items on 6B's database; the check fails on each of its three damaged copies | 6B | `make check-handoff-faults` |
 
@@ -81,9 +82,9 @@ notes with the bump positions that sign-off assumes.
 
 Open, each with its figure in `signoff/pending` where a whole run measured it:
 
-- Detailed routing to the end. The seventh pass stalled at one macro pin edge,
-  whose cause is now fixed in the flow; the rerun, the ECO stage on it, the final
-  stage and the whole sign-off run (`make signoff`) have not been made.
+- The seventh pass is routed to the end with no router violation, after the fix at
+  the macro pin edges. The ECO stage on it, its finishing stages and the whole
+  sign-off run (`make signoff`) have not been made.
 - Every sign-off figure of the seventh pass: the table above gives the flow's own
   or the sixth pass's estimates.
 - Hold at the port inputs and outputs (review rows V7 and V8) and port skew:
