@@ -185,8 +185,11 @@ not yet run with detailed routing on a layout of this pass.
 What was not run
 ----------------
 
-The routed database (``5_route.odb`` of commit aadd05d) has not yet been through the
-ECO stage, its finishing stages or the sign-off run, so the sign-off figures, the
+The final stage then ran on the routed database of commit aadd05d (``6_final.odb``
+and ``6_final.gds``). Its own report, on extracted parasitics, gives setup -17.33 ps
+and TNS -89.04 ps, worst from ``u_status_fifo.storage_q[0][3]`` to
+``u_sd.pad_left_q[13]``; the report was not read further. This layout has not yet been
+through the ECO stage or the sign-off run, so the sign-off figures, the
 project's own scripts on the layout, the hand-off views of this layout and the
 known-risk figures from the final run remain to be made. The hand-off views and their check ran on
 B's database only.

@@ -33,7 +33,7 @@ sign-off run has been made since the fifth pass. Each figure names its run:
 
 | target | limit | measured | run | where |
 |---|---|---|---|---|
-| setup, SS, 5% OCV, every mode | slack >= 0 | 5th: -21.8 ps (func, 16 endpoints); shift met. 7th: +0.29 ps after the global-route stage's repair (flow, no OCV) | 5th, 7th | sign-off `slack` (open) |
+| setup, SS, 5% OCV, every mode | slack >= 0 | 5th: -21.8 ps (func, 16 endpoints); shift met. 7th: +0.29 ps after the global-route stage's repair; -17.33 ps (TNS -89 ps) in the final stage's report on extracted parasitics (flow, no OCV) | 5th, 7th | sign-off `slack` (open) |
 | hold, SS/TT/FF, every mode | slack >= 0 | 5th: func -134.9 / -100.0 / -73.5 ps; shift -656.1 / -463.7 / -351.2 ps. 7th after global routing: 15 endpoints under the 10 ps margin, worst -32.9 ps at `u_backend.g_port[2].o_valid` (flow) | 5th, 7th | sign-off `slack` (open) |
 | port registers near the mean clock arrival | 55.6 ps (5%) | 5th: 87.4 ps at SS (34 over), shift 637.9 ps. 6B: 69.4 ps at SS (3 over), shift within its limit | 5th, 6B | sign-off `clocks` (open) |
 | clock pin slew at TT | 60 ps | 6B: 153.7 ps (44 pins). Cause found (SRAM clock pins on register leaves) and fixed in the tree stage, not yet measured | 6B | sign-off `clocks` (open) |
