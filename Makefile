@@ -117,6 +117,7 @@ check-handoff-faults: check-handoff
 SIGNOFF_RESULTS = $(ECO_RESULTS)
 
 signoff: route
+	$(MAKE) eco-timing
 	$(MAKE) eco eco-final
 	BUMP_DB=$(SIGNOFF_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	signoff run $(CONFIG) --record -j $(JOBS)

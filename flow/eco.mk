@@ -7,15 +7,26 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(ECO_VARIANT)
 ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: eco eco-final
+.PHONY: eco eco-final eco-timing
+
+# The sign-off command's timing check on the routed database, whose per-endpoint hold slacks the ECO
+# stage reads (flow/eco_signoff_hold.tcl). Misses are what it is for, so its FAIL verdict (exit 1)
+# goes on; any other failure stops, and the ECO stage stops on a missing or unreadable slack file.
+ECO_TIMING_OUT = build/signoff/route_timing
+ECO_SIGNOFF_TIMING ?= $(abspath $(ECO_TIMING_OUT))/timing
+eco-timing:
+	test -f $(FLOW_RESULTS)/5_route.odb
+	signoff run $(CONFIG) --only slack -D layout=$(FLOW_VARIANT) -D stage=5_route --out $(ECO_TIMING_OUT) -j $(JOBS) || test $$? -eq 1
 
 eco: $(FLOW_LIB_STAMP)
 	test -f $(FLOW_RESULTS)/5_route.odb
+	test -d $(ECO_SIGNOFF_TIMING)
 	test -f $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb) \
-	  ECO_DRC_REPORT=$(abspath $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt)
+	  ECO_DRC_REPORT=$(abspath $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt) \
+	  ECO_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING)
 
 eco-final: $(FLOW_LIB_STAMP)
 	test -f $(ECO_RESULTS)/5_route.odb

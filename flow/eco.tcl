@@ -10,15 +10,46 @@ set block [ord::get_db_block]
 # ECO_EDIT_ONLY stops the run before detailed routing and writes the edited database, for a trial.
 set edit_only [expr {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)}]
 
-# CONSTRAINTS
-# The SDC is read after the parasitics, so that its reference register for port budgets is chosen
-# on this database.
-estimate_parasitics -placement
+# EXTRACTED PARASITICS AND CONSTRAINTS
+# The sign-off run on this database (make eco-timing) extracted its parasitics; its slow and fast
+# corners' files are read for the two corners of this session. The SDC is read after them, so that
+# its reference register for port budgets is chosen as the sign-off run chose it.
+set signoff_dir [file dirname $::env(ECO_SIGNOFF_TIMING)]
+foreach {corner name} {slow SS fast FF} {
+  set spef [file join $signoff_dir parasitics $name.spef]
+  if {![file exists $spef]} {
+    error "cqe eco: $spef is missing"
+  }
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(CQE_SDC)
 report_worst_slack -max
 report_worst_slack -min
+report_tns -max
 report_tns -min
+
+# SETUP BY THRESHOLD-VOLTAGE SWAP, AND THE HOLD PLAN
+# The hold misses of the sign-off run are planned first (flow/eco_signoff_hold.tcl), with 8 ps of
+# margin and a setup floor of 10 ps, as the setup slack here is the extracted one (the sweep below,
+# on placement parasitics, keeps 20 ps); an endpoint whose cells cost more setup than it has asks the
+# swap step for that much. The swap step (flow/eco_vt_swap.tcl) then brings every endpoint to 10 ps
+# of setup or its asked figure, leaving alone cells with less than 25 ps of hold slack, and the
+# room of each hold plan is read again after it. Clock leaves and signal drivers whose slew is near
+# its limit are swapped the same way (the limits: 60 ps on clock pins at TT, 320 ps on every pin).
+source $::env(CQE_FLOW_DIR)/hold_delay.tcl
+source $::env(CQE_FLOW_DIR)/eco_hold_pin.tcl
+source $::env(CQE_FLOW_DIR)/eco_signoff_hold.tcl
+source $::env(CQE_FLOW_DIR)/eco_vt_swap.tcl
+set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) 8 10]
+cqe_vt_swap [cqe_so_setup_targets $hold_items 10] 10 25 4
+cqe_vt_swap_clock 65
+cqe_vt_swap_slew 305
+set hold_items [cqe_so_rooms $hold_items 10]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+estimate_parasitics -placement
 
 # SUPPLY VIAS AT MACRO PIN EDGES
 # Detailed routing takes them out before it starts (flow/pin_edge_vias.tcl); a database routed before
@@ -58,8 +89,8 @@ foreach name [dict keys $nets] {
 puts "cqe eco: wires of $rerouted signal nets at macro pin edges taken out"
 
 # STARTING POINT
-# Each net's pins and each cell's place are kept, so that the wires of every changed net can be
-# taken out before detailed routing.
+# Each net's pins and each cell's place and size are kept, so that the wires of every changed net
+# can be taken out before detailed routing.
 proc net_pins {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -82,15 +113,33 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# The legalizer is run once first: buffer insertion crashes in it (DPL, SIGFPE) until it has been
+# set up. Every cell is still legal here, so it moves none.
+detailed_placement
+estimate_parasitics -placement
 
-# Every cell already placed is locked, so that the legalizer moves only new cells. The legalizer is
-# run once here as well: buffer insertion crashes in it (DPL, SIGFPE) until it has been set up.
-# Names are kept rather than handles, since repair takes some of these cells out again.
+# SLEW, CAPACITANCE AND FANOUT
+# The flow's final report on the seventh pass's routed database had 32 pins over the 320 ps slew
+# limit at the slow corner, up to 439 ps on _85372_/A1: an INVx1 drove a load 130 um away. Design
+# repair runs before any cell is locked: with every cell locked it changed nothing in a trial on that
+# database, six pins over the limit on placement parasitics notwithstanding. The margin
+# of 10% covers the placement estimate's shortfall against the extracted wires (401 against 398 to
+# 439 ps on that net).
+# The flow's cells kept out of use stay out here too.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Every cell of the routed database that kept its place and size is locked, so that the legalizer
+# moves only new and resized cells. Names are kept rather than handles, since repair takes some of
+# these cells out again.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_masters $name]
+      && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+    lappend locked $name
   }
 }
 detailed_placement
@@ -99,15 +148,19 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 
 # HOLD CELLS AND SETUP
-# Hold misses get delay cells (flow/hold_delay.tcl). Timing reads placement parasitics throughout: a
-# database read from disk carries no global route, so estimates from it are empty (EST-0104).
-source $::env(CQE_FLOW_DIR)/hold_delay.tcl
+# Hold misses get delay cells. From here timing reads placement parasitics: a database read from
+# disk carries no global route, so estimates from it are empty (EST-0104), and the extracted ones do
+# not follow the edits.
 # Delay cells are planned here with their slow-corner delays (light load). On the fifth pass the
 # port-input flops of the completion port missed hold at the slow corner by up to 125 ps with 375 ps
 # of setup slack: planned with fast-corner delays they took four HB4 cells, which at the slow
 # corner cost more than the setup slack, so the sweep took them out again. Planned slow, the
 # cells fall short at the fast corner instead, and the next sweep adds what is left.
 set ::cqe_hold_cells {HB4xp67_ASAP7_75t_R 80 HB3xp67_ASAP7_75t_R 62 HB2xp67_ASAP7_75t_R 46 HB1xp67_ASAP7_75t_R 30}
+# First the sign-off run's own misses on this database, in both modes and at every corner, as
+# planned above; then this session's sweep.
+cqe_signoff_hold $hold_items 8
+estimate_parasitics -placement
 cqe_hold_delay cqe_hold_eco 5 20 6
 # No setup repair follows: on a copy of the fifth pass's global route stage, repair_timing -setup
 # after these sweeps stopped with a crash in the timer (ORD-2018, signal 11). The sweeps keep no cell
@@ -151,7 +204,9 @@ foreach net [$block getNets] {
   set moved [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {$moved || ![dict exists $start_places [$inst getName]] || [dict get $start_places [$inst getName]] ne [$inst getLocation]} {
+    set inst_name [$inst getName]
+    if {$moved || ![dict exists $start_places $inst_name] || [dict get $start_places $inst_name] ne [$inst getLocation]
+        || [dict get $start_masters $inst_name] ne [[$inst getMaster] getName]} {
       set moved 1
       break
     }
@@ -164,8 +219,11 @@ foreach net [$block getNets] {
 puts "cqe eco: wires of $changed changed nets taken out"
 
 # ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+# The router takes its layers from set_routing_layers (its -bottom_routing_layer option is gone:
+# DRT-0509), as the flow's global routing sets them (flow/fastroute.tcl).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 # The same iteration limit as the flow's detailed routing (flow/drt_pre.tcl).
 if {[info exists ::env(CQE_DRT_END_ITERATION)] && $::env(CQE_DRT_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(CQE_DRT_END_ITERATION)

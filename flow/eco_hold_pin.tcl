@@ -1,0 +1,49 @@
+# PIN FOR THE ECO STAGE'S DELAY CELLS
+# Sourced after flow/hold_delay.tcl by the ECO stage only, in place of its cqe_hold_pin. Where the
+# fastest path to a failing endpoint comes from an input port, the cells go on the input pin along
+# that path, from the first cell after the port's repeaters to the endpoint, that has the most setup
+# slack. A register whose D pin is a mux (u_pointer.buf_data) still keeps its internal path's setup
+# slack, and a port branch that also feeds a clock-gate enable now keeps that enable's.
+# On the seventh pass the first cell after fl_req_ready[2]'s repeater had 32 ps of setup slack through
+# a clock-gate enable, the cell before o_valid 220 ps, and the hold miss at o_valid (-30.9 ps) got no
+# cell with the tree stage's choice. The tree and global-route stages keep that choice until their
+# next run, since their stamps follow flow/hold_delay.tcl.
+proc cqe_hold_pin {name} {
+  set endpoint [get_pins $name]
+  set path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
+  if {$path eq "" || ![get_property [get_property $path startpoint] is_port]} {
+    return $endpoint
+  }
+  # The path's pins are read before any slack: a slack query invalidates the path objects (a
+  # crash in PathExpanded on the first trial).
+  set pins {}
+  set past_repeaters 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {!$past_repeaters && [regexp {^(BUF|HB|INV)} $master]} {
+      continue
+    }
+    set past_repeaters 1
+    lappend pins $pin
+  }
+  set best $endpoint
+  set best_slack [get_property $endpoint slack_max]
+  if {![string is double -strict $best_slack]} {
+    return $endpoint
+  }
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      return $pin
+    }
+    if {$slack > $best_slack} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  return $best
+}
