@@ -253,10 +253,17 @@ whole core domain and its SRAMs, which graded its findings high, medium and low.
        port not ready until the release has been acknowledged, but not from when,
        so a bench check of that sentence as worded fails the design.
      - low
-     - Open: no beat is replayed or invented and every SD task is aborted by the
-       reset, so no data reaches the host. The interface is to give the cycles in
-       which the far side may still take a transfer after the reset falls.
-     - none yet
+     - No RTL change. The interface (SD data port) bounds the window: no beat is
+       taken later than 7 ``sd_clk`` cycles plus 5 ``core_clk`` cycles after
+       ``sd_rst_n`` falls (36 core cycles at 208 MHz), the flush and the reset's
+       abort drop what is taken in it, and from its end ``sdd_tx_ready`` is low
+       while the port register holds a beat, until the release has been
+       acknowledged. The specification (Crossings) derives the bound from the
+       design's 3 ``sd_clk`` plus 4 ``core_clk`` cycles.
+     - bench check of ``sdd_tx`` after each fall of ``sd_rst_n``, in every run. The
+       resets run judges 26 falls, among them double resets whose second pulse
+       lasts 16 ``sd_clk`` cycles (at most six beats, the last on the 14th core
+       cycle after the fall).
    * - G1
      - An idle engine takes NVMe beat 0 into free flops, and the PCIe controller
        pauses more than about six cycles before beat 1. Under the plan's wake rule

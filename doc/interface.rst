@@ -76,9 +76,9 @@ A reset of one domain alone:
   Every SD task in the core is aborted as for ``CMD43`` with abort-all.
 - ``reg_rst_n`` ends any register access in flight without acknowledging it.
 - A reset of either side of a crossing resets both sides of it. The far side sees
-  the crossing empty and holds its port not ready until the release of the reset
-  has been acknowledged through a synchronizer. A crossing never replays or invents
-  an entry.
+  the crossing empty and, once the reset has crossed to it, holds its port not ready
+  until the release of the reset has been acknowledged through a synchronizer (for
+  ``sdd_tx`` see SD data port). A crossing never replays or invents an entry.
 - No port accepts a transfer while the logic behind it is in reset: every ready and
   valid output is low from the fourth clock edge of its domain's reset until the end
   of the first cycle after it. The registers clear on clock edges (the gated units
@@ -279,14 +279,30 @@ host at the start of the next read. During a switch to PCIe the engine takes and
 drops every ``sdd_tx`` beat.
 
 A core reset or an SD reset empties the transmit crossing, which then goes through
-its reset handshake. With ``sd_clk`` running, a DMA neighbor that holds
-``sdd_tx_valid`` high from the end of the reset has its second beat taken no later
-than 6 ``sd_clk`` cycles plus 6 ``core_clk`` cycles after that end (the later end,
-when both domains were reset). The first beat may be taken at once into the port
-register. At 208 MHz the bound is 32 core cycles. The design raises
-``sdd_tx_ready`` about 4 ``sd_clk`` cycles plus 5 ``core_clk`` cycles after the end
-of an SD reset, and the second beat is taken at most 25 core cycles after the end of
-either reset.
+its reset handshake. The core side learns of an SD reset only through the crossing,
+so ``sdd_tx`` beats can still be taken for a short time after ``sd_rst_n`` falls.
+With ``sd_clk`` running, the last of them is taken no later than 7 ``sd_clk`` cycles
+plus 5 ``core_clk`` cycles after the fall (36 core cycles at 208 MHz). Such beats
+can only belong to an SD read, which the reset aborts. The flush drops those in the
+crossing and the abort drops the one left in the port register, so none of them
+reaches the host. From the end of that window until the release of the reset has
+been acknowledged, ``sdd_tx_ready`` is low while the port register holds a beat,
+unless every beat is being taken and dropped for an aborted read or a switch as
+above. A DMA neighbor that keeps ``sdd_tx_valid`` high therefore has no beat taken
+in that time, and one that raises it later can have one beat taken into the empty
+register. While ``sd_clk`` is stopped the window stays open, and the eight entries
+of the crossing and the port register bound the beats taken in it. The design takes
+the last beat at most 3 ``sd_clk`` cycles plus 4 ``core_clk`` cycles after the fall,
+when the fall comes just after the SD side has started to release an earlier reset,
+and the resets run sees it on the 14th core cycle after the fall.
+
+With ``sd_clk`` running, a DMA neighbor that holds ``sdd_tx_valid`` high from the
+end of the reset has its second beat taken no later than 6 ``sd_clk`` cycles plus 6
+``core_clk`` cycles after that end (the later end, when both domains were reset).
+The first beat may be taken at once into the port register. At 208 MHz the bound is
+32 core cycles. The design raises ``sdd_tx_ready`` about 4 ``sd_clk`` cycles plus 5
+``core_clk`` cycles after the end of an SD reset, and the second beat is taken at
+most 25 core cycles after the end of either reset.
 
 A 4 KiB block that holds a beat flagged ``sdd_rx_error`` must not be programmed. The
 DMA neighbor completes its flash request with the error bit set, so the task ends

@@ -573,6 +573,29 @@ synchronizer delay. The request and pointer synchronizers stay on the domain
 reset. On the core side the synchronizers run on the free branch of ``core_clk`` and
 the rest of each FIFO half on the gated branch (*Clock gating and idle power*).
 
+An SD reset reaches the core side of the transmit crossing only as the SD side's
+flush request, so ``sdd_tx`` beats are still taken after ``sd_rst_n`` falls. The
+longest case is a fall just after the SD side has dropped its request to release an
+earlier reset, while the core's acknowledge is still high, so that the SD side stays
+in the release:
+
+- the core side sees the request low on the second ``core_clk`` rise after the drop,
+  drops its acknowledge on the third and unblocks on the fourth, which comes before
+  the first ``sd_clk`` rise after the fall, because four ``core_clk`` cycles
+  (4.44 ns) are shorter than the fastest ``sd_clk`` cycle,
+- the SD side sees the acknowledge low on the second ``sd_clk`` rise after the fall
+  and raises the request again on the third,
+- the core side blocks on the third ``core_clk`` rise after that, and the port
+  register takes the last beat on the fourth.
+
+The design therefore takes beats for at most 3 ``sd_clk`` cycles plus 4 ``core_clk``
+cycles after the fall. The bound in the interface adds one rise for the sampling in
+each of the two synchronizers, one ``sd_clk`` cycle for an acknowledge that falls a
+rise later because the root gate had to open (five ``core_clk`` cycles after the drop
+with the sampling rise) and so misses the first ``sd_clk`` rise, and two ``sd_clk``
+cycles of settling when the reset has already ended by the time the SD side sees the
+acknowledge low. That gives 7 ``sd_clk`` cycles plus 5 ``core_clk`` cycles.
+
 Clock trees
 ~~~~~~~~~~~
 

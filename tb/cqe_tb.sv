@@ -1250,6 +1250,69 @@ module cqe_tb;
     end
   end
 
+  // TRANSMIT CROSSING AFTER THE FALL OF SD_RST_N
+  // With sdd_tx_valid held high, beats may be taken for 7 sd_clk and 5 core_clk cycles after the
+  // fall, and none after that until the SD reset has ended, because the release cannot be
+  // acknowledged earlier. A fall in PCIe mode, with an SD read open or near a core reset is not
+  // judged, because the engine may then take and drop every beat.
+  localparam int TX_FALL_SD_CYCLES = 7;
+  localparam int TX_FALL_CORE_CYCLES = 5;
+  bit     tx_fall_open = 1'b0;
+  real    tx_fall_ns;
+  longint tx_fall_cycle;
+  int     tx_fall_beats;
+  int     tx_fall_last;                 // core_clk rise after the fall that took the last beat
+  int     tx_fall_sd_rises;             // sd_clk rises with sd_rst_n high since the fall
+  int     tx_falls_checked = 0;
+  int     tx_fall_worst = 0;
+  int     tx_fall_worst_beats = 0;
+
+  function automatic bit sd_read_open();
+    foreach (tasks[i])
+      if (tasks[i].sd && !tasks[i].write && !tasks[i].reported)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge sd_rst_n) begin
+    tx_fall_open = started && core_live && !pcie_possible && sd_clock_on && sdd_tx_valid && !sd_read_open();
+    tx_fall_ns = $realtime;
+    tx_fall_cycle = cycle;
+    tx_fall_beats = 0;
+    tx_fall_last = 0;
+    tx_fall_sd_rises = 0;
+  end
+
+  always @(posedge sd_pad_clk)
+    if (sd_rst_n)
+      tx_fall_sd_rises++;
+
+  always @(posedge core_clk) begin
+    if (tx_fall_open && (!core_live || pcie_possible || !sd_clock_on || !sdd_tx_valid)) begin
+      tx_fall_open = 1'b0;
+    end else if (tx_fall_open) begin
+      if (sdd_tx_ready) begin
+        tx_fall_beats++;
+        tx_fall_last = int'(cycle - tx_fall_cycle) + 1;
+        if ($realtime > tx_fall_ns + TX_FALL_SD_CYCLES * sd_period_ns + TX_FALL_CORE_CYCLES * core_period)
+          fail($sformatf("sdd_tx beat %0d taken %0.1f ns after sd_rst_n fell (core_clk rise %0d), past %0d sd_clk and %0d core_clk cycles (%0.1f ns) and before the SD reset ended",
+                         tx_fall_beats, $realtime - tx_fall_ns, tx_fall_last, TX_FALL_SD_CYCLES, TX_FALL_CORE_CYCLES,
+                         TX_FALL_SD_CYCLES * sd_period_ns + TX_FALL_CORE_CYCLES * core_period));
+      end
+      if (tx_fall_sd_rises >= 3) begin
+        tx_falls_checked++;
+        if (tx_fall_last > tx_fall_worst)
+          tx_fall_worst = tx_fall_last;
+        if (tx_fall_beats > tx_fall_worst_beats)
+          tx_fall_worst_beats = tx_fall_beats;
+        if (verbose)
+          $display("sd_rst_n fell at %0.1f ns: %0d sdd_tx beats, the last on core_clk rise %0d", tx_fall_ns, tx_fall_beats,
+                   tx_fall_last);
+        tx_fall_open = 1'b0;
+      end
+    end
+  end
+
   // PHY TRANSMIT ENABLES
   always @(posedge core_clk)
     if (started && (!sd_rst_n || switch_started || scan_mode) && (sd_host_pkg::live_cmd_oe || sd_host_pkg::live_dat_oe))
@@ -1481,6 +1544,9 @@ module cqe_tb;
     if (tx_windows_checked > 0)
       $display("sdd_tx after a reset: %0d windows checked, second beat at most %0d cycles after the end of the reset",
                tx_windows_checked, tx_window_worst);
+    if (tx_falls_checked > 0)
+      $display("sdd_tx after the fall of sd_rst_n: %0d falls checked, at most %0d beats, the last on core_clk rise %0d",
+               tx_falls_checked, tx_fall_worst_beats, tx_fall_worst);
     if (stopped_entries > 0)
       $display("stopped engine: %0d entries with sq_valid paused before beats 1 to 3", stopped_entries);
     if (wake_timed > 0)
@@ -2771,6 +2837,12 @@ module cqe_tb;
     sd_reset_pulse(-1);
     for (int gap = 4; gap <= 9; gap++)
       sd_reset_pulse(gap);
+
+    // long last pulses, so that the SD reset ends well after the window that follows its fall
+    sd_reset_pulse(-1, 16);
+    for (int gap = 4; gap <= 9; gap++)
+      sd_reset_pulse(gap, 16);
+
     core_reset_pulse(10);
     wait_cycles(100);
     sdd_tx_junk = 1'b0;
@@ -2779,6 +2851,8 @@ module cqe_tb;
     wait_cycles(100);
     if (tx_windows_checked < 8)
       fail($sformatf("%0d sdd_tx windows checked after the resets, expected 8", tx_windows_checked));
+    if (tx_falls_checked < 26)
+      fail($sformatf("%0d falls of sd_rst_n checked with sdd_tx beats offered, expected 26", tx_falls_checked));
     ctrl_write(2'b01);
     sd_reset_state();
     sd_issue(13, 32'h0000_8000, 1'b0, value);
@@ -2833,13 +2907,14 @@ module cqe_tb;
   endtask
 
   // SD reset of four sd_clk cycles. A second one follows `gap` cycles after the first rises,
-  // which puts it inside the first's crossing handshake for gaps of about 5 to 8.
-  task automatic sd_reset_pulse(input int gap);
+  // which puts it inside the first's crossing handshake for gaps of about 5 to 8. The last
+  // pulse lasts `hold` sd_clk cycles.
+  task automatic sd_reset_pulse(input int gap, input int hold = 4);
     for (int pulse = 0; pulse < (gap < 0 ? 1 : 2); pulse++) begin
       @(negedge sd_pad_clk);
       #0.3;
       sd_rst_n = 1'b0;
-      sd_wait(4);
+      sd_wait(pulse == 1 || gap < 0 ? hold : 4);
       #0.3;
       sd_rst_n = 1'b1;
       if (pulse == 0 && gap >= 0)
