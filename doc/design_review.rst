@@ -261,9 +261,9 @@ whole core domain and its SRAMs, which graded its findings high, medium and low.
        acknowledged. The specification (Crossings) derives the bound from the
        design's 3 ``sd_clk`` plus 4 ``core_clk`` cycles.
      - bench check of ``sdd_tx`` after each fall of ``sd_rst_n``, in every run. The
-       resets run judges 26 falls, among them double resets whose second pulse
-       lasts 16 ``sd_clk`` cycles (at most six beats, the last on the 14th core
-       cycle after the fall).
+       resets run judges 50 falls, among them double resets whose second pulse
+       lasts 16 ``sd_clk`` cycles and pulses shorter than one ``sd_clk`` cycle (at
+       most six beats, the last on the 14th core cycle after the fall).
    * - G1
      - An idle engine takes NVMe beat 0 into free flops, and the PCIe controller
        pauses more than about six cycles before beat 1. Under the plan's wake rule

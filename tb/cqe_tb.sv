@@ -1225,6 +1225,11 @@ module cqe_tb;
       sd_reset_end_ns = $realtime;
   end
 
+  // A pulse shorter than an sd_clk cycle may hold no sd_clk rise, so the count also restarts
+  // when the pin rises.
+  always @(posedge sd_rst_n)
+    sd_rises_high = 0;
+
   always @(posedge core_clk) begin
     automatic bit core_end = core_rst_n && core_high == 2;
     automatic bit sd_end = sd_reset_end_ns >= 0.0;
@@ -2753,6 +2758,7 @@ module cqe_tb;
 
   task automatic test_resets();
     logic [31:0] value;
+    int          short_windows;
     watchdog_ns = 120000;
     fl_latency_min = 20;
     fl_latency_max = 64;
@@ -2843,6 +2849,22 @@ module cqe_tb;
     for (int gap = 4; gap <= 9; gap++)
       sd_reset_pulse(gap, 16);
 
+    // pulses shorter than an sd_clk cycle, alone and in the release of a longer one
+    short_windows = tx_windows_checked;
+    sd_short_pulse(-1, 0.05, 4.7);
+    sd_short_pulse(-1, 0.3, 4.2);
+    sd_short_pulse(-1, 1.0, 0.5);
+    sd_short_pulse(-1, 1.7, 0.9);
+    sd_short_pulse(-1, 2.0, 2.0);
+    sd_short_pulse(-1, 3.0, 1.7);
+    sd_short_pulse(-1, 3.9, 0.8);
+    sd_short_pulse(-1, 4.5, 0.2);
+    for (int gap = 0; gap <= 8; gap++)
+      sd_short_pulse(gap, 0.3 + 0.4 * gap, 1.2);
+    if (tx_windows_checked - short_windows < 17)
+      fail($sformatf("%0d sdd_tx windows checked after the short SD resets, expected 17",
+                     tx_windows_checked - short_windows));
+
     core_reset_pulse(10);
     wait_cycles(100);
     sdd_tx_junk = 1'b0;
@@ -2851,8 +2873,8 @@ module cqe_tb;
     wait_cycles(100);
     if (tx_windows_checked < 8)
       fail($sformatf("%0d sdd_tx windows checked after the resets, expected 8", tx_windows_checked));
-    if (tx_falls_checked < 26)
-      fail($sformatf("%0d falls of sd_rst_n checked with sdd_tx beats offered, expected 26", tx_falls_checked));
+    if (tx_falls_checked < 50)
+      fail($sformatf("%0d falls of sd_rst_n checked with sdd_tx beats offered, expected 50", tx_falls_checked));
     ctrl_write(2'b01);
     sd_reset_state();
     sd_issue(13, 32'h0000_8000, 1'b0, value);
@@ -2920,6 +2942,32 @@ module cqe_tb;
       if (pulse == 0 && gap >= 0)
         sd_wait(gap);
     end
+    sd_wait(60);
+  endtask
+
+  // SD reset from `offset` ns after an sd_clk rise for `width` ns, so that no sd_clk rise falls
+  // inside it. With a `gap` of 0 or more it follows a pulse of four sd_clk cycles and starts
+  // after the rise `gap` + 1 past that pulse's release, while the first reset may still be
+  // ending.
+  task automatic sd_short_pulse(input int gap, input real offset, input real width);
+    real fall_ns;
+    if (gap >= 0) begin
+      @(negedge sd_pad_clk);
+      #0.3;
+      sd_rst_n = 1'b0;
+      sd_wait(4);
+      #0.3;
+      sd_rst_n = 1'b1;
+      repeat (gap) @(posedge sd_pad_clk);
+    end
+    @(posedge sd_pad_clk);
+    #(offset);
+    sd_rst_n = 1'b0;
+    fall_ns = $realtime;
+    #(width);
+    sd_rst_n = 1'b1;
+    if (sd_rise_last_ns >= fall_ns)
+      fail($sformatf("sd_clk rose %0.3f ns into a short SD reset of %0.3f ns", sd_rise_last_ns - fall_ns, width));
     sd_wait(60);
   endtask
 
