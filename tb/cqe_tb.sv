@@ -119,6 +119,14 @@ module cqe_tb;
     core_low  <= core_rst_n ? 0 : core_low + 1;
     core_high <= core_rst_n ? core_high + 1 : 0;
   end
+
+  // A pulse shorter than a core_clk cycle may hold no core_clk rise, so each count also restarts
+  // on its own edge of the pin.
+  always @(negedge core_rst_n)
+    core_low = 0;
+  always @(posedge core_rst_n)
+    core_high = 0;
+
   always @(posedge reg_clk) begin
     reg_low  <= reg_rst_n ? 0 : reg_low + 1;
     reg_high <= reg_rst_n ? reg_high + 1 : 0;
