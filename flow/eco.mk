@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED DATABASE
 # flow/eco.tcl reads the routed database of the flow variant (5_route.odb), makes its edits, routes
-# the changed nets and writes 5_route.odb of its own variant, on which the finishing stages then
+# every signal net again and writes 5_route.odb of its own variant, on which the finishing stages then
 # run alone (ORFS do- targets, which check no earlier stage). Kept out of flow.mk, whose content
 # stamps the synthesis stage. The ECO has no stamp of its own and runs again each time.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
@@ -21,11 +21,9 @@ eco-timing:
 eco: $(FLOW_LIB_STAMP)
 	test -f $(FLOW_RESULTS)/5_route.odb
 	test -d $(ECO_SIGNOFF_TIMING)
-	test -f $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)/5_route.odb) \
-	  ECO_DRC_REPORT=$(abspath $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt) \
 	  ECO_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING)
 
 eco-final: $(FLOW_LIB_STAMP)

@@ -36,15 +36,18 @@ report_tns -min
 # swap step for that much. The swap step (flow/eco_vt_swap.tcl) then brings every endpoint to 10 ps
 # of setup or its asked figure, leaving alone cells with less than 25 ps of hold slack, and the
 # room of each hold plan is read again after it. Clock leaves and signal drivers whose slew is near
-# its limit are swapped the same way (the limits: 60 ps on clock pins at TT, 320 ps on every pin).
+# its limit are swapped the same way (the limits: 60 ps on clock pins at TT, 320 ps on every pin),
+# and drivers still over it are made stronger (flow/eco_slew_size.tcl).
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
 source $::env(CQE_FLOW_DIR)/eco_hold_pin.tcl
 source $::env(CQE_FLOW_DIR)/eco_signoff_hold.tcl
 source $::env(CQE_FLOW_DIR)/eco_vt_swap.tcl
+source $::env(CQE_FLOW_DIR)/eco_slew_size.tcl
 set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) 8 10]
 cqe_vt_swap [cqe_so_setup_targets $hold_items 10] 10 25 4
 cqe_vt_swap_clock 65
 cqe_vt_swap_slew 305
+cqe_size_slew 305
 set hold_items [cqe_so_rooms $hold_items 10]
 report_worst_slack -max
 report_worst_slack -min
@@ -53,68 +56,21 @@ estimate_parasitics -placement
 
 # SUPPLY VIAS AT MACRO PIN EDGES
 # Detailed routing takes them out before it starts (flow/pin_edge_vias.tcl); a database routed before
-# that still has them. The wires of the signal nets that the router's last report shows in the bands
-# are taken out too, and routed again from their guides.
+# that still has them.
 source $::env(CQE_FLOW_DIR)/pin_edge_vias.tcl
-set band_boxes [cqe_pin_edge_bands 0.3]
-cqe_remove_pin_edge_vias $band_boxes
-set rerouted 0
-set report [open $::env(ECO_DRC_REPORT)]
-set nets {}
-set scale [$block getDbUnitsPerMicron]
-while {[gets $report line] >= 0} {
-  if {[regexp {srcs: (.*)} $line -> sources]} {
-    set names [regexp -all -inline {net:(\S+)} $sources]
-  } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-    if {[cqe_in_band $band_boxes [expr {$x0 * $scale - 1}] [expr {$y0 * $scale - 1}] [expr {$x1 * $scale + 1}] [expr {$y1 * $scale + 1}]]} {
-      foreach {match name} $names {
-        if {$name ni {VDD VSS}} {
-          dict set nets $name 1
-        }
-      }
-    }
-  }
-}
-close $report
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "cqe eco: net $name of the router's report is not in the database"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "cqe eco: wires of $rerouted signal nets at macro pin edges taken out"
+cqe_remove_pin_edge_vias [cqe_pin_edge_bands 0.3]
 
 # STARTING POINT
-# Each net's pins and each cell's place and size are kept, so that the wires of every changed net
-# can be taken out before detailed routing.
-proc net_pins {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $names]
-}
-set start_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_pins [$net getName] [net_pins $net]
-  }
-}
-set start_places [dict create]
+# Each cell's size is kept, so that the cells left alone can be locked for legalization.
 set start_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [$inst getLocation]
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
 global_route -start_incremental
 # The legalizer is run once first: buffer insertion crashes in it (DPL, SIGFPE) until it has been
-# set up. Every cell is still legal here, so it moves none.
+# set up. It moves only the drivers that grew for slew, and their neighbours.
 detailed_placement
 estimate_parasitics -placement
 
@@ -194,29 +150,19 @@ if {$edit_only} {
   exit
 }
 
-# CHANGED NETS
-set changed 0
+# SIGNAL WIRES
+# Every signal wire is taken out, and detailed routing starts afresh from the updated guides. Routing
+# only the changed nets kept the other wires but stopped in its third iteration (DRT-1231, no access
+# point on the scan input of u_rx_fifo.storage_q[1][62], whose cell and neighbours the stage had left
+# alone), and it saved no time: each of its iterations covered the whole die in about 22 minutes.
+set taken_out 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set moved [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    if {$moved || ![dict exists $start_places $inst_name] || [dict get $start_places $inst_name] ne [$inst getLocation]
-        || [dict get $start_masters $inst_name] ne [[$inst getMaster] getName]} {
-      set moved 1
-      break
-    }
-  }
-  if {$moved && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr changed
+    incr taken_out
   }
 }
-puts "cqe eco: wires of $changed changed nets taken out"
+puts "cqe eco: wires of $taken_out signal nets taken out"
 
 # ROUTING
 # The router takes its layers from set_routing_layers (its -bottom_routing_layer option is gone:
