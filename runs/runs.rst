@@ -148,6 +148,26 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 0 after 8 iterations (1 h 4 min)
      - 21,064 (global route)
      - Seventh pass
+   * - rows, eighth pass, from an empty build
+     - 69bc5b9
+     - final stage; whole sign-off run
+     - +0.29 at global route; -16.2 in sign-off (func SS)
+     - -71.6 in sign-off
+     - -47.0 in sign-off (shift SS)
+     - 0
+     - router 0 after 7 iterations (1 h 12 min); sign-off DRC 0
+     - 10,084 (final)
+     - Eighth pass
+   * - rows_eco, eighth pass, ECO stage
+     - 69bc5b9
+     - ECO detailed routing, stopped by DRT-1231 in its third iteration
+     - +20.9 on placement parasitics after the edits
+     - 0 after the edits
+     - +5.7 after the edits
+     - n/a
+     - router 2,788 after its first iteration, 2,578 after the second
+     - n/a
+     - Eighth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -15,10 +15,11 @@ slvt:
 # Its failure is left to the script, which then finds no figures.
 POWER_IDLE := build/signoff/power_idle
 POWER_WORKLOAD := build/signoff/power_workload
+POWER_LAYOUT ?= $(ECO_VARIANT)
 
 idle-power:
-	-signoff run $(CONFIG) --only power -D power_run=test=idle -j $(OWN_THREADS) --out $(POWER_IDLE)
-	-signoff run $(CONFIG) --only power -D power_run=test=workload -j $(OWN_THREADS) --out $(POWER_WORKLOAD)
+	-signoff run $(CONFIG) --only power -D power_run=test=idle -D layout=$(POWER_LAYOUT) -j $(OWN_THREADS) --out $(POWER_IDLE)
+	-signoff run $(CONFIG) --only power -D power_run=test=workload -D layout=$(POWER_LAYOUT) -j $(OWN_THREADS) --out $(POWER_WORKLOAD)
 	$(OWN_PYTHON) scripts/idle_power.py $(POWER_IDLE) $(POWER_WORKLOAD)
 
 # IR DROP AT THE PHY

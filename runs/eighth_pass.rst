@@ -1,0 +1,152 @@
+Eighth pass: the whole flow from an empty build, the ECO stage and the release run
+=================================================================================
+
+The eighth pass ran ``make signoff`` on a fresh checkout of commit 69bc5b9 into an
+empty ``build/``, with the tree stage at eight threads and every later stage at
+fourteen (``make cts NUM_CORES=8``, then ``make signoff NUM_CORES=14 JOBS=14``). No
+stage was taken from an earlier cache. The bench and the documents changed while
+the flow ran (commits b5db0fb to deaf979, none of them a flow input), and the sign-off
+run read the bench of its own commit.
+
+Flow to detailed routing
+------------------------
+
+The stages repeated the seventh pass up to global routing: equiv and rtl passed on
+the tree stage's database, global routing ended with no overflow, and its setup
+repair ended at +0.29 ps, as before. Detailed routing took out the same 188 supply
+stacks at macro pin edges and ended with no violation after seven iterations::
+
+  iteration     0      1      2    3   4   5   6
+  violations 20,773  2,121  1,418  20   4   4   0
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - elapsed
+   * - synthesis
+     - 1 min 45 s
+   * - floorplan
+     - 1 min 19 s
+   * - placement
+     - 6 min 39 s
+   * - clock tree (eight threads)
+     - 19 min 54 s
+   * - global route with its repair
+     - 22 min 12 s
+   * - detailed routing
+     - 1 h 12 min (peak 33.2 GB)
+
+Sign-off timing on the routed database
+--------------------------------------
+
+``make eco-timing`` ran the sign-off command's timing check on the routed database
+(``signoff run --only slack -D layout=rows -D stage=5_route``). It gives the ECO stage
+its per-endpoint hold slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slack
+     - worst path
+   * - setup, func, SS
+     - -16.2 ps (11 endpoints)
+     - ``u_order.entry_valid[32]`` to ``u_order.held_lba[4]``
+   * - hold, func, SS / TT / FF
+     - -43.8 / -39.8 / -33.1 ps (4 / 4 / 22 endpoints)
+     - ``fl_req_ready[2]`` to ``u_backend.g_port[2].o_valid``
+   * - hold, shift, SS / TT / FF
+     - -47.0 / -43.1 / -40.8 ps (17 / 27 / 37 endpoints)
+     - ``fl_req_ready[2]`` to ``o_valid``, and ``u_rx_fifo.wr_ack_q`` to its
+       synchronizer's first stage
+
+The ECO stage, first run
+------------------------
+
+The ECO stage (commit 69bc5b9) read the sign-off run's parasitics and reproduced its
+setup figure. It then made these edits:
+
+- it swapped 90 cells to SLVT on the setup paths, and four clock leaf buffers;
+- it planned 137 delay cells for 113 hold endpoints under 8 ps, four of which
+  (``u_nvme.desc_blocks[1..4]``) had less setup room than their cells need;
+- its own sweep added 12 more cells;
+- ``repair_design`` buffered five nets.
+
+On placement parasitics it then ended at +20.9 ps setup and +5.7 ps hold.
+
+Two faults showed:
+
+- ``repair_design`` left net ``_18227_`` over the limit: 430 ps on the extracted
+  parasitics and 483 ps on placement's. There an ``INVx1`` drives five loads, one of
+  them 180 um away. The resizer does not try a stronger driver for a load's slew,
+  and the other nets over the limit hang on ``SDFHx1`` outputs, which have no
+  threshold-voltage variant to swap to.
+- Detailed routing of the changed nets stopped in its third iteration, with 2,578
+  violations left::
+
+    [ERROR DRT-1231] Pin u_rx_fifo.storage_q\[1\]\[62\]$_DFF_P_/SI does not have access point
+
+An edit-only copy of the same stage showed that neither that flop nor any cell
+within 3 um of it had changed. The incremental route also saved no time, since each
+of its iterations went over the whole die in about 22 minutes. The stage also
+reported that it took out no wires of changed nets: the incremental global route
+had already taken them out.
+
+The stage now does two things differently:
+
+- it steps up the drive strength of every driver whose net has a pin over 305 ps on
+  the extracted parasitics (``flow/eco_slew_size.tcl``). On the routed database
+  this left one net of fourteen over, a driver that has no stronger cell (323 ps,
+  which the SLVT swap before it covers);
+- it takes out every signal wire and routes again from the updated guides.
+
+Sign-off of the routed layout before the ECO stage
+--------------------------------------------------
+
+The ECO stage had stopped, so the finishing stages ran on the routed database
+(``make final``), the bump feed points were written again from it
+(``scripts/bump_sources.tcl``, commit 49b4563), and the whole sign-off run judged
+it: ``signoff run signoff/cqe.toml --record -D layout=rows -j 12``. It took 14 min
+and ended SIGNOFF FAIL with 22 checks passed::
+
+  SIGNOFF FAIL cqe (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks; open: mutants, electrical
+
+Routing, DRC and LVS failed only on their pending rows, which no longer had a miss
+under them: the router left no violation, the deck found none (``drc_violations``
+0), and LVS traced every net. Those rows and the rows of port skew and output hold
+are gone from ``signoff/pending``, and the others carry this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth pass (commit 531338c)
+     - eighth pass, routed layout
+   * - setup, func, SS
+     - -21.8 ps (16 endpoints)
+     - -16.2 ps (11 endpoints, TNS -71.6 ps)
+   * - hold, func, SS / TT / FF
+     - -134.9 / -100.0 / -73.5 ps
+     - -43.8 / -39.8 / -33.1 ps
+   * - hold, shift, SS / TT / FF
+     - -656.1 / -463.7 / -351.2 ps
+     - -47.0 / -43.1 / -40.8 ps
+   * - port registers against the mean clock arrival, func SS
+     - 87.4 ps (34 over)
+     - 34.2 ps, none over 55.6 ps
+   * - clock pin slew at TT
+     - 139.9 ps (43 pins)
+     - 61.7 ps (5 pins)
+   * - signal slew at SS
+     - 1.4 ns
+     - 430.5 ps (32 pins); TT and FF pass
+   * - router violations, DRC markers, LVS shorts
+     - 2,549, 165, 88
+     - 0, 0, 0
+   * - static IR drop
+     - 6.35%
+     - 1.96% (13.7 mV)
+   * - mutants
+     - 24 of 30
+     - 25 of 30 (bar 26), 18 of 20 control
