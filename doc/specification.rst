@@ -1264,11 +1264,10 @@ Known risks
 
 The requirements name four risks. We answer each with figures that
 ``make risk-figures`` reads from a sign-off run's timing tables and the router's
-last report. The figures below come from the sixth pass's variant B (layout of
-commit f1e0ccd after one detailed-routing iteration, sign-off clocks and electrical
-run), so they are estimates on unfinished wiring, and every path through an SRAM
-rests on the typical-only macro views with the 10% derate. The final run replaces
-them.
+last report. The figures below come from the whole sign-off run of the eighth pass
+on its routed layout (variant ``rows``, layout of commit 69bc5b9, run record *Eighth
+pass*). Every path through an SRAM rests on the typical-only macro views with the
+10% derate, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1278,43 +1277,43 @@ them.
      - figure
      - worst path
    * - overlap compare, setup at SS, paths ending in the ordering table
-     - -8.3 ps
-     - ``u_order.entry_valid[23]`` to ``u_order.held_lba[6]``
+     - -16.2 ps
+     - ``u_order.entry_valid[32]`` to ``u_order.held_lba[4]``
    * - context bank outputs to the SD descriptor stage, setup at SS
-     - +809.9 ps
-     - ``u_context.g_bank[1].u_ram.rdata[41]`` to ``u_context.sd_desc_blocks[1]``
+     - +843.9 ps
+     - ``u_context.g_bank[1].u_ram.rdata[2]`` to ``u_context.sd_desc_lba[2]``
    * - paths into the port queues, setup at SS
-     - +451.2 ps
+     - +487.3 ps
      - ``u_backend.g_port[2].ram_count[2]`` to the queue's write enable
    * - four-macro context read, macro output to bank register, setup at SS
-     - +600.3 ps
-     - ``u_context.g_bank[1].u_ram.u_macro/rd_out[57]``
+     - +660.7 ps
+     - ``u_context.g_bank[2].u_ram.u_macro/rd_out[58]``
    * - ``sd_clk`` insertion delay at SS
-     - 320.7 ps mean, 256.8 to 348.8 ps
+     - 319.8 ps mean, 255.9 to 354.5 ps
      - 1,617 sinks
    * - ``sd_clk`` insertion delay at FF
-     - 170.3 ps mean, 135.8 to 185.9 ps
+     - 170.5 ps mean, 134.5 to 192.3 ps
      - 1,617 sinks
    * - PHY receive window, setup at SS and hold at FF
-     - +3,222.8 ps and +34.2 ps
-     - ``u_phy/rx_dat[1]``, ``u_phy/rx_cmd``
+     - +3,299.8 ps and +31.0 ps
+     - ``u_phy/rx_dat[3]``, ``u_phy/rx_cmd``
    * - PHY transmit, setup at SS and hold at FF
-     - +162.7 ps and -12.5 ps
-     - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat_oe`` to
-       ``u_phy/tx_dat_oe``
+     - +198.1 ps and -22.8 ps
+     - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat[0]`` to
+       ``u_phy/tx_dat[0]``
    * - PHY pin access
-     - 4 of 20,899 router markers within 5 um of the PHY
-     - after the first detailed-routing iteration
+     - no router marker within 5 um of the PHY
+     - the router ended with no violation
 
-The compare stage is the tightest path of the block, and it misses by 8 ps at SS on
-this unfinished wiring, inside the ordering table and not between the banks and
-the queues. The bank reads and the queue writes keep hundreds of picoseconds. The
-receive window is wide: the insertion delay of ``sd_clk`` takes about 0.3 ns of the
-4.8 ns period at SS, and hold at FF keeps 34 ps. The transmit enable's hold at FF
-is 12.5 ps short on this layout, which the transmit hold delay (see Transmit hold
-delay) has to cover on the final one. Four of the router's markers lie within 5 um
-of the PHY after its first iteration, and pin access is judged again on the final
-route.
+The compare stage is the tightest path of the block. It misses by 16 ps at SS
+inside the ordering table, through a select net whose far loads sit about 69 ps of
+wire away, and not between the banks and the queues. The bank reads and the queue
+writes keep hundreds of picoseconds. The receive window is wide: the insertion
+delay of ``sd_clk`` takes about 0.3 ns of the 4.8 ns period at SS, and hold at FF
+keeps 31 ps. The transmit data's hold at FF is 22.8 ps short on this layout, which
+the transmit hold delay (see Transmit hold delay) does not yet cover; the ECO stage
+plans delay cells at the PHY's transmit pins for it. The router reached the PHY's
+pins with no violation left.
 
 Model checking
 --------------

@@ -150,3 +150,24 @@ are gone from ``signoff/pending``, and the others carry this run's figures.
    * - mutants
      - 24 of 30
      - 25 of 30 (bar 26), 18 of 20 control
+
+The project's own scripts on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make slvt``
+     - SLVT share 5.5% of 68,584 cells (limit 32%)
+   * - ``make scan-flush``
+     - SCAN FLUSH PASS, every chain shifts (8 chains)
+   * - ``make idle-power POWER_LAYOUT=rows``
+     - idle ratio 6.3%, 0.76 of 12.13 mW of standard-cell power (limit 15%)
+   * - ``make phy-ir``
+     - VDD 6.15 mV, VSS 5.34 mV at the PHY's pins (limit 14 mV)
+   * - ``make write-views check-handoff-faults``
+     - 31 of 31 items; the check fails on each of its three damaged copies
+   * - ``make risk-figures``
+     - compare stage -16.2 ps at SS, PHY transmit hold -22.8 ps at FF (see the
+       specification, Known risks)

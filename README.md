@@ -10,51 +10,50 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 <img src="runs/cqe_layout.png" width="450" alt="layout">
 
-Sixth pass, variant B (layout of commit f1e0ccd) after the first detailed-routing
-iteration: SRAM macros in a north and a south row, named by role, the SD PHY with
-its 5 um keep-out on the south edge, standard cells shaded by unit (grey: gates
-that synthesis named, fill). Drawn by `make picture-layout` from `6_final.odb`.
+Eighth pass, routed layout (variant `rows`, layout of commit 69bc5b9): SRAM macros
+in a north and a south row, named by role, the SD PHY with its 5 um keep-out on the
+south edge, standard cells shaded by unit (grey: gates that synthesis named, fill).
+Drawn by `make picture-layout` from `6_final.odb`.
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. No whole
-sign-off run has been made since the fifth pass. Each figure names its run:
+The design is **not signed off**. The whole sign-off run of the eighth pass judged
+the routed layout built by `make signoff` from an empty `build/` and ended SIGNOFF
+FAIL: setup, hold, clock pin slew and signal slew miss, and the mutant bar is one
+mutant short. Every such miss is listed with its figure and cause in
+`signoff/pending`. The figures below come from that run (record "Eighth pass",
+`runs/signoff.csv`) unless the last column names another:
 
-- *5th*: whole sign-off run of the fifth pass (layout of commit 531338c,
-  `runs/signoff.csv`, record "Fifth pass to GDS").
-- *6B*: sixth pass, variant B (layout of commit f1e0ccd, RTL with the root clock
-  gate before its review fixes), routed with one detailed-routing iteration, with
-  sign-off's clocks, electrical, power and IR checks run on it (records "Sixth
-  pass" and "Seventh pass"). These are estimates.
-- *7th*: seventh pass (flow of commit 0f55ad0 on the RTL with the review fixes,
-  routing rerun at commit aadd05d), the flow's own figures up to detailed routing
-  (record "Seventh pass").
-- *RTL*: the sign-off command's RTL groups on the bench of commit 5a42aa2.
+- *8th*: whole sign-off run of the eighth pass on the routed layout before the ECO
+  stage (variant `rows`, layout of commit 69bc5b9, run at commit 49b4563), and the
+  project's own scripts on the same layout. The hand-off views (`make write-views`)
+  and the known-risk figures of the specification come from the same layout and
+  run.
 
-| target | limit | measured | run | where |
-|---|---|---|---|---|
-| setup, SS, 5% OCV, every mode | slack >= 0 | 5th: -21.8 ps (func, 16 endpoints); shift met. 7th: +0.29 ps after the global-route stage's repair; -17.33 ps (TNS -89 ps) in the final stage's report on extracted parasitics (flow, no OCV) | 5th, 7th | sign-off `slack` (open) |
-| hold, SS/TT/FF, every mode | slack >= 0 | 5th: func -134.9 / -100.0 / -73.5 ps; shift -656.1 / -463.7 / -351.2 ps. 7th after global routing: 15 endpoints under the 10 ps margin, worst -32.9 ps at `u_backend.g_port[2].o_valid` (flow) | 5th, 7th | sign-off `slack` (open) |
-| port registers near the mean clock arrival | 55.6 ps (5%) | 5th: 87.4 ps at SS (34 over), shift 637.9 ps. 6B: 69.4 ps at SS (3 over), shift within its limit | 5th, 6B | sign-off `clocks` (open) |
-| clock pin slew at TT | 60 ps | 6B: 153.7 ps (44 pins). Cause found (SRAM clock pins on register leaves) and fixed in the tree stage, not yet measured | 6B | sign-off `clocks` (open) |
-| slew and capacitance | 320 ps, Liberty | 6B: 398 ps on delay-cell outputs, 137 pins over at SS; no capacitance item. Cause found (delay cells at macro origins) and fixed, not yet measured | 6B | sign-off `electrical` (open) |
-| SD flops against core flops in shift mode | hold met | 6B: 6.6 ps between the means after the test clock tap (flow) | 6B | sign-off `slack` shift (open) |
-| last submission beat to first flash request | <= 10 cycles | 6 | RTL | sign-off `bench` |
-| one task every four cycles | <= 4 | 4 | RTL | sign-off `bench` |
-| one request per cycle per port | <= 1 | 1 | RTL | sign-off `bench` |
-| SLVT share of cells | <= 32% | 5.4% of 66,020 cells | 5th | `make slvt` |
-| idle standard-cell power | <= 15% of full load | 6.8% (0.83 of 12.23 mW); fifth pass 23.3% | 6B | `make idle-power` |
-| static IR drop per rail | <= 2% (14 mV) | VSS 1.91% (13.3 mV), VDD 1.72% with the bump pads that overlap the block's edges; 2.62% without them | 6B | sign-off `ir` |
-| drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.57 mV, VSS 5.93 mV; fifth pass 23.2 / 33.3 mV | 6B | `make phy-ir` |
-| cells | about 50,000 | 53,046 at synthesis | 5th | sign-off `size` |
-| line and branch coverage | >= 90% | 98.8% lines, 98.6% branches | RTL | sign-off `coverage`, in CI |
-| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control (two survivors change no output but stay undecided by the command's proof) | RTL | sign-off `mutants` (open, `tool:` row) |
-| gate-level simulation | every run passes | 24 of 24 | 5th | sign-off `gatesim` |
-| final netlist equal to the synthesised one and to the RTL | proved | equiv and rtl pass on the tree stage's database | 7th | sign-off `equiv`, `rtl` (`make equiv-tree`) |
-| global routing | no overflow | 0 overflow, 700,135 um | 7th | flow, global route |
-| detailed routing, DRC, LVS | clean | 7th: router 0 violations after 8 iterations (1 h 4 min, layout of commit aadd05d); the first run had stalled at 38 at one macro pin edge. Sign-off not yet run | 7th | flow; sign-off `routing`, `drc`, `lvs` (open) |
-| scan shift through every chain | every chain shifts | 8 of 8 chains | 5th | `make scan-flush` |
-| hand-off views read back | pins, arcs agree | 31 of 31 items on 6B's database; the check fails on each of its three damaged copies | 6B | `make check-handoff-faults` |
+| target | limit | measured (8th) | check |
+|---|---|---|---|
+| setup, SS, 5% OCV, every mode | slack >= 0 | func -16.2 ps (11 endpoints, TNS -71.6 ps); shift met | sign-off `slack` (miss) |
+| hold, SS/TT/FF, every mode | slack >= 0 | func -43.8 / -39.8 / -33.1 ps; shift -47.0 / -43.1 / -40.8 ps | sign-off `slack` (miss) |
+| port registers near the mean clock arrival | 55.6 ps (5%) | 34.2 ps at SS, none over | sign-off `clocks` |
+| clock pin slew at TT | 60 ps | 61.7 ps (5 of 12,888 pins) | sign-off `clocks` (miss) |
+| slew and capacitance | 320 ps, Liberty | 430.5 ps on `_85372_/A1`, 32 pins over at SS; TT, FF and capacitance met | sign-off `electrical` (miss) |
+| last submission beat to first flash request | <= 10 cycles | 6 | sign-off `bench` |
+| one task every four cycles | <= 4 | 4 | sign-off `bench` |
+| one request per cycle per port | <= 1 | 1 | sign-off `bench` |
+| SLVT share of cells | <= 32% | 5.5% of 68,584 cells | `make slvt` |
+| idle standard-cell power | <= 15% of full load | 6.3% (0.76 of 12.13 mW) | `make idle-power` |
+| static IR drop per rail | <= 2% (14 mV) | 1.96% (13.7 mV) | sign-off `ir` |
+| drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.15 mV, VSS 5.34 mV | `make phy-ir` |
+| cells | about 50,000 | 53,582 at synthesis, 68,584 placed | sign-off `size` |
+| die area | <= 36,252 um2 | 36,251.7 um2 (223.776 x 162.000 um) | sign-off `goals` |
+| line and branch coverage | >= 90% | 98.8% lines, 98.6% branches | sign-off `coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control | sign-off `mutants` (open, `tool:` row) |
+| gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
+| final netlist equal to the synthesised one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
+| global routing | no overflow | 0 overflow | flow, global route |
+| detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations, 0 DRC markers, LVS traced | sign-off `routing`, `drc`, `lvs` |
+| scan shift through every chain | every chain shifts | 8 of 8 chains | `make scan-flush` |
+| hand-off views read back | pins, arcs agree | 31 of 31 items on the routed layout; the check fails on each of its three damaged copies | `make check-handoff-faults` |
 
 ## Status
 
@@ -76,30 +75,34 @@ Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
 four-state check; the PHY views with their test and the note for the PHY's owner
 (`doc/phy_views.rst`); constraints for both modes; the flow on the rows floorplan
-with scan chains and the supply grid up to M9; netlist integrity through the tree
-stage; the hand-off views by make with their own read-back check; the integration
-notes with the bump positions that sign-off assumes.
+with scan chains and the supply grid up to M9, routed with no violation; netlist
+integrity; clock skew at the ports; IR drop, the drop at the PHY's pins and idle
+power; the hand-off views by make with their own read-back check; the integration
+notes with the bump positions that sign-off assumes; review row V9 (the interface
+bounds the `sdd_tx` beats taken after `sd_rst_n` falls, and the bench checks it).
 
-Open, each with its figure in `signoff/pending` where a whole run measured it:
+Open, each with its figure and cause in `signoff/pending`:
 
-- The seventh pass is routed to the end with no router violation, after the fix at
-  the macro pin edges. The ECO stage on it, its finishing stages and the whole
-  sign-off run (`make signoff`) have not been made.
-- Every sign-off figure of the seventh pass: the table above gives the flow's own
-  or the sixth pass's estimates.
-- Hold at the port inputs and outputs (review rows V7 and V8) and port skew:
-  the flow leaves up to 15 endpoints under its margin, `o_valid` of the flash ports
-  the worst, with no setup room for a delay cell on the port branch.
+- Setup at SS (-16.2 ps), hold in both modes (up to -47.0 ps), clock pin slew at TT
+  (61.7 ps) and signal slew at SS (430.5 ps) on the routed layout. The ECO stage
+  (`make eco`) is written for exactly these misses. Its first run on this layout
+  stopped in detailed routing (DRT-1231) and now routes every signal net afresh; its
+  layout has not been signed off.
 - Mutants: 25 of 30 against 26 (`tool:` row; every survivor is listed with its
   trace).
-- Review row V9: the transmit crossing takes `sdd_tx` beats for about 12 core
-  cycles after `sd_rst_n` falls, which the interface does not bound yet.
 - The PHY owner's acceptance of the PHY views (`doc/phy_views.rst`), which lies
   outside this repository.
-- Release 1.0 and its tag wait for a whole sign-off run on a layout routed to the
-  end.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
+
+Weaknesses of the testbench, listed rather than fixed:
+
+- It makes no core or register reset pulse shorter than one clock cycle. With such
+  a core pulse, the outputs keep their old values up to the first clock edge, which
+  the bench's check of outputs during a reset takes as a miss, while the interface
+  rule (low from the fourth edge of the reset) sets nothing for a reset of three
+  edges. Its models would also have to follow the reset from the fall of the pin to
+  the third edge after its rise.
 
 ## Tools
 
