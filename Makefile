@@ -113,12 +113,15 @@ check-handoff-faults: check-handoff
 
 # SIGN-OFF
 # Every stage to GDS, then the whole command and the project's own scripts.
-# The signed-off layout is the ECO stage's, whose finishing stages write 6_final of its own variant.
-SIGNOFF_RESULTS = $(ECO_RESULTS)
+# The signed-off layout is the slew step's after the ECO stage, whose finishing stages write 6_final of
+# its own variant.
+SIGNOFF_RESULTS = $(SLEW_RESULTS)
 
 signoff: route
 	$(MAKE) eco-timing
 	$(MAKE) eco eco-final
+	$(MAKE) eco-slew-timing
+	$(MAKE) eco-slew eco-slew-final
 	BUMP_DB=$(SIGNOFF_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	signoff run $(CONFIG) --record -j $(JOBS)
 	$(MAKE) slvt scan-flush idle-power phy-ir SLVT_DB=$(SIGNOFF_RESULTS)/6_final.odb SCAN_DB=$(SIGNOFF_RESULTS)/6_final.odb

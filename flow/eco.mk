@@ -30,3 +30,31 @@ eco-final: $(FLOW_LIB_STAMP)
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS_MAKE) do-finish
 	$(ECO_ORFS_MAKE) do-gds
+
+# SLEW AFTER THE ECO STAGE
+# The sign-off command's electrical check on the ECO stage's layout gives its parasitics to
+# flow/eco_slew.tcl, which swaps the drivers of nets still over the slew limit to their SLVT variant
+# in place and writes 5_route.odb of its own variant; its finishing stages then run alone.
+SLEW_VARIANT ?= $(ECO_VARIANT)_slew
+SLEW_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(SLEW_VARIANT)
+SLEW_TIMING_OUT = build/signoff/eco_electrical
+SLEW_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(SLEW_VARIANT)
+
+.PHONY: eco-slew-timing eco-slew eco-slew-final
+
+eco-slew-timing:
+	test -f $(ECO_RESULTS)/6_final.odb
+	signoff run $(CONFIG) --only electrical -D layout=$(ECO_VARIANT) --out $(SLEW_TIMING_OUT) -j $(JOBS) || test $$? -eq 1
+
+eco-slew: $(FLOW_LIB_STAMP)
+	test -f $(ECO_RESULTS)/5_route.odb
+	test -f $(SLEW_TIMING_OUT)/parasitics/SS.spef
+	mkdir -p $(SLEW_RESULTS)
+	$(SLEW_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_5_eco_slew \
+	  ECO_SOURCE=$(abspath $(ECO_RESULTS)/5_route.odb) \
+	  ECO_SIGNOFF_PARASITICS=$(abspath $(SLEW_TIMING_OUT))/parasitics
+
+eco-slew-final: $(FLOW_LIB_STAMP)
+	test -f $(SLEW_RESULTS)/5_route.odb
+	$(SLEW_ORFS_MAKE) do-finish
+	$(SLEW_ORFS_MAKE) do-gds

@@ -15,7 +15,7 @@ slvt:
 # Its failure is left to the script, which then finds no figures.
 POWER_IDLE := build/signoff/power_idle
 POWER_WORKLOAD := build/signoff/power_workload
-POWER_LAYOUT ?= $(ECO_VARIANT)
+POWER_LAYOUT ?= $(SLEW_VARIANT)
 
 idle-power:
 	-signoff run $(CONFIG) --only power -D power_run=test=idle -D layout=$(POWER_LAYOUT) -j $(OWN_THREADS) --out $(POWER_IDLE)

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 power_run = "test=workload"    # the idle-power script runs power again with -D power_run=test=idle
-layout = "rows_eco"            # flow variant of the layout, the ECO stage's; -D layout=rows reads the routed one before it
+layout = "rows_eco_slew"       # flow variant of the layout, the slew step's after the ECO stage; -D layout=rows reads the routed one
 stage = "6_final"              # database of the layout; -D stage=4_cts reads the tree stage's
 
 [files]
