@@ -171,3 +171,124 @@ The project's own scripts on the same layout:
    * - ``make risk-figures``
      - compare stage -16.2 ps at SS, PHY transmit hold -22.8 ps at FF (see the
        specification, Known risks)
+
+The ECO stage, second run
+-------------------------
+
+The second run (commit 3c3a7a0) made the same edits as the first, and the new step
+stepped up twelve drivers, ten ``SDFHx1`` to ``SDFHx2`` and two ``INVx1`` to
+``INVx2``. On the extracted parasitics that left no net over 305 ps (``_18227_``
+went from 430.5 to 271.0 ps). It then took out the wires of all 68,657 signal nets
+and routed again. Detailed routing ended with no violation after seven iterations,
+in 1 h 0 min (peak 34.7 GB), and found 0 antenna violations::
+
+  iteration     0      1      2    3   4   5   6
+  violations 20,775  2,237  1,436  34   1   1   0
+
+The whole sign-off run on this layout (variant ``rows_eco``, run at commit 557c0fc)
+ended SIGNOFF FAIL. Setup, hold and clock pin slew
+failed only on their own pending rows, which no longer had a miss under them. One
+electrical item was left: 15 scan-enable pins of ``u_order`` at up to 331.4 ps at SS,
+all on ``net9243``, one branch of the ``scan_en`` tree (``place9244``,
+``BUFx6f_ASAP7_75t_L``, 57 pins). The fresh routing had lengthened that branch. TT
+and FF stayed within the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - routed layout (``rows``)
+     - ECO layout (``rows_eco``)
+   * - setup, func, SS
+     - -16.2 ps (11 endpoints)
+     - +9.1 ps
+   * - hold, func, SS / TT / FF
+     - -43.8 / -39.8 / -33.1 ps
+     - +12.8 / +11.8 / +0.1 ps
+   * - hold, shift, SS / TT / FF
+     - -47.0 / -43.1 / -40.8 ps
+     - +12.7 / +9.6 / +1.9 ps
+   * - clock pin slew at TT
+     - 61.7 ps (5 pins)
+     - 56.2 ps
+   * - signal slew at SS
+     - 430.5 ps (32 pins)
+     - 331.4 ps (15 pins, one net)
+   * - port registers against the mean arrival, func SS
+     - 34.2 ps
+     - 34.0 ps
+   * - router violations, DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - placed cells, standard-cell area
+     - 68,584, 10,084 um2
+     - 68,743, 10,095 um2
+
+The tightest hold paths are now at FF, ``u_sd.u_dat.tx_dat[3]`` to the PHY's
+``tx_dat[3]`` (+0.1 ps) in func and a scan path into ``u_order.releasing[11]``
+(+1.9 ps) in shift.
+
+Slew step
+---------
+
+``scan_en`` is held constant in both modes, so the nets of its tree carry no timed
+path, and a stronger driver on it moves no slack. The slew step
+(``flow/eco_slew.tcl``, ``make eco-slew``) reads the parasitics of a sign-off
+electrical check on the ECO layout (``make eco-slew-timing``). It swaps every driver
+of a net with a pin over 305 ps to its SLVT variant in place, so no wire changes,
+and the finishing stages extract the layout again. On this layout it swapped
+``place9244`` to ``BUFx6f_ASAP7_75t_SL``, and the timer then reported no pin over
+the limit. Worst setup and hold were unchanged (+9.14 and +0.14 ps on that
+session's timing). ``make signoff`` now runs this step after the ECO stage, and the
+sign-off configuration judges its variant ``rows_eco_slew``.
+
+Release run
+-----------
+
+The bump feed points were written again from the final layout (no change), and the
+whole sign-off run judged the slew step's layout (``signoff run signoff/cqe.toml
+--record -j 14``, variant ``rows_eco_slew``, run at commit a1cfdc6). With only the
+mutant row left in ``signoff/pending``, it took 14 min and ended::
+
+  SIGNOFF OPEN cqe (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - final layout
+   * - setup, func SS / shift SS
+     - +9.1 ps / +6.63 ns
+   * - hold, func SS / TT / FF
+     - +12.8 / +11.8 / +0.1 ps
+   * - hold, shift SS / TT / FF
+     - +12.7 / +9.6 / +1.9 ps
+   * - signal slew at SS
+     - 319.5 ps (``u_order.releasing[14]/SE``), limit 320 ps
+   * - clock pin slew at TT
+     - 56.2 ps, limit 60 ps
+   * - port registers against the mean arrival, func SS
+     - 34.0 ps, limit 55.6 ps
+   * - IR drop, VSS / VDD
+     - 1.96% / 1.86%
+   * - router violations, DRC markers, LVS shorts and opens
+     - 0, 0, 0 and 0
+   * - mutants
+     - 25 of 30 (bar 26), 18 of 20 control; open under the ``tool:`` row
+
+The project's own scripts on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make slvt``
+     - SLVT share 5.7% of 68,743 cells (limit 32%)
+   * - ``make scan-flush``
+     - SCAN FLUSH PASS, every chain shifts (8 chains)
+   * - ``make idle-power``
+     - idle ratio 6.3%, 0.77 of 12.14 mW of standard-cell power on the bench's idle
+       run (limit 15%)
+   * - ``make phy-ir``
+     - VDD 6.15 mV, VSS 5.34 mV at the PHY's pins (limit 14 mV)

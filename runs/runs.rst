@@ -168,6 +168,26 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 2,788 after its first iteration, 2,578 after the second
      - n/a
      - Eighth pass
+   * - rows_eco, eighth pass, ECO stage rerun
+     - 3c3a7a0
+     - ECO with every signal net routed afresh, final stage; whole sign-off run
+     - +9.1 in sign-off (func SS)
+     - 0
+     - +0.1 in sign-off (func FF)
+     - n/a
+     - router 0 after 7 iterations (1 h 0 min); sign-off DRC 0
+     - 10,095 (final)
+     - Eighth pass
+   * - rows_eco_slew, eighth pass, slew step
+     - 3b90f10
+     - one SLVT swap in place, final stage; whole sign-off run
+     - +9.1 in sign-off (func SS)
+     - 0
+     - +0.1 in sign-off (func FF)
+     - n/a
+     - routing of the ECO rerun kept; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
+     - 10,095 (final)
+     - Eighth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
