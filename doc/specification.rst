@@ -1264,10 +1264,10 @@ Known risks
 
 The requirements name four risks. We answer each with figures that
 ``make risk-figures`` reads from a sign-off run's timing tables and the router's
-last report. The figures below come from the whole sign-off run of the eighth pass
-on its routed layout (variant ``rows``, layout of commit 69bc5b9, run record *Eighth
-pass*). Every path through an SRAM rests on the typical-only macro views with the
-10% derate, so those figures are estimates.
+last report. The figures below come from the release run, the whole sign-off run
+of the eighth pass on its final layout (variant ``rows_eco_slew``, run record
+*Eighth pass*). Every path through an SRAM rests on the typical-only macro views
+with the 10% derate, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1277,43 +1277,43 @@ pass*). Every path through an SRAM rests on the typical-only macro views with th
      - figure
      - worst path
    * - overlap compare, setup at SS, paths ending in the ordering table
-     - -16.2 ps
-     - ``u_order.entry_valid[32]`` to ``u_order.held_lba[4]``
+     - +12.9 ps
+     - ``u_order.entry_valid[8]`` to ``u_order.held_lba[29]``
    * - context bank outputs to the SD descriptor stage, setup at SS
-     - +843.9 ps
+     - +844.5 ps
      - ``u_context.g_bank[1].u_ram.rdata[2]`` to ``u_context.sd_desc_lba[2]``
    * - paths into the port queues, setup at SS
-     - +487.3 ps
+     - +485.9 ps
      - ``u_backend.g_port[2].ram_count[2]`` to the queue's write enable
    * - four-macro context read, macro output to bank register, setup at SS
-     - +660.7 ps
-     - ``u_context.g_bank[2].u_ram.u_macro/rd_out[58]``
+     - +659.4 ps
+     - ``u_context.g_bank[1].u_ram.u_macro/rd_out[50]``
    * - ``sd_clk`` insertion delay at SS
-     - 319.8 ps mean, 255.9 to 354.5 ps
+     - 320.5 ps mean, 256.5 to 354.8 ps
      - 1,617 sinks
    * - ``sd_clk`` insertion delay at FF
-     - 170.5 ps mean, 134.5 to 192.3 ps
+     - 171.0 ps mean, 135.0 to 192.3 ps
      - 1,617 sinks
    * - PHY receive window, setup at SS and hold at FF
-     - +3,299.8 ps and +31.0 ps
+     - +3,300.5 ps and +31.7 ps
      - ``u_phy/rx_dat[3]``, ``u_phy/rx_cmd``
    * - PHY transmit, setup at SS and hold at FF
-     - +198.1 ps and -22.8 ps
-     - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat[0]`` to
-       ``u_phy/tx_dat[0]``
+     - +92.8 ps and +0.1 ps
+     - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat[3]`` to
+       ``u_phy/tx_dat[3]``
    * - PHY pin access
      - no router marker within 5 um of the PHY
      - the router ended with no violation
 
-The compare stage is the tightest path of the block. It misses by 16 ps at SS
-inside the ordering table, through a select net whose far loads sit about 69 ps of
-wire away, and not between the banks and the queues. The bank reads and the queue
-writes keep hundreds of picoseconds. The receive window is wide: the insertion
-delay of ``sd_clk`` takes about 0.3 ns of the 4.8 ns period at SS, and hold at FF
-keeps 31 ps. The transmit data's hold at FF is 22.8 ps short on this layout, which
-the transmit hold delay (see Transmit hold delay) does not yet cover; the ECO stage
-plans delay cells at the PHY's transmit pins for it. The router reached the PHY's
-pins with no violation left.
+The compare stage inside the ordering table was the tightest path of the routed
+layout (-16.2 ps at SS, through a select net whose far loads sit about 69 ps of wire
+away). The ECO stage's SLVT swaps on those paths bring it to +12.9 ps. The bank
+reads and the queue writes keep hundreds of picoseconds. The receive window is
+wide: the insertion delay of ``sd_clk`` takes about 0.3 ns of the 4.8 ns period at
+SS, and hold at FF keeps 31.7 ps. Transmit hold at FF was 22.8 ps short on the
+routed layout. The ECO stage's delay cells at the PHY's transmit pins cover it,
+with 0.1 ps left on ``tx_dat[3]``, and they cost the transmit enables setup down to
++92.8 ps. The router reached the PHY's pins with no violation left.
 
 Model checking
 --------------

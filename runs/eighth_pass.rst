@@ -292,3 +292,22 @@ The project's own scripts on the final layout:
        run (limit 15%)
    * - ``make phy-ir``
      - VDD 6.15 mV, VSS 5.34 mV at the PHY's pins (limit 14 mV)
+
+The hand-off views were written from the final layout and its sign-off parasitics
+(``make write-views``), and ``make check-handoff-faults`` passed 31 of 31 items and
+failed as expected on each of its three damaged copies. ``make risk-figures`` on
+the release run gives the specification's Known risks. The compare stage now has
++12.9 ps at SS, and PHY transmit hold at FF has +0.1 ps.
+
+What failed or was not run
+--------------------------
+
+- The mutant bar: 25 of 30 against 26. It stays open under its ``tool:`` row, and
+  no new test was found that a port or a specified figure can judge.
+- ``make signoff`` did not run unbroken. Its ECO stage stopped (DRT-1231), and the
+  ECO rerun, the slew step and the release run were then started by their own
+  targets. The stages up to detailed routing were not rebuilt after the ECO
+  changes, since their inputs did not change. A whole clean run was not repeated.
+- The first ECO run's layout was never finished or signed off, since it has no
+  routed database.
+- The PHY owner's acceptance of the PHY views lies outside this repository.

@@ -10,50 +10,51 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 <img src="runs/cqe_layout.png" width="450" alt="layout">
 
-Eighth pass, routed layout (variant `rows`, layout of commit 69bc5b9): SRAM macros
-in a north and a south row, named by role, the SD PHY with its 5 um keep-out on the
-south edge, standard cells shaded by unit (grey: gates that synthesis named, fill).
-Drawn by `make picture-layout` from `6_final.odb`.
+Eighth pass, final layout (variant `rows_eco_slew`, flow of commit 3b90f10): SRAM
+macros in a north and a south row, named by role, the SD PHY with its 5 um keep-out
+on the south edge, standard cells shaded by unit (grey: gates that synthesis named,
+fill). Drawn by `make picture-layout` from `6_final.odb`.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run of the eighth pass judged
-the routed layout built by `make signoff` from an empty `build/` and ended SIGNOFF
-FAIL: setup, hold, clock pin slew and signal slew miss, and the mutant bar is one
-mutant short. Every such miss is listed with its figure and cause in
-`signoff/pending`. The figures below come from that run (record "Eighth pass",
-`runs/signoff.csv`) unless the last column names another:
+The whole sign-off run of the final layout ends **SIGNOFF OPEN**, so the design is
+**not signed off**. Every check passes but one: the mutant bar, where 25 of 30
+mutants are caught against 26. That item is open under a pending row whose reason
+starts with `tool:` (see Status). Setup, hold, clock trees, slew, routing, DRC,
+LVS, IR drop and the goals all pass.
 
-- *8th*: whole sign-off run of the eighth pass on the routed layout before the ECO
-  stage (variant `rows`, layout of commit 69bc5b9, run at commit 49b4563), and the
-  project's own scripts on the same layout. The hand-off views (`make write-views`)
-  and the known-risk figures of the specification come from the same layout and
-  run.
+The figures below come from the whole sign-off run of the eighth pass on the final
+layout (variant `rows_eco_slew`, run at commit a1cfdc6, record "Eighth pass",
+`runs/signoff.csv`) and from the project's own scripts on the same layout. The
+layout was built by `make signoff` from an empty `build/` up to the ECO stage; the
+ECO stage was then run again and the slew step added, as the record tells. The
+hand-off views (`make write-views`) and the known-risk figures of the specification
+come from the same layout and run.
 
-| target | limit | measured (8th) | check |
+| target | limit | measured | check |
 |---|---|---|---|
-| setup, SS, 5% OCV, every mode | slack >= 0 | func -16.2 ps (11 endpoints, TNS -71.6 ps); shift met | sign-off `slack` (miss) |
-| hold, SS/TT/FF, every mode | slack >= 0 | func -43.8 / -39.8 / -33.1 ps; shift -47.0 / -43.1 / -40.8 ps | sign-off `slack` (miss) |
-| port registers near the mean clock arrival | 55.6 ps (5%) | 34.2 ps at SS, none over | sign-off `clocks` |
-| clock pin slew at TT | 60 ps | 61.7 ps (5 of 12,888 pins) | sign-off `clocks` (miss) |
-| slew and capacitance | 320 ps, Liberty | 430.5 ps on `_85372_/A1`, 32 pins over at SS; TT, FF and capacitance met | sign-off `electrical` (miss) |
+| setup, SS, 5% OCV, every mode | slack >= 0 | func +9.1 ps, shift +6.63 ns | sign-off `slack` |
+| hold, SS/TT/FF, every mode | slack >= 0 | func +12.8 / +11.8 / +0.1 ps; shift +12.7 / +9.6 / +1.9 ps | sign-off `slack` |
+| port registers near the mean clock arrival | 55.6 ps (5%) | 34.0 ps at SS, none over | sign-off `clocks` |
+| clock pin slew at TT | 60 ps | 56.2 ps | sign-off `clocks` |
+| slew and capacitance | 320 ps, Liberty | 319.5 ps at SS (scan-enable pins of `u_order`); capacitance 12.7 fF against 23.0 fF | sign-off `electrical` |
 | last submission beat to first flash request | <= 10 cycles | 6 | sign-off `bench` |
 | one task every four cycles | <= 4 | 4 | sign-off `bench` |
 | one request per cycle per port | <= 1 | 1 | sign-off `bench` |
-| SLVT share of cells | <= 32% | 5.5% of 68,584 cells | `make slvt` |
-| idle standard-cell power | <= 15% of full load | 6.3% (0.76 of 12.13 mW) | `make idle-power` |
-| static IR drop per rail | <= 2% (14 mV) | 1.96% (13.7 mV) | sign-off `ir` |
+| SLVT share of cells | <= 32% | 5.7% of 68,743 cells | `make slvt` |
+| idle standard-cell power | <= 15% of full load | 6.3% (0.77 of 12.14 mW, on the bench's idle run) | `make idle-power` |
+| static IR drop per rail | <= 2% (14 mV) | VSS 1.96% (13.7 mV), VDD 1.86% (13.0 mV) | sign-off `ir` |
 | drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.15 mV, VSS 5.34 mV | `make phy-ir` |
-| cells | about 50,000 | 53,582 at synthesis, 68,584 placed | sign-off `size` |
+| cells | about 50,000 | 50,292 logic cells at synthesis (53,582 with buffers and ties), 68,743 placed | sign-off `size` |
 | die area | <= 36,252 um2 | 36,251.7 um2 (223.776 x 162.000 um) | sign-off `goals` |
 | line and branch coverage | >= 90% | 98.8% lines, 98.6% branches | sign-off `coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control | sign-off `mutants` (open, `tool:` row) |
 | gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
 | final netlist equal to the synthesised one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
 | global routing | no overflow | 0 overflow | flow, global route |
-| detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations, 0 DRC markers, LVS traced | sign-off `routing`, `drc`, `lvs` |
-| scan shift through every chain | every chain shifts | 8 of 8 chains | `make scan-flush` |
-| hand-off views read back | pins, arcs agree | 31 of 31 items on the routed layout; the check fails on each of its three damaged copies | `make check-handoff-faults` |
+| detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations, 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
+| scan shift through every chain | every chain shifts | 8 of 8 chains (SCAN FLUSH PASS) | `make scan-flush` |
+| hand-off views read back | pins, arcs agree | 31 of 31 items on the final layout; the check fails on each of its three damaged copies | `make check-handoff-faults` |
 
 ## Status
 
@@ -75,25 +76,33 @@ Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
 four-state check; the PHY views with their test and the note for the PHY's owner
 (`doc/phy_views.rst`); constraints for both modes; the flow on the rows floorplan
-with scan chains and the supply grid up to M9, routed with no violation; netlist
-integrity; clock skew at the ports; IR drop, the drop at the PHY's pins and idle
+with scan chains and the supply grid up to M9; the ECO stage and the slew step that
+close setup, hold, clock pin slew and signal slew on the routed layout; every
+sign-off check except the mutant bar; IR drop, the drop at the PHY's pins and idle
 power; the hand-off views by make with their own read-back check; the integration
 notes with the bump positions that sign-off assumes; review row V9 (the interface
 bounds the `sdd_tx` beats taken after `sd_rst_n` falls, and the bench checks it).
 
-Open, each with its figure and cause in `signoff/pending`:
+Open:
 
-- Setup at SS (-16.2 ps), hold in both modes (up to -47.0 ps), clock pin slew at TT
-  (61.7 ps) and signal slew at SS (430.5 ps) on the routed layout. The ECO stage
-  (`make eco`) is written for exactly these misses. Its first run on this layout
-  stopped in detailed routing (DRT-1231) and now routes every signal net afresh; its
-  layout has not been signed off.
-- Mutants: 25 of 30 against 26 (`tool:` row; every survivor is listed with its
-  trace).
+- Mutants: 25 of 30 against 26 (`tool:` row in `signoff/pending`). Two of the five
+  survivors cannot change an output, but the command's equivalence proof leaves
+  them undecided on a design of this size; every survivor is listed with its trace.
+  Until the command decides them, the block is not signed off.
 - The PHY owner's acceptance of the PHY views (`doc/phy_views.rst`), which lies
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
+- Three hold paths at FF keep less than 2 ps: the PHY's `tx_dat[3]` (+0.1 ps) and
+  `tx_dat[2]` (+1.9 ps), and the scan path into `u_order.releasing[11]` (+1.9 ps, in
+  both modes). They pass, with no margin left for a change of the layout.
+- The release run was not one unbroken `make signoff`. From an empty `build/` it
+  built every stage to detailed routing and the first ECO run, which stopped in
+  detailed routing (DRT-1231). The ECO stage was then changed to route every signal
+  net afresh and run again, and the slew step was added and run, each by its own
+  make target. The stages before the ECO stage were not rebuilt after those
+  changes, since none of their inputs changed. A whole `make signoff` from a clean
+  checkout takes about 4 h and was not repeated.
 
 Weaknesses of the testbench, listed rather than fixed:
 
@@ -103,6 +112,12 @@ Weaknesses of the testbench, listed rather than fixed:
   rule (low from the fourth edge of the reset) sets nothing for a reset of three
   edges. Its models would also have to follow the reset from the fall of the pin to
   the third edge after its rise.
+
+## Releases
+
+| release | commit | layout | sign-off |
+|---|---|---|---|
+| 1.0 | tag `v1.0`; its sign-off run at commit a1cfdc6 | `rows_eco_slew`, eighth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row) |
 
 ## Tools
 
@@ -120,11 +135,12 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check (the PHY keep-out is held to legal placements only) |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
-| `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
+| `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), the slew step and its finishing stages (variant `rows_eco_slew`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
 | `make views`, `make write-views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode; `write-views` takes `VIEW_DB`, `VIEW_GDS` and `VIEW_PARASITICS` (the sign-off run's SPEF folder) without running the flow |
 | `make check-handoff`, `make check-handoff-faults` | the abstract and the SS timing model read back around a wrapper and held to the block; the second also damages copies of the views and expects the check to fail on each |
 | `make risk-figures` | the figures of the specification's known risks from a sign-off run |
-| `make eco`, `make eco-final` | ECO stage on the routed database into the variant `rows_eco`, then its finishing stages; `signoff run signoff/cqe.toml` judges that variant by default (`-D layout=rows` the routed one before it) |
+| `make eco`, `make eco-final` | ECO stage on the routed database into the variant `rows_eco`, then its finishing stages |
+| `make eco-slew-timing`, `make eco-slew`, `make eco-slew-final` | sign-off electrical check on `rows_eco`, the SLVT swap of drivers still over the slew limit into `rows_eco_slew`, then its finishing stages; `signoff run signoff/cqe.toml` judges that variant by default (`-D layout=rows` the routed one before the ECO stage) |
 | `make model` | the two Murphi models (outside CI) |
 | `make equiv-tree` | `signoff run --only equiv,rtl` on the tree stage's database; `make route` runs it first |
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
