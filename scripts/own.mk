@@ -30,10 +30,12 @@ phy-ir:
 
 # FIGURES OF THE KNOWN RISKS
 # Read from the sign-off run's timing tables and the router's last report.
+# The signed-off layout's wiring is the ECO stage's, so its router report is read by default.
 RISK_RUN ?= build/signoff/cqe
+RISK_ROUTE_REPORT ?= $(FLOW_BUILD)/reports/asap7/cqe/$(ECO_VARIANT)/5_route_drc.rpt
 
 risk-figures:
-	$(OWN_PYTHON) scripts/risk_figures.py $(RISK_RUN) $(FLOW_BUILD)/reports/asap7/cqe/$(FLOW_VARIANT)/5_route_drc.rpt \
+	$(OWN_PYTHON) scripts/risk_figures.py $(RISK_RUN) $(RISK_ROUTE_REPORT) \
 	  $(RISK_RUN)/layout/final.def
 
 # SCAN FLUSH
