@@ -299,6 +299,10 @@ failed as expected on each of its three damaged copies. ``make risk-figures`` on
 the release run gives the specification's Known risks. The compare stage now has
 +12.9 ps at SS, and PHY transmit hold at FF has +0.1 ps.
 
+``make ci`` on a fresh clone of commit 21bf706 with an empty home folder passed in
+13 min 51 s at four jobs, with the mutant check open under its row as in the
+release run.
+
 What failed or was not run
 --------------------------
 
