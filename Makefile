@@ -16,7 +16,7 @@ include flow/flow.mk
 include flow/eco.mk
 include model/model.mk
 
-.PHONY: all lint bench xcheck ci ci-flow early views write-views check-handoff handoff-block check-handoff-faults signoff clean
+.PHONY: all lint bench xcheck ci ci-flow early views write-views check-handoff check-handoff-corner handoff-block check-handoff-faults signoff clean
 
 all: ci
 
@@ -75,16 +75,22 @@ write-views: $(FLOW_LIB_STAMP)
 	ls -l $(VIEWS)
 
 # HAND-OFF CHECK
-# The abstract and one corner's timing model are read back around a wrapper and held to the block
+# The abstract and each corner's timing model are read back around a wrapper and held to the block
 # itself, timed at that corner with the same constraints. The block is timed afresh on every run,
 # because VIEW_DB may name another database than last time.
-HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_CORNER ?= SS
+HANDOFF = build/handoff/$(HANDOFF_CORNER)
 HANDOFF_LEF ?= $(VIEWS)/cqe.lef
 HANDOFF_LIB ?= $(VIEWS)/cqe_$(shell echo $(HANDOFF_CORNER) | tr A-Z a-z).lib
 HANDOFF_CHECK = HANDOFF_FACTS=$(HANDOFF) openroad -no_init -exit scripts/check_handoff.tcl
 
-check-handoff: handoff-block
+check-handoff:
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(MAKE) --no-print-directory check-handoff-corner HANDOFF_CORNER=$$corner || exit 1; \
+	done
+
+check-handoff-corner: handoff-block
 	HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIB=$(HANDOFF_LIB) $(HANDOFF_CHECK)
 
 handoff-block: $(FLOW_LIB_STAMP)
@@ -93,22 +99,25 @@ handoff-block: $(FLOW_LIB_STAMP)
 	  openroad -no_init -exit -threads $(VIEW_THREADS) scripts/handoff_block.tcl > $(HANDOFF)/block.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF)/block.log; exit 1; }
 
-# Each case damages a copy of the views, and its line '# says:' gives what the check must then print.
-# The clean views must pass first.
-HANDOFF_FAULTS := handoff_pin_off_edge handoff_direction_flipped handoff_arc_shifted
+# Each case damages a copy of one corner's views, and its lines '# corner:' and '# says:' give that
+# corner and what the check must then print. The case finds the views' folder in VIEWS. The clean
+# views of every corner must pass first.
+HANDOFF_FAULTS := handoff_pin_off_edge handoff_direction_flipped handoff_arc_shifted handoff_fast_view_slow
 
 check-handoff-faults: check-handoff
 	for fault in $(HANDOFF_FAULTS); do \
-	  copy=$(HANDOFF)/faults/$$fault; \
-	  rm -rf $$copy && mkdir -p $$copy && cp $(HANDOFF_LEF) $$copy/cqe.lef && cp $(HANDOFF_LIB) $$copy/cqe.lib || exit 1; \
-	  tclsh tests/cases/$$fault.tcl $$copy || exit 1; \
+	  corner=$$(sed -n 's/^# corner: //p' tests/cases/$$fault.tcl); \
 	  says=$$(sed -n 's/^# says: //p' tests/cases/$$fault.tcl); \
-	  if [ -z "$$says" ]; then echo "FAIL $$fault gives no '# says:' line"; exit 1; fi; \
-	  if HANDOFF_LEF=$$copy/cqe.lef HANDOFF_LIB=$$copy/cqe.lib $(HANDOFF_CHECK) > $$copy/check.log 2>&1; then \
+	  if [ -z "$$corner" ] || [ -z "$$says" ]; then echo "FAIL $$fault gives no '# corner:' or '# says:' line"; exit 1; fi; \
+	  facts=build/handoff/$$corner; \
+	  copy=$$facts/faults/$$fault; \
+	  rm -rf $$copy && mkdir -p $$copy && cp $(HANDOFF_LEF) $$copy/cqe.lef && cp $(VIEWS)/cqe_$${corner,,}.lib $$copy/cqe.lib || exit 1; \
+	  VIEWS=$(VIEWS) tclsh tests/cases/$$fault.tcl $$copy || exit 1; \
+	  if HANDOFF_FACTS=$$facts HANDOFF_LEF=$$copy/cqe.lef HANDOFF_LIB=$$copy/cqe.lib openroad -no_init -exit scripts/check_handoff.tcl > $$copy/check.log 2>&1; then \
 	    echo "FAIL check-handoff passed on $$fault"; exit 1; \
 	  fi; \
 	  grep -q -- "$$says" $$copy/check.log || { echo "FAIL check-handoff on $$fault did not say '$$says'"; exit 1; }; \
-	  echo "PASS check-handoff fails on $$fault: $$(grep -m 1 -- "$$says" $$copy/check.log)"; \
+	  echo "PASS check-handoff fails on $$fault at $$corner: $$(grep -m 1 -- "$$says" $$copy/check.log)"; \
 	done
 
 # SIGN-OFF

@@ -219,8 +219,10 @@ without running the flow: ``VIEW_DB`` and ``VIEW_GDS`` name the routed block, an
      - LEF, Liberty and the black-box model of ``sdphy`` (*SD bus PHY views*), to be accepted by the PHY owner
 
 Each timing model is written in an OpenROAD session of its own from its corner's
-SPEF, with the functional constraints but without the board driver and load, which
-``write_timing_model`` would otherwise build into the arcs. The chip reads the
+SPEF, because with several corners loaded the fast model would get the slow
+clock-to-output delays and hide hold misses at the chip. The models are written with the functional
+constraints but without the board driver and load, which ``write_timing_model``
+would otherwise build into the arcs. The chip reads the
 models with its own drivers and loads, and with propagated clocks. With ideal
 clocks OpenSTA takes the block's insertion delay off the required times again.
 
@@ -230,15 +232,17 @@ applies its own derates, and judges hold at the neighbors' inputs that the block
 drives with flat timing from the netlist and SPEF, because the block's early
 clock-to-output delay is shorter than the model's figure.
 
-``make check-handoff`` reads the abstract and the SS model back around a wrapper
-that instantiates ``cqe`` once, and holds them to the routed database timed at SS
-with the models' constraints and without derates (``HANDOFF_CORNER`` selects
-another corner). Every pin must have the block's name, direction and edge and lie
-on the boundary and on a routing track, and the supply pins and obstructions must
-be there. Every setup and hold arc must agree with the block within 10 ps. A
-clock-to-output arc may differ by the delay of its port wire on top of that,
-because the model adds the chip's load at the output driver as a lumped
-capacitance, where the block sees it behind the wire's resistance.
+``make check-handoff`` reads the abstract and each corner's model back around a
+wrapper that instantiates ``cqe`` once, and holds them to the routed database timed
+at that corner with the models' constraints and without derates. Every pin must
+have the block's name, direction and edge and lie on the boundary and on a routing
+track, and the supply pins and obstructions must be there. Every setup and hold arc
+must agree with the block within 10 ps. A clock-to-output arc may differ by the
+delay of its port wire on top of that, because the model adds the chip's load at
+the output driver as a lumped capacitance, where the block sees it behind the
+wire's resistance. ``make check-handoff-faults`` also damages copies of the views
+(a pin off the edge, a flipped direction, a setup arc 40 ps long, and the SS model
+given as the FF one) and expects the check to fail on each.
 
 The macro views are typical only and carry a 10% derate, so every timing figure
 that involves an SRAM is an estimate. The README states whether the block is signed

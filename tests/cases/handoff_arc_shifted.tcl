@@ -1,5 +1,6 @@
 # Bad input for scripts/check_handoff.tcl: the setup arc of sq_valid in the timing model made 40 ps
 # longer than the block's own. The argument is the folder of the copy to damage.
+# corner: SS
 # says: sq_valid setup to core_clk: .* ps apart
 set path [lindex $argv 0]/cqe.lib
 set file [open $path]

@@ -1,5 +1,6 @@
 # Bad input for scripts/check_handoff.tcl: the abstract's output cq_valid declared an input.
 # The argument is the folder of the copy to damage.
+# corner: SS
 # says: pin cq_valid direction INPUT in the abstract, OUTPUT in the block
 set path [lindex $argv 0]/cqe.lef
 set file [open $path]

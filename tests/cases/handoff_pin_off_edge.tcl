@@ -1,5 +1,6 @@
 # Bad input for scripts/check_handoff.tcl: the abstract's pin sq_valid drawn 0.5 um inside the west edge,
 # where a router outside the block can't reach it. The argument is the folder of the copy to damage.
+# corner: SS
 # says: pin sq_valid M4 shape .* off the boundary
 set path [lindex $argv 0]/cqe.lef
 set file [open $path]

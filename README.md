@@ -54,7 +54,7 @@ come from the same layout and run.
 | global routing | no overflow | 0 overflow | flow, global route |
 | detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations, 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
 | scan shift through every chain | every chain shifts | 8 of 8 chains (SCAN FLUSH PASS) | `make scan-flush` |
-| hand-off views read back | pins, arcs agree | 31 of 31 items on the final layout; the check fails on each of its three damaged copies | `make check-handoff-faults` |
+| hand-off views read back | pins, arcs agree | 93 of 93 items on the final layout (31 at each of SS, TT and FF, record "Ninth pass"); the check fails on each of its four damaged copies | `make check-handoff-faults` |
 
 ## Status
 
@@ -137,7 +137,7 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
 | `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), the slew step and its finishing stages (variant `rows_eco_slew`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
 | `make views`, `make write-views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode; `write-views` takes `VIEW_DB`, `VIEW_GDS` and `VIEW_PARASITICS` (the sign-off run's SPEF folder) without running the flow |
-| `make check-handoff`, `make check-handoff-faults` | the abstract and the SS timing model read back around a wrapper and held to the block; the second also damages copies of the views and expects the check to fail on each |
+| `make check-handoff`, `make check-handoff-faults` | the abstract and the timing model of each corner (SS, TT, FF) read back around a wrapper and held to the block timed at that corner; the second also damages copies of the views and expects the check to fail on each |
 | `make risk-figures` | the figures of the specification's known risks from a sign-off run |
 | `make eco`, `make eco-final` | ECO stage on the routed database into the variant `rows_eco`, then its finishing stages |
 | `make eco-slew-timing`, `make eco-slew`, `make eco-slew-final` | sign-off electrical check on `rows_eco`, the SLVT swap of drivers still over the slew limit into `rows_eco_slew`, then its finishing stages; `signoff run signoff/cqe.toml` judges that variant by default (`-D layout=rows` the routed one before the ECO stage) |
