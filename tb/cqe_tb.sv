@@ -114,26 +114,59 @@ module cqe_tb;
   always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
 
   // RESET WINDOWS, COUNTED IN EDGES OF EACH DOMAIN
-  int core_low = 0, core_high = 0, reg_low = 0, reg_high = 0;
-  always @(posedge core_clk) begin
-    core_low  <= core_rst_n ? 0 : core_low + 1;
-    core_high <= core_rst_n ? core_high + 1 : 0;
+  // The bench follows each reset synchronizer rather than the pin. A domain is in reset from
+  // the fall of its pin to the third rising edge of its clock after the pin rises, and a fall
+  // inside that window extends the same reset.
+  bit core_in_reset = 1'b1;
+  int core_reset_edges = 0;             // edges of the current or last core reset
+  int core_release = 0;                 // edges with the pin high inside the core reset
+  int core_after = 0;                   // edges since the core reset ended
+  bit reg_in_reset = 1'b1;
+  int reg_reset_edges = 0;
+  int reg_release = 0;
+  int reg_after = 0;
+
+  always @(posedge core_clk)
+    if (core_in_reset) begin
+      core_reset_edges <= core_reset_edges + 1;
+      core_release <= core_rst_n ? core_release + 1 : 0;
+      core_in_reset <= !(core_rst_n && core_release == 2);
+      core_after <= 0;
+    end else
+      core_after <= core_after + 1;
+
+  always @(negedge core_rst_n) begin
+    if (!core_in_reset)
+      core_reset_edges = 0;
+    core_in_reset = 1'b1;
+    core_release = 0;
   end
 
-  // A pulse shorter than a core_clk cycle may hold no core_clk rise, so each count also restarts
-  // on its own edge of the pin.
-  always @(negedge core_rst_n)
-    core_low = 0;
-  always @(posedge core_rst_n)
-    core_high = 0;
+  always @(posedge reg_clk)
+    if (reg_in_reset) begin
+      reg_reset_edges <= reg_reset_edges + 1;
+      reg_release <= reg_rst_n ? reg_release + 1 : 0;
+      reg_in_reset <= !(reg_rst_n && reg_release == 2);
+      reg_after <= 0;
+    end else
+      reg_after <= reg_after + 1;
 
-  always @(posedge reg_clk) begin
-    reg_low  <= reg_rst_n ? 0 : reg_low + 1;
-    reg_high <= reg_rst_n ? reg_high + 1 : 0;
+  always @(negedge reg_rst_n) begin
+    if (!reg_in_reset)
+      reg_reset_edges = 0;
+    reg_in_reset = 1'b1;
+    reg_release = 0;
   end
-  wire core_quiet = (!core_rst_n && core_low >= 4) || (core_rst_n && core_high < 4);
-  wire core_live  = core_rst_n && core_high >= 8;
-  wire reg_quiet  = (!reg_rst_n && reg_low >= 4) || (reg_rst_n && reg_high < 4);
+
+  // Seen on a clock edge, these name the outputs launched by the edge before. Ready and valid
+  // outputs must be low from the fourth edge of a reset to the end of the first cycle after it,
+  // so a reset of three edges (a pulse that holds no edge) has no quiet window.
+  wire core_quiet   = core_reset_edges >= 4 && (core_in_reset || core_after == 0);
+  wire core_settled = !core_in_reset && core_after >= 1;
+  wire core_live    = !core_in_reset && core_after >= 5;
+  wire core_ending  = core_in_reset && core_rst_n && core_release == 2;
+  wire reg_quiet    = reg_reset_edges >= 4 && (reg_in_reset || reg_after == 0);
+  wire reg_settled  = !reg_in_reset && reg_after >= 1;
   bit  started = 1'b0;                  // first resets have acted
 
 
@@ -167,6 +200,7 @@ module cqe_tb;
   bit     enable_possible = 1'b0;       // CTRL.ENABLE may be set in the core
   bit     pcie_possible = 1'b0;
   bit     switch_started = 1'b0;        // CTRL.PCIE write acknowledged
+  bit     sq_shut = 1'b1;               // core reset seen and CTRL.ENABLE not written since
   longint beat0_count = 0;
   longint released_gone = 0;            // reported tasks already dropped from the model
   longint expected_dropped = 0;
@@ -217,7 +251,7 @@ module cqe_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (sq_valid && sq_ready) begin
+    if (sq_valid && sq_ready && !core_in_reset) begin
       automatic logic [511:0] e = sq_pending[0];
       if (sq_beat == 0) begin
         if (!enable_possible || !pcie_possible)
@@ -257,7 +291,7 @@ module cqe_tb;
       sq_low++;
     end
 
-    if (!core_rst_n) begin
+    if (core_in_reset) begin
       if (sq_beat != 0) begin
         void'(sq_pending.pop_front());
         sq_beat = 0;
@@ -343,44 +377,60 @@ module cqe_tb;
         continue;
 
       // request side
-      if (!core_rst_n)
+      // A request taken inside a core reset is still answered by the flash, and the core must
+      // drop that answer as stale.
+      if (core_in_reset) begin
         req_stall[p] = 1'b0;
-      if (req_stall[p] && (!fl_req_valid[p] || word != req_held[p]))
-        fail($sformatf("port %0d request %h withdrawn or changed to %h (valid %b) before it was taken", p, req_held[p], word, fl_req_valid[p]));
-      if (fl_req_valid[p] && !req_stall[p])
-        req_first_valid[p] = cycle;
-      if (fl_req_valid[p] && fl_req_ready[p]) begin
-        automatic int id = flash_request(p, word, req_first_valid[p], cycle);
-        automatic flash_answer_t a;
-        if (id < 0)
-          fail(last_error);
-        port_requests[p]++;
-        if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle <= window_end))
-          port_window_requests[p]++;
-        a.id = id;
-        a.index = int'(word[45:42]);
-        a.word = {1'b0, ($urandom_range(99) < fl_error_pct) ? 1'b1 : 1'b0, word[61:56], word[55:48]};
-        a.due = cycle + $urandom_range(fl_latency_max, fl_latency_min);
-        if (fl_in_order && a.due <= last_due[p])
-          a.due = last_due[p] + 1;
-        last_due[p] = a.due;
-        a.stale = 1'b0;
-        a.wait_data = tasks[id].sd;
-        a.bogus = 1'b0;
-        answers[p].push_back(a);
-        if (id == sd_read_task)
-          sd_read_requested[a.index] = 1'b1;
-        if (latency_check && tasks[id].first_request_cycle == req_first_valid[p]) begin
-          automatic int latency = int'(req_first_valid[p] - tasks[id].last_beat_cycle);
-          if (latency > latency_worst)
-            latency_worst = latency;
+        if (fl_req_valid[p] && fl_req_ready[p]) begin
+          automatic flash_answer_t a;
+          a.id = -1;
+          a.index = 0;
+          a.word = {2'b00, word[61:56], word[55:48]};
+          a.due = cycle;
+          a.stale = 1'b1;
+          a.wait_data = 1'b0;
+          a.bogus = 1'b0;
+          answers[p].push_back(a);
+          stale_left++;
         end
-        req_stall[p] = 1'b0;
-      end else if (fl_req_valid[p]) begin
-        req_stall[p] = 1'b1;
-        req_held[p] = word;
       end else begin
-        req_stall[p] = 1'b0;
+        if (req_stall[p] && (!fl_req_valid[p] || word != req_held[p]))
+          fail($sformatf("port %0d request %h withdrawn or changed to %h (valid %b) before it was taken", p, req_held[p], word, fl_req_valid[p]));
+        if (fl_req_valid[p] && !req_stall[p])
+          req_first_valid[p] = cycle;
+        if (fl_req_valid[p] && fl_req_ready[p]) begin
+          automatic int id = flash_request(p, word, req_first_valid[p], cycle);
+          automatic flash_answer_t a;
+          if (id < 0)
+            fail(last_error);
+          port_requests[p]++;
+          if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle <= window_end))
+            port_window_requests[p]++;
+          a.id = id;
+          a.index = int'(word[45:42]);
+          a.word = {1'b0, ($urandom_range(99) < fl_error_pct) ? 1'b1 : 1'b0, word[61:56], word[55:48]};
+          a.due = cycle + $urandom_range(fl_latency_max, fl_latency_min);
+          if (fl_in_order && a.due <= last_due[p])
+            a.due = last_due[p] + 1;
+          last_due[p] = a.due;
+          a.stale = 1'b0;
+          a.wait_data = tasks[id].sd;
+          a.bogus = 1'b0;
+          answers[p].push_back(a);
+          if (id == sd_read_task)
+            sd_read_requested[a.index] = 1'b1;
+          if (latency_check && tasks[id].first_request_cycle == req_first_valid[p]) begin
+            automatic int latency = int'(req_first_valid[p] - tasks[id].last_beat_cycle);
+            if (latency > latency_worst)
+              latency_worst = latency;
+          end
+          req_stall[p] = 1'b0;
+        end else if (fl_req_valid[p]) begin
+          req_stall[p] = 1'b1;
+          req_held[p] = word;
+        end else begin
+          req_stall[p] = 1'b0;
+        end
       end
 
       // completion side
@@ -388,10 +438,12 @@ module cqe_tb;
         automatic flash_answer_t a = answer_now[p];
         if (!a.stale && !a.bogus && !tasks.exists(a.id))
           fail("flash completion of a task the core reset removed was not marked stale");
-        // After a core reset every slot is free, so a stale completion counts as dropped.
+        // After a core reset every slot is free, so a stale completion counts as dropped. One
+        // taken on an edge inside the reset is lost with the counters.
         if (a.stale) begin
           stale_left--;
-          expected_dropped++;
+          if (!core_in_reset)
+            expected_dropped++;
         end
         else if (a.bogus)
           expected_dropped++;
@@ -439,17 +491,17 @@ module cqe_tb;
   logic [127:0] cq_held;
   longint cq_count = 0;
   always @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (core_in_reset)
       cq_stall = 1'b0;
-    if (cq_stall && (!cq_valid || cq_data != cq_held))
+    else if (cq_stall && (!cq_valid || cq_data != cq_held))
       fail($sformatf("completion %h withdrawn or changed before it was taken", cq_held));
-    if (started && cq_valid && cq_ready) begin
+    if (started && !core_in_reset && cq_valid && cq_ready) begin
       if (!nvme_completion(cq_data, cycle))
         fail(last_error);
       cq_count++;
       cq_stall = 1'b0;
     end else begin
-      cq_stall = started && cq_valid;
+      cq_stall = started && !core_in_reset && cq_valid;
       cq_held = cq_data;
     end
     cq_ready <= $urandom_range(99) < cq_ready_pct;
@@ -502,43 +554,45 @@ module cqe_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    // write then read, so that a write meets a read in the same cycle
-    if (ptr_wr_valid && ptr_wr_ready) begin
-      automatic int key = int'(ptr_wr_tag) * 8 + int'(ptr_wr_index);
-      ptr_value[key] = ptr_wr_data;
-      ptr_written[key] = cycle;
-      ptr_owner[key] = tag_owner[ptr_wr_tag];
-    end
-    if (ptr_rd_valid && ptr_rd_ready) begin
-      automatic ptr_read_t r;
-      r.known = ptr_expect(int'(ptr_rd_tag), int'(ptr_rd_index), r.value);
-      r.taken = cycle;
-      r.key = int'(ptr_rd_tag) * 8 + int'(ptr_rd_index);
-      ptr_reads.push_back(r);
-    end
-    // Outputs clear on a clock edge in reset, so the power-up value is not judged before the first resets act.
-    if (ptr_rsp_valid && started) begin
-      automatic ptr_read_t r;
-      if (ptr_reads.size() == 0)
-        fail("ptr_rsp_valid with no read outstanding");
-      r = ptr_reads.pop_front();
-      if (ptr_latency < 0)
-        ptr_latency = int'(cycle - r.taken);
-      else if (cycle - r.taken != ptr_latency)
-        fail($sformatf("pointer read of tag %0d index %0d answered after %0d cycles, earlier reads after %0d",
-                       r.key / 8, r.key % 8, cycle - r.taken, ptr_latency));
-      if (r.known && ptr_rsp_data !== r.value)
-        fail($sformatf("pointer read of tag %0d index %0d: %h, expected %h", r.key / 8, r.key % 8, ptr_rsp_data, r.value));
-      ptr_checked++;
-    end else if (ptr_reads.size() > 0 && cycle - ptr_reads[0].taken > (ptr_latency < 0 ? 24 : ptr_latency)) begin
-      fail($sformatf("pointer read of tag %0d index %0d taken in cycle %0d never answered", ptr_reads[0].key / 8,
-                     ptr_reads[0].key % 8, ptr_reads[0].taken));
-    end
-    if (!core_rst_n) begin
+    // A read or write taken inside a core reset is not judged, and the table is unknown after it.
+    if (core_in_reset) begin
       ptr_reads.delete();
       ptr_value.delete();
       ptr_written.delete();
       ptr_owner.delete();
+    end else begin
+      // write then read, so that a write meets a read in the same cycle
+      if (ptr_wr_valid && ptr_wr_ready) begin
+        automatic int key = int'(ptr_wr_tag) * 8 + int'(ptr_wr_index);
+        ptr_value[key] = ptr_wr_data;
+        ptr_written[key] = cycle;
+        ptr_owner[key] = tag_owner[ptr_wr_tag];
+      end
+      if (ptr_rd_valid && ptr_rd_ready) begin
+        automatic ptr_read_t r;
+        r.known = ptr_expect(int'(ptr_rd_tag), int'(ptr_rd_index), r.value);
+        r.taken = cycle;
+        r.key = int'(ptr_rd_tag) * 8 + int'(ptr_rd_index);
+        ptr_reads.push_back(r);
+      end
+      // Outputs clear on a clock edge in reset, so the power-up value is not judged before the first resets act.
+      if (ptr_rsp_valid && started) begin
+        automatic ptr_read_t r;
+        if (ptr_reads.size() == 0)
+          fail("ptr_rsp_valid with no read outstanding");
+        r = ptr_reads.pop_front();
+        if (ptr_latency < 0)
+          ptr_latency = int'(cycle - r.taken);
+        else if (cycle - r.taken != ptr_latency)
+          fail($sformatf("pointer read of tag %0d index %0d answered after %0d cycles, earlier reads after %0d",
+                         r.key / 8, r.key % 8, cycle - r.taken, ptr_latency));
+        if (r.known && ptr_rsp_data !== r.value)
+          fail($sformatf("pointer read of tag %0d index %0d: %h, expected %h", r.key / 8, r.key % 8, ptr_rsp_data, r.value));
+        ptr_checked++;
+      end else if (ptr_reads.size() > 0 && cycle - ptr_reads[0].taken > (ptr_latency < 0 ? 24 : ptr_latency)) begin
+        fail($sformatf("pointer read of tag %0d index %0d taken in cycle %0d never answered", ptr_reads[0].key / 8,
+                       ptr_reads[0].key % 8, ptr_reads[0].taken));
+      end
     end
 
     // next requests
@@ -601,9 +655,11 @@ module cqe_tb;
                        sq_ready, cq_valid, ptr_rd_ready, ptr_rsp_valid, ptr_wr_ready, sdd_tx_ready, sdd_rx_valid,
                        fl_req_valid, fl_cpl_ready));
     end
-    if (started && core_live && fl_cpl_ready !== 4'hf)
+    if (started && sq_shut && !core_in_reset && sq_ready)
+      fail("sq_ready high after a core reset, before CTRL.ENABLE was written");
+    if (started && core_settled && fl_cpl_ready !== 4'hf)
       fail($sformatf("fl_cpl_ready %b while the core is out of reset", fl_cpl_ready));
-    if (started && core_rst_n && core_high >= 4) begin
+    if (started && core_settled) begin
       if ($isunknown({sq_ready, cq_valid, ptr_rd_ready, ptr_rsp_valid, ptr_wr_ready, sdd_tx_ready, sdd_rx_valid,
                       fl_req_valid, fl_cpl_ready, scan_out}))
         fail("control output unknown after reset");
@@ -770,7 +826,7 @@ module cqe_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (core_in_reset)
       rx_stall = 1'b0;
     if (rx_stall && (!sdd_rx_valid || {sdd_rx_error, sdd_rx_abort, sdd_rx_data} != rx_held))
       fail("sdd_rx beat withdrawn or changed before it was taken");
@@ -1239,7 +1295,7 @@ module cqe_tb;
     sd_rises_high = 0;
 
   always @(posedge core_clk) begin
-    automatic bit core_end = core_rst_n && core_high == 2;
+    automatic bit core_end = core_ending;
     automatic bit sd_end = sd_reset_end_ns >= 0.0;
     if (core_end || sd_end) begin
       tx_window_open = started && sd_clock_on;
@@ -1248,7 +1304,7 @@ module cqe_tb;
       tx_window_beats = 0;
       sd_reset_end_ns = -1.0;
     end else if (tx_window_open) begin
-      if (!core_rst_n || !sd_rst_n || !sdd_tx_valid || !sd_clock_on)
+      if (core_in_reset || !sd_rst_n || !sdd_tx_valid || !sd_clock_on)
         tx_window_open = 1'b0;
       else if (sdd_tx_ready)
         tx_window_beats++;
@@ -1338,7 +1394,7 @@ module cqe_tb;
   always @(posedge reg_clk) begin
     if (started && reg_quiet && csr_ack)
       fail("csr_ack high during the register reset");
-    if (started && reg_rst_n && reg_high >= 4) begin
+    if (started && reg_settled) begin
       if ($isunknown(csr_ack))
         fail("csr_ack unknown after reset");
       if (csr_ack && !ack_prev && !req_prev)
@@ -1376,8 +1432,10 @@ module cqe_tb;
 
   task automatic ctrl_write(input logic [1:0] value);
     logic [31:0] unused;
-    if (value[0])
+    if (value[0]) begin
       enable_possible = 1'b1;
+      sq_shut = 1'b0;
+    end
     if (value[1])
       pcie_possible = 1'b1;
     csr_access(1'b1, cqe_pkg::REG_CTRL, {30'd0, value}, unused);
@@ -1421,22 +1479,29 @@ module cqe_tb;
   endtask
 
   // RESETS
+  // The synchronizer asserts the core reset at the fall of the pin, so the models drop the core
+  // state there, whatever the length of the pulse.
+  always @(negedge core_rst_n)
+    if (started) begin
+      flash_core_reset();
+      stale_left = 0;
+      for (int p = 0; p < 4; p++)
+        stale_left += answers[p].size() + (fl_cpl_valid[p] ? 1 : 0);
+      released_gone = 0;
+      beat0_count = 0;
+      expected_dropped = 0;
+      core_reset();
+      enable_possible = 1'b0;
+      pcie_possible = 1'b0;
+      switch_started = 1'b0;
+      sq_shut = 1'b1;
+    end
+
   task automatic core_reset_pulse(input int cycles);
     @(posedge core_clk);
     #0.3;
     core_rst_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
-    flash_core_reset();
-    stale_left = 0;
-    for (int p = 0; p < 4; p++)
-      stale_left += answers[p].size() + (fl_cpl_valid[p] ? 1 : 0);
-    released_gone = 0;
-    beat0_count = 0;
-    expected_dropped = 0;
-    core_reset();
-    enable_possible = 1'b0;
-    pcie_possible = 1'b0;
-    switch_started = 1'b0;
     #0.4;
     core_rst_n = 1'b1;
   endtask
@@ -2767,7 +2832,33 @@ module cqe_tb;
   task automatic test_resets();
     logic [31:0] value;
     int          short_windows;
-    watchdog_ns = 120000;
+
+    // short core and register resets
+    // Pin low from an offset after a clock rise for a width in ns, over a number of rises.
+    // Core cases run with traffic in flight or on a stopped engine, with an ID read started
+    // some cycles before (-1 for none), and after a longer reset of some cycles (0 for none).
+    // Register cases run with traffic or on a stopped engine, and may hold or drop an ID read
+    // raised some rises before (-1 for none).
+    real core_offset[18] = '{0.05, 0.2, 0.35, 0.5, 0.65, 0.8, 0.95, 1.05, 0.3, 0.7, 0.2, 0.5,
+                             0.4, 0.95, 0.05, 0.5, 0.1, 0.6};
+    real core_width[18]  = '{0.95, 0.6, 0.7, 0.3, 0.4, 0.25, 0.12, 0.04, 1.3, 2.0, 3.5, 0.3,
+                             0.3, 0.1, 0.5, 0.9, 2.5, 3.0};
+    int  core_edges[18]  = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 3, 0,
+                             0, 0, 0, 1, 2, 3};
+    bit  core_busy[18]   = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+                             0, 0, 0, 0, 0, 0};
+    int  core_lead[18]   = '{-1, 8, -1, 12, -1, 5, -1, 14, 4, -1, 10, -1,
+                             -1, 6, -1, -1, -1, -1};
+    int  core_longer[18] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8,
+                             0, 0, 0, 0, 0, 0};
+    real reg_offset[12]  = '{0.1, 1.0, 2.0, 3.5, 0.3, 3.0, 0.5, 1.5, 2.5, 0.6, 2.2, 1.2};
+    real reg_width[12]   = '{3.8, 1.0, 0.5, 0.45, 0.4, 0.9, 4.5, 8.0, 12.0, 0.8, 1.5, 4.0};
+    int  reg_edges[12]   = '{0, 0, 0, 0, 0, 0, 1, 2, 3, 0, 0, 1};
+    bit  reg_busy[12]    = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0};
+    int  reg_stage[12]   = '{-1, 1, 2, 3, 0, -1, 2, -1, 1, -1, 2, 1};
+    bit  reg_drop[12]    = '{0, 0, 0, 1, 1, 0, 0, 0, 1, 0, 1, 0};
+
+    watchdog_ns = 200000;
     fl_latency_min = 20;
     fl_latency_max = 64;
     ptr_pct = 20;
@@ -2817,6 +2908,26 @@ module cqe_tb;
     sd_rst_n = 1'b1;
     wait_drained(8000);
     ptr_pct = 0;
+    wait_cycles(40);
+    check_idle_registers(1'b1);
+
+    // core resets of fewer than four edges, with traffic in flight, then on a stopped engine
+    foreach (core_offset[k])
+      core_pulse_case(core_offset[k], core_width[k], core_edges[k], core_busy[k], core_lead[k], core_longer[k]);
+
+    // register resets of fewer than four edges, with traffic, then on a stopped engine
+    ptr_pct = 20;
+    for (int i = 0; i < 40; i++)
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
+    foreach (reg_offset[k]) begin
+      if (!reg_busy[k] && ptr_pct > 0) begin
+        ptr_pct = 0;
+        wait_drained(8000);
+      end
+      if (!reg_busy[k])
+        wait_stopped();
+      reg_pulse_case(reg_offset[k], reg_width[k], reg_edges[k], reg_stage[k], reg_drop[k]);
+    end
     wait_cycles(40);
     check_idle_registers(1'b1);
 
@@ -2875,6 +2986,11 @@ module cqe_tb;
 
     core_reset_pulse(10);
     wait_cycles(100);
+    short_windows = tx_windows_checked;
+    core_short_pulse(0.45, 0.4, 0, 1'b0);
+    wait_cycles(100);
+    if (tx_windows_checked != short_windows + 1)
+      fail("no sdd_tx window checked after a core reset pulse shorter than a core_clk cycle");
     sdd_tx_junk = 1'b0;
     wait_cycles(20);
     core_reset_pulse(10);
@@ -2977,6 +3093,141 @@ module cqe_tb;
     if (sd_rise_last_ns >= fall_ns)
       fail($sformatf("sd_clk rose %0.3f ns into a short SD reset of %0.3f ns", sd_rise_last_ns - fall_ns, width));
     sd_wait(60);
+  endtask
+
+  // CORE RESETS OF FEWER THAN FOUR EDGES
+  // The pin falls `offset` ns after a core_clk rise and stays low for `width` ns, over exactly
+  // `edges` rises, so the synchronized reset lasts `edges` + 3 edges. A pointer read and write
+  // are offered from the first cycle after the reset, and with `offer` set an entry is offered
+  // from the fall.
+  bit core_access_cut = 1'b0;           // register access open at the last fall of core_rst_n
+
+  task automatic core_short_pulse(input real offset, input real width, input int edges, input bit offer);
+    longint start;
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    start = cycle;
+    core_access_cut = csr_req && !csr_ack;
+    if (offer)
+      submit(1'b0, fresh_lba(500), 4);
+    #(width);
+    core_rst_n = 1'b1;
+    if (cycle - start != edges)
+      fail($sformatf("core_rst_n pulse of %0.3f ns held %0d core_clk rises, expected %0d", width, cycle - start, edges));
+
+    // pointer beats from the edge that ends the reset
+    while (!(core_in_reset && core_rst_n && core_release == 1))
+      @(posedge core_clk);
+    #0.1;
+    wake_tag = 8'($urandom);
+    wake_index = 3'($urandom_range(7, 2));
+    wake_offer[0] = 1'b1;
+    wake_offer[1] = 1'b1;
+  endtask
+
+  // With `busy` set, entries, flash requests and pointer accesses are in flight at the fall,
+  // otherwise the core clock has stopped. With `lead` of zero or more, an ID read starts
+  // `lead` cycles before the pulse and must be done after the reset. The engine must then
+  // show the state of any core reset and run new traffic. A `longer` reset of that many cycles
+  // may come first, so that the pulse falls in its release and extends it.
+  task automatic core_pulse_case(input real offset, input real width, input int edges, input bit busy, input int lead,
+                                 input int longer);
+    if (busy) begin
+      ptr_pct = 20;
+      for (int i = 0; i < 16; i++)
+        submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
+      wait_cycles(90);
+    end else begin
+      ptr_pct = 0;
+      wait_cycles(20);
+      wait_stopped();
+    end
+    if (longer > 0)
+      core_reset_pulse(longer);
+    if (lead >= 0)
+      fork
+        csr_read_check(cqe_pkg::REG_ID, cqe_pkg::ID_VALUE, 32'hffff_ffff);
+        begin
+          wait_cycles(lead);
+          core_short_pulse(offset, width, edges, !busy);
+          if (!core_access_cut)
+            fail("the ID read was not in flight when core_rst_n fell");
+        end
+      join
+    else
+      core_short_pulse(offset, width, edges, !busy);
+    ptr_pct = 0;
+
+    // state after the reset
+    for (int k = 0; k < 3000 && stale_left > 0; k++)
+      @(posedge core_clk);
+    if (stale_left > 0)
+      fail($sformatf("%0d flash completions from before a short core reset were never taken", stale_left));
+    wait_cycles(10);
+    if (verbose)
+      $display("%0.1f ns: core_rst_n low %0.3f ns from %0.3f ns after a rise, reset of %0d edges, %0d completions dropped, register read cut %0b",
+               $realtime, width, offset, core_reset_edges, expected_dropped, lead >= 0 && core_access_cut);
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd0, 32'hffff_ffff);
+    csr_read_check(6'h07, 32'd0, 32'hffff_ffff);
+    check_idle_registers(1'b0);
+
+    // new traffic
+    enter_pcie();
+    for (int i = 0; i < 8; i++)
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(16, 1));
+    wait_drained(4000);
+    check_idle_registers(1'b1);
+  endtask
+
+  // REGISTER RESETS OF FEWER THAN FOUR EDGES
+  // The pin falls `offset` ns after a reg_clk rise for `width` ns, over exactly `edges` rises.
+  // With `stage` of zero or more, an ID read is raised `stage` rises before that rise and is
+  // still open at the fall. A held read must be done after the reset, and a read dropped at the
+  // fall must never be acknowledged. A CTRL read follows, from the first cycle after the reset
+  // when no read was open.
+  task automatic reg_pulse_case(input real offset, input real width, input int edges, input int stage, input bit drop);
+    longint start;
+    if (stage >= 0) begin
+      @(negedge reg_clk);
+      csr_req = 1'b1;
+      csr_write = 1'b0;
+      csr_addr = cqe_pkg::REG_ID;
+      repeat (stage) @(posedge reg_clk);
+    end
+    @(posedge reg_clk);
+    #(offset);
+    if (stage >= 0 && csr_ack)
+      fail("the ID read was acknowledged before the register reset meant to cut it off");
+    reg_rst_n = 1'b0;
+    start = reg_cycle;
+    if (drop)
+      csr_req = 1'b0;
+    #(width);
+    reg_rst_n = 1'b1;
+    if (reg_cycle - start != edges)
+      fail($sformatf("reg_rst_n pulse of %0.3f ns held %0d reg_clk rises, expected %0d", width, reg_cycle - start, edges));
+    while (!(reg_in_reset && reg_rst_n && reg_release == 2))
+      @(posedge reg_clk);
+
+    // access after the reset
+    if (stage >= 0 && !drop) begin
+      do @(negedge reg_clk); while (!csr_ack);
+      if (csr_rdata != cqe_pkg::ID_VALUE)
+        fail($sformatf("ID reads %h in the access held across a short register reset", csr_rdata));
+      csr_req = 1'b0;
+      do @(negedge reg_clk); while (csr_ack);
+    end else if (drop) begin
+      repeat (12) begin
+        @(posedge reg_clk);
+        if (csr_ack)
+          fail("csr_ack rose for a register read that a short register reset cut off");
+      end
+    end
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd3, 32'hffff_ffff);
+    if (verbose)
+      $display("%0.1f ns: reg_rst_n low %0.3f ns from %0.3f ns after a rise, reset of %0d edges, read in flight from rise %0d %0s",
+               $realtime, width, offset, reg_reset_edges, stage, stage < 0 ? "none" : drop ? "dropped" : "held");
   endtask
 
   task automatic sd_queue_task(input int number, input bit read, input int blocks, input logic [31:0] lba);

@@ -104,14 +104,18 @@ Open:
   changes, since none of their inputs changed. A whole `make signoff` from a clean
   checkout takes about 4 h and was not repeated.
 
+The testbench follows each reset synchronizer from the fall of the pin to the third
+clock edge after its rise, and judges the outputs from the fourth edge of a reset.
+Its resets run makes core and register reset pulses shorter than one clock cycle and
+of one to three edges, at several phases, with traffic in flight and on a stopped
+engine.
+
 Weaknesses of the testbench, listed rather than fixed:
 
-- It makes no core or register reset pulse shorter than one clock cycle. With such
-  a core pulse, the outputs keep their old values up to the first clock edge, which
-  the bench's check of outputs during a reset takes as a miss, while the interface
-  rule (low from the fourth edge of the reset) sets nothing for a reset of three
-  edges. Its models would also have to follow the reset from the fall of the pin to
-  the third edge after its rise.
+- No core reset falls while SD tasks are queued or executing, so the rule that SD
+  executes are held after a core reset until `CTRL.ENABLE` is set is not tested.
+- A tag left marked as used after a core reset cannot be seen at the ports. Tags are
+  judged only through the free credits in `STATUS` and through new traffic.
 
 ## Releases
 
