@@ -657,6 +657,8 @@ module cqe_tb;
     end
     if (started && sq_shut && !core_in_reset && sq_ready)
       fail("sq_ready high after a core reset, before CTRL.ENABLE was written");
+    if (started && sq_shut && core_settled && fl_req_valid != 0)
+      fail($sformatf("flash request valid on ports %b after a core reset, before CTRL.ENABLE was written", fl_req_valid));
     if (started && core_settled && fl_cpl_ready !== 4'hf)
       fail($sformatf("fl_cpl_ready %b while the core is out of reset", fl_cpl_ready));
     if (started && core_settled) begin
@@ -755,10 +757,13 @@ module cqe_tb;
   bit     rx_stall = 1'b0;
   logic [65:0] rx_held;
   longint sdd_tx_dropped = 0;
+  bit     sdd_tx_withdraw = 1'b0;       // DMA neighbor reset with the core
+  bit     sd_rx_orphan = 1'b0;          // a write transfer cut by a core reset may still bring beats
+  int     sd_rx_orphan_beats = 0;
 
   always @(posedge core_clk) begin
     if (started && sdd_tx_valid && sdd_tx_ready) begin
-      if (sdd_tx_filler)
+      if (sdd_tx_filler || sdd_tx_source.size() == 0)
         sdd_tx_dropped++;
       else begin
         automatic logic [63:0] beat = sdd_tx_source.pop_front();
@@ -776,7 +781,8 @@ module cqe_tb;
       sd_tx_task = sd_read_task;
       sd_read_block++;
     end
-    if (!(sdd_tx_valid && !sdd_tx_ready)) begin
+    if (sdd_tx_withdraw || !(sdd_tx_valid && !sdd_tx_ready)) begin
+      sdd_tx_withdraw = 1'b0;
       if (sdd_tx_source.size() > 0) begin
         sdd_tx_valid <= 1'b1;
         sdd_tx_data <= sdd_tx_source[0];
@@ -830,7 +836,10 @@ module cqe_tb;
       rx_stall = 1'b0;
     if (rx_stall && (!sdd_rx_valid || {sdd_rx_error, sdd_rx_abort, sdd_rx_data} != rx_held))
       fail("sdd_rx beat withdrawn or changed before it was taken");
-    if (started && sdd_rx_valid && sdd_rx_ready) begin
+    if (started && sdd_rx_valid && sdd_rx_ready && sd_rx_orphan) begin
+      sd_rx_orphan_beats++;
+      rx_stall = 1'b0;
+    end else if (started && sdd_rx_valid && sdd_rx_ready) begin
       if (sd_write_task < 0)
         fail("sdd_rx beat with no SD write transfer");
       if (!sd_rx_expect.exists(sd_write_task))
@@ -883,7 +892,7 @@ module cqe_tb;
   bit     sd_error_pending = 1'b0;
   int     sd_error_maybe = 0;           // responses in which ERROR may go either way
   bit     sd_error_early = 1'b0;        // ERROR seen before the bench retired the task
-  int     sd_state[32];                 // 0 free, 1 queued, 2 executing
+  int     sd_state[32];                 // 0 free, 1 queued, 2 executing, 3 on the card at a core reset
   bit     sd_read_dir[32];
   int     sd_blocks[32];
   logic [31:0] sd_lba[32];
@@ -897,6 +906,8 @@ module cqe_tb;
   int     sd_transfer_id = -1;          // model task whose data transfer is active on DAT
   int     sd_transfer_left = 0;         // its SD blocks still to move
   bit     sd_transfer_loose = 1'b0;     // response of a command that starts or stops the transfer
+  bit     sd_transfer_stale = 1'b0;     // transfer of a task that a core reset cleared
+  int     sd_stale_number = -1;
 
   // One SD block of the active transfer has moved on DAT.
   function automatic void sd_transfer_step(int id);
@@ -916,6 +927,36 @@ module cqe_tb;
     sd_error_maybe = 0;
     sd_error_early = 1'b0;
     sd_transfer_id = -1;
+  endfunction
+
+  // A core reset clears the tasks in the core but not the SD front end, and the interface
+  // leaves open what becomes of the tasks that the card had queued or was executing. Their
+  // numbers are not used again, their queue-status bits are not judged, and READY_FOR_DATA is
+  // not judged until CMD43 names the task whose transfer was active. The DMA neighbor is reset
+  // with the core, so it withdraws the read data that it held.
+  function automatic void sd_core_reset();
+    if (sd_transfer_id >= 0) begin
+      sd_transfer_stale = 1'b1;
+      sd_stale_number = tasks[sd_transfer_id].sd_number;
+    end
+    sd_transfer_id = -1;
+    foreach (sd_state[n])
+      if (sd_state[n] != 0)
+        sd_state[n] = 3;
+    if (sd_write_task >= 0 && tasks.exists(sd_write_task) &&
+        (sd_write_beats < 512 * tasks[sd_write_task].blocks || sd_write_next.size() > 0))
+      sd_rx_orphan = 1'b1;
+    sd_write_task = -1;
+    sd_write_next.delete();
+    sd_host_write = -1;
+    sd_write_beats = 0;
+    sd_write_cut = 1'b0;
+    sd_rx_expect.delete();
+    sd_read_task = -1;
+    sd_tx_task = -1;
+    sd_read_bytes.delete();
+    sdd_tx_source.delete();
+    sdd_tx_withdraw = 1'b1;
   endfunction
 
   task automatic sd_wait(input int count);
@@ -986,7 +1027,8 @@ module cqe_tb;
     if (sd_error_maybe > 0)
       mask[19] = 1'b0;
     // A transfer aborted through ABORT ends when its status update reaches the SD side.
-    if (sd_transfer_loose || (sd_transfer_id >= 0 && tasks.exists(sd_transfer_id) && tasks[sd_transfer_id].abort_state != 0))
+    if (sd_transfer_loose || sd_transfer_stale ||
+        (sd_transfer_id >= 0 && tasks.exists(sd_transfer_id) && tasks[sd_transfer_id].abort_state != 0))
       mask[8] = 1'b0;
     if ((status & mask) != (expected & mask))
       fail($sformatf("card status in the response to CMD%0d is %h, expected %h (mask %h)", index, status, expected, mask));
@@ -1019,6 +1061,7 @@ module cqe_tb;
     int number = int'(arg[20:16]);
     bit qsr = index == 13 && arg[15];
     logic [31:0] expected_qsr = '0;
+    logic [31:0] qsr_mask = '1;
     if (legal && (index == 46 || index == 47)) begin
       sd_id[number] = admit(1'b1, index == 47, 1'b1, 8'h00, {8'd0, sd_lba[number]}, sd_blocks[number], -1, number,
                             '0, '0, cycle);
@@ -1030,6 +1073,7 @@ module cqe_tb;
         sd_read_bytes.delete();
       end else begin
         sd_host_write = sd_id[number];
+        sd_rx_orphan = 1'b0;
         sd_rx_expect[sd_id[number]] = {};
         if (sd_write_task < 0 || sd_write_beats >= 512 * tasks[sd_write_task].blocks) begin
           sd_write_task = sd_id[number];
@@ -1059,10 +1103,12 @@ module cqe_tb;
       return;
     end
     if (qsr) begin
-      foreach (sd_state[t])
+      foreach (sd_state[t]) begin
         expected_qsr[t] = sd_state[t] == 1;
-      if (response != expected_qsr)
-        fail($sformatf("queue status %h, expected %h", response, expected_qsr));
+        qsr_mask[t] = sd_state[t] != 3;
+      end
+      if ((response & qsr_mask) != (expected_qsr & qsr_mask))
+        fail($sformatf("queue status %h, expected %h (mask %h)", response, expected_qsr, qsr_mask));
     end else
       sd_check_status(index, response);
     case (index)
@@ -1071,6 +1117,8 @@ module cqe_tb;
           if (sd_transfer_id >= 0 && (arg[3:0] == 4'd1 || !tasks.exists(sd_transfer_id) ||
                                       tasks[sd_transfer_id].sd_number == number))
             sd_transfer_id = -1;
+          if (arg[3:0] == 4'd1 || number == sd_stale_number)
+            sd_transfer_stale = 1'b0;
           sd_wait(8);
           abort_close(cycle);
         end
@@ -1490,6 +1538,7 @@ module cqe_tb;
       released_gone = 0;
       beat0_count = 0;
       expected_dropped = 0;
+      sd_core_reset();
       core_reset();
       enable_possible = 1'b0;
       pcie_possible = 1'b0;
@@ -3247,6 +3296,130 @@ module cqe_tb;
       fail("card still drives DAT long after its transfer was aborted");
   endtask
 
+  // CORE RESET WITH SD TASKS ON THE CARD
+  // Tasks `old` (read) and `old` + 1 (write) are queued when core_rst_n falls. With `transfer`
+  // of 1 or 2, task `old` + 2 is a read or a write with two of its eight SD blocks moved. The
+  // pulse lasts 12 cycles, or 0.4 ns between two rises with `short_pulse` set. After the reset
+  // tasks 0 (read) and 1 (write) are queued, and the one chosen by `held_read` is executed
+  // before CTRL.ENABLE is written. Until then it must issue no flash request, and a held read
+  // sends nothing on DAT because no data can exist for it. After a write cut by the reset, a
+  // new write aborted before its data must still give exactly its 512 beats on sdd_rx.
+  task automatic sd_core_reset_case(input int old, input bit short_pulse, input int transfer, input bit held_read);
+    logic [31:0] value;
+    logic [31:0] base = 32'h0000_4000 + 32'(old) * 32'h40;
+    int          sent = 0;
+    int          quiet = 0;
+    sd_rx_orphan_beats = 0;
+
+    // tasks on the card
+    sd_queue_task(old, 1'b1, 2, base);
+    sd_queue_task(old + 1, 1'b0, 1, base + 32'h10);
+    if (transfer != 0) begin
+      sd_queue_task(old + 2, transfer == 1, 1, base + 32'h20);
+      sd_issue(transfer == 1 ? 46 : 47, {11'd0, 5'(old + 2), 16'd0}, 1'b0, value);
+      for (int b = 0; b < 2; b++)
+        if (transfer == 1)
+          sd_receive_block();
+        else
+          sd_send_block(1'b0);
+    end
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // core reset
+    if (short_pulse)
+      core_short_pulse(0.45, 0.4, 0, 1'b0);
+    else
+      core_reset_pulse(12);
+    for (int k = 0; k < 3000 && stale_left > 0; k++)
+      @(posedge core_clk);
+    if (stale_left > 0)
+      fail($sformatf("%0d flash completions from before the core reset were never taken", stale_left));
+
+    // The card still holds the transfer of the cleared task. CMD43 ends it, and a cut write
+    // is padded on sdd_rx, which is not judged here.
+    if (transfer != 0) begin
+      sd_error_maybe = 3;
+      sd_issue(43, {11'd0, 5'(old + 2), 12'd0, 4'd2}, 1'b0, value);
+      if (transfer == 1)
+        sd_dat_quiet();
+      for (int k = 0; k < 20000 && quiet < 200; k++) begin
+        @(posedge core_clk);
+        quiet = sdd_rx_valid ? 0 : quiet + 1;
+      end
+      if (quiet < 200)
+        fail("sdd_rx still busy long after CMD43 named the write cut by the core reset");
+    end
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // new tasks before CTRL.ENABLE
+    sd_queue_task(0, 1'b1, 1, base + 32'h30);
+    sd_queue_task(1, 1'b0, 1, base + 32'h38);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    if (held_read) begin
+      sd_issue(46, 32'h0000_0000, 1'b0, value);
+      for (int k = 0; k < 400; k++) begin
+        @(negedge sd_pad_clk);
+        if (sd_host_pkg::card_dat_oe)
+          fail("card drives DAT for a read executed after a core reset, before CTRL.ENABLE");
+      end
+      sd_issue(13, 32'd0, 1'b0, value);
+      sd_issue(13, 32'h0000_8000, 1'b0, value);
+      ctrl_write(2'b01);
+      for (int b = 0; b < 8; b++)
+        sd_receive_block();
+      sd_settle(100);
+      sd_issue(47, 32'h0001_0000, 1'b0, value);
+      for (int b = 0; b < 8; b++)
+        sd_send_block(1'b0);
+    end else begin
+      // The card may take the blocks of a held write or hold DAT0 busy, so CTRL.ENABLE is
+      // written after three blocks or a time-out, whichever comes first.
+      sd_issue(47, 32'h0001_0000, 1'b0, value);
+      sd_issue(13, 32'd0, 1'b0, value);
+      sd_issue(13, 32'h0000_8000, 1'b0, value);
+      fork
+        for (int b = 0; b < 8; b++) begin
+          sd_send_block(1'b0);
+          sent++;
+        end
+        begin
+          for (int k = 0; k < 4000 && sent < 3; k++)
+            @(negedge sd_pad_clk);
+          if (verbose)
+            $display("%0.1f ns: %0d blocks of the held write taken before CTRL.ENABLE", $realtime, sent);
+          ctrl_write(2'b01);
+        end
+      join
+      sd_settle(100);
+      sd_issue(46, 32'h0000_0000, 1'b0, value);
+      for (int b = 0; b < 8; b++)
+        sd_receive_block();
+    end
+    sd_settle(100);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // abort of a new write whose data never came
+    if (transfer == 2) begin
+      sd_queue_task(2, 1'b0, 1, base + 32'h3c);
+      sd_issue(47, 32'h0002_0000, 1'b0, value);
+      sd_wait(30);
+      sd_issue(43, 32'h0002_0002, 1'b0, value);
+      sd_settle(400);
+      if (sd_write_beats != 512)
+        fail($sformatf("%0d sdd_rx beats of a write aborted after a core reset cut another, expected 512", sd_write_beats));
+      sd_issue(13, 32'd0, 1'b0, value);
+      wait_drained(2000);
+      check_idle_registers(1'b0);
+    end
+    if (verbose)
+      $display("%0.1f ns: core reset with SD transfer %0d, %0d sdd_rx beats of the cut write after it",
+               $realtime, transfer, sd_rx_orphan_beats);
+  endtask
+
   task automatic test_sd_queue();
     logic [31:0] value;
     watchdog_ns = 300000;
@@ -3337,6 +3510,15 @@ module cqe_tb;
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     wait_drained(2000);
     check_idle_registers(1'b0);
+
+    // core resets with SD tasks queued, a read or a write in transfer
+    watchdog_ns = 1000000;
+    sd_core_reset_case(14, 1'b0, 0, 1'b1);
+    sd_core_reset_case(16, 1'b1, 0, 1'b0);
+    sd_core_reset_case(18, 1'b0, 1, 1'b0);
+    sd_core_reset_case(21, 1'b1, 2, 1'b1);
+    sd_core_reset_case(24, 1'b0, 2, 1'b0);
+    sd_core_reset_case(27, 1'b1, 1, 1'b1);
 
     // scan mode forces the transmit enables off
     fork

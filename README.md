@@ -93,6 +93,12 @@ Open:
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
+- The interface leaves open what a core reset does to the SD tasks that the card
+  has queued or is executing. The engine keeps their queue-status bits, keeps a cut
+  transfer open until `CMD43`, and passes the card's padding of a cut write on
+  `sdd_rx` with `sdd_rx_abort` set and no task behind it. Host data that arrives
+  after `CTRL.ENABLE` for such a transfer would pass the same way, where a DMA
+  neighbor could count it into the next write. The rule is not yet written.
 - Three hold paths at FF keep less than 2 ps: the PHY's `tx_dat[3]` (+0.1 ps) and
   `tx_dat[2]` (+1.9 ps), and the scan path into `u_order.releasing[11]` (+1.9 ps, in
   both modes). They pass, with no margin left for a change of the layout.
@@ -112,8 +118,12 @@ engine.
 
 Weaknesses of the testbench, listed rather than fixed:
 
-- No core reset falls while SD tasks are queued or executing, so the rule that SD
-  executes are held after a core reset until `CTRL.ENABLE` is set is not tested.
+- The interface does not say what becomes of the SD tasks that the card has queued or
+  is executing when a core reset falls, so the bench leaves them unjudged: their
+  queue-status bits, `ERROR`, the rest of a cut transfer on DAT and `sdd_rx`, and an
+  execute of such a task. The `sd_queue` run ends the cut transfer with `CMD43` and
+  never uses those task numbers again. It judges the executes held until
+  `CTRL.ENABLE` and the new tasks after them.
 - A tag left marked as used after a core reset cannot be seen at the ports. Tags are
   judged only through the free credits in `STATUS` and through new traffic.
 
