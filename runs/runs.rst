@@ -188,6 +188,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - routing of the ECO rerun kept; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
      - 10,095 (final)
      - Eighth pass
+   * - rows to rows_eco_slew, ninth pass, one make signoff from a clean checkout
+     - ef3c4dc
+     - every stage, ECO stage, slew step, final stage; whole sign-off run (3 h 23 min)
+     - +2.0 in sign-off (func SS)
+     - 0
+     - -12.2 in sign-off (shift FF), -10.3 (func FF)
+     - 0
+     - router 0 after 8 iterations, ECO router 0 after 7; sign-off DRC 0, SIGNOFF FAIL (hold)
+     - 10,097 (final)
+     - Ninth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -31,6 +31,10 @@ ECO stage was then run again and the slew step added, as the record tells. The
 hand-off views (`make write-views`) and the known-risk figures of the specification
 come from the same layout and run.
 
+A later `make signoff` from a clean checkout of the release commit ran every stage
+in one go, but its layout missed hold by 12.2 ps at FF (record "Ninth pass"), so
+the release keeps the eighth pass's layout. Status gives the cause.
+
 | target | limit | measured | check |
 |---|---|---|---|
 | setup, SS, 5% OCV, every mode | slack >= 0 | func +9.1 ps, shift +6.63 ns | sign-off `slack` |
@@ -77,9 +81,10 @@ Closed: the specification, interface and review table; the two Murphi models
 four-state check; the PHY views with their test and the note for the PHY's owner
 (`doc/phy_views.rst`); constraints for both modes; the flow on the rows floorplan
 with scan chains and the supply grid up to M9; the ECO stage and the slew step that
-close setup, hold, clock pin slew and signal slew on the routed layout; every
-sign-off check except the mutant bar; IR drop, the drop at the PHY's pins and idle
-power; the hand-off views by make with their own read-back check; the integration
+closed setup, hold, clock pin slew and signal slew on the release layout (its hold
+plan has the weakness listed under Open); every sign-off check of the release
+layout except the mutant bar; IR drop, the drop at the PHY's pins and idle
+power; the hand-off views by make with their own read-back check at every corner; the integration
 notes with the bump positions that sign-off assumes; review row V9 (the interface
 bounds the `sdd_tx` beats taken after `sd_rst_n` falls, and the bench checks it).
 
@@ -99,16 +104,26 @@ Open:
   `sdd_rx` with `sdd_rx_abort` set and no task behind it. Host data that arrives
   after `CTRL.ENABLE` for such a transfer would pass the same way, where a DMA
   neighbor could count it into the next write. The rule is not yet written.
-- Three hold paths at FF keep less than 2 ps: the PHY's `tx_dat[3]` (+0.1 ps) and
-  `tx_dat[2]` (+1.9 ps), and the scan path into `u_order.releasing[11]` (+1.9 ps, in
-  both modes). They pass, with no margin left for a change of the layout.
+- Three hold paths at FF keep less than 2 ps on the release layout: the PHY's
+  `tx_dat[3]` (+0.1 ps) and `tx_dat[2]` (+1.9 ps), and the scan path into
+  `u_order.releasing[11]` (+1.9 ps, in both modes). They pass, with no margin left
+  for a change of the layout.
 - The release run was not one unbroken `make signoff`. From an empty `build/` it
   built every stage to detailed routing and the first ECO run, which stopped in
   detailed routing (DRT-1231). The ECO stage was then changed to route every signal
   net afresh and run again, and the slew step was added and run, each by its own
   make target. The stages before the ECO stage were not rebuilt after those
-  changes, since none of their inputs changed. A whole `make signoff` from a clean
-  checkout takes about 4 h and was not repeated.
+  changes, since none of their inputs changed.
+- One `make signoff` from a clean checkout of the release commit then ran through
+  every stage in 3 h 23 min without a stop (record "Ninth pass"), but its layout
+  misses hold by 12.2 ps at FF, so it is not the release. Detailed routing at
+  fourteen threads does not repeat exactly, and the ECO stage puts each endpoint's
+  delay cells on one input of the last gate, along its worst path only. At three
+  endpoints (`u_backend.g_port[2].o_valid`, `u_backend.g_port[3].o_valid`,
+  `u_nvme.opcode_bad`) the same port reaches another input of that gate, and that
+  branch was left under the margin. The release layout has the same weakness,
+  where those branches passed by a little. The ECO stage's pin choice must cover
+  every branch under the margin, and that change is not yet made.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
