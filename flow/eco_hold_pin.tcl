@@ -8,7 +8,10 @@
 # a clock-gate enable, the cell before o_valid 220 ps, and the hold miss at o_valid (-30.9 ps) got no
 # cell with the tree stage's choice. The tree and global-route stages keep that choice until their
 # next run, since their stamps follow flow/hold_delay.tcl.
-proc cqe_hold_pin {name} {
+# A pin takes the cells only if every other path under the margin to the endpoint runs through it too.
+# On the ninth pass the cells went on A1 of the OA21 before u_backend.g_port[2].o_valid, and the same
+# port reached A2 through another gate, which then missed hold by 10.3 ps at FF.
+proc cqe_hold_pin {name {margin 8}} {
   set endpoint [get_pins $name]
   set path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
   if {$path eq "" || ![get_property [get_property $path startpoint] is_port]} {
@@ -29,6 +32,31 @@ proc cqe_hold_pin {name} {
     }
     set past_repeaters 1
     lappend pins $pin
+  }
+  set names {}
+  foreach pin $pins {
+    lappend names [get_full_name $pin]
+  }
+
+  # SHARED BY EVERY PATH UNDER THE MARGIN
+  set others [find_timing_paths -path_delay min -to $endpoint -group_path_count 64 -endpoint_path_count 64 \
+    -unique_paths_to_endpoint -slack_max $margin]
+  foreach other $others {
+    set through {}
+    foreach point [get_property $other points] {
+      lappend through [get_full_name [get_property $point pin]]
+    }
+    set shared {}
+    foreach pin_name $names {
+      if {$pin_name in $through} {
+        lappend shared $pin_name
+      }
+    }
+    set names $shared
+  }
+  set pins {}
+  foreach pin_name $names {
+    lappend pins [get_pins $pin_name]
   }
   set best $endpoint
   set best_slack [get_property $endpoint slack_max]

@@ -129,7 +129,7 @@ proc cqe_so_hold_plan {timing_dir margin setup_floor} {
       error "cqe eco: endpoint $endpoint of the sign-off run is not in the design"
     }
     set so_setup [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 1e6}]
-    lappend items [list $endpoint [get_full_name [cqe_hold_pin $endpoint]] $needs [cqe_so_plan $needs] 0 $so_setup]
+    lappend items [list $endpoint [get_full_name [cqe_hold_pin $endpoint $margin]] $needs [cqe_so_plan $needs] 0 $so_setup]
   }
   return [cqe_so_rooms $items $setup_floor]
 }

@@ -126,8 +126,18 @@ only the worst.
 The fix belongs in the ECO stage's pin choice (``flow/eco_hold_pin.tcl``): a pin on
 the worst path may take the cells only if no other input of its cell also leads a
 path under the margin to the same endpoint, and otherwise the cells move towards
-the endpoint, up to the D pin, whose setup room at these three endpoints is 250 to
-280 ps. That change is not yet made, nor run.
+the endpoint, up to the D pin. The pin choice now keeps only the pins that every
+min path under the margin to the endpoint runs through. A trial session loaded the
+ninth pass's routed database with its sign-off parasitics and constraints, as the
+ECO stage does, and asked both versions of the procedure for their pin::
+
+  PINTRIAL u_backend.g_port[2].o_valid$_SDFF_PN0_/D old _85062_/A1 new u_backend.g_port[2].o_valid$_SDFF_PN0_/D
+  PINTRIAL u_backend.g_port[3].o_valid$_SDFF_PN0_/D old _85090_/A1 new u_backend.g_port[3].o_valid$_SDFF_PN0_/D
+  PINTRIAL u_nvme.opcode_bad$_DFF_P_/D old _86281_/C new u_nvme.opcode_bad$_DFF_P_/D
+  PINTRIAL u_backend.g_port[1].o_valid$_SDFF_PN0_/D old _85029_/A1 new _85029_/A1
+
+The ECO stage with this choice has not been run through routing and sign-off, so
+the committed flow is ahead of both layouts.
 
 Other work of this pass
 -----------------------

@@ -122,8 +122,10 @@ Open:
   endpoints (`u_backend.g_port[2].o_valid`, `u_backend.g_port[3].o_valid`,
   `u_nvme.opcode_bad`) the same port reaches another input of that gate, and that
   branch was left under the margin. The release layout has the same weakness,
-  where those branches passed by a little. The ECO stage's pin choice must cover
-  every branch under the margin, and that change is not yet made.
+  where those branches passed by a little. The ECO stage's pin choice now keeps
+  only pins that every path under the margin runs through, which moves the cells
+  of those three endpoints to their D pins in a trial on that database. The ECO
+  stage with this choice has not yet been run through routing and sign-off.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
