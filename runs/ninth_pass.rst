@@ -153,10 +153,33 @@ Other work of this pass
 - The testbench's resets run now makes core and register reset pulses shorter than
   one clock cycle and of one to three edges, at several phases, and the bench
   follows each reset synchronizer. The ``sd_queue`` run makes six core resets while
-  SD tasks are queued or executing. All runs pass, and gatesim passed 24 of 24 with
-  the first of these two benches (``signoff run --only
-  lock,design,bench,coverage,mutants,gatesim`` at commit 43d1e4e). The mutant draw
-  gave the same 25 of 30 with the same survivors.
+  SD tasks are queued or executing. ``signoff run --only
+  lock,design,bench,coverage,mutants,gatesim -j 2`` ran on the release layout with
+  each of the two benches:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - bench of commit
+       - bench
+       - gatesim
+       - coverage, lines / branches
+       - mutants
+       - RTL simulation
+     * - 43d1e4e (short core and register resets)
+       - 16 of 16
+       - 24 of 24
+       - pass
+       - 25 of 30, 18 of 20 control
+       - 4.9 s
+     * - b24763d (and core resets with SD tasks)
+       - 16 of 16
+       - 24 of 24
+       - 99.1% / 99.0%
+       - 25 of 30, 18 of 20 control
+       - 8.8 s
+
+  The survivors are the same five and two as before.
 - ``patience = 40`` in a scratch copy of the configuration left the survivors'
   proofs at the same 20 s of CPU each (``prlimit --cpu=20`` in their command
   lines), with the same 25 of 30. The setting does not reach that proof.

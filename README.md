@@ -51,9 +51,9 @@ the release keeps the eighth pass's layout. Status gives the cause.
 | drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.15 mV, VSS 5.34 mV | `make phy-ir` |
 | cells | about 50,000 | 50,292 logic cells at synthesis (53,582 with buffers and ties), 68,743 placed | sign-off `size` |
 | die area | <= 36,252 um2 | 36,251.7 um2 (223.776 x 162.000 um) | sign-off `goals` |
-| line and branch coverage | >= 90% | 98.8% lines, 98.6% branches | sign-off `coverage`, in CI |
+| line and branch coverage | >= 90% | 99.1% lines, 99.0% branches (bench of commit b24763d, record "Ninth pass") | sign-off `coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control | sign-off `mutants` (open, `tool:` row) |
-| gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
+| gate-level simulation | every run passes | 24 of 24 (the release run; again with the bench of commit b24763d on the release layout, record "Ninth pass") | sign-off `gatesim` |
 | final netlist equal to the synthesised one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
 | global routing | no overflow | 0 overflow | flow, global route |
 | detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations, 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
