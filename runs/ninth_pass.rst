@@ -190,3 +190,12 @@ Not run
 The project's own scripts (SLVT share, scan flush, idle power, PHY drop), the
 hand-off views and the known-risk figures were not run on the ninth pass's layout,
 since ``make signoff`` stops at the failed sign-off run.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone of commit 65b87a5, with an empty ``HOME``, passed
+in 15 min 32 s (``make ci JOBS=8 NUM_CORES=8``, with a sign-off function run at two
+jobs sharing the machine). Its mutant draw gave 25 of 30 under the ``tool:`` row,
+and the early run on the placement database and the floorplan and scan check
+passed.
