@@ -9,15 +9,19 @@
 # the delay cells that its worst corner asks for, within the setup slack at the cells' pin that this
 # session times on the sign-off run's extracted parasitics.
 
-# Delays of the HB cells in ps, the smaller of rise and fall, at a 20 ps input slew and a 1.5 fF load,
+# Delays of the HB cells in ps, the smaller of rise and fall, at a 10 ps input slew and a 0.72 fF load,
 # from the kit's RVT Liberty of each corner, with the sign-off constraints' early derate of 0.95
-# (the constraints, section Derates). Largest cell first.
+# (the constraints, section Derates). Largest cell first. Each cell sits at its pin and drives one
+# input and a short wire. The table first used a 1.5 fF load, and on the eighth pass one HB1 at the
+# PHY's transmit pins gained 11.4 to 12.9 ps at FF against the 19.6 ps planned, which left
+# u_phy/tx_dat[3] at +0.1 ps; the median endpoint fell 8 ps short of its plan.
 set ::cqe_so_hold_delays {
-  SS {HB4xp67_ASAP7_75t_R 84.4 HB3xp67_ASAP7_75t_R 67.4 HB2xp67_ASAP7_75t_R 51.9 HB1xp67_ASAP7_75t_R 37.7}
-  TT {HB4xp67_ASAP7_75t_R 58.0 HB3xp67_ASAP7_75t_R 46.7 HB2xp67_ASAP7_75t_R 36.4 HB1xp67_ASAP7_75t_R 26.5}
-  FF {HB4xp67_ASAP7_75t_R 43.1 HB3xp67_ASAP7_75t_R 34.9 HB2xp67_ASAP7_75t_R 27.3 HB1xp67_ASAP7_75t_R 19.6}
+  SS {HB4xp67_ASAP7_75t_R 71.0 HB3xp67_ASAP7_75t_R 54.9 HB2xp67_ASAP7_75t_R 40.1 HB1xp67_ASAP7_75t_R 26.9}
+  TT {HB4xp67_ASAP7_75t_R 48.5 HB3xp67_ASAP7_75t_R 37.7 HB2xp67_ASAP7_75t_R 27.8 HB1xp67_ASAP7_75t_R 18.9}
+  FF {HB4xp67_ASAP7_75t_R 35.9 HB3xp67_ASAP7_75t_R 27.9 HB2xp67_ASAP7_75t_R 20.7 HB1xp67_ASAP7_75t_R 14.1}
 }
-# Late delays at SS for the setup cost: the larger of rise and fall, with the late derate of 1.05.
+# Late delays at SS for the setup cost: the larger of rise and fall, with the late derate of 1.05,
+# still at the 1.5 fF load, which errs on the safe side.
 set ::cqe_so_setup_cost {HB4xp67_ASAP7_75t_R 117.9 HB3xp67_ASAP7_75t_R 90.3 HB2xp67_ASAP7_75t_R 64.9 HB1xp67_ASAP7_75t_R 42.3}
 
 # Slacks in ps by endpoint from the sign-off run's timing folder: hold by corner (worst over modes)
