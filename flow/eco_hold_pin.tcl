@@ -10,8 +10,9 @@
 # next run, since their stamps follow flow/hold_delay.tcl.
 # A pin takes the cells only if every other path under the margin to the endpoint runs through it too.
 # On the ninth pass the cells went on A1 of the OA21 before u_backend.g_port[2].o_valid, and the same
-# port reached A2 through another gate, which then missed hold by 10.3 ps at FF.
-proc cqe_hold_pin {name {margin 8}} {
+# port reached A2 through another gate, which then missed hold by 10.3 ps at FF. The paths counted
+# are those with less hold slack than the window that the caller gives.
+proc cqe_hold_pin {name {window 8}} {
   set endpoint [get_pins $name]
   set path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
   if {$path eq "" || ![get_property [get_property $path startpoint] is_port]} {
@@ -40,7 +41,7 @@ proc cqe_hold_pin {name {margin 8}} {
 
   # SHARED BY EVERY PATH UNDER THE MARGIN
   set others [find_timing_paths -path_delay min -to $endpoint -group_path_count 64 -endpoint_path_count 64 \
-    -unique_paths_to_endpoint -slack_max $margin]
+    -unique_paths_to_endpoint -slack_max $window]
   foreach other $others {
     set through {}
     foreach point [get_property $other points] {

@@ -133,7 +133,11 @@ proc cqe_so_hold_plan {timing_dir margin setup_floor} {
       error "cqe eco: endpoint $endpoint of the sign-off run is not in the design"
     }
     set so_setup [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 1e6}]
-    lappend items [list $endpoint [get_full_name [cqe_hold_pin $endpoint $margin]] $needs [cqe_so_plan $needs] 0 $so_setup]
+    # Paths up to 15 ps above the margin count for the pin, because routing every net afresh moves
+    # hold slack. On the tenth pass the branch of fl_req_ready[1] through _84940_ into the OA21
+    # before u_backend.g_port[1].o_valid was above the margin here, its cells went on the gate's
+    # other input, and that branch ended at -1.4 ps at FF in shift mode.
+    lappend items [list $endpoint [get_full_name [cqe_hold_pin $endpoint [expr {$margin + 15}]]] $needs [cqe_so_plan $needs] 0 $so_setup]
   }
   return [cqe_so_rooms $items $setup_floor]
 }
