@@ -198,6 +198,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 0 after 8 iterations, ECO router 0 after 7; sign-off DRC 0, SIGNOFF FAIL (hold)
      - 10,097 (final)
      - Ninth pass
+   * - rows_eco to rows_eco_slew, tenth pass, ECO stage again on the ninth pass's routed database
+     - 07d7233
+     - sign-off timing of the routed database, ECO stage, slew step, final stage; whole sign-off run
+     - +0.3 in sign-off (func SS)
+     - 0
+     - -1.4 in sign-off (shift FF), +0.0 (func FF)
+     - 0
+     - ECO router 0; sign-off DRC 0, SIGNOFF FAIL (hold, one endpoint)
+     - 10,097 (final)
+     - Tenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
