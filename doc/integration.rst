@@ -107,7 +107,8 @@ Bumps centered just outside the block (x -0.484 and 224.516, y 162.16) are part 
 the same array, and the half of each pad that lies over the block feeds the M9
 straps under it. On the sixth pass's variant B (run record *Sixth pass*), VSS drop
 read 2.62% in the south-east corner without these bumps and 1.91% with them, against
-the 2% limit. On the eighth pass's final layout (run record *Eighth pass*) the
+the 2% limit. On the final layouts of the eighth and eleventh passes (run records
+*Eighth pass* and *Eleventh pass*, releases 1.0 and 1.1) the
 worst drops are VSS 1.96% (13.7 mV) and VDD 1.86% (13.0 mV), both beside the
 flash port queues in the south-east corner. Sign-off feeds every M9 strap of a bump's net under
 its pad at points 2 um apart (``scripts/bump_sources.tcl`` writes them from the

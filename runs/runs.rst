@@ -208,6 +208,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - ECO router 0; sign-off DRC 0, SIGNOFF FAIL (hold, one endpoint)
      - 10,097 (final)
      - Tenth pass
+   * - rows_eco to rows_eco_slew, eleventh pass, release 1.1
+     - 1f01b64
+     - sign-off timing of the routed database, ECO stage, slew step, final stage; whole sign-off run, own scripts, views
+     - +10.2 in sign-off (func SS)
+     - 0
+     - +2.2 in sign-off (func and shift FF)
+     - 0
+     - ECO router 0 after 5 iterations; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
+     - 10,097 (final)
+     - Eleventh pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

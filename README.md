@@ -10,7 +10,8 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 <img src="runs/cqe_layout.png" width="450" alt="layout">
 
-Eighth pass, final layout (variant `rows_eco_slew`, flow of commit 3b90f10): SRAM
+Eleventh pass, final layout of release 1.1 (variant `rows_eco_slew`, flow of commit
+1f01b64): SRAM
 macros in a north and a south row, named by role, the SD PHY with its 5 um keep-out
 on the south edge, standard cells shaded by unit (grey: gates that synthesis named,
 fill). Drawn by `make picture-layout` from `6_final.odb`.
@@ -23,42 +24,40 @@ mutants are caught against 26. That item is open under a pending row whose reaso
 starts with `tool:` (see Status). Setup, hold, clock trees, slew, routing, DRC,
 LVS, IR drop and the goals all pass.
 
-The figures below come from the whole sign-off run of the eighth pass on the final
-layout (variant `rows_eco_slew`, run at commit a1cfdc6, record "Eighth pass",
-`runs/signoff.csv`) and from the project's own scripts on the same layout. The
-layout was built by `make signoff` from an empty `build/` up to the ECO stage; the
-ECO stage was then run again and the slew step added, as the record tells. The
-hand-off views (`make write-views`) and the known-risk figures of the specification
-come from the same layout and run.
-
-A later `make signoff` from a clean checkout of the release commit ran every stage
-in one go, but its layout missed hold by 12.2 ps at FF (record "Ninth pass"), so
-the release keeps the eighth pass's layout. Status gives the cause.
+The figures below come from the whole sign-off run of the eleventh pass on the
+final layout of release 1.1 (variant `rows_eco_slew`, run at commit 1f01b64, record
+"Eleventh pass", `runs/signoff.csv`) and from the project's own scripts and the
+hand-off views on the same layout. The stages up to detailed routing were built by
+`make signoff` from a clean checkout of commit ef3c4dc into an empty `build/`
+(record "Ninth pass"); `make signoff` at commit 1f01b64 kept them by their content
+stamps and redid the ECO stage, the slew step, the finishing stages and every check
+after them. The known-risk figures of the specification still come from the
+layout of release 1.0.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup, SS, 5% OCV, every mode | slack >= 0 | func +9.1 ps, shift +6.63 ns | sign-off `slack` |
-| hold, SS/TT/FF, every mode | slack >= 0 | func +12.8 / +11.8 / +0.1 ps; shift +12.7 / +9.6 / +1.9 ps | sign-off `slack` |
-| port registers near the mean clock arrival | 55.6 ps (5%) | 34.0 ps at SS, none over | sign-off `clocks` |
-| clock pin slew at TT | 60 ps | 56.2 ps | sign-off `clocks` |
-| slew and capacitance | 320 ps, Liberty | 319.5 ps at SS (scan-enable pins of `u_order`); capacitance 12.7 fF against 23.0 fF | sign-off `electrical` |
+| setup, SS, 5% OCV, every mode | slack >= 0 | func +10.2 ps, shift +6.66 ns | sign-off `slack` |
+| hold, SS/TT/FF, every mode | slack >= 0 | func +12.9 / +11.1 / +2.2 ps; shift +11.7 / +11.1 / +2.2 ps | sign-off `slack` |
+| port registers near the mean clock arrival | 55.6 ps (5%) | 33.2 ps at SS, none over | sign-off `clocks` |
+| clock pin slew at TT | 60 ps | 56.6 ps | sign-off `clocks` |
+| slew and capacitance | 320 ps, Liberty | 304.7 ps at SS; capacitance 13.9 fF against 23.0 fF | sign-off `electrical` |
 | last submission beat to first flash request | <= 10 cycles | 6 | sign-off `bench` |
 | one task every four cycles | <= 4 | 4 | sign-off `bench` |
 | one request per cycle per port | <= 1 | 1 | sign-off `bench` |
-| SLVT share of cells | <= 32% | 5.7% of 68,743 cells | `make slvt` |
+| SLVT share of cells | <= 32% | 5.7% of 68,782 cells | `make slvt` |
 | idle standard-cell power | <= 15% of full load | 6.3% (0.77 of 12.14 mW, on the bench's idle run) | `make idle-power` |
 | static IR drop per rail | <= 2% (14 mV) | VSS 1.96% (13.7 mV), VDD 1.86% (13.0 mV) | sign-off `ir` |
 | drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.15 mV, VSS 5.34 mV | `make phy-ir` |
-| cells | about 50,000 | 50,292 logic cells at synthesis (53,582 with buffers and ties), 68,743 placed | sign-off `size` |
+| cells | about 50,000 | 50,292 logic cells at synthesis (53,582 with buffers and ties), 68,782 placed | sign-off `size` |
 | die area | <= 36,252 um2 | 36,251.7 um2 (223.776 x 162.000 um) | sign-off `goals` |
-| line and branch coverage | >= 90% | 99.1% lines, 99.0% branches (bench of commit b24763d, record "Ninth pass") | sign-off `coverage`, in CI |
+| line and branch coverage | >= 90% | 99.1% lines, 99.0% branches | sign-off `coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control | sign-off `mutants` (open, `tool:` row) |
-| gate-level simulation | every run passes | 24 of 24 (the release run; again with the bench of commit b24763d on the release layout, record "Ninth pass") | sign-off `gatesim` |
+| gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
 | final netlist equal to the synthesised one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
 | global routing | no overflow | 0 overflow | flow, global route |
-| detailed routing, DRC, LVS | clean | 0 router violations after 7 iterations, 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
+| detailed routing, DRC, LVS | clean | 0 router violations (ECO stage: 5 iterations), 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
 | scan shift through every chain | every chain shifts | 8 of 8 chains (SCAN FLUSH PASS) | `make scan-flush` |
-| hand-off views read back | pins, arcs agree | 93 of 93 items on the final layout (31 at each of SS, TT and FF, record "Ninth pass"); the check fails on each of its four damaged copies | `make check-handoff-faults` |
+| hand-off views read back | pins, arcs agree | 93 of 93 items on the final layout (31 at each of SS, TT and FF); the check fails on each of its four damaged copies | `make check-handoff-faults` |
 
 ## Status
 
@@ -81,8 +80,9 @@ Closed: the specification, interface and review table; the two Murphi models
 four-state check; the PHY views with their test and the note for the PHY's owner
 (`doc/phy_views.rst`); constraints for both modes; the flow on the rows floorplan
 with scan chains and the supply grid up to M9; the ECO stage and the slew step that
-closed setup, hold, clock pin slew and signal slew on the release layout (its hold
-plan has the weakness listed under Open); every sign-off check of the release
+closed setup, hold, clock pin slew and signal slew on the release layout, with
+every delay cell on a pin that all paths under the margin plus 15 ps run through,
+planned with the delays of a cell at a pin; every sign-off check of the release
 layout except the mutant bar; IR drop, the drop at the PHY's pins and idle
 power; the hand-off views by make with their own read-back check at every corner; the integration
 notes with the bump positions that sign-off assumes; review row V9 (the interface
@@ -98,34 +98,31 @@ Open:
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
-- The interface leaves open what a core reset does to the SD tasks that the card
-  has queued or is executing. The engine keeps their queue-status bits, keeps a cut
-  transfer open until `CMD43`, and passes the card's padding of a cut write on
-  `sdd_rx` with `sdd_rx_abort` set and no task behind it. Host data that arrives
-  after `CTRL.ENABLE` for such a transfer would pass the same way, where a DMA
-  neighbor could count it into the next write. The rule is not yet written.
-- Three hold paths at FF keep less than 2 ps on the release layout: the PHY's
-  `tx_dat[3]` (+0.1 ps) and `tx_dat[2]` (+1.9 ps), and the scan path into
-  `u_order.releasing[11]` (+1.9 ps, in both modes). They pass, with no margin left
-  for a change of the layout.
-- The release run was not one unbroken `make signoff`. From an empty `build/` it
-  built every stage to detailed routing and the first ECO run, which stopped in
-  detailed routing (DRT-1231). The ECO stage was then changed to route every signal
-  net afresh and run again, and the slew step was added and run, each by its own
-  make target. The stages before the ECO stage were not rebuilt after those
-  changes, since none of their inputs changed.
-- One `make signoff` from a clean checkout of the release commit then ran through
-  every stage in 3 h 23 min without a stop (record "Ninth pass"), but its layout
-  misses hold by 12.2 ps at FF, so it is not the release. Detailed routing at
-  fourteen threads does not repeat exactly, and the ECO stage puts each endpoint's
-  delay cells on one input of the last gate, along its worst path only. At three
-  endpoints (`u_backend.g_port[2].o_valid`, `u_backend.g_port[3].o_valid`,
-  `u_nvme.opcode_bad`) the same port reaches another input of that gate, and that
-  branch was left under the margin. The release layout has the same weakness,
-  where those branches passed by a little. The ECO stage's pin choice now keeps
-  only pins that every path under the margin runs through, which moves the cells
-  of those three endpoints to their D pins in a trial on that database. The ECO
-  stage with this choice has not yet been run through routing and sign-off.
+- A core reset alone in SD mode mishandles the tasks that the card holds, as a
+  directed simulation of the RTL of this release shows (design review row V10).
+  Their queue-status bits survive and, executed later, they run with the contexts
+  written before the reset. A cut read goes on taking `sdd_tx` beats and can put
+  up to 9 beats of the old task, with a good CRC, at the start of the next read. A
+  cut write passes the host's remaining data on `sdd_rx` as ordinary beats, which
+  the core counts ahead of the next write, and a write later cut by `sd_rst_n` then
+  leaves `ABORT_BUSY` at 1. The cut task's number cannot be queued again until
+  `sd_rst_n`, and no `ERROR` is reported. Until the RTL is fixed, a core reset in
+  SD mode should come with an SD reset, which clears the SD front end.
+- The tightest hold paths at FF are the scan path into `u_order.releasing[11]`
+  (+2.2 ps in both modes), which had 17.0 ps before the ECO stage and so got no
+  cell, and the PHY's `tx_cmd` (+6.0 ps). Routing every net afresh in the ECO stage
+  moves hold slack by up to about 15 ps, so both figures come from this one routed
+  database.
+- Release 1.1 was not one unbroken `make signoff` from an empty `build/`. Its
+  stages up to detailed routing come from such a run of commit ef3c4dc (record
+  "Ninth pass"), and `make signoff` at commit 1f01b64 kept them by their content
+  stamps, since none of their inputs changed, and redid the ECO stage and every step
+  after it (record "Eleventh pass"). Detailed routing at fourteen threads does not
+  repeat exactly, so a run from an empty `build/` gives the ECO stage another routed
+  database. Such a run of the release commit is still to be made.
+- The tenth pass, the ECO stage with the first version of the new pin choice on the
+  same routed database, missed hold by 1.4 ps at one endpoint (record "Tenth pass").
+  Its cause and fix are in that record.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
@@ -149,6 +146,7 @@ Weaknesses of the testbench, listed rather than fixed:
 | release | commit | layout | sign-off |
 |---|---|---|---|
 | 1.0 | tag `v1.0`; its sign-off run at commit a1cfdc6 | `rows_eco_slew`, eighth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row) |
+| 1.1 | tag `v1.1`; its sign-off run at commit 1f01b64 | `rows_eco_slew`, eleventh pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); hold at FF +2.2 ps against +0.1 ps in 1.0 |
 
 ## Tools
 
