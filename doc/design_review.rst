@@ -7,7 +7,8 @@ across the floorplan, clocks and power grid. Every finding below came with a cas
 that fails, and the specification carries each fix. Rows R1 to R12 are the findings
 on the first plan. Rows S1 to S6 come from a second review of the plan after those
 fixes. Rows V1 to V9 were found later by the synthesis, the testbench, the
-four-state simulation, the floorplan and scan check and the placed and clock-tree timing.
+four-state simulation, the floorplan and scan check and the placed and clock-tree timing,
+and row V10 by a directed simulation of a core reset in SD mode.
 Rows G1 to G5 come from the review of the move to one clock gate at the root for the
 whole core domain and its SRAMs, which graded its findings high, medium and low.
 
@@ -264,6 +265,28 @@ whole core domain and its SRAMs, which graded its findings high, medium and low.
        resets run judges 50 falls, among them double resets whose second pulse
        lasts 16 ``sd_clk`` cycles and pulses shorter than one ``sd_clk`` cycle (at
        most six beats, the last on the 14th core cycle after the fall).
+   * - V10
+     - A core reset alone falls while the card holds SD tasks. Their queue-status
+       bits survive, and executed later they run with contexts written before the
+       reset. A cut read goes on taking ``sdd_tx`` beats, sends a block 8 beats short
+       with a good CRC, and after ``CMD43`` puts up to 9 beats of the old task at the
+       start of the next read. A cut write passes the host's remaining data on
+       ``sdd_rx`` as ordinary beats, which the core counts ahead of the next write,
+       after which a write cut by ``sd_rst_n`` gives 192 of 512 beats and
+       ``ABORT_BUSY`` stays 1. The cut task's number can never be queued again, and
+       no ``ERROR`` is reported.
+     - serious
+     - RTL change after freeze: the SD front end drops every task it holds when the
+       SD side of the command FIFO takes the core's flush request, sets ``ERROR``,
+       stops the transfer with no padding and no word to the core, and
+       ``cqe_sdlink`` drops every ``sdd_tx`` beat until ``CTRL.ENABLE``. The
+       interface (Clocks and resets) gives the rule and its bound of 4 ``sd_clk``
+       edges.
+     - ``sd_queue`` run: core resets (long and 0.4 ns) with tasks queued, executed
+       and held, reading (the DMA neighbor still offering beats) and writing (the
+       host still sending blocks), then ``CMD43``, ``ABORT``, SD reset and a switch.
+       On the RTL before the change it fails at the first cut read (DAT driven 4
+       ``sd_clk`` cycles after the cut block's end bit).
    * - G1
      - An idle engine takes NVMe beat 0 into free flops, and the PCIe controller
        pauses more than about six cycles before beat 1. Under the plan's wake rule

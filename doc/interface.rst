@@ -72,6 +72,27 @@ A reset of one domain alone:
   flash completions are taken and dropped until firmware sets ``CTRL.ENABLE``. The
   firmware sets it once the flash, DMA and PCIe neighbors have been drained or
   reset, because requests issued before the reset may still complete.
+
+  In SD mode a core reset also ends every SD task that the SD front end holds,
+  whether queued, executed and held, or with its data transfer running, because the
+  core keeps no record of them. The SD front end learns of the reset through the
+  command crossing, by the 4th rising ``sd_clk`` edge after the pin falls (with
+  ``sd_clk`` stopped, the 4th edge after it starts again). When the fall comes while
+  the command crossing is still releasing an earlier core reset or a switch, this
+  can take up to 3 ``sd_clk`` and 3 ``core_clk`` cycles longer, and a task queued in
+  that time is kept. The SD front end then acts as for ``CMD43`` with abort-all,
+  except that it sends nothing to the core and pads nothing on ``sdd_rx``:
+
+  * every queue-status bit clears, and every task number can be queued again,
+  * the next R1 response carries ``ERROR`` if any task was held,
+  * a read transfer stops within its block, as on ``CMD43``,
+  * a write transfer stops: its later blocks get no CRC status token, the host data
+    still sent for it are discarded, and no beat of it reaches ``sdd_rx`` after the
+    core reset ends,
+  * the ended tasks send no status update, and ``READY_FOR_DATA`` is 1 again.
+
+  ``sdd_tx`` beats are taken and dropped from the fall of ``core_rst_n`` until
+  firmware sets ``CTRL.ENABLE``, so no data of a cut read reach the host.
 - ``sd_rst_n`` clears the SD front end (queue status, card status, any transfer).
   Every SD task in the core is aborted as for ``CMD43`` with abort-all.
 - ``reg_rst_n`` ends any register access in flight without acknowledging it.
@@ -275,8 +296,8 @@ beats of the next write transfer follow and are never discarded.
 
 When the SD read task whose data are in transfer is aborted, the engine takes and
 drops every ``sdd_tx`` beat until the task has retired, so no data of it reach the
-host at the start of the next read. During a switch to PCIe the engine takes and
-drops every ``sdd_tx`` beat.
+host at the start of the next read. During a switch to PCIe, and after a core reset
+until ``CTRL.ENABLE`` is set, the engine takes and drops every ``sdd_tx`` beat.
 
 A core reset or an SD reset empties the transmit crossing, which then goes through
 its reset handshake. The core side learns of an SD reset only through the crossing,
@@ -287,8 +308,8 @@ can only belong to an SD read, which the reset aborts. The flush drops those in 
 crossing and the abort drops the one left in the port register, so none of them
 reaches the host. From the end of that window until the release of the reset has
 been acknowledged, ``sdd_tx_ready`` is low while the port register holds a beat,
-unless every beat is being taken and dropped for an aborted read or a switch as
-above. A DMA neighbor that keeps ``sdd_tx_valid`` high therefore has no beat taken
+unless every beat is being taken and dropped for an aborted read, a switch or a
+core reset as above. A DMA neighbor that keeps ``sdd_tx_valid`` high therefore has no beat taken
 in that time, and one that raises it later can have one beat taken into the empty
 register. While ``sd_clk`` is stopped the window stays open, and the eight entries
 of the crossing and the port register bound the beats taken in it. The design takes
@@ -591,5 +612,5 @@ DMA neighbor keeps ``sdd_rx_ready`` low for longer than a block can wait (about
 600 ns at 208 MHz), the block loses data. It is then padded with zero beats,
 flagged with ``sdd_rx_error`` and answered with the 101 token. One data transfer
 is active at a time. A task retires
-from the SD queue when its flash requests are done; its number may then be queued
-again.
+from the SD queue when its flash requests are done, or when a core reset ends it
+(see Clocks and resets); its number may then be queued again.

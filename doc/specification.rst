@@ -852,6 +852,15 @@ Inside the engine a reset of one domain alone does the following.
   issued before the reset from retiring new tasks, and keeps a PCIe controller
   that was reset in mid-entry from shifting the beats of later entries. Firmware
   sets ``CTRL.ENABLE`` once the flash, DMA and PCIe neighbors are drained or reset.
+  The SD front end learns of the reset when the SD side of the command FIFO takes
+  the flush request (through its request synchronizer), and drops every SD task it
+  holds, since their contexts are gone: queue status cleared, ``ERROR`` set if any
+  task was held, the transfer stopped as on CMD43 but with no padding pushed into the
+  receive FIFO, and no word sent to the core. Until ``CTRL.ENABLE`` is set,
+  ``cqe_sdlink`` takes and drops every ``sdd_tx`` beat, so beats that the DMA
+  neighbor offers for a cut read never reach DAT. A switch to PCIe flushes the same
+  FIFO, so the SD front end drops its tasks there too, with the PHY enables already
+  forced off.
 - SD reset. The SD front end (queue status, card status, any transfer) is cleared.
   The SD sides of the four FIFOs flush with the core sides, and ``cqe_sdlink``
   reports an SD side reset, upon which every SD task in the core is aborted as for

@@ -126,6 +126,7 @@ module cqe
   logic [TAG_W-1:0] sd_abort_tag;
   logic             sd_abort_all;
   logic             sd_side_reset;
+  logic             core_side_reset;
   logic             sd_quiet;
 
   // ORDERING TABLE STATUS
@@ -605,6 +606,7 @@ module cqe
     .switching      (switching),
     .mode_pcie      (mode_pcie),
     .enable         (enable),
+    .cpl_enable     (cpl_enable),
     .sd_quiet       (sd_quiet),
     .cmd_rd_valid   (cmd_rd_valid),
     .cmd_rd_ready   (cmd_rd_ready),
@@ -676,6 +678,7 @@ module cqe
     .wr_data     (cmd_wr_data),
     .wr_blocked  (),
     .wr_wake     (),
+    .wr_flushed  (core_side_reset),
     .rd_clk      (clk_core_gated),
     .rd_sync_clk (clk_core),
     .rd_rst_n    (rst_core_n),
@@ -684,7 +687,8 @@ module cqe
     .rd_ready    (cmd_rd_ready),
     .rd_data     (cmd_rd_data),
     .rd_blocked  (cmd_rd_blocked),
-    .rd_wake     (cmd_fifo_wake)
+    .rd_wake     (cmd_fifo_wake),
+    .rd_flushed  ()
   );
 
   cqe_async_fifo #(.WIDTH(SD_STATUS_W), .DEPTH_LOG2(2)) u_status_fifo (
@@ -697,6 +701,7 @@ module cqe
     .wr_data     (st_wr_data),
     .wr_blocked  (st_wr_blocked),
     .wr_wake     (status_fifo_wake),
+    .wr_flushed  (),
     .rd_clk      (clk_sd),
     .rd_sync_clk (clk_sd),
     .rd_rst_n    (rst_sd_n),
@@ -705,7 +710,8 @@ module cqe
     .rd_ready    (st_rd_ready),
     .rd_data     (st_rd_data),
     .rd_blocked  (),
-    .rd_wake     ()
+    .rd_wake     (),
+    .rd_flushed  ()
   );
 
   cqe_async_fifo #(.WIDTH(SD_RX_W), .DEPTH_LOG2(3)) u_rx_fifo (
@@ -718,6 +724,7 @@ module cqe
     .wr_data     (rx_wr_data),
     .wr_blocked  (),
     .wr_wake     (),
+    .wr_flushed  (),
     .rd_clk      (clk_core_gated),
     .rd_sync_clk (clk_core),
     .rd_rst_n    (rst_core_n),
@@ -726,7 +733,8 @@ module cqe
     .rd_ready    (rx_rd_ready),
     .rd_data     (rx_rd_data),
     .rd_blocked  (rx_rd_blocked),
-    .rd_wake     (rx_fifo_wake)
+    .rd_wake     (rx_fifo_wake),
+    .rd_flushed  ()
   );
 
   cqe_async_fifo #(.WIDTH(SD_TX_W), .DEPTH_LOG2(3)) u_tx_fifo (
@@ -739,6 +747,7 @@ module cqe
     .wr_data     (tx_wr_data),
     .wr_blocked  (tx_wr_blocked),
     .wr_wake     (tx_fifo_wake),
+    .wr_flushed  (),
     .rd_clk      (clk_sd),
     .rd_sync_clk (clk_sd),
     .rd_rst_n    (rst_sd_n),
@@ -747,13 +756,15 @@ module cqe
     .rd_ready    (tx_rd_ready),
     .rd_data     (tx_rd_data),
     .rd_blocked  (),
-    .rd_wake     ()
+    .rd_wake     (),
+    .rd_flushed  ()
   );
 
   // SD FRONT END
   cqe_sd u_sd (
     .clk_sd       (clk_sd),
     .rst_sd_n     (rst_sd_n),
+    .core_reset   (core_side_reset),
     .rx_cmd       (phy_rx_cmd),
     .rx_dat       (phy_rx_dat),
     .tx_cmd       (sd_tx_cmd),

@@ -12,6 +12,7 @@ module cqe_async_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_blocked,
   output logic             wr_wake,        // write side has work for its clock
+  output logic             wr_flushed,     // far side reset or flush taken, for one cycle
 
   input  logic             rd_clk,
   input  logic             rd_sync_clk,    // ungated read clock for the synchronizers
@@ -21,7 +22,8 @@ module cqe_async_fifo #(
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_blocked,
-  output logic             rd_wake         // read side has work for its clock
+  output logic             rd_wake,        // read side has work for its clock
+  output logic             rd_flushed      // far side reset or flush taken, for one cycle
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -187,6 +189,7 @@ module cqe_async_fifo #(
   // Own reset and flush also block in their first cycle, before the flop follows.
   assign wr_ready   = !wr_full_q && !wr_blocked_q && wr_rst_n && !wr_flush;
   assign wr_blocked = wr_blocked_q;
+  assign wr_flushed = wr_take_req;
 
   // WRITE SIDE WAKE
   // High in every cycle in which a write-side flop would change. The full flag is
@@ -279,6 +282,7 @@ module cqe_async_fifo #(
   assign rd_valid   = !rd_empty_q && !rd_blocked_q && rd_rst_n && !rd_flush;
   assign rd_data    = storage_q[rd_bin_q[DEPTH_LOG2-1:0]];
   assign rd_blocked = rd_blocked_q;
+  assign rd_flushed = rd_take_req;
 
   // READ SIDE WAKE
   assign rd_wake = !rd_settle_q[1]

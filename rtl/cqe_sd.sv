@@ -4,6 +4,7 @@ module cqe_sd
 (
   input  logic                   clk_sd,
   input  logic                   rst_sd_n,
+  input  logic                   core_reset,     // core reset or switch flush seen at the command crossing
 
   // PHY
   input  logic                   rx_cmd,
@@ -95,6 +96,7 @@ module cqe_sd
   logic        is_status, is_abort, is_param, is_addr, is_read, is_write;
   logic        legal, legal_abort, legal_param, legal_addr, legal_read, legal_write;
   logic        accept, send_status;
+  logic        tasks_lost;
   logic        abort_all, abort_one, abort_hits_transfer;
   logic [31:0] card_status;
 
@@ -155,7 +157,13 @@ module cqe_sd
 
   assign abort_hits_transfer = transfer_q && (abort_all || (abort_one && arg_task == transfer_task_q) ||
                                (status_take && status_data[6:5] == REL_ABORTED && status_task == transfer_task_q));
-  assign transfer_stop       = abort_hits_transfer;
+  assign transfer_stop       = abort_hits_transfer || core_reset;
+
+  // CORE RESET
+  // The core keeps no SD task through its reset, so every task held here is
+  // dropped at once, with no word to the core and no padding. It wins over a
+  // command taken in the same cycle, whose word the crossing drops as well.
+  assign tasks_lost = core_reset && (queued_q | queue_mask) != '0;
 
   always_ff @(posedge clk_sd) begin
     if (!rst_sd_n) begin
@@ -166,16 +174,21 @@ module cqe_sd
       illegal_q     <= 1'b0;
       error_q       <= 1'b0;
     end else begin
-      queued_q <= (queued_q & ~retire_mask & ~local_abort_mask) | queue_mask;
-      ready_q  <= (ready_q & ~retire_mask & ~local_abort_mask) | queue_mask;
-      if (accept && (is_read || is_write)) ready_q[arg_task] <= 1'b0;
+      if (core_reset) begin
+        queued_q <= '0;
+        ready_q  <= '0;
+      end else begin
+        queued_q <= (queued_q & ~retire_mask & ~local_abort_mask) | queue_mask;
+        ready_q  <= (ready_q & ~retire_mask & ~local_abort_mask) | queue_mask;
+        if (accept && (is_read || is_write)) ready_q[arg_task] <= 1'b0;
+      end
 
       if (accept && is_param)     param_valid_q <= 1'b1;
       else if (accept && is_addr) param_valid_q <= 1'b0;
 
       crc_error_q <= (crc_error_q && !send_status) || (command_end && !command_ok);
       illegal_q   <= (illegal_q && !send_status) || (command_end && command_ok && !legal);
-      error_q     <= (error_q && !send_status) || (status_take && status_bad) || local_abort_mask != '0;
+      error_q     <= (error_q && !send_status) || (status_take && status_bad) || local_abort_mask != '0 || tasks_lost;
     end
   end
 
@@ -204,7 +217,7 @@ module cqe_sd
   assign word_execute = {3'd0, 40'd0, task_blocks_q[arg_task], is_write, arg_task, SD_OP_EXECUTE};
 
   always_ff @(posedge clk_sd) begin
-    if (!rst_sd_n) begin
+    if (!rst_sd_n || core_reset) begin
       cmd_valid_q <= 1'b0;
     end else if (accept && (is_abort || is_addr || is_read || is_write)) begin
       cmd_valid_q <= 1'b1;
@@ -258,12 +271,12 @@ module cqe_sd
   logic [64:0] dat_rxd_data;
 
   assign padding      = pad_left_q != 15'd0;
-  assign write_stop   = transfer_stop && !transfer_read_q;
+  assign write_stop   = abort_hits_transfer && !transfer_read_q;
   assign receive_push = dat_rxd_valid && dat_rxd_ready;
   assign pad_push     = padding && rxd_ready;
 
   always_ff @(posedge clk_sd) begin
-    if (!rst_sd_n) begin
+    if (!rst_sd_n || core_reset) begin
       receive_left_q <= 14'd0;
       pad_left_q     <= 15'd0;
     end else begin

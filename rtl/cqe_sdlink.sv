@@ -11,6 +11,7 @@ module cqe_sdlink
   input  logic                  switching,
   input  logic                  mode_pcie,
   input  logic                  enable,
+  input  logic                  cpl_enable,     // CTRL.ENABLE set since the core reset
   output logic                  sd_quiet,
 
   // COMMAND CROSSING
@@ -503,6 +504,8 @@ module cqe_sdlink
   // TRANSMIT DATA
   // During a switch or a read abort every sdd_tx beat is taken and dropped. The valid is
   // registered on the free clock, without reset, before it wakes the engine.
+  // Beats are also dropped from a core reset until CTRL.ENABLE. No read of a new task can
+  // have data before then, so such a beat belongs to a read that the reset cut off.
   logic sdd_tx_valid_q;
 
   always_ff @(posedge clk_free) begin
@@ -516,7 +519,7 @@ module cqe_sdlink
   logic tx_valid_next;
 
   assign tx_wr_flush   = flush | tx_drop;
-  assign tx_discard    = flush | tx_drop;
+  assign tx_discard    = flush | tx_drop | ~cpl_enable;
   assign tx_take       = sdd_tx_valid & sdd_tx_ready;
   assign tx_valid_next = ~tx_discard & (tx_take | (tx_wr_valid & ~tx_wr_ready));
 

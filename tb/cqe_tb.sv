@@ -758,14 +758,20 @@ module cqe_tb;
   logic [65:0] rx_held;
   longint sdd_tx_dropped = 0;
   bit     sdd_tx_withdraw = 1'b0;       // DMA neighbor reset with the core
-  bit     sd_rx_orphan = 1'b0;          // a write transfer cut by a core reset may still bring beats
-  int     sd_rx_orphan_beats = 0;
+  int     tx_keep_cycles = 0;           // neighbor goes on offering read data for this long after a core reset
+  int     tx_keep_limit = 0;
+  bit     tx_keep_pending = 1'b0;
+  int     tx_kept_taken = 0;            // beats of the cut read taken after the core reset
+  bit     sd_rx_dead = 1'b0;            // core reset seen and no write executed since
 
   always @(posedge core_clk) begin
     if (started && sdd_tx_valid && sdd_tx_ready) begin
       if (sdd_tx_filler || sdd_tx_source.size() == 0)
         sdd_tx_dropped++;
-      else begin
+      else if (tx_keep_pending) begin
+        void'(sdd_tx_source.pop_front());
+        tx_kept_taken++;
+      end else begin
         automatic logic [63:0] beat = sdd_tx_source.pop_front();
         if (sd_tx_task == sd_read_task)
           for (int b = 0; b < 8; b++)
@@ -774,6 +780,15 @@ module cqe_tb;
         if (sd_tx_taken[sd_tx_task] % 512 == 0)
           sd_blocks_sent[sd_tx_task] = sd_tx_taken[sd_tx_task] / 512;
       end
+    end
+    // neighbor reset late, before CTRL.ENABLE
+    if (tx_keep_pending && !core_in_reset && core_after >= tx_keep_limit) begin
+      tx_keep_pending = 1'b0;
+      sdd_tx_source.delete();
+      sdd_tx_withdraw = 1'b1;
+      if (verbose)
+        $display("%0.1f ns: DMA neighbor reset %0d cycles after the core reset, %0d beats of the cut read taken after it",
+                 $realtime, core_after, tx_kept_taken);
     end
     if (sd_read_task >= 0 && sdd_tx_source.size() == 0 && sd_read_block < 16 && sd_read_requested[sd_read_block]) begin
       for (int k = 0; k < 512; k++)
@@ -836,8 +851,14 @@ module cqe_tb;
       rx_stall = 1'b0;
     if (rx_stall && (!sdd_rx_valid || {sdd_rx_error, sdd_rx_abort, sdd_rx_data} != rx_held))
       fail("sdd_rx beat withdrawn or changed before it was taken");
-    if (started && sdd_rx_valid && sdd_rx_ready && sd_rx_orphan) begin
-      sd_rx_orphan_beats++;
+    // nothing of a write cut by a core reset
+    if (started && sd_rx_dead && !core_in_reset && sdd_rx_valid)
+      fail($sformatf("sdd_rx beat %h (abort %b) after a core reset ended, with no SD write executed since",
+                     sdd_rx_data, sdd_rx_abort));
+
+    // A beat taken in the first three edges of a core reset is not judged, because a reset of
+    // three edges has no quiet window.
+    if (started && sdd_rx_valid && sdd_rx_ready && core_in_reset && sd_rx_dead) begin
       rx_stall = 1'b0;
     end else if (started && sdd_rx_valid && sdd_rx_ready) begin
       if (sd_write_task < 0)
@@ -892,7 +913,7 @@ module cqe_tb;
   bit     sd_error_pending = 1'b0;
   int     sd_error_maybe = 0;           // responses in which ERROR may go either way
   bit     sd_error_early = 1'b0;        // ERROR seen before the bench retired the task
-  int     sd_state[32];                 // 0 free, 1 queued, 2 executing, 3 on the card at a core reset
+  int     sd_state[32];                 // 0 free, 1 queued, 2 executing
   bit     sd_read_dir[32];
   int     sd_blocks[32];
   logic [31:0] sd_lba[32];
@@ -906,8 +927,7 @@ module cqe_tb;
   int     sd_transfer_id = -1;          // model task whose data transfer is active on DAT
   int     sd_transfer_left = 0;         // its SD blocks still to move
   bit     sd_transfer_loose = 1'b0;     // response of a command that starts or stops the transfer
-  bit     sd_transfer_stale = 1'b0;     // transfer of a task that a core reset cleared
-  int     sd_stale_number = -1;
+  bit     sd_dat_forbidden = 1'b0;      // DAT must stay released until the next execute
 
   // One SD block of the active transfer has moved on DAT.
   function automatic void sd_transfer_step(int id);
@@ -927,25 +947,41 @@ module cqe_tb;
     sd_error_maybe = 0;
     sd_error_early = 1'b0;
     sd_transfer_id = -1;
+    sd_dat_forbidden = 1'b0;
   endfunction
 
-  // A core reset clears the tasks in the core but not the SD front end, and the interface
-  // leaves open what becomes of the tasks that the card had queued or was executing. Their
-  // numbers are not used again, their queue-status bits are not judged, and READY_FOR_DATA is
-  // not judged until CMD43 names the task whose transfer was active. The DMA neighbor is reset
-  // with the core, so it withdraws the read data that it held.
+  // A core reset aborts every SD task that the card holds, and the model drops them at the
+  // fall. The SD front end must show it from the 4th sd_clk rise after the fall on. The DMA
+  // neighbor is reset with the core and withdraws the read data that it held, unless
+  // tx_keep_cycles makes it go on offering them after the reset.
+  longint core_fall_edge = 0;           // sd_clk rises counted at the last fall of core_rst_n
+  int     core_falls = 0;
+
   function automatic void sd_core_reset();
-    if (sd_transfer_id >= 0) begin
-      sd_transfer_stale = 1'b1;
-      sd_stale_number = tasks[sd_transfer_id].sd_number;
+    bit held = 1'b0;
+    bit maybe_held = 1'b0;
+    core_fall_edge = sd_host_pkg::edge_count;
+    core_falls++;
+
+    // A task whose flash work is over may already have retired on the card.
+    foreach (sd_state[n]) begin
+      if (sd_state[n] == 1)
+        held = 1'b1;
+      else if (sd_state[n] == 2 && tasks.exists(sd_id[n]) &&
+               (tasks[sd_id[n]].finished || (tasks[sd_id[n]].abort_state != 0 && tasks[sd_id[n]].outstanding == 0)))
+        maybe_held = 1'b1;
+      else if (sd_state[n] == 2)
+        held = 1'b1;
+      sd_state[n] = 0;
     end
+    if (held) begin
+      sd_error_pending = 1'b1;
+      sd_error_maybe = 0;
+      sd_error_early = 1'b0;
+    end else if (maybe_held)
+      sd_error_maybe = 1;
     sd_transfer_id = -1;
-    foreach (sd_state[n])
-      if (sd_state[n] != 0)
-        sd_state[n] = 3;
-    if (sd_write_task >= 0 && tasks.exists(sd_write_task) &&
-        (sd_write_beats < 512 * tasks[sd_write_task].blocks || sd_write_next.size() > 0))
-      sd_rx_orphan = 1'b1;
+    sd_rx_dead = 1'b1;
     sd_write_task = -1;
     sd_write_next.delete();
     sd_host_write = -1;
@@ -955,9 +991,24 @@ module cqe_tb;
     sd_read_task = -1;
     sd_tx_task = -1;
     sd_read_bytes.delete();
-    sdd_tx_source.delete();
-    sdd_tx_withdraw = 1'b1;
+    tx_kept_taken = 0;
+    tx_keep_limit = tx_keep_cycles;
+    tx_keep_pending = tx_keep_cycles > 0 && sdd_tx_source.size() > 0;
+    if (!tx_keep_pending) begin
+      sdd_tx_source.delete();
+      sdd_tx_withdraw = 1'b1;
+    end
   endfunction
+
+  task automatic sd_wait_reach();
+    while (sd_host_pkg::edge_count < core_fall_edge + 4)
+      @(negedge sd_pad_clk);
+  endtask
+
+  // Once a read has been cut by a core reset, the card drives DAT only for a later transfer.
+  always @(negedge sd_pad_clk)
+    if (sd_dat_forbidden && sd_host_pkg::card_dat_oe)
+      fail("card drives DAT after a core reset ended its read transfer, with no transfer executed since");
 
   task automatic sd_wait(input int count);
     repeat (count) @(negedge sd_pad_clk);
@@ -1027,7 +1078,7 @@ module cqe_tb;
     if (sd_error_maybe > 0)
       mask[19] = 1'b0;
     // A transfer aborted through ABORT ends when its status update reaches the SD side.
-    if (sd_transfer_loose || sd_transfer_stale ||
+    if (sd_transfer_loose ||
         (sd_transfer_id >= 0 && tasks.exists(sd_transfer_id) && tasks[sd_transfer_id].abort_state != 0))
       mask[8] = 1'b0;
     if ((status & mask) != (expected & mask))
@@ -1061,8 +1112,8 @@ module cqe_tb;
     int number = int'(arg[20:16]);
     bit qsr = index == 13 && arg[15];
     logic [31:0] expected_qsr = '0;
-    logic [31:0] qsr_mask = '1;
     if (legal && (index == 46 || index == 47)) begin
+      sd_dat_forbidden = 1'b0;
       sd_id[number] = admit(1'b1, index == 47, 1'b1, 8'h00, {8'd0, sd_lba[number]}, sd_blocks[number], -1, number,
                             '0, '0, cycle);
       tasks[sd_id[number]].sd_number = number;
@@ -1073,7 +1124,7 @@ module cqe_tb;
         sd_read_bytes.delete();
       end else begin
         sd_host_write = sd_id[number];
-        sd_rx_orphan = 1'b0;
+        sd_rx_dead = 1'b0;
         sd_rx_expect[sd_id[number]] = {};
         if (sd_write_task < 0 || sd_write_beats >= 512 * tasks[sd_write_task].blocks) begin
           sd_write_task = sd_id[number];
@@ -1103,12 +1154,10 @@ module cqe_tb;
       return;
     end
     if (qsr) begin
-      foreach (sd_state[t]) begin
+      foreach (sd_state[t])
         expected_qsr[t] = sd_state[t] == 1;
-        qsr_mask[t] = sd_state[t] != 3;
-      end
-      if ((response & qsr_mask) != (expected_qsr & qsr_mask))
-        fail($sformatf("queue status %h, expected %h (mask %h)", response, expected_qsr, qsr_mask));
+      if (response != expected_qsr)
+        fail($sformatf("queue status %h, expected %h", response, expected_qsr));
     end else
       sd_check_status(index, response);
     case (index)
@@ -1117,8 +1166,6 @@ module cqe_tb;
           if (sd_transfer_id >= 0 && (arg[3:0] == 4'd1 || !tasks.exists(sd_transfer_id) ||
                                       tasks[sd_transfer_id].sd_number == number))
             sd_transfer_id = -1;
-          if (arg[3:0] == 4'd1 || number == sd_stale_number)
-            sd_transfer_stale = 1'b0;
           sd_wait(8);
           abort_close(cycle);
         end
@@ -1180,8 +1227,12 @@ module cqe_tb;
 
   // WRITE DATA FROM THE HOST
   // The data of a discarded block, sent for an aborted task, must never reach sdd_rx. The card
-  // may still answer such a block with a CRC status token.
-  task automatic sd_send_block_body(input bit bad_crc, input bit discarded);
+  // may still answer such a block with a CRC status token. A `dead` block belongs to a write
+  // cut by a core reset, and with `cut` of zero or more the core reset is asked for at that
+  // nibble of it.
+  bit     sd_cut_request = 1'b0;
+
+  task automatic sd_send_block_body(input bit bad_crc, input bit discarded, input bit dead, input int cut);
     logic [7:0]  bytes[512];
     logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
     logic [3:0]  nibble;
@@ -1191,7 +1242,7 @@ module cqe_tb;
     bit          failed = bad_crc || rx_stall_loses;
     for (int b = 0; b < 512; b++)
       bytes[b] = 8'($urandom);
-    for (int w = 0; w < 64 && !discarded; w++) begin
+    for (int w = 0; w < 64 && !discarded && sd_host_write >= 0; w++) begin
       automatic rx_beat_t e;
       for (int b = 0; b < 8; b++)
         e.data[8 * b +: 8] = bytes[8 * w + b];
@@ -1218,6 +1269,8 @@ module cqe_tb;
       sd_host_pkg::host_dat = nibble;
       if (i == rx_stall_nibble)
         rx_hold_until = $realtime + rx_stall_ns;
+      if (i == cut)
+        sd_cut_request = 1'b1;
     end
     if (bad_crc)
       crc[0] = crc[0] ^ 16'h0001;
@@ -1233,10 +1286,28 @@ module cqe_tb;
       if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0)
         start_edge = sd_host_pkg::edge_count;
     end
-    if (start_edge < 0 && discarded)
+    if (start_edge < 0 && (discarded || dead))
       return;
     if (start_edge < 0)
       fail("no CRC status token after a write block");
+
+    // Only the 010 token is ruled out for a block of a write cut by a core reset. A busy
+    // signal after it is waited for before the next block.
+    if (dead) begin
+      bit driven = 1'b1;
+      token[4] = 1'b0;
+      for (int i = 3; i >= 0; i--) begin
+        @(negedge sd_pad_clk);
+        driven &= sd_host_pkg::card_dat_oe;
+        token[i] = sd_host_pkg::card_dat[0];
+      end
+      if (driven && token == 5'b00101)
+        fail("CRC status token 010 for a block of the write transfer cut by the core reset");
+      if (verbose)
+        $display("%0.1f ns: DAT0 answer %b after a block of the write cut by the core reset", $realtime, token);
+      return;
+    end
+
     if (token_gap < 0) begin
       token_gap = int'(start_edge - end_edge);
       if (token_gap < 2 || token_gap > 4)
@@ -1312,6 +1383,38 @@ module cqe_tb;
     if (!sd_host_pkg::card_dat_oe || sd_host_pkg::card_dat != 4'hf)
       fail("end bit of a read block missing");
     sd_transfer_step(sd_read_task);
+  endtask
+
+  // READ CUT BY A CORE RESET
+  // Follows the next read block on DAT without judging its data, and asks for the core reset
+  // at nibble `cut`. Once the reset has reached the SD front end the card may finish that
+  // block, but must start no other. From its end bit on DAT must stay released.
+  task automatic sd_read_cut_body(input int cut);
+    longint start = -1;
+    int     falls = core_falls;
+    for (int k = 0; k <= 60000 && start < 0; k++) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat == 4'h0)
+        start = sd_host_pkg::edge_count;
+      else if (k == 60000)
+        fail("read block never started on DAT");
+    end
+    while (sd_host_pkg::edge_count < start + cut)
+      @(negedge sd_pad_clk);
+    sd_cut_request = 1'b1;
+    wait (core_falls != falls);
+    if (core_fall_edge + 4 > start + 1041)
+      fail("core reset fell too late to cut the read block");
+    while (sd_host_pkg::edge_count < start + 1041 + 600) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::edge_count > start + 1041 && sd_host_pkg::card_dat_oe)
+        fail($sformatf("card drives DAT (%h) %0d sd_clk cycles after the end bit of the read block that the core reset cut",
+                       sd_host_pkg::card_dat, sd_host_pkg::edge_count - start - 1041));
+    end
+    sd_dat_forbidden = 1'b1;
+    if (verbose)
+      $display("%0.1f ns: read block cut at nibble %0d, core reset reached the SD front end %0d sd_clk cycles before its end bit",
+               $realtime, cut, start + 1041 - core_fall_edge - 4);
   endtask
 
   // TRANSMIT CROSSING AFTER A RESET
@@ -1702,8 +1805,9 @@ module cqe_tb;
       case (sd_kind)
         0: sd_issue_body(sd_index, sd_value, sd_flag, sd_result);
         1: sd_command_body(sd_index, sd_value, sd_flag, sd_answered, sd_result);
-        2: sd_send_block_body(sd_flag, sd_answered);
+        2: sd_send_block_body(sd_flag, sd_answered, sd_value[0], sd_index);
         3: sd_receive_block_body();
+        5: sd_read_cut_body(sd_index);
         default: sd_settle_body(sd_index);
       endcase
       sd_served = sd_request;
@@ -1732,17 +1836,27 @@ module cqe_tb;
 
   task automatic sd_send_block(input bit bad_crc);
     logic [31:0] unused;
-    sd_call(2, 0, 32'd0, bad_crc, 1'b0, unused);
+    sd_call(2, -1, 32'd0, bad_crc, 1'b0, unused);
   endtask
 
   task automatic sd_send_discarded_block();
     logic [31:0] unused;
-    sd_call(2, 0, 32'd0, 1'b0, 1'b1, unused);
+    sd_call(2, -1, 32'd0, 1'b0, 1'b1, unused);
+  endtask
+
+  task automatic sd_send_dead_block(input int cut);
+    logic [31:0] unused;
+    sd_call(2, cut, 32'd1, 1'b0, 1'b0, unused);
   endtask
 
   task automatic sd_receive_block();
     logic [31:0] unused;
     sd_call(3, 0, 32'd0, 1'b0, 1'b0, unused);
+  endtask
+
+  task automatic sd_read_cut(input int cut);
+    logic [31:0] unused;
+    sd_call(5, cut, 32'd0, 1'b0, 1'b0, unused);
   endtask
 
   task automatic sd_settle(input int cycles);
@@ -3297,87 +3411,127 @@ module cqe_tb;
   endtask
 
   // CORE RESET WITH SD TASKS ON THE CARD
-  // Tasks `old` (read) and `old` + 1 (write) are queued when core_rst_n falls. With `transfer`
-  // of 1 or 2, task `old` + 2 is a read or a write with two of its eight SD blocks moved. The
-  // pulse lasts 12 cycles, or 0.4 ns between two rises with `short_pulse` set. After the reset
-  // tasks 0 (read) and 1 (write) are queued, and the one chosen by `held_read` is executed
-  // before CTRL.ENABLE is written. Until then it must issue no flash request, and a held read
-  // sends nothing on DAT because no data can exist for it. After a write cut by the reset, a
-  // new write aborted before its data must still give exactly its 512 beats on sdd_rx.
-  task automatic sd_core_reset_case(input int old, input bit short_pulse, input int transfer, input bit held_read);
-    logic [31:0] value;
-    logic [31:0] base = 32'h0000_4000 + 32'(old) * 32'h40;
-    int          sent = 0;
-    int          quiet = 0;
-    sd_rx_orphan_beats = 0;
-
-    // tasks on the card
-    sd_queue_task(old, 1'b1, 2, base);
-    sd_queue_task(old + 1, 1'b0, 1, base + 32'h10);
-    if (transfer != 0) begin
-      sd_queue_task(old + 2, transfer == 1, 1, base + 32'h20);
-      sd_issue(transfer == 1 ? 46 : 47, {11'd0, 5'(old + 2), 16'd0}, 1'b0, value);
-      for (int b = 0; b < 2; b++)
-        if (transfer == 1)
-          sd_receive_block();
-        else
-          sd_send_block(1'b0);
-    end
-    sd_issue(13, 32'h0000_8000, 1'b0, value);
-
-    // core reset
+  // Each case leaves tasks `old` (read) and `old` + 1 (write) queued on the card when the core
+  // reset falls. The pulse lasts 12 cycles, or 0.4 ns between two core_clk rises.
+  task automatic sd_core_pulse(input bit short_pulse);
     if (short_pulse)
       core_short_pulse(0.45, 0.4, 0, 1'b0);
     else
       core_reset_pulse(12);
+  endtask
+
+  // After the reset has reached the SD front end the card holds no task: ERROR once, no transfer
+  // and every queue-status bit clear. The aborted tasks leave the core registers alone.
+  task automatic sd_reset_judge();
+    logic [31:0] value;
     for (int k = 0; k < 3000 && stale_left > 0; k++)
       @(posedge core_clk);
     if (stale_left > 0)
       fail($sformatf("%0d flash completions from before the core reset were never taken", stale_left));
+    sd_wait_reach();
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    check_idle_registers(1'b0);
+  endtask
 
-    // The card still holds the transfer of the cleared task. CMD43 ends it, and a cut write
-    // is padded on sdd_rx, which is not judged here.
-    if (transfer != 0) begin
-      sd_error_maybe = 3;
-      sd_issue(43, {11'd0, 5'(old + 2), 12'd0, 4'd2}, 1'b0, value);
-      if (transfer == 1)
-        sd_dat_quiet();
-      for (int k = 0; k < 20000 && quiet < 200; k++) begin
-        @(posedge core_clk);
-        quiet = sdd_rx_valid ? 0 : quiet + 1;
-      end
-      if (quiet < 200)
-        fail("sdd_rx still busy long after CMD43 named the write cut by the core reset");
+  // A read executed before CTRL.ENABLE sends nothing on DAT, because no data can exist for it.
+  task automatic sd_held_read_quiet();
+    logic [31:0] value;
+    for (int k = 0; k < 400; k++) begin
+      @(negedge sd_pad_clk);
+      if (sd_host_pkg::card_dat_oe)
+        fail("card drives DAT for a read executed after a core reset, before CTRL.ENABLE");
     end
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
+  endtask
 
-    // new tasks before CTRL.ENABLE
-    sd_queue_task(0, 1'b1, 1, base + 32'h30);
-    sd_queue_task(1, 1'b0, 1, base + 32'h38);
-    sd_issue(13, 32'h0000_8000, 1'b0, value);
-    if (held_read) begin
-      sd_issue(46, 32'h0000_0000, 1'b0, value);
-      for (int k = 0; k < 400; k++) begin
-        @(negedge sd_pad_clk);
-        if (sd_host_pkg::card_dat_oe)
-          fail("card drives DAT for a read executed after a core reset, before CTRL.ENABLE");
+  // Task `old` + 2 reads one 4 KiB block and is cut at nibble `cut` of SD block `block`. With
+  // `keep` above zero the DMA neighbor goes on offering the rest of its data for that many
+  // cycles after the reset. The cut number is queued again and executed before CTRL.ENABLE.
+  task automatic sd_reset_read_cut(input int old, input bit short_pulse, input int block, input int cut, input int keep);
+    logic [31:0] value;
+    logic [31:0] base = 32'h0000_4000 + 32'(old) * 32'h40;
+
+    sd_queue_task(old, 1'b1, 2, base);
+    sd_queue_task(old + 1, 1'b0, 1, base + 32'h10);
+    sd_queue_task(old + 2, 1'b1, 1, base + 32'h20);
+    sd_issue(46, {11'd0, 5'(old + 2), 16'd0}, 1'b0, value);
+    for (int b = 0; b < block; b++)
+      sd_receive_block();
+
+    tx_keep_cycles = keep;
+    fork
+      sd_read_cut(cut);
+      begin
+        wait (sd_cut_request);
+        sd_cut_request = 1'b0;
+        sd_core_pulse(short_pulse);
       end
-      sd_issue(13, 32'd0, 1'b0, value);
-      sd_issue(13, 32'h0000_8000, 1'b0, value);
+    join
+    tx_keep_cycles = 0;
+    wait (!tx_keep_pending);
+    sd_reset_judge();
+
+    sd_queue_task(old + 2, 1'b1, 1, base + 32'h30);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(46, {11'd0, 5'(old + 2), 16'd0}, 1'b0, value);
+    sd_held_read_quiet();
+    ctrl_write(2'b01);
+    for (int b = 0; b < 8; b++)
+      sd_receive_block();
+    sd_settle(100);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
+  // Task `old` + 2 writes one 4 KiB block and is cut at nibble `cut` of SD block `block`. The host
+  // goes on sending two more blocks, as it would until its time-out. With `enable_early` set
+  // CTRL.ENABLE is written between them, and task `old` is then queued again as a write and
+  // run. Otherwise the cut number is queued again and executed before CTRL.ENABLE.
+  task automatic sd_reset_write_cut(input int old, input bit short_pulse, input int block, input int cut,
+                                    input bit enable_early);
+    logic [31:0] value;
+    logic [31:0] base = 32'h0000_4000 + 32'(old) * 32'h40;
+    int          number = enable_early ? old : old + 2;
+    int          sent = 0;
+
+    sd_queue_task(old, 1'b1, 2, base);
+    sd_queue_task(old + 1, 1'b0, 1, base + 32'h10);
+    sd_queue_task(old + 2, 1'b0, 1, base + 32'h20);
+    sd_issue(47, {11'd0, 5'(old + 2), 16'd0}, 1'b0, value);
+    for (int b = 0; b < block; b++)
+      sd_send_block(1'b0);
+
+    fork
+      sd_send_dead_block(cut);
+      begin
+        wait (sd_cut_request);
+        sd_cut_request = 1'b0;
+        sd_core_pulse(short_pulse);
+      end
+    join
+    sd_send_dead_block(-1);
+    if (enable_early) begin
+      for (int k = 0; k < 3000 && stale_left > 0; k++)
+        @(posedge core_clk);
       ctrl_write(2'b01);
-      for (int b = 0; b < 8; b++)
-        sd_receive_block();
-      sd_settle(100);
-      sd_issue(47, 32'h0001_0000, 1'b0, value);
+    end
+    sd_send_dead_block(-1);
+    sd_reset_judge();
+
+    sd_queue_task(number, 1'b0, 1, base + 32'h30);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sd_issue(47, {11'd0, 5'(number), 16'd0}, 1'b0, value);
+    if (enable_early) begin
       for (int b = 0; b < 8; b++)
         sd_send_block(1'b0);
     end else begin
       // The card may take the blocks of a held write or hold DAT0 busy, so CTRL.ENABLE is
       // written after three blocks or a time-out, whichever comes first.
-      sd_issue(47, 32'h0001_0000, 1'b0, value);
       sd_issue(13, 32'd0, 1'b0, value);
-      sd_issue(13, 32'h0000_8000, 1'b0, value);
       fork
         for (int b = 0; b < 8; b++) begin
           sd_send_block(1'b0);
@@ -3386,38 +3540,75 @@ module cqe_tb;
         begin
           for (int k = 0; k < 4000 && sent < 3; k++)
             @(negedge sd_pad_clk);
-          if (verbose)
-            $display("%0.1f ns: %0d blocks of the held write taken before CTRL.ENABLE", $realtime, sent);
           ctrl_write(2'b01);
         end
       join
-      sd_settle(100);
-      sd_issue(46, 32'h0000_0000, 1'b0, value);
-      for (int b = 0; b < 8; b++)
-        sd_receive_block();
     end
+    sd_settle(100);
+    if (sd_rx_beats[sd_id[number]] != 512)
+      fail($sformatf("%0d sdd_rx beats of the first write after a core reset cut another, expected 512",
+                     sd_rx_beats[sd_id[number]]));
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
+  // A first core reset clears CTRL.ENABLE, so that task `old` (read) or `old` + 1 (write) is
+  // executed and held when the second falls. The held number is illegal to execute until it is
+  // queued again, and issues no flash request once CTRL.ENABLE is set. With `clock_stop` set the
+  // host stops sd_clk over the second reset, which then reaches the SD front end on the 4th
+  // sd_clk rise after the restart.
+  task automatic sd_reset_held(input int old, input bit short_pulse, input bit read, input bit clock_stop);
+    logic [31:0] value;
+    logic [31:0] base = 32'h0000_4000 + 32'(old) * 32'h40;
+    int          number = read ? old : old + 1;
+    logic [31:0] execute = {11'd0, 5'(number), 16'd0};
+
+    sd_core_pulse(!short_pulse);
+    for (int k = 0; k < 3000 && stale_left > 0; k++)
+      @(posedge core_clk);
+    sd_queue_task(old, 1'b1, 1, base);
+    sd_queue_task(old + 1, 1'b0, 1, base + 32'h10);
+    sd_issue(read ? 46 : 47, execute, 1'b0, value);
+    if (read)
+      sd_held_read_quiet();
+    else begin
+      sd_issue(13, 32'd0, 1'b0, value);
+      sd_issue(13, 32'h0000_8000, 1'b0, value);
+    end
+
+    if (clock_stop) begin
+      sd_clock_on = 1'b0;
+      wait_cycles(20);
+    end
+    sd_core_pulse(short_pulse);
+    if (clock_stop) begin
+      wait_cycles(300);
+      sd_clock_on = 1'b1;
+    end
+    if (read) begin
+      sd_wait_reach();
+      sd_dat_forbidden = 1'b1;
+    end
+    sd_reset_judge();
+    sd_issue(read ? 46 : 47, execute, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    ctrl_write(2'b01);
+    wait_cycles(600);
+
+    sd_queue_task(number, read, 1, base + 32'h20);
+    sd_issue(read ? 46 : 47, execute, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      if (read)
+        sd_receive_block();
+      else
+        sd_send_block(1'b0);
     sd_settle(100);
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
     wait_drained(2000);
     check_idle_registers(1'b0);
-
-    // abort of a new write whose data never came
-    if (transfer == 2) begin
-      sd_queue_task(2, 1'b0, 1, base + 32'h3c);
-      sd_issue(47, 32'h0002_0000, 1'b0, value);
-      sd_wait(30);
-      sd_issue(43, 32'h0002_0002, 1'b0, value);
-      sd_settle(400);
-      if (sd_write_beats != 512)
-        fail($sformatf("%0d sdd_rx beats of a write aborted after a core reset cut another, expected 512", sd_write_beats));
-      sd_issue(13, 32'd0, 1'b0, value);
-      wait_drained(2000);
-      check_idle_registers(1'b0);
-    end
-    if (verbose)
-      $display("%0.1f ns: core reset with SD transfer %0d, %0d sdd_rx beats of the cut write after it",
-               $realtime, transfer, sd_rx_orphan_beats);
   endtask
 
   task automatic test_sd_queue();
@@ -3511,14 +3702,109 @@ module cqe_tb;
     wait_drained(2000);
     check_idle_registers(1'b0);
 
-    // core resets with SD tasks queued, a read or a write in transfer
+    // core resets with SD tasks queued, executing with data on DAT, or executed and held
     watchdog_ns = 1000000;
-    sd_core_reset_case(14, 1'b0, 0, 1'b1);
-    sd_core_reset_case(16, 1'b1, 0, 1'b0);
-    sd_core_reset_case(18, 1'b0, 1, 1'b0);
-    sd_core_reset_case(21, 1'b1, 2, 1'b1);
-    sd_core_reset_case(24, 1'b0, 2, 1'b0);
-    sd_core_reset_case(27, 1'b1, 1, 1'b1);
+    sd_reset_read_cut(14, 1'b0, 1, 300, 6000);
+    sd_reset_write_cut(17, 1'b1, 2, 500, 1'b0);
+    sd_reset_write_cut(20, 1'b0, 1, 100, 1'b1);
+
+    // CMD43 of a new write whose data never came
+    sd_queue_task(2, 1'b0, 1, 32'h0000_4f00);
+    sd_issue(47, 32'h0002_0000, 1'b0, value);
+    sd_wait(30);
+    sd_issue(43, 32'h0002_0002, 1'b0, value);
+    sd_settle(400);
+    if (sd_write_beats != 512)
+      fail($sformatf("%0d sdd_rx beats of a write aborted after a core reset cut another, expected 512", sd_write_beats));
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    sd_reset_read_cut(23, 1'b1, 5, 1000, 0);
+
+    // ABORT of a new read in the middle of its data
+    sd_queue_task(3, 1'b1, 1, 32'h0000_4f10);
+    sd_issue(46, 32'h0003_0000, 1'b0, value);
+    sd_receive_block();
+    sd_receive_block();
+    abort_write(tasks[sd_id[3]].tag, 1'b0);
+    sd_error_maybe = 2;
+    sd_dat_quiet();
+    sd_settle(400);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    sd_reset_held(26, 1'b0, 1'b1, 1'b0);
+    sd_reset_held(28, 1'b1, 1'b0, 1'b1);
+
+    // SD reset with a new write waiting for data
+    sd_queue_task(4, 1'b0, 1, 32'h0000_4f20);
+    sd_issue(47, 32'h0004_0000, 1'b0, value);
+    sd_send_block(1'b0);
+    wait_cycles(100);
+    @(negedge sd_pad_clk);
+    #0.3;
+    sd_write_cut = 1'b1;
+    abort_open(-1, 1'b1, 1'b1);
+    sd_rst_n = 1'b0;
+    sd_wait(8);
+    abort_close(cycle);
+    sd_reset_state();
+    sd_error_maybe = 3;
+    #0.3;
+    sd_rst_n = 1'b1;
+    sd_wait(4);
+    sd_issue(13, 32'd0, 1'b0, value);
+    for (int k = 0; k < 4000 && tasks[sd_id[4]].outstanding > 0; k++)
+      @(posedge core_clk);
+    if (sd_write_beats != 512)
+      fail($sformatf("%0d sdd_rx beats of the write cut by the SD reset, expected 512", sd_write_beats));
+    sd_wait(300);
+    sd_retired(sd_id[4]);
+    sd_error_maybe = 3;
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+
+    // switch to PCIe with a new write waiting for data
+    sd_queue_task(5, 1'b0, 1, 32'h0000_4f30);
+    sd_issue(47, 32'h0005_0000, 1'b0, value);
+    sd_send_block(1'b0);
+    sd_send_block(1'b0);
+    wait_cycles(60);
+    sd_write_cut = 1'b1;
+    abort_open(-1, 1'b1, 1'b1);
+    enter_pcie();
+    abort_close(cycle);
+    if (sd_write_beats != 512)
+      fail($sformatf("%0d sdd_rx beats of the write cut by the switch, expected 512", sd_write_beats));
+    for (int k = 0; k < 4000 && tasks[sd_id[5]].outstanding > 0; k++)
+      @(posedge core_clk);
+    sd_retired(sd_id[5]);
+    wait_drained(2000);
+    check_idle_registers(1'b1);
+
+    // back to SD mode through a core reset with the SD reset
+    @(posedge core_clk);
+    #0.3;
+    sd_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    wait_cycles(12);
+    #0.4;
+    core_rst_n = 1'b1;
+    sd_reset_state();
+    sd_wait(4);
+    #0.3;
+    sd_rst_n = 1'b1;
+    sd_wait(60);
+    ctrl_write(2'b01);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    check_idle_registers(1'b0);
 
     // scan mode forces the transmit enables off
     fork

@@ -74,6 +74,12 @@ um2) and a 219.456 x 157.680 um core. RTL changes since, each for a failing chec
   23.3% against 15% in the fifth pass, most of it clock power. A design review of
   the change found five faults (rows G1 to G5 of the design review), all fixed in
   the RTL and the plan, with bench cases for rows G1 and G2.
+- A core reset ends the SD tasks that the card holds (after release 1.1): a directed
+  simulation of a core reset alone in SD mode (row V10 of the design review). The
+  SD front end drops its tasks when the command FIFO's SD side takes the core's
+  flush request, sets `ERROR`, stops the transfer without padding, and `sdd_tx`
+  beats are dropped until `CTRL.ENABLE`. The interface (Clocks and resets) gives the
+  rule, and the `sd_queue` run judges it. No layout has this RTL yet.
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
@@ -98,16 +104,15 @@ Open:
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
-- A core reset alone in SD mode mishandles the tasks that the card holds, as a
-  directed simulation of the RTL of this release shows (design review row V10).
-  Their queue-status bits survive and, executed later, they run with the contexts
-  written before the reset. A cut read goes on taking `sdd_tx` beats and can put
-  up to 9 beats of the old task, with a good CRC, at the start of the next read. A
-  cut write passes the host's remaining data on `sdd_rx` as ordinary beats, which
-  the core counts ahead of the next write, and a write later cut by `sd_rst_n` then
-  leaves `ABORT_BUSY` at 1. The cut task's number cannot be queued again until
-  `sd_rst_n`, and no `ERROR` is reported. Until the RTL is fixed, a core reset in
-  SD mode should come with an SD reset, which clears the SD front end.
+- Releases 1.0 and 1.1 are of the RTL before the core-reset change (row V10 of the
+  design review). On their layouts a core reset alone in SD mode leaves the card's
+  tasks in its queue status, lets a cut read put up to 9 old beats at the start of
+  the next read and a cut write pass the host's remaining data on `sdd_rx`, after
+  which a write cut by `sd_rst_n` leaves `ABORT_BUSY` at 1. With those layouts a
+  core reset in SD mode should come with an SD reset. The committed RTL meets the
+  rule, with the bench, coverage (99.1% lines, 99.0% branches) and mutants (25 of
+  30, the same survivors) run on it, but it has been through no layout, gate-level
+  simulation or equivalence check yet.
 - The tightest hold paths at FF are the scan path into `u_order.releasing[11]`
   (+2.2 ps in both modes), which had 17.0 ps before the ECO stage and so got no
   cell, and the PHY's `tx_cmd` (+6.0 ps). Routing every net afresh in the ECO stage
@@ -132,12 +137,15 @@ engine.
 
 Weaknesses of the testbench, listed rather than fixed:
 
-- The interface does not say what becomes of the SD tasks that the card has queued or
-  is executing when a core reset falls, so the bench leaves them unjudged: their
-  queue-status bits, `ERROR`, the rest of a cut transfer on DAT and `sdd_rx`, and an
-  execute of such a task. The `sd_queue` run ends the cut transfer with `CMD43` and
-  never uses those task numbers again. It judges the executes held until
-  `CTRL.ENABLE` and the new tasks after them.
+- The `sd_queue` run judges a core reset (a long pulse and one shorter than a
+  `core_clk` cycle) while the card holds SD tasks queued, executed and held, or moving
+  data on DAT, from the 4th `sd_clk` rise after the fall on: `ERROR` once, a clear
+  queue status, a cut read that ends with its block in flight, a cut write that gets
+  no `010` token and puts no beat on `sdd_rx`, and the aborted numbers queued again
+  and run against the model after `CTRL.ENABLE`. It leaves unjudged the SD front end
+  before that rise, the data of the read block in flight, the rest of the card's
+  answer to a block of the cut write, and a core reset that falls while a command,
+  a CRC status token or a busy signal is on the bus.
 - A tag left marked as used after a core reset cannot be seen at the ports. Tags are
   judged only through the free credits in `STATUS` and through new traffic.
 
