@@ -111,8 +111,10 @@ Open:
   which a write cut by `sd_rst_n` leaves `ABORT_BUSY` at 1. With those layouts a
   core reset in SD mode should come with an SD reset. The committed RTL meets the
   rule, with the bench, coverage (99.1% lines, 99.0% branches) and mutants (25 of
-  30, the same survivors) run on it, but it has been through no layout, gate-level
-  simulation or equivalence check yet.
+  30, the same survivors) run on it, and CI on a fresh clone of commit bb7286e takes
+  it through synthesis and global placement (passed in 13 min 48 s with an empty
+  `HOME`). It has been through no routed layout, gate-level simulation or
+  equivalence check yet.
 - The tightest hold paths at FF are the scan path into `u_order.releasing[11]`
   (+2.2 ps in both modes), which had 17.0 ps before the ECO stage and so got no
   cell, and the PHY's `tx_cmd` (+6.0 ps). Routing every net afresh in the ECO stage
