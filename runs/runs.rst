@@ -218,6 +218,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - ECO router 0 after 5 iterations; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
      - 10,097 (final)
      - Eleventh pass
+   * - rows to rows_eco_slew, twelfth pass, release 1.2, one make signoff from a clean checkout
+     - 5fe624a
+     - every stage, ECO stage, slew step, final stage; whole sign-off run, own scripts, views (4 h 34 min)
+     - +4.9 in sign-off (func SS); -11.3 before the ECO stage
+     - 0
+     - +2.9 in sign-off (func and shift FF)
+     - 0
+     - router 0 after 7 iterations, ECO router 0 after 7; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
+     - 10,112 (final)
+     - Twelfth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
