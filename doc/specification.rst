@@ -1274,8 +1274,8 @@ Known risks
 The requirements name four risks. We answer each with figures that
 ``make risk-figures`` reads from a sign-off run's timing tables and the router's
 last report. The figures below come from the release run, the whole sign-off run
-of the eighth pass on its final layout (variant ``rows_eco_slew``, run record
-*Eighth pass*). Every path through an SRAM rests on the typical-only macro views
+of the twelfth pass on its final layout (variant ``rows_eco_slew``, run record
+*Twelfth pass*). Every path through an SRAM rests on the typical-only macro views
 with the 10% derate, so those figures are estimates.
 
 .. list-table::
@@ -1286,43 +1286,44 @@ with the 10% derate, so those figures are estimates.
      - figure
      - worst path
    * - overlap compare, setup at SS, paths ending in the ordering table
-     - +12.9 ps
-     - ``u_order.entry_valid[8]`` to ``u_order.held_lba[29]``
+     - +8.3 ps
+     - ``u_order.count[165]`` to ``u_order.rel_status[0]``
    * - context bank outputs to the SD descriptor stage, setup at SS
-     - +844.5 ps
-     - ``u_context.g_bank[1].u_ram.rdata[2]`` to ``u_context.sd_desc_lba[2]``
+     - +877.7 ps
+     - ``u_context.g_bank[1].u_ram.rdata[8]`` to ``u_context.sd_desc_lba[8]``
    * - paths into the port queues, setup at SS
-     - +485.9 ps
-     - ``u_backend.g_port[2].ram_count[2]`` to the queue's write enable
+     - +518.7 ps
+     - ``u_backend.g_port[0].ram_count[2]`` to the queue's write enable
    * - four-macro context read, macro output to bank register, setup at SS
-     - +659.4 ps
-     - ``u_context.g_bank[1].u_ram.u_macro/rd_out[50]``
+     - +663.2 ps
+     - ``u_context.g_bank[1].u_ram.u_macro/rd_out[62]``
    * - ``sd_clk`` insertion delay at SS
-     - 320.5 ps mean, 256.5 to 354.8 ps
+     - 332.6 ps mean, 217.2 to 388.3 ps
      - 1,617 sinks
    * - ``sd_clk`` insertion delay at FF
-     - 171.0 ps mean, 135.0 to 192.3 ps
+     - 178.9 ps mean, 124.9 to 208.6 ps
      - 1,617 sinks
    * - PHY receive window, setup at SS and hold at FF
-     - +3,300.5 ps and +31.7 ps
+     - +3,210.0 ps and +32.4 ps
      - ``u_phy/rx_dat[3]``, ``u_phy/rx_cmd``
    * - PHY transmit, setup at SS and hold at FF
-     - +92.8 ps and +0.1 ps
+     - +202.1 ps and +3.1 ps
      - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat[3]`` to
        ``u_phy/tx_dat[3]``
    * - PHY pin access
      - no router marker within 5 um of the PHY
-     - the router ended with no violation
+     - the ECO stage's router ended with no violation
 
-The compare stage inside the ordering table was the tightest path of the routed
-layout (-16.2 ps at SS, through a select net whose far loads sit about 69 ps of wire
-away). The ECO stage's SLVT swaps on those paths bring it to +12.9 ps. The bank
-reads and the queue writes keep hundreds of picoseconds. The receive window is
-wide: the insertion delay of ``sd_clk`` takes about 0.3 ns of the 4.8 ns period at
-SS, and hold at FF keeps 31.7 ps. Transmit hold at FF was 22.8 ps short on the
-routed layout. The ECO stage's delay cells at the PHY's transmit pins cover it,
-with 0.1 ps left on ``tx_dat[3]``, and they cost the transmit enables setup down to
-+92.8 ps. The router reached the PHY's pins with no violation left.
+The compare stage of the ordering table is the tightest of these paths. On the
+routed layout before the ECO stage, nine endpoints missed setup at SS by up to 11.3
+ps, the worst from ``u_order.nonzero[20]`` to ``u_order.held_lba[35]`` in the
+ordering table; the ECO stage's SLVT swaps bring the compare paths to +8.3 ps. The bank reads and the queue writes keep hundreds of picoseconds. The
+receive window is wide: the insertion delay of ``sd_clk`` takes about 0.33 ns of
+the 4.8 ns period at SS, and hold at FF keeps 32.4 ps. Transmit hold at FF was
+short on the routed layout by up to 16.3 ps (``tx_dat[2]``); the ECO stage's delay
+cells at the PHY's transmit pins cover it, with 3.1 ps left on ``tx_dat[3]``, and
+the transmit enables keep +202.1 ps of setup. The router reached the PHY's pins
+with no violation left.
 
 Model checking
 --------------

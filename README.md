@@ -10,8 +10,8 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 <img src="runs/cqe_layout.png" width="450" alt="layout">
 
-Eleventh pass, final layout of release 1.1 (variant `rows_eco_slew`, flow of commit
-1f01b64): SRAM
+Twelfth pass, final layout of release 1.2 (variant `rows_eco_slew`, flow of commit
+5fe624a): SRAM
 macros in a north and a south row, named by role, the SD PHY with its 5 um keep-out
 on the south edge, standard cells shaded by unit (grey: gates that synthesis named,
 fill). Drawn by `make picture-layout` from `6_final.odb`.
@@ -24,38 +24,35 @@ mutants are caught against 26. That item is open under a pending row whose reaso
 starts with `tool:` (see Status). Setup, hold, clock trees, slew, routing, DRC,
 LVS, IR drop and the goals all pass.
 
-The figures below come from the whole sign-off run of the eleventh pass on the
-final layout of release 1.1 (variant `rows_eco_slew`, run at commit 1f01b64, record
-"Eleventh pass", `runs/signoff.csv`) and from the project's own scripts and the
-hand-off views on the same layout. The stages up to detailed routing were built by
-`make signoff` from a clean checkout of commit ef3c4dc into an empty `build/`
-(record "Ninth pass"); `make signoff` at commit 1f01b64 kept them by their content
-stamps and redid the ECO stage, the slew step, the finishing stages and every check
-after them. The known-risk figures of the specification still come from the
-layout of release 1.0.
+The figures below come from the twelfth pass: `make signoff` from a clean
+checkout of commit 5fe624a into an empty `build/`, one unbroken run through every
+stage, the whole sign-off run of the final layout of release 1.2 (variant
+`rows_eco_slew`, record "Twelfth pass", `runs/signoff.csv`), the project's own
+scripts and the hand-off views on the same layout. The known-risk figures of the
+specification come from the same sign-off run.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup, SS, 5% OCV, every mode | slack >= 0 | func +10.2 ps, shift +6.66 ns | sign-off `slack` |
-| hold, SS/TT/FF, every mode | slack >= 0 | func +12.9 / +11.1 / +2.2 ps; shift +11.7 / +11.1 / +2.2 ps | sign-off `slack` |
-| port registers near the mean clock arrival | 55.6 ps (5%) | 33.2 ps at SS, none over | sign-off `clocks` |
-| clock pin slew at TT | 60 ps | 56.6 ps | sign-off `clocks` |
-| slew and capacitance | 320 ps, Liberty | 304.7 ps at SS; capacitance 13.9 fF against 23.0 fF | sign-off `electrical` |
+| setup, SS, 5% OCV, every mode | slack >= 0 | func +4.9 ps, shift +6.69 ns | sign-off `slack` |
+| hold, SS/TT/FF, every mode | slack >= 0 | func +4.7 / +4.7 / +2.9 ps; shift +4.7 / +4.7 / +2.9 ps | sign-off `slack` |
+| port registers near the mean clock arrival | 55.6 ps (5%) | 41.2 ps at SS, none over | sign-off `clocks` |
+| clock pin slew at TT | 60 ps | 54.6 ps | sign-off `clocks` |
+| slew and capacitance | 320 ps, Liberty | 303.8 ps at SS; capacitance 12.1 fF against 23.0 fF | sign-off `electrical` |
 | last submission beat to first flash request | <= 10 cycles | 6 | sign-off `bench` |
 | one task every four cycles | <= 4 | 4 | sign-off `bench` |
 | one request per cycle per port | <= 1 | 1 | sign-off `bench` |
-| SLVT share of cells | <= 32% | 5.7% of 68,782 cells | `make slvt` |
-| idle standard-cell power | <= 15% of full load | 6.3% (0.77 of 12.14 mW, on the bench's idle run) | `make idle-power` |
-| static IR drop per rail | <= 2% (14 mV) | VSS 1.96% (13.7 mV), VDD 1.86% (13.0 mV) | sign-off `ir` |
-| drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.15 mV, VSS 5.34 mV | `make phy-ir` |
-| cells | about 50,000 | 50,292 logic cells at synthesis (53,582 with buffers and ties), 68,782 placed | sign-off `size` |
+| SLVT share of cells | <= 32% | 5.7% of 69,145 cells | `make slvt` |
+| idle standard-cell power | <= 15% of full load | 6.4% (0.77 of 12.06 mW, on the bench's idle run) | `make idle-power` |
+| static IR drop per rail | <= 2% (14 mV) | VSS 1.95% (13.7 mV), VDD 1.85% (13.0 mV) | sign-off `ir` |
+| drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.16 mV, VSS 5.34 mV | `make phy-ir` |
+| cells | about 50,000 | 50,194 logic cells at synthesis (53,495 with buffers and ties), 69,145 placed | sign-off `size` |
 | die area | <= 36,252 um2 | 36,251.7 um2 (223.776 x 162.000 um) | sign-off `goals` |
 | line and branch coverage | >= 90% | 99.1% lines, 99.0% branches | sign-off `coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 control | sign-off `mutants` (open, `tool:` row) |
 | gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
 | final netlist equal to the synthesised one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
 | global routing | no overflow | 0 overflow | flow, global route |
-| detailed routing, DRC, LVS | clean | 0 router violations (ECO stage: 5 iterations), 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
+| detailed routing, DRC, LVS | clean | 0 router violations (ECO stage: 7 iterations), 0 DRC markers, 0 shorts and 0 opens | sign-off `routing`, `drc`, `lvs` |
 | scan shift through every chain | every chain shifts | 8 of 8 chains (SCAN FLUSH PASS) | `make scan-flush` |
 | hand-off views read back | pins, arcs agree | 93 of 93 items on the final layout (31 at each of SS, TT and FF); the check fails on each of its four damaged copies | `make check-handoff-faults` |
 
@@ -79,7 +76,8 @@ um2) and a 219.456 x 157.680 um core. RTL changes since, each for a failing chec
   SD front end drops its tasks when the command FIFO's SD side takes the core's
   flush request, sets `ERROR`, stops the transfer without padding, and `sdd_tx`
   beats are dropped until `CTRL.ENABLE`. The interface (Clocks and resets) gives the
-  rule, and the `sd_queue` run judges it. No layout has this RTL yet.
+  rule, and the `sd_queue` run judges it. Release 1.2 is the first layout of this
+  RTL.
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
@@ -92,7 +90,10 @@ planned with the delays of a cell at a pin; every sign-off check of the release
 layout except the mutant bar; IR drop, the drop at the PHY's pins and idle
 power; the hand-off views by make with their own read-back check at every corner; the integration
 notes with the bump positions that sign-off assumes; review row V9 (the interface
-bounds the `sdd_tx` beats taken after `sd_rst_n` falls, and the bench checks it).
+bounds the `sdd_tx` beats taken after `sd_rst_n` falls, and the bench checks it);
+review row V10 (a core reset ends the SD tasks, with its bench run and the layout of
+release 1.2); one unbroken `make signoff` from a clean checkout into an empty
+`build/` (release 1.2).
 
 Open:
 
@@ -109,27 +110,16 @@ Open:
   tasks in its queue status, lets a cut read put up to 9 old beats at the start of
   the next read and a cut write pass the host's remaining data on `sdd_rx`, after
   which a write cut by `sd_rst_n` leaves `ABORT_BUSY` at 1. With those layouts a
-  core reset in SD mode should come with an SD reset. The committed RTL meets the
-  rule, with the bench, coverage (99.1% lines, 99.0% branches) and mutants (25 of
-  30, the same survivors) run on it, and CI on a fresh clone of commit bb7286e takes
-  it through synthesis and global placement (passed in 13 min 48 s with an empty
-  `HOME`). It has been through no routed layout, gate-level simulation or
-  equivalence check yet.
-- The tightest hold paths at FF are the scan path into `u_order.releasing[11]`
-  (+2.2 ps in both modes), which had 17.0 ps before the ECO stage and so got no
-  cell, and the PHY's `tx_cmd` (+6.0 ps). Routing every net afresh in the ECO stage
-  moves hold slack by up to about 15 ps, so both figures come from this one routed
-  database.
-- Release 1.1 was not one unbroken `make signoff` from an empty `build/`. Its
-  stages up to detailed routing come from such a run of commit ef3c4dc (record
-  "Ninth pass"), and `make signoff` at commit 1f01b64 kept them by their content
-  stamps, since none of their inputs changed, and redid the ECO stage and every step
-  after it (record "Eleventh pass"). Detailed routing at fourteen threads does not
-  repeat exactly, so a run from an empty `build/` gives the ECO stage another routed
-  database. Such a run of the release commit is still to be made.
+  core reset in SD mode should come with an SD reset. Release 1.2 has the change,
+  and its bench, gate-level simulation and equivalence checks pass on it.
+- The tightest hold paths at FF are a port queue's write data
+  (`u_backend.g_port[1].u_queue.u_macro/wdata_in[35]`, +2.9 ps in both modes) and
+  the PHY's `tx_dat[3]` (+3.1 ps). Routing every net afresh in the ECO stage moves
+  hold slack by up to about 15 ps, and the ECO stage plans cells only for endpoints
+  under 8 ps before it, so these figures come from this one routed database.
 - The tenth pass, the ECO stage with the first version of the new pin choice on the
-  same routed database, missed hold by 1.4 ps at one endpoint (record "Tenth pass").
-  Its cause and fix are in that record.
+  ninth pass's routed database, missed hold by 1.4 ps at one endpoint (record
+  "Tenth pass"). Its cause and fix are in that record.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
@@ -157,6 +147,7 @@ Weaknesses of the testbench, listed rather than fixed:
 |---|---|---|---|
 | 1.0 | tag `v1.0`; its sign-off run at commit a1cfdc6 | `rows_eco_slew`, eighth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row) |
 | 1.1 | tag `v1.1`; its sign-off run at commit 1f01b64 | `rows_eco_slew`, eleventh pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); hold at FF +2.2 ps against +0.1 ps in 1.0 |
+| 1.2 | tag `v1.2`; `make signoff` from a clean checkout of commit 5fe624a | `rows_eco_slew`, twelfth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); first layout with the core-reset change, one unbroken run from an empty `build/` |
 
 ## Tools
 
