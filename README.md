@@ -116,7 +116,8 @@ Open:
   (`u_backend.g_port[1].u_queue.u_macro/wdata_in[35]`, +2.9 ps in both modes) and
   the PHY's `tx_dat[3]` (+3.1 ps). Routing every net afresh in the ECO stage moves
   hold slack by up to about 15 ps, and the ECO stage plans cells only for endpoints
-  under 8 ps before it, so these figures come from this one routed database.
+  under 8 ps before it, so these figures (record "Twelfth pass") come from this one
+  routed database.
 - The tenth pass, the ECO stage with the first version of the new pin choice on the
   ninth pass's routed database, missed hold by 1.4 ps at one endpoint (record
   "Tenth pass"). Its cause and fix are in that record.
@@ -175,6 +176,9 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make equiv-tree` | `signoff run --only equiv,rtl` on the tree stage's database; `make route` runs it first |
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
 | `make flow-adopt` | stamps the finished stages of a `build/` folder made before stages were stamped |
+
+`bash .ci/run` on a fresh clone of commit 0c78aea (release 1.2), with an empty
+`HOME`, passed in 14 min 24 s.
 
 `build/` holds every result and is never committed; every result is rebuilt from
 the committed files.
