@@ -30,25 +30,35 @@ report_tns -max
 report_tns -min
 
 # SETUP BY THRESHOLD-VOLTAGE SWAP, AND THE HOLD PLAN
-# The hold misses of the sign-off run are planned first (flow/eco_signoff_hold.tcl), with 8 ps of
-# margin and a setup floor of 10 ps, as the setup slack here is the extracted one (the sweep below,
-# on placement parasitics, keeps 20 ps); an endpoint whose cells cost more setup than it has asks the
-# swap step for that much. The swap step (flow/eco_vt_swap.tcl) then brings every endpoint to 10 ps
-# of setup or its asked figure, leaving alone cells with less than 25 ps of hold slack, and the
-# room of each hold plan is read again after it. Clock leaves and signal drivers whose slew is near
-# its limit are swapped the same way (the limits: 60 ps on clock pins at TT, 320 ps on every pin),
-# and drivers still over it are made stronger (flow/eco_slew_size.tcl).
+# The hold misses of the sign-off run are planned first (flow/eco_signoff_hold.tcl), with a setup
+# floor of 10 ps, as the setup slack here is the extracted one (the sweep below, on placement
+# parasitics, keeps 20 ps); an endpoint whose cells cost more setup than it has asks the swap step for
+# that much. The swap step (flow/eco_vt_swap.tcl) then brings every endpoint to 10 ps of setup or its
+# asked figure, leaving alone cells with less than 25 ps of hold slack. Clock leaves and signal
+# drivers whose slew is near its limit are swapped the same way (the limits: 60 ps on clock pins at
+# TT, 320 ps on every pin), and drivers still over it are made stronger (flow/eco_slew_size.tcl).
+# The plan is then made again from the sign-off slacks moved by what the swaps moved in this session.
+# Hold margin: 12 ps. On the twelfth pass, with 8 ps and the plan made before the swaps, hold at FF
+# ended at +2.9 ps. Routing every net afresh moved the hold slack of the endpoints that got no cell
+# by -5.9 ps or more at one in a hundred (-6.7 ps at u_backend.g_port[1].u_queue.u_macro/wdata_in[35]),
+# and one HB1 at a register pin gained a median 12.5 ps at FF against 14.1 planned. The swaps had
+# moved the PHY's tx_dat pins by -6.5 ps at FF after their plan, which left +3.1 ps at tx_dat[3].
+# Flat timing of a block inside a chip reads hold some ps worse than the block alone, so the block
+# keeps that much in hand.
 source $::env(CQE_FLOW_DIR)/hold_delay.tcl
 source $::env(CQE_FLOW_DIR)/eco_hold_pin.tcl
 source $::env(CQE_FLOW_DIR)/eco_signoff_hold.tcl
 source $::env(CQE_FLOW_DIR)/eco_vt_swap.tcl
 source $::env(CQE_FLOW_DIR)/eco_slew_size.tcl
-set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) 8 10]
+set hold_margin 12
+set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) $hold_margin 10]
+set session_hold [cqe_so_session_hold 80]
 cqe_vt_swap [cqe_so_setup_targets $hold_items 10] 10 25 4
 cqe_vt_swap_clock 65
 cqe_vt_swap_slew 305
 cqe_size_slew 305
-set hold_items [cqe_so_rooms $hold_items 10]
+set hold_shifts [cqe_so_hold_shifts $session_hold [cqe_so_session_hold 80]]
+set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) $hold_margin 10 $hold_shifts]
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -115,7 +125,7 @@ estimate_parasitics -placement
 set ::cqe_hold_cells {HB4xp67_ASAP7_75t_R 80 HB3xp67_ASAP7_75t_R 62 HB2xp67_ASAP7_75t_R 46 HB1xp67_ASAP7_75t_R 30}
 # First the sign-off run's own misses on this database, in both modes and at every corner, as
 # planned above; then this session's sweep.
-cqe_signoff_hold $hold_items 8
+cqe_signoff_hold $hold_items $hold_margin
 estimate_parasitics -placement
 cqe_hold_delay cqe_hold_eco 5 20 6
 # No setup repair follows: on a copy of the fifth pass's global route stage, repair_timing -setup

@@ -27,7 +27,7 @@ set ::cqe_so_setup_cost {HB4xp67_ASAP7_75t_R 117.9 HB3xp67_ASAP7_75t_R 90.3 HB2x
 # Slacks in ps by endpoint from the sign-off run's timing folder: hold by corner (worst over modes)
 # and setup (worst over modes and corners). Every mode must have its three corners, and every line
 # of kind "slack" must parse.
-proc cqe_so_read {timing_dir} {
+proc cqe_so_read {timing_dir {shifts {}}} {
   set hold [dict create]
   set setup [dict create]
   set modes [glob -nocomplain -type d -directory $timing_dir *]
@@ -67,7 +67,76 @@ proc cqe_so_read {timing_dir} {
       }
     }
   }
+  # Each endpoint's hold moves by what this session's swaps moved it (cqe_so_hold_shifts).
+  dict for {endpoint by_corner} $shifts {
+    if {![dict exists $hold $endpoint]} {
+      continue
+    }
+    dict for {corner shift} $by_corner {
+      if {[dict exists $hold $endpoint $corner]} {
+        dict set hold $endpoint $corner [expr {[dict get $hold $endpoint $corner] + $shift}]
+      }
+    }
+  }
   return [list $hold $setup]
+}
+
+# HOLD MOVED BY THE SWAP STEP
+# The threshold-voltage swaps (flow/eco_vt_swap.tcl) run after the sign-off run that the plan reads,
+# and a swapped clock buffer moves the hold slack of every register that it clocks. On the twelfth
+# pass the swap of clkbuf_2_3_0_clk_sd_regs (BUFx8, RVT to SLVT, for clock slew) made the launch
+# clock of u_sd.cmd_data about 25 ps earlier at SS, 14 ps at TT and 6 ps at FF; the 137 endpoints of
+# u_cmd_fifo.storage_q that it feeds, whose sign-off slacks of 11 to 31 ps had got no cell, ended at
+# +4.7 ps at SS and +4.6 ps at FF. This session's hold slack of each endpoint under the window, at its two corners, is read
+# before and after the swaps, on the same extracted parasitics (a swap keeps every wire). Returns a
+# dictionary of endpoint -> {corner ps}.
+proc cqe_so_session_hold {window} {
+  set out [dict create]
+  foreach corner {slow fast} {
+    # Names and slacks first: a timing query invalidates path objects.
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $window \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set out [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
+  }
+  return $out
+}
+
+# The shift of each endpoint that has a slack under the window at a corner both before and after:
+# SS takes the slow corner's, FF the fast corner's and TT their mean (on the twelfth pass's swap,
+# the mean of 25 and 6 ps is 15.5, against 14 measured at TT). An endpoint seen on one side only moved across
+# the window and is counted; the plan then reads its sign-off slack as it is.
+proc cqe_so_hold_shifts {before after} {
+  set shifts [dict create]
+  set one_sided 0
+  set moved 0
+  set worst 0.0
+  foreach endpoint [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set by_corner {}
+    foreach {corner name} {slow SS fast FF} {
+      if {[dict exists $before $endpoint $corner] && [dict exists $after $endpoint $corner]} {
+        lappend by_corner $name [expr {[dict get $after $endpoint $corner] - [dict get $before $endpoint $corner]}]
+      } elseif {[dict exists $before $endpoint $corner] || [dict exists $after $endpoint $corner]} {
+        incr one_sided
+      }
+    }
+    if {[llength $by_corner] == 4} {
+      lappend by_corner TT [expr {([dict get $by_corner SS] + [dict get $by_corner FF]) / 2.0}]
+    }
+    set large 0
+    foreach {name shift} $by_corner {
+      if {abs($shift) > 0.5} {
+        set large 1
+      }
+      set worst [expr {min($worst, $shift)}]
+    }
+    if {$large} {
+      dict set shifts $endpoint $by_corner
+      incr moved
+    }
+  }
+  puts "cqe eco: hold moved by the swap step at $moved endpoints (worst [format %.1f $worst] ps), $one_sided endpoint corners seen on one side of the window only"
+  return $shifts
 }
 
 # Cells that cover each corner's deficit: planned at the corner with the largest deficit against
@@ -116,8 +185,9 @@ proc cqe_so_sum {plan delays} {
 # Step one, with the sign-off run's extracted parasitics loaded: every endpoint under the margin, the
 # pin that takes its cells, their plan and the setup slack at that pin less the floor. Returns a list
 # of {endpoint pin needs plan room}.
-proc cqe_so_hold_plan {timing_dir margin setup_floor} {
-  lassign [cqe_so_read $timing_dir] hold setup
+# Shifts, when given, are what the swap step moved each endpoint (cqe_so_hold_shifts).
+proc cqe_so_hold_plan {timing_dir margin setup_floor {shifts {}}} {
+  lassign [cqe_so_read $timing_dir $shifts] hold setup
   set items {}
   foreach endpoint [dict keys $hold] {
     set needs {}
