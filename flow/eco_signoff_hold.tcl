@@ -86,10 +86,10 @@ proc cqe_so_read {timing_dir {shifts {}}} {
 # and a swapped clock buffer moves the hold slack of every register that it clocks. On the twelfth
 # pass the swap of clkbuf_2_3_0_clk_sd_regs (BUFx8, RVT to SLVT, for clock slew) made the launch
 # clock of u_sd.cmd_data about 25 ps earlier at SS, 14 ps at TT and 6 ps at FF; the 137 endpoints of
-# u_cmd_fifo.storage_q that it feeds, whose sign-off slacks of 11 to 31 ps had got no cell, ended at
-# +4.7 ps at SS and +4.6 ps at FF. This session's hold slack of each endpoint under the window, at its two corners, is read
-# before and after the swaps, on the same extracted parasitics (a swap keeps every wire). Returns a
-# dictionary of endpoint -> {corner ps}.
+# u_cmd_fifo.storage_q that it feeds, whose sign-off slacks of 11 to 31 ps had got no cell, ended
+# at +4.7 ps at SS and +4.6 ps at FF. This session's hold slack of each endpoint under the window,
+# at its two corners, is read before and after the swaps, on the same extracted parasitics (a swap
+# keeps every wire). Returns a dictionary of endpoint -> {corner ps}.
 proc cqe_so_session_hold {window} {
   set out [dict create]
   foreach corner {slow fast} {
@@ -104,8 +104,8 @@ proc cqe_so_session_hold {window} {
 
 # The shift of each endpoint that has a slack under the window at a corner both before and after:
 # SS takes the slow corner's, FF the fast corner's and TT their mean (on the twelfth pass's swap,
-# the mean of 25 and 6 ps is 15.5, against 14 measured at TT). An endpoint seen on one side only moved across
-# the window and is counted; the plan then reads its sign-off slack as it is.
+# the mean of 25 and 6 ps is 15.5, against 14 measured at TT). An endpoint seen on one side only
+# moved across the window and is counted; the plan then reads its sign-off slack as it is.
 proc cqe_so_hold_shifts {before after} {
   set shifts [dict create]
   set one_sided 0
