@@ -1274,8 +1274,8 @@ Known risks
 The requirements name four risks. We answer each with figures that
 ``make risk-figures`` reads from a sign-off run's timing tables and the router's
 last report. The figures below come from the release run, the whole sign-off run
-of the twelfth pass on its final layout (variant ``rows_eco_slew``, run record
-*Twelfth pass*). Every path through an SRAM rests on the typical-only macro views
+of the thirteenth pass on its final layout (variant ``rows_eco_slew``, run record
+*Thirteenth pass*). Every path through an SRAM rests on the typical-only macro views
 with the 10% derate, so those figures are estimates.
 
 .. list-table::
@@ -1286,29 +1286,29 @@ with the 10% derate, so those figures are estimates.
      - figure
      - worst path
    * - overlap compare, setup at SS, paths ending in the ordering table
-     - +8.3 ps
+     - +7.4 ps
      - ``u_order.count[165]`` to ``u_order.rel_status[0]``
    * - context bank outputs to the SD descriptor stage, setup at SS
-     - +877.7 ps
+     - +876.1 ps
      - ``u_context.g_bank[1].u_ram.rdata[8]`` to ``u_context.sd_desc_lba[8]``
    * - paths into the port queues, setup at SS
-     - +518.7 ps
+     - +518.9 ps
      - ``u_backend.g_port[0].ram_count[2]`` to the queue's write enable
    * - four-macro context read, macro output to bank register, setup at SS
-     - +663.2 ps
+     - +663.7 ps
      - ``u_context.g_bank[1].u_ram.u_macro/rd_out[62]``
    * - ``sd_clk`` insertion delay at SS
-     - 332.6 ps mean, 217.2 to 388.3 ps
+     - 332.8 ps mean, 217.2 to 387.9 ps
      - 1,617 sinks
    * - ``sd_clk`` insertion delay at FF
-     - 178.9 ps mean, 124.9 to 208.6 ps
+     - 179.0 ps mean, 124.9 to 208.2 ps
      - 1,617 sinks
    * - PHY receive window, setup at SS and hold at FF
-     - +3,210.0 ps and +32.4 ps
+     - +3,209.9 ps and +32.4 ps
      - ``u_phy/rx_dat[3]``, ``u_phy/rx_cmd``
    * - PHY transmit, setup at SS and hold at FF
-     - +202.1 ps and +3.1 ps
-     - ``u_mode.switching`` to ``u_phy/tx_cmd_oe``, ``u_sd.u_dat.tx_dat[3]`` to
+     - +195.7 ps and +15.4 ps
+     - ``u_mode.switching`` to ``u_phy/tx_dat_oe``, ``u_sd.u_dat.tx_dat[3]`` to
        ``u_phy/tx_dat[3]``
    * - PHY pin access
      - no router marker within 5 um of the PHY
@@ -1317,12 +1317,12 @@ with the 10% derate, so those figures are estimates.
 The compare stage of the ordering table is the tightest of these paths. On the
 routed layout before the ECO stage, nine endpoints missed setup at SS by up to 11.3
 ps, the worst from ``u_order.nonzero[20]`` to ``u_order.held_lba[35]`` in the
-ordering table; the ECO stage's SLVT swaps bring the compare paths to +8.3 ps. The bank reads and the queue writes keep hundreds of picoseconds. The
+ordering table; the ECO stage's SLVT swaps bring the compare paths to +7.4 ps. The bank reads and the queue writes keep hundreds of picoseconds. The
 receive window is wide: the insertion delay of ``sd_clk`` takes about 0.33 ns of
 the 4.8 ns period at SS, and hold at FF keeps 32.4 ps. Transmit hold at FF was
 short on the routed layout by up to 16.3 ps (``tx_dat[2]``); the ECO stage's delay
-cells at the PHY's transmit pins cover it, with 3.1 ps left on ``tx_dat[3]``, and
-the transmit enables keep +202.1 ps of setup. The router reached the PHY's pins
+cells at the PHY's transmit pins cover it, with 15.4 ps left on ``tx_dat[3]``, and
+the transmit enables keep +195.7 ps of setup. The router reached the PHY's pins
 with no violation left.
 
 Model checking

@@ -228,6 +228,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 0 after 7 iterations, ECO router 0 after 7; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
      - 10,112 (final)
      - Twelfth pass
+   * - rows_eco to rows_eco_slew, thirteenth pass, release 1.3, on the twelfth pass's routed database
+     - 0fbaa7f
+     - sign-off timing of the routed database, ECO stage (hold planned after the swaps, 12 ps margin), slew step, final stage; whole sign-off run, own scripts, views (2 h 30 min)
+     - +7.4 in sign-off (func SS)
+     - 0
+     - +3.3 in sign-off (shift FF), +6.2 (func FF)
+     - 0
+     - ECO router 0 after 7 iterations; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
+     - 10,138 (final)
+     - Thirteenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
