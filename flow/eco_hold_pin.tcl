@@ -11,7 +11,13 @@
 # A pin takes the cells only if every other path under the margin to the endpoint runs through it too.
 # On the ninth pass the cells went on A1 of the OA21 before u_backend.g_port[2].o_valid, and the same
 # port reached A2 through another gate, which then missed hold by 10.3 ps at FF. The paths counted
-# are those with less hold slack than the window that the caller gives.
+# are those with less hold slack than the window that the caller gives, every one of them: with
+# -unique_paths_to_endpoint the query returned only the worst path. On the twelfth pass's routed
+# database it gave one path to u_backend.g_port[1].o_valid (through _84776_/A1, -19.4 ps at the fast
+# corner), where the query without it gives 18, among them the branch of fl_req_ready[1] through
+# _84691_ into _84776_/A2 (+3.9 ps). The cells went on A1 in the twelfth and thirteenth passes;
+# o_valid ended at +4.5 ps at FF in the twelfth, and that branch at +3.3 ps at FF (shift mode) in
+# the thirteenth.
 proc cqe_hold_pin {name {window 8}} {
   set endpoint [get_pins $name]
   set path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
@@ -41,7 +47,7 @@ proc cqe_hold_pin {name {window 8}} {
 
   # SHARED BY EVERY PATH UNDER THE MARGIN
   set others [find_timing_paths -path_delay min -to $endpoint -group_path_count 64 -endpoint_path_count 64 \
-    -unique_paths_to_endpoint -slack_max $window]
+    -slack_max $window]
   foreach other $others {
     set through {}
     foreach point [get_property $other points] {

@@ -169,6 +169,17 @@ on the endpoint's own pin. The same query served the fix of the ninth pass's mis
 ``u_backend.g_port[2].o_valid`` (record "Tenth pass"). The cure is to take the option
 out; this layout does not have it.
 
+After the pass, the commit after release 1.3 takes the option out. An edit-only
+trial of the ECO stage (``ECO_EDIT_ONLY=1``) on the twelfth pass's routed database
+with it planned the same 722 cells for the same 669 endpoints, none short of setup
+room, and changed the pin of two endpoints::
+
+  cqe eco: sign-off hold u_backend.g_port[1].o_valid$_SDFF_PN0_/D needs SS 33.087999999999994 TT 33.803 FF 31.88 ps, 2 cells at u_backend.g_port[1].o_valid$_SDFF_PN0_/D, setup room 203.5 ps
+  cqe eco: sign-off hold u_backend.g_port[3].h_count[2]$_SDFFE_PN0P_/D needs SS 27.994 TT 27.046 FF 24.188 ps, 2 cells at _59715_/C, setup room 168.4 ps
+
+(``_84776_/A1`` and ``_84829_/A2`` in this pass). It has not run through routing and
+sign-off.
+
 What this pass does not show
 ----------------------------
 

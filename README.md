@@ -121,7 +121,11 @@ Open:
   the chosen pin never saw the second branch. The same cause lies behind the ninth
   pass's miss at `u_backend.g_port[2].o_valid`, whose fix in the tenth pass
   (record "Tenth pass", 1.4 ps missed at one endpoint) rested on that query. The
-  cure is to take the option out; release 1.3 does not have it.
+  option is taken out in the commit after release 1.3. An edit-only trial of the ECO
+  stage on the twelfth pass's routed database then puts `o_valid`'s two cells on its
+  own pin (setup room 203.5 ps) and moves one other endpoint's cells
+  (`u_backend.g_port[3].h_count[2]`, to `_59715_/C`); the change has not yet run
+  through routing and sign-off, and release 1.3 does not have it.
 - Signal slew at FF is 318.4 ps against the 320 ps limit (release 1.3). The slew
   step after the ECO stage reads the slow corner only.
 
