@@ -61,8 +61,8 @@ as in the twelfth pass) had setup -11.3 ps at SS (9 endpoints, the worst into
 again to no violation after seven iterations (19,772, 2,324, 1,491, 50, 4, 4 and 0;
 1 h 15 min on 14 threads, 35.2 GB peak). The sign-off electrical check of that
 layout found 13 pins over the slew limit at FF (321.5 ps at ``_77104_/A``); the slew
-step, which reads the slow corner, swapped one driver (``place8053``, BUFx10 to
-SLVT).
+step, which saw the same 321.5 ps, swapped that net's driver (``place8053``, BUFx10)
+to SLVT, its only swap.
 
 Sign-off
 --------
@@ -184,6 +184,7 @@ What this pass does not show
 ----------------------------
 
 - The pin-choice cure above is not in this layout.
-- Signal slew at FF is 318.4 ps against the 320 ps limit. The slew step reads the
-  slow corner only; here the fast corner was the tighter one.
+- Signal slew at FF is 318.4 ps against the 320 ps limit, at ``_77104_/A``. The slew
+  step swaps drivers to SLVT and resizes none, so the swap of ``place8053`` left that
+  net 1.6 ps under the limit.
 - The mutant bar stays open under its ``tool:`` row.

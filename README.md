@@ -126,8 +126,10 @@ Open:
   own pin (setup room 203.5 ps) and moves one other endpoint's cells
   (`u_backend.g_port[3].h_count[2]`, to `_59715_/C`); the change has not yet run
   through routing and sign-off, and release 1.3 does not have it.
-- Signal slew at FF is 318.4 ps against the 320 ps limit (release 1.3). The slew
-  step after the ECO stage reads the slow corner only.
+- Signal slew at FF is 318.4 ps against the 320 ps limit (release 1.3), at
+  `_77104_/A`. The slew step after the ECO stage found that net at 321.5 ps, swapped
+  its driver (`place8053`, BUFx10) to SLVT and resizes nothing, which left it 1.6 ps
+  under the limit.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
