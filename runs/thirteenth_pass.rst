@@ -188,3 +188,21 @@ What this pass does not show
   step swaps drivers to SLVT and resizes none, so the swap of ``place8053`` left that
   net 1.6 ps under the limit.
 - The mutant bar stays open under its ``tool:`` row.
+
+Trial of the pin-choice cure through routing
+--------------------------------------------
+
+The ECO stage of commit 86c7097 (variants ``rows_eco14`` and ``rows_eco14_slew``) ran
+on the twelfth pass's routed database with its finishing stages and slew step, then
+``signoff run --only slack,electrical,clocks`` on that layout (05:38 to 07:38 UTC).
+No whole sign-off run was made on it, so it is no release.
+
+- ECO router: 20,045, 2,342, 1,401, 20, 5, 5 and 0 violations over seven iterations.
+  The slew step swapped one driver.
+- ``slack``, ``electrical`` and ``clocks`` pass.
+- Hold, func and shift, SS / TT / FF: +17.4 / +14.4 / +8.7 ps (FF func +9.0 ps), with
+  no endpoint under 8 ps. ``u_backend.g_port[1].o_valid`` has +23.9 ps at FF in
+  shift mode, against +3.3 ps in this pass.
+- Setup at SS: +2.0 ps (``u_order.count[85]`` to ``u_order.rel_status[0]``, the
+  compare stage), against +7.4 ps in this pass.
+- Signal slew 306.0 ps at SS, 281.9 ps at FF; clock pin slew 57.5 ps at TT.

@@ -124,8 +124,11 @@ Open:
   option is taken out in the commit after release 1.3. An edit-only trial of the ECO
   stage on the twelfth pass's routed database then puts `o_valid`'s two cells on its
   own pin (setup room 203.5 ps) and moves one other endpoint's cells
-  (`u_backend.g_port[3].h_count[2]`, to `_59715_/C`); the change has not yet run
-  through routing and sign-off, and release 1.3 does not have it.
+  (`u_backend.g_port[3].h_count[2]`, to `_59715_/C`). Run through routing on that
+  database with `signoff run --only slack,electrical,clocks` (record "Thirteenth
+  pass", last section), hold is +17.4 / +14.4 / +8.7 ps at SS / TT / FF with no
+  endpoint under 8 ps, and setup +2.0 ps; no whole sign-off run was made on that
+  layout, and release 1.3 does not have the change.
 - Signal slew at FF is 318.4 ps against the 320 ps limit (release 1.3), at
   `_77104_/A`. The slew step after the ECO stage found that net at 321.5 ps, swapped
   its driver (`place8053`, BUFx10) to SLVT and resizes nothing, which left it 1.6 ps
