@@ -33,10 +33,18 @@ report_tns -min
 # The hold misses of the sign-off run are planned first (flow/eco_signoff_hold.tcl), with a setup
 # floor of 10 ps, as the setup slack here is the extracted one (the sweep below, on placement
 # parasitics, keeps 20 ps); an endpoint whose cells cost more setup than it has asks the swap step for
-# that much. The swap step (flow/eco_vt_swap.tcl) then brings every endpoint to 10 ps of setup or its
-# asked figure, leaving alone cells with less than 25 ps of hold slack. Clock leaves and signal
-# drivers whose slew is near its limit are swapped the same way (the limits: 60 ps on clock pins at
-# TT, 320 ps on every pin), and drivers still over it are made stronger (flow/eco_slew_size.tcl).
+# that much. The swap step (flow/eco_vt_swap.tcl) then brings every endpoint to 20 ps of setup or its
+# asked figure, leaving alone cells with less than 25 ps of hold slack. Setup target: 20 ps. With
+# 10 ps, the swaps left the compare stage (u_order.count to u_order.rel_status) at +10.15 ps in this
+# session on the twelfth pass's routed database, and routing every net afresh took it to +7.4 ps in
+# the thirteenth pass and to +2.0 ps in the trial of the pin-choice fix, whose delay cells differ:
+# the reroute moves these paths by up to -8.1 ps, so the target keeps about 12 ps above it.
+# The clock and slew swaps come first, so that the setup swap sees the delays that they move: in an
+# edit-only trial with the setup swap first, every endpoint reached its 20 ps, and the clock and slew
+# swaps after it took the worst back to +9.68 ps; in that order, 190 cells are swapped (103 with
+# 10 ps) and the worst is +20.42 ps. Clock leaves and signal drivers whose slew is near its limit
+# are swapped the same way (the limits: 60 ps on clock pins at TT, 320 ps on every pin), and
+# drivers still over it are made stronger (flow/eco_slew_size.tcl).
 # The plan is then made again from the sign-off slacks moved by what the swaps moved in this session.
 # Hold margin: 12 ps. On the twelfth pass, with 8 ps and the plan made before the swaps, hold at FF
 # ended at +2.9 ps. Routing every net afresh moved the hold slack of the endpoints that got no cell
@@ -53,12 +61,13 @@ source $::env(CQE_FLOW_DIR)/eco_slew_size.tcl
 set hold_margin 12
 set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) $hold_margin 10]
 set session_hold [cqe_so_session_hold 80]
-cqe_vt_swap [cqe_so_setup_targets $hold_items 10] 10 25 4
 cqe_vt_swap_clock 65
 cqe_vt_swap_slew 305
 cqe_size_slew 305
+cqe_vt_swap [cqe_so_setup_targets $hold_items 10] 20 25 4
 set hold_shifts [cqe_so_hold_shifts $session_hold [cqe_so_session_hold 80]]
 set hold_items [cqe_so_hold_plan $::env(ECO_SIGNOFF_TIMING) $hold_margin 10 $hold_shifts]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
