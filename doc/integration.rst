@@ -110,8 +110,8 @@ read 2.62% in the south-east corner without these bumps and 1.91% with them, aga
 the 2% limit. On the final layouts of the eighth and eleventh passes (run records
 *Eighth pass* and *Eleventh pass*, releases 1.0 and 1.1) the
 worst drops are VSS 1.96% (13.7 mV) and VDD 1.86% (13.0 mV), and on that of the
-twelfth and thirteenth passes (run records *Twelfth pass* and *Thirteenth pass*,
-releases 1.2 and 1.3) VSS 1.95% (13.7 mV) and VDD 1.85% (13.0 mV), all beside the flash port queues in the south-east corner. Sign-off feeds every M9 strap of a bump's net under
+twelfth, thirteenth and fourteenth passes (run records *Twelfth pass*, *Thirteenth
+pass* and *Fourteenth pass*, releases 1.2, 1.3 and 1.4) VSS 1.95% (13.7 mV) and VDD 1.85% (13.0 mV), all beside the flash port queues in the south-east corner. Sign-off feeds every M9 strap of a bump's net under
 its pad at points 2 um apart (``scripts/bump_sources.tcl`` writes them from the
 routed database). The PHY's VDDA comes from its own bump beside the PHY's two, lands
 on the PHY's M9 pin, and is never joined to VDD on the chip either. The supply pins

@@ -1274,8 +1274,8 @@ Known risks
 The requirements name four risks. We answer each with figures that
 ``make risk-figures`` reads from a sign-off run's timing tables and the router's
 last report. The figures below come from the release run, the whole sign-off run
-of the thirteenth pass on its final layout (variant ``rows_eco_slew``, run record
-*Thirteenth pass*). Every path through an SRAM rests on the typical-only macro views
+of the fourteenth pass on its final layout (variant ``rows_eco_slew``, run record
+*Fourteenth pass*, release 1.4). Every path through an SRAM rests on the typical-only macro views
 with the 10% derate, so those figures are estimates.
 
 .. list-table::
@@ -1286,28 +1286,28 @@ with the 10% derate, so those figures are estimates.
      - figure
      - worst path
    * - overlap compare, setup at SS, paths ending in the ordering table
-     - +7.4 ps
-     - ``u_order.count[165]`` to ``u_order.rel_status[0]``
+     - +17.6 ps
+     - ``u_order.rel_onehot[0]`` to ``u_order.rel_tag[6]``
    * - context bank outputs to the SD descriptor stage, setup at SS
-     - +876.1 ps
+     - +874.7 ps
      - ``u_context.g_bank[1].u_ram.rdata[8]`` to ``u_context.sd_desc_lba[8]``
    * - paths into the port queues, setup at SS
-     - +518.9 ps
+     - +520.6 ps
      - ``u_backend.g_port[0].ram_count[2]`` to the queue's write enable
    * - four-macro context read, macro output to bank register, setup at SS
-     - +663.7 ps
+     - +663.1 ps
      - ``u_context.g_bank[1].u_ram.u_macro/rd_out[62]``
    * - ``sd_clk`` insertion delay at SS
-     - 332.8 ps mean, 217.2 to 387.9 ps
+     - 332.1 ps mean, 217.2 to 386.7 ps
      - 1,617 sinks
    * - ``sd_clk`` insertion delay at FF
-     - 179.0 ps mean, 124.9 to 208.2 ps
+     - 178.9 ps mean, 125.6 to 207.6 ps
      - 1,617 sinks
    * - PHY receive window, setup at SS and hold at FF
-     - +3,209.9 ps and +32.4 ps
+     - +3,210.6 ps and +31.5 ps
      - ``u_phy/rx_dat[3]``, ``u_phy/rx_cmd``
    * - PHY transmit, setup at SS and hold at FF
-     - +195.7 ps and +15.4 ps
+     - +196.3 ps and +15.8 ps
      - ``u_mode.switching`` to ``u_phy/tx_dat_oe``, ``u_sd.u_dat.tx_dat[3]`` to
        ``u_phy/tx_dat[3]``
    * - PHY pin access
@@ -1317,12 +1317,15 @@ with the 10% derate, so those figures are estimates.
 The compare stage of the ordering table is the tightest of these paths. On the
 routed layout before the ECO stage, nine endpoints missed setup at SS by up to 11.3
 ps, the worst from ``u_order.nonzero[20]`` to ``u_order.held_lba[35]`` in the
-ordering table; the ECO stage's SLVT swaps bring the compare paths to +7.4 ps. The bank reads and the queue writes keep hundreds of picoseconds. The
+ordering table; the ECO stage's SLVT swaps, which aim at 20 ps of setup on extracted
+parasitics, bring the compare paths to +17.6 ps. The tightest setup path of the
+whole block is not among these risks: a clock gate's enable from
+``u_backend.cpl_hold_valid[2]`` (``_89175_/ENA``, +10.3 ps). The bank reads and the queue writes keep hundreds of picoseconds. The
 receive window is wide: the insertion delay of ``sd_clk`` takes about 0.33 ns of
-the 4.8 ns period at SS, and hold at FF keeps 32.4 ps. Transmit hold at FF was
+the 4.8 ns period at SS, and hold at FF keeps 31.5 ps. Transmit hold at FF was
 short on the routed layout by up to 16.3 ps (``tx_dat[2]``); the ECO stage's delay
-cells at the PHY's transmit pins cover it, with 15.4 ps left on ``tx_dat[3]``, and
-the transmit enables keep +195.7 ps of setup. The router reached the PHY's pins
+cells at the PHY's transmit pins cover it, with 15.8 ps left on ``tx_dat[3]``, and
+the transmit enables keep +196.3 ps of setup. The router reached the PHY's pins
 with no violation left.
 
 Model checking

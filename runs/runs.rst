@@ -238,6 +238,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - ECO router 0 after 7 iterations; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
      - 10,138 (final)
      - Thirteenth pass
+   * - rows_eco to rows_eco_slew, fourteenth pass, release 1.4, on the twelfth pass's routed database
+     - c103fdc
+     - sign-off timing of the routed database, ECO stage (pin choice over every path, setup target 20 ps after the clock and slew swaps), slew step, final stage; whole sign-off run, own scripts, views (2 h 39 min)
+     - +10.3 in sign-off (func SS)
+     - 0
+     - +8.7 in sign-off (shift FF), +9.0 (func FF)
+     - 0
+     - ECO router 0 after 7 iterations; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
+     - 10,138 (final)
+     - Fourteenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

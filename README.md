@@ -10,8 +10,8 @@ clock, with 18 SRAM macros and about 50,000 standard cells.
 
 <img src="runs/cqe_layout.png" width="450" alt="layout">
 
-Thirteenth pass, final layout of release 1.3 (variant `rows_eco_slew`, flow of
-commit 0fbaa7f): SRAM macros in a north and a south row, named by role, the SD PHY with its 5 um keep-out
+Fourteenth pass, final layout of release 1.4 (variant `rows_eco_slew`, flow of
+commit c103fdc): SRAM macros in a north and a south row, named by role, the SD PHY with its 5 um keep-out
 on the south edge, standard cells shaded by unit (grey: gates that synthesis named,
 fill). Drawn by `make picture-layout` from `6_final.odb`.
 
@@ -23,26 +23,26 @@ mutants are caught against 26. That item is open under a pending row whose reaso
 starts with `tool:` (see Status). Setup, hold, clock trees, slew, routing, DRC,
 LVS, IR drop and the goals all pass.
 
-The figures below come from the thirteenth pass: `make signoff` at commit 0fbaa7f
+The figures below come from the fourteenth pass: `make signoff` at commit c103fdc
 in the checkout of the twelfth pass, which kept the twelfth pass's routed database
 (every stage's stamp matched) and ran the ECO stage and everything after it, the
-whole sign-off run of the final layout of release 1.3 (variant `rows_eco_slew`,
-record "Thirteenth pass", `runs/signoff.csv`), the project's own
+whole sign-off run of the final layout of release 1.4 (variant `rows_eco_slew`,
+record "Fourteenth pass", `runs/signoff.csv`), the project's own
 scripts and the hand-off views on the same layout. The known-risk figures of the
 specification come from the same sign-off run.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup, SS, 5% OCV, every mode | slack >= 0 | func +7.4 ps, shift +6.59 ns | sign-off `slack` |
-| hold, SS/TT/FF, every mode | slack >= 0 | func +16.5 / +13.2 / +6.2 ps; shift +16.5 / +11.7 / +3.3 ps | sign-off `slack` |
+| setup, SS, 5% OCV, every mode | slack >= 0 | func +10.3 ps, shift +6.59 ns | sign-off `slack` |
+| hold, SS/TT/FF, every mode | slack >= 0 | func +17.4 / +14.4 / +9.0 ps; shift +17.4 / +14.4 / +8.7 ps | sign-off `slack` |
 | port registers near the mean clock arrival | 55.6 ps (5%) | 41.3 ps at SS, none over | sign-off `clocks` |
-| clock pin slew at TT | 60 ps | 54.5 ps | sign-off `clocks` |
-| slew and capacitance | 320 ps, Liberty | 318.4 ps at FF (307.4 ps at SS); capacitance 12.7 fF against 23.0 fF | sign-off `electrical` |
+| clock pin slew at TT | 60 ps | 57.5 ps | sign-off `clocks` |
+| slew and capacitance | 320 ps, Liberty | 306.0 ps at SS (281.9 ps at FF); capacitance 12.3 fF against 23.0 fF | sign-off `electrical` |
 | last submission beat to first flash request | <= 10 cycles | 6 | sign-off `bench` |
 | one task every four cycles | <= 4 | 4 | sign-off `bench` |
 | one request per cycle per port | <= 1 | 1 | sign-off `bench` |
-| SLVT share of cells | <= 32% | 5.6% of 69,601 cells | `make slvt` |
-| idle standard-cell power | <= 15% of full load | 6.4% (0.77 of 12.06 mW, on the bench's idle run) | `make idle-power` |
+| SLVT share of cells | <= 32% | 5.8% of 69,601 cells | `make slvt` |
+| idle standard-cell power | <= 15% of full load | 6.4% (0.77 of 12.07 mW, on the bench's idle run) | `make idle-power` |
 | static IR drop per rail | <= 2% (14 mV) | VSS 1.95% (13.7 mV), VDD 1.85% (13.0 mV) | sign-off `ir` |
 | drop at the PHY's VDD and VSS pins | <= 14 mV | VDD 6.16 mV, VSS 5.34 mV | `make phy-ir` |
 | cells | about 50,000 | 50,194 logic cells at synthesis (53,495 with buffers and ties), 69,601 placed | sign-off `size` |
@@ -86,13 +86,15 @@ four-state check; the PHY views with their test and the note for the PHY's owner
 with scan chains and the supply grid up to M9; the ECO stage and the slew step that
 closed setup, hold, clock pin slew and signal slew on the release layout, with
 delay cells planned after the SLVT swaps, with a 12 ps margin and the delays of a
-cell at a pin (record "Thirteenth pass"); every sign-off check of the release
+cell at a pin, on a pin that every path under the window runs through, and SLVT
+swaps that aim at 20 ps of setup after the clock and slew swaps (records "Thirteenth
+pass" and "Fourteenth pass"); every sign-off check of the release
 layout except the mutant bar; IR drop, the drop at the PHY's pins and idle
 power; the hand-off views by make with their own read-back check at every corner; the integration
 notes with the bump positions that sign-off assumes; review row V9 (the interface
 bounds the `sdd_tx` beats taken after `sd_rst_n` falls, and the bench checks it);
 review row V10 (a core reset ends the SD tasks, with its bench run and the layout of
-releases 1.2 and 1.3); one unbroken `make signoff` from a clean checkout into an
+releases 1.2 to 1.4); one unbroken `make signoff` from a clean checkout into an
 empty `build/` (release 1.2).
 
 Open:
@@ -110,29 +112,13 @@ Open:
   tasks in its queue status, lets a cut read put up to 9 old beats at the start of
   the next read and a cut write pass the host's remaining data on `sdd_rx`, after
   which a write cut by `sd_rst_n` leaves `ABORT_BUSY` at 1. With those layouts a
-  core reset in SD mode should come with an SD reset. Releases 1.2 and 1.3 have the
+  core reset in SD mode should come with an SD reset. Releases 1.2 to 1.4 have the
   change, and its bench, gate-level simulation and equivalence checks pass on them.
-- The tightest hold path at FF is `u_backend.g_port[1].o_valid` from the port
-  `fl_req_ready[1]` (+6.2 ps in func mode, +3.3 ps in shift mode, record
-  "Thirteenth pass"); every other endpoint keeps at least 7.9 ps at FF. Its delay
-  cells went on the other input of its last gate: the ECO stage's pin choice asks
-  for every path under its window with `-unique_paths_to_endpoint`, and that query
-  returns only the worst path, so the rule that every such path must run through
-  the chosen pin never saw the second branch. The same cause lies behind the ninth
-  pass's miss at `u_backend.g_port[2].o_valid`, whose fix in the tenth pass
-  (record "Tenth pass", 1.4 ps missed at one endpoint) rested on that query. The
-  option is taken out in the commit after release 1.3. An edit-only trial of the ECO
-  stage on the twelfth pass's routed database then puts `o_valid`'s two cells on its
-  own pin (setup room 203.5 ps) and moves one other endpoint's cells
-  (`u_backend.g_port[3].h_count[2]`, to `_59715_/C`). Run through routing on that
-  database with `signoff run --only slack,electrical,clocks` (record "Thirteenth
-  pass", last section), hold is +17.4 / +14.4 / +8.7 ps at SS / TT / FF with no
-  endpoint under 8 ps, and setup +2.0 ps; no whole sign-off run was made on that
-  layout, and release 1.3 does not have the change.
-- Signal slew at FF is 318.4 ps against the 320 ps limit (release 1.3), at
-  `_77104_/A`. The slew step after the ECO stage found that net at 321.5 ps, swapped
-  its driver (`place8053`, BUFx10) to SLVT and resizes nothing, which left it 1.6 ps
-  under the limit.
+- Setup margin after the ECO stage's reroute. The SLVT swaps aim at 20 ps of setup
+  on the extracted parasitics; routing every net afresh then moved the tightest
+  endpoint (the clock gate enable `_89175_/ENA`) by -10.1 ps, to +10.3 ps (record
+  "Fourteenth pass"). The move is measured on two passes and one trial of the same
+  routed database only.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
@@ -162,6 +148,7 @@ Weaknesses of the testbench, listed rather than fixed:
 | 1.1 | tag `v1.1`; its sign-off run at commit 1f01b64 | `rows_eco_slew`, eleventh pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); hold at FF +2.2 ps against +0.1 ps in 1.0 |
 | 1.2 | tag `v1.2`; `make signoff` from a clean checkout of commit 5fe624a | `rows_eco_slew`, twelfth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); first layout with the core-reset change, one unbroken run from an empty `build/` |
 | 1.3 | tag `v1.3`; `make signoff` at commit 0fbaa7f on the twelfth pass's routed database | `rows_eco_slew`, thirteenth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); hold planned after the SLVT swaps with a 12 ps margin: +3.3 ps at FF (one endpoint), +11.7 ps at TT and +16.5 ps at SS, against +2.9 / +4.7 / +4.7 ps in 1.2 |
+| 1.4 | tag `v1.4`; `make signoff` at commit c103fdc on the twelfth pass's routed database | `rows_eco_slew`, fourteenth pass | SIGNOFF OPEN: every check passes but the mutant bar (25 of 30, `tool:` row); delay cells on a pin that every path runs through and a 20 ps setup target for the SLVT swaps: hold +8.7 ps at FF (none under 8 ps), setup +10.3 ps, against +3.3 and +7.4 ps in 1.3 |
 
 ## Tools
 
