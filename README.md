@@ -177,9 +177,11 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
 | `make flow-adopt` | stamps the finished stages of a `build/` folder made before stages were stamped |
 
-`bash .ci/run` on a fresh clone of commit 52c5e59 (release 1.3), with an empty
-`HOME` and no other environment than `PATH`, passed in 18 min 4 s, beside an ECO
-run on 14 threads (on release 1.2 alone: 14 min 24 s).
+`bash .ci/run` on a fresh clone of commit 67111d3 (release 1.4), with an empty
+`HOME` and no other environment than `PATH`, passed in 15 min 40 s with nothing
+else running (release 1.3, beside an ECO run on 14 threads: 18 min 4 s). Its
+`signoff run` reports the mutant bar open, as the whole sign-off run does, and
+`lock` not applicable, since a fresh clone has no lock beside it to compare.
 
 `build/` holds every result and is never committed; every result is rebuilt from
 the committed files.
