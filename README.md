@@ -180,8 +180,7 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 `bash .ci/run` on a fresh clone of commit 67111d3 (release 1.4), with an empty
 `HOME` and no other environment than `PATH`, passed in 15 min 40 s with nothing
 else running (release 1.3, beside an ECO run on 14 threads: 18 min 4 s). Its
-`signoff run` reports the mutant bar open, as the whole sign-off run does, and
-`lock` not applicable, since a fresh clone has no lock beside it to compare.
+`signoff run` reports the mutant bar open, as the whole sign-off run does.
 
 `build/` holds every result and is never committed; every result is rebuilt from
 the committed files.
