@@ -248,6 +248,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - ECO router 0 after 7 iterations; sign-off DRC 0, SIGNOFF OPEN (mutants alone)
      - 10,138 (final)
      - Fourteenth pass
+   * - rows to rows_eco_slew, fifteenth pass, from an empty build
+     - 00eadf1
+     - every stage at 14 threads, ECO stage, slew step, final stage; whole sign-off run; stopped on SIGNOFF FAIL (4 h 13 min)
+     - +17.2 in sign-off (func SS)
+     - 0
+     - +9.0 in sign-off (shift FF), +9.9 (func FF)
+     - 0
+     - router 0 after 7 iterations in routing and in the ECO stage; sign-off routing 1 corner-spacing marker on M4, SIGNOFF FAIL
+     - 10,139 (final)
+     - Fifteenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -116,9 +116,17 @@ Open:
   change, and its bench, gate-level simulation and equivalence checks pass on them.
 - Setup margin after the ECO stage's reroute. The SLVT swaps aim at 20 ps of setup
   on the extracted parasitics; routing every net afresh then moved the tightest
-  endpoint (the clock gate enable `_89175_/ENA`) by -10.1 ps, to +10.3 ps (record
-  "Fourteenth pass"). The move is measured on two passes and one trial of the same
-  routed database only.
+  endpoint by -10.1 ps to +10.3 ps in release 1.4 (record "Fourteenth pass"), and by
+  -4.3 ps to +17.2 ps on a database routed afresh (record "Fifteenth pass"). Two
+  routed databases are not enough to bound the move.
+- The router's count is no proof of a clean database. The fifteenth pass, the
+  current flow run from an empty `build/` at commit 00eadf1, ended SIGNOFF FAIL on
+  one corner-spacing marker on M4 that the ECO stage's detailed routing left while it
+  reported 0 violations (record "Fifteenth pass"). Everything else in that run
+  passed but the mutant bar, with setup +17.2 ps and hold +9.0 ps at FF. The ECO
+  stage does not yet check the whole die and repair what it finds, so a
+  `make signoff` from an empty `build/` can end on such a marker. Release 1.4 is
+  clean in the sign-off routing check.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
