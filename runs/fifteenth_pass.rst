@@ -98,7 +98,7 @@ Sign-off
 The router marker
 -----------------
 
-The sign-off routing check runs the router's own rule check over the whole die and
+The sign-off routing check runs the router's rule check over the die in strips and
 found one corner-spacing marker on M4, between ``net7845`` (a BUFx5 fanout of
 ``u_order.end_low``) and ``net9311`` (a fanout of ``u_order.start_lba``), both in the
 ordering table's region. Neither net touches a cell that the slew step swapped.
@@ -111,12 +111,31 @@ stage's ``5_route.odb`` and in the final database::
 
 So the ECO stage's detailed routing left it, although its last iteration reported
 0 violations. The router's count after its last iteration is therefore no proof of a
-clean database, and the stage must check the whole die itself before it writes
-``5_route.odb``, and repair what that check finds, as a scripted step.
+clean database. The ECO stage needs a scripted step that checks the routed die and
+reroutes the nets that a marker names, before it writes ``5_route.odb``.
 
-A trial repair on a copy (``rows_fix15``, not part of the flow) takes the wires of
-the two nets out of the slew step's ``5_route.odb`` and runs the detailed router
-again with the stored route guides.
+Two trials on copies of the slew step's ``5_route.odb`` (variants outside the flow)
+show that this step is not yet ready to go into the flow:
+
+- The router's rule check over the whole die in one session was stopped by the
+  kernel at 41 GB of memory after 3 min, before it reported, so the step must check
+  the die in parts.
+- Checked in seven 32 um strips, each marker checked again in a box 3 um larger,
+  the router's rule check on the database as written finds far more than the
+  sign-off check. Of the 615 boxes checked before the trial was stopped, 59 held
+  markers: 176 of one net (end-of-line keep-out and spacing, metal spacing and
+  corner spacing on M2 and M3) and corner-spacing markers between two nets at 12
+  places. One of those is the ``net7845`` and ``net9311`` marker; the sign-off
+  routing check reports none of the other 11 (for example ``_17779_`` and
+  ``_31437_`` on M3, 0.018 x 0.002 um) and none of the one-net markers. The
+  sign-off check reads the routed nets back from DEF without their guides, and the
+  strip check reads the database as written, so the two differ in what they see.
+- Confirming took about 4 s a box, and the first round had not finished after
+  41 min, when the trial was stopped at the end of the session. No reroute of the
+  named nets was judged.
+
+Until a repair step agrees with the sign-off check on what is a marker, a marker
+like this one has no scripted fix in the flow.
 
 What this pass does not show
 ----------------------------
