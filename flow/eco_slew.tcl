@@ -33,16 +33,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ROUTE REPAIR (flow/eco_route_repair.tcl)
-# The router takes its layers from set_routing_layers, as in the ECO stage (flow/eco.tcl).
 set block [ord::get_db_block]
 source $::env(CQE_FLOW_DIR)/eco_route_repair.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set repair_args [list -output_drc $::env(REPORTS_DIR)/5_5_repair_drc.rpt -verbose 1]
-if {[info exists ::env(CQE_DRT_END_ITERATION)] && $::env(CQE_DRT_END_ITERATION) ne ""} {
-  lappend repair_args -droute_end_iter $::env(CQE_DRT_END_ITERATION)
-}
-puts "cqe route repair: [cqe_route_repair $block $::env(ECO_SIGNOFF_ROUTING)/violations.txt $repair_args] nets routed again"
+puts "cqe route repair: [cqe_route_repair $block $::env(ECO_SIGNOFF_ROUTING)/violations.txt] nets routed again"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
