@@ -133,7 +133,7 @@ signoff: route
 	$(MAKE) eco-slew eco-slew-final
 	BUMP_DB=$(SIGNOFF_RESULTS)/6_final.odb BUMP_OUT=signoff/cqe_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 	signoff run $(CONFIG) --record -j $(JOBS)
-	$(MAKE) slvt scan-flush idle-power phy-ir check-route-repair-faults SLVT_DB=$(SIGNOFF_RESULTS)/6_final.odb SCAN_DB=$(SIGNOFF_RESULTS)/6_final.odb
+	$(MAKE) slvt scan-flush idle-power phy-ir SLVT_DB=$(SIGNOFF_RESULTS)/6_final.odb SCAN_DB=$(SIGNOFF_RESULTS)/6_final.odb
 	$(MAKE) write-views check-handoff-faults VIEW_DB=$(SIGNOFF_RESULTS)/6_final.odb VIEW_GDS=$(SIGNOFF_RESULTS)/6_final.gds
 
 clean:

@@ -31,12 +31,10 @@ eco-final: $(FLOW_LIB_STAMP)
 	$(ECO_ORFS_MAKE) do-finish
 	$(ECO_ORFS_MAKE) do-gds
 
-# SLEW AND ROUTE REPAIR AFTER THE ECO STAGE
-# The sign-off command's electrical and routing checks on the ECO stage's layout give their
-# parasitics and their marker list to flow/eco_slew.tcl, which swaps the drivers of nets still over
-# the slew limit to their SLVT variant in place, routes again the signal nets that a routing marker
-# names (flow/eco_route_repair.tcl) and writes 5_route.odb of its own variant; its finishing stages
-# then run alone. A failed check is what the step is for, so the FAIL verdict (exit 1) goes on.
+# SLEW AFTER THE ECO STAGE
+# The sign-off command's electrical check on the ECO stage's layout gives its parasitics to
+# flow/eco_slew.tcl, which swaps the drivers of nets still over the slew limit to their SLVT variant
+# in place and writes 5_route.odb of its own variant; its finishing stages then run alone.
 SLEW_VARIANT ?= $(ECO_VARIANT)_slew
 SLEW_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(SLEW_VARIANT)
 SLEW_TIMING_OUT = build/signoff/eco_electrical
@@ -46,27 +44,17 @@ SLEW_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(SLEW_VARIANT)
 
 eco-slew-timing:
 	test -f $(ECO_RESULTS)/6_final.odb
-	signoff run $(CONFIG) --only electrical,routing -D layout=$(ECO_VARIANT) --out $(SLEW_TIMING_OUT) -j $(JOBS) || test $$? -eq 1
+	signoff run $(CONFIG) --only electrical -D layout=$(ECO_VARIANT) --out $(SLEW_TIMING_OUT) -j $(JOBS) || test $$? -eq 1
 
 eco-slew: $(FLOW_LIB_STAMP)
 	test -f $(ECO_RESULTS)/5_route.odb
 	test -f $(SLEW_TIMING_OUT)/parasitics/SS.spef
-	test -f $(SLEW_TIMING_OUT)/routing/violations.txt
 	mkdir -p $(SLEW_RESULTS)
 	$(SLEW_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_5_eco_slew \
 	  ECO_SOURCE=$(abspath $(ECO_RESULTS)/5_route.odb) \
-	  ECO_SIGNOFF_PARASITICS=$(abspath $(SLEW_TIMING_OUT))/parasitics \
-	  ECO_SIGNOFF_ROUTING=$(abspath $(SLEW_TIMING_OUT))/routing
+	  ECO_SIGNOFF_PARASITICS=$(abspath $(SLEW_TIMING_OUT))/parasitics
 
 eco-slew-final: $(FLOW_LIB_STAMP)
 	test -f $(SLEW_RESULTS)/5_route.odb
 	$(SLEW_ORFS_MAKE) do-finish
 	$(SLEW_ORFS_MAKE) do-gds
-
-# The route repair step's marker list is seen to stop the step on bad input: tests/cases/route_repair_*,
-# read with a routed database of the block.
-REPAIR_DB ?= $(SLEW_RESULTS)/5_route.odb
-.PHONY: check-route-repair-faults
-check-route-repair-faults:
-	test -f $(REPAIR_DB)
-	CQE_ROOT=$(CURDIR) REPAIR_DB=$(abspath $(REPAIR_DB)) openroad -no_init -exit tests/cases/route_repair_faults.tcl

@@ -32,10 +32,5 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 
-# ROUTE REPAIR (flow/eco_route_repair.tcl)
-set block [ord::get_db_block]
-source $::env(CQE_FLOW_DIR)/eco_route_repair.tcl
-puts "cqe route repair: [cqe_route_repair $block $::env(ECO_SIGNOFF_ROUTING)/violations.txt] nets routed again"
-
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

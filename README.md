@@ -174,13 +174,12 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check (the PHY keep-out is held to legal placements only) |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
-| `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), the slew and route repair step and its finishing stages (variant `rows_eco_slew`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
+| `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), the slew step and its finishing stages (variant `rows_eco_slew`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
 | `make views`, `make write-views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode; `write-views` takes `VIEW_DB`, `VIEW_GDS` and `VIEW_PARASITICS` (the sign-off run's SPEF folder) without running the flow |
 | `make check-handoff`, `make check-handoff-faults` | the abstract and the timing model of each corner (SS, TT, FF) read back around a wrapper and held to the block timed at that corner; the second also damages copies of the views and expects the check to fail on each |
 | `make risk-figures` | the figures of the specification's known risks from a sign-off run |
 | `make eco`, `make eco-final` | ECO stage on the routed database into the variant `rows_eco`, then its finishing stages |
-| `make eco-slew-timing`, `make eco-slew`, `make eco-slew-final` | sign-off electrical and routing checks on `rows_eco`; then, into `rows_eco_slew`, the SLVT swap of drivers still over the slew limit and the route repair, which routes again the signal nets that a marker of that routing check names, every other wire kept; then its finishing stages; `signoff run signoff/cqe.toml` judges that variant by default (`-D layout=rows` the routed one before the ECO stage) |
-| `make check-route-repair-faults` | the route repair's marker list read from damaged copies (`tests/cases/route_repair_*`): each must stop the step; run by `make signoff` |
+| `make eco-slew-timing`, `make eco-slew`, `make eco-slew-final` | sign-off electrical check on `rows_eco`, the SLVT swap of drivers still over the slew limit into `rows_eco_slew`, then its finishing stages; `signoff run signoff/cqe.toml` judges that variant by default (`-D layout=rows` the routed one before the ECO stage) |
 | `make model` | the two Murphi models (outside CI) |
 | `make equiv-tree` | `signoff run --only equiv,rtl` on the tree stage's database; `make route` runs it first |
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
