@@ -258,6 +258,26 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 0 after 7 iterations in routing and in the ECO stage; sign-off routing 1 corner-spacing marker on M4, SIGNOFF FAIL
      - 10,139 (final)
      - Fifteenth pass
+   * - rows, sixteenth pass, from an empty build (stopped)
+     - 643777a
+     - every stage at 14 threads to detailed routing; stopped before the ECO stage (2 h 29 min)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - router 19,765 after the first iteration (fifteenth pass 20,179) and 0 after 7
+     - n/a
+     - Sixteenth pass
+   * - rows_eco_rep16, sixteenth pass, on the fifteenth pass's ECO database
+     - 42d024a (flow files)
+     - sign-off electrical and routing checks of rows_eco, slew step with the route repair in a patch session, final stage; whole sign-off run without --record
+     - +17.1 in sign-off (func SS)
+     - 0
+     - +9.0 in sign-off (shift FF), +9.9 (func FF)
+     - 0
+     - patch session 0 after 4 iterations; sign-off routing 10 markers between the rerouted and held nets, SIGNOFF FAIL
+     - n/a
+     - Sixteenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

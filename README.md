@@ -126,7 +126,15 @@ Open:
   passed but the mutant bar, with setup +17.2 ps and hold +9.0 ps at FF. The ECO
   stage does not yet check the whole die and repair what it finds, so a
   `make signoff` from an empty `build/` can end on such a marker. Release 1.4 is
-  clean in the sign-off routing check.
+  clean in the sign-off routing check. Two forms of a repair step that rerouted the
+  nets named by the sign-off routing check's list were tried on that layout and
+  taken out again (record "Sixteenth pass"): the router started on the database
+  stopped on a pin without access point (DRT-1231) of a net it was not asked to
+  route, and a router session that held every other wire as special wires turned
+  the one marker into ten (corner spacing and end-of-line rules against the held
+  wires). The detailed router does not repeat exactly at a fixed thread count
+  (19,765 against 20,179 violations after the first iteration of two runs of the
+  same flow), so whether a run from an empty `build/` meets such a marker varies.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
 clock edge after its rise, and judges the outputs from the fourth edge of a reset.
