@@ -6,7 +6,8 @@ SIGNOFF FAIL on one corner-spacing marker on M4 between ``net7845`` and ``net931
 which the ECO stage's detailed routing had left while it reported 0 violations. This
 pass wrote a route repair step after the ECO stage (commits 643777a and 42d024a) and
 tried it on that pass's database, kept in its ``build/`` folder. Neither form of the
-step cleared the marker, so it was taken out of the flow again (commit 2b5070b), and
+step cleared the marker, nor did a third form tried outside the flow, so it was
+taken out of the flow again (commit 2b5070b), and
 ``make signoff`` is again the flow of release 1.4. Release 1.4 stays the current one.
 
 The route repair step, as tried
@@ -90,13 +91,27 @@ wires. Every other check passed: setup +17.1 ps at SS (``u_order.count[125]`` to
 1.85%, DRC, LVS, equiv, rtl and gatesim (24 of 24). Mutants: 25 of 30, the same
 survivors (``tool:`` row).
 
-So the step, in both forms, left the layout no better: the first stopped, and the
-second turned one marker into ten. It was taken out of the flow with its fault
-cases and make target (commit 2b5070b). The sign-off routing check's marker list is
-still the only whole-die list that agrees with the sign-off, and a repair needs a
-router that holds the other wires to every rule: either the router on the database
-itself with the DRT-1231 nets' wires taken out as well and routed again, or held
-wires near the named nets kept as ordinary routed nets in the patch session.
+A third form kept the named nets' neighbours as ordinary routed nets in the patch
+session (every signal net with a guide within 1 um of a guide of ``net7845`` or
+``net9311``: 3,442 nets), so that the router would check them against every rule and
+route them again where needed, and held the other 66,417 nets as special wires. It
+ran outside the flow, as a driver script on the fifteenth pass's slew-step database
+(variant ``rows_eco_rep16b``, not committed). The router counted 504, 488, 484, 11,
+4, 4 and 0 violations over seven iterations (14 min, 18.6 GB peak), and 3,444 nets
+were read back. The sign-off routing check of that layout (``--only routing``,
+570 s) then failed with 58 corner-spacing markers (1 on M2, 53 on M3, 4 on M4), each
+between one net that the session had routed again and one held net. So the router
+does not hold its routes to the corner-spacing rule against special wires, and the
+more nets it routes next to them, the more markers it leaves.
+
+So the step, in all three forms, left the layout no better: the first stopped, the
+second turned one marker into ten and the third into 58. It was taken out of the
+flow with its fault cases and make target (commit 2b5070b). The sign-off routing
+check's marker list is still the only whole-die list that agrees with the sign-off,
+and a repair needs a router that holds the other wires to every rule. The one form
+left untried is the router on the database itself with the wires of each DRT-1231
+net taken out as well and routed again; it re-checks the kept wires of the whole
+die, about 30 min an attempt at 14 threads and 26 GB or more.
 
 A release run from an empty build, stopped
 ------------------------------------------
@@ -106,8 +121,8 @@ an empty ``build/`` started at 18:48 UTC, to make release 1.5 with the first for
 the step. It was stopped at 21:17 UTC, after detailed routing and before the ECO
 stage: at its pace it would have ended after the session's time, and the two runs'
 routers could not share the memory, so the repair step was tried on the fifteenth
-pass's layout instead (the trials above, which came after). Up to global routing its logs equal the
-fifteenth pass's (placement, clock tree and global routing, 0 overflow). Detailed
+pass's layout instead (the trials above, which came after). Up to global routing
+its logs equal the fifteenth pass's (placement, clock tree and global routing, 0 overflow). Detailed
 routing at the same thread count did not: 19,765, 2,274, 1,337, 22, 3, 3 and 0
 violations over seven iterations against the fifteenth pass's 20,179, 2,309, 1,439,
 28, 4, 4 and 0. The detailed router does not repeat exactly at a fixed thread

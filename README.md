@@ -132,7 +132,7 @@ Open:
   stopped on a pin without access point (DRT-1231) of a net it was not asked to
   route, and a router session that held every other wire as special wires turned
   the one marker into ten (corner spacing and end-of-line rules against the held
-  wires). The detailed router does not repeat exactly at a fixed thread count
+  wires), and into 58 when it also routed the named nets' 3,442 neighbours again. The detailed router does not repeat exactly at a fixed thread count
   (19,765 against 20,179 violations after the first iteration of two runs of the
   same flow), so whether a run from an empty `build/` meets such a marker varies.
 
