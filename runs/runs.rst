@@ -278,6 +278,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - patch session 0 after 4 iterations; sign-off routing 10 markers between the rerouted and held nets, SIGNOFF FAIL
      - n/a
      - Sixteenth pass
+   * - rows_eco_rep16b, sixteenth pass, on the fifteenth pass's slew-step database
+     - driver script outside the flow (not committed)
+     - route repair with the named nets' 3,442 neighbours also routed again in the patch session, final stage; sign-off routing check alone
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - patch session 0 after 7 iterations; sign-off routing 58 corner-spacing markers, each between a rerouted and a held net
+     - n/a
+     - Sixteenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
