@@ -88,8 +88,10 @@ whole core domain and its SRAMs, which graded its findings high, medium and low.
      - The PHY puts 6 mW into 800 um2, 1.5 times a bump cell's load, and at the die
        edge it is fed from one side. Its VDD pins then drop about 2.2% against 2%.
      - serious
-     - The bump array is aligned so that a VDD and a VSS bump sit over the PHY, with
-       VDDA beside them, and the PHY's VDD and VSS pins are on M6 across its top.
+     - The bump array is aligned so that a VDD and a VSS bump sit over the PHY, and
+       the PHY's VDD and VSS pins are on M6 across its top. VDDA has a bump of its
+       own between the bump rows, joined by an M9 strap to the PHY's VDDA pin between
+       the two pads.
      - signoff ir, and own IR figure at the PHY pins
    * - R9
      - M6 and M8 are both horizontal and the grid had no M7, so there were no via

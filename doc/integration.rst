@@ -86,7 +86,9 @@ and M8 and M9 for its top mesh. The PHY's pins, layers and placement rule are gi
 in *SD bus PHY views*.
 
 VDD and VSS are fed from bumps with 16 um pads on a 50 um array per rail, which the
-chip's array must match. Sign-off assumed these bump centers, in block coordinates:
+chip's array must match, and VDDA from one bump with the same pad. Sign-off assumed
+the VDD and VSS bump centers below, in block coordinates, and the layout keeps the
+VDDA site clear:
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,9 @@ chip's array must match. Sign-off assumed these bump centers, in block coordinat
    * - VSS
      - 24.516, 74.516, 124.516, 174.516, 224.516
      - 12.16, 62.16, 112.16, 162.16
+   * - VDDA
+     - 112.016
+     - 37.16
 
 One VDD and one VSS bump sit over the PHY, 12.5 um west and east of its center.
 Bumps centered just outside the block (x -0.484 and 224.516, y 162.16) are part of
@@ -113,8 +118,12 @@ worst drops are VSS 1.96% (13.7 mV) and VDD 1.86% (13.0 mV), and on that of the
 twelfth, thirteenth and fourteenth passes (run records *Twelfth pass*, *Thirteenth
 pass* and *Fourteenth pass*, releases 1.2, 1.3 and 1.4) VSS 1.95% (13.7 mV) and VDD 1.85% (13.0 mV), all beside the flash port queues in the south-east corner. Sign-off feeds every M9 strap of a bump's net under
 its pad at points 2 um apart (``scripts/bump_sources.tcl`` writes them from the
-routed database). The PHY's VDDA comes from its own bump beside the PHY's two, lands
-on the PHY's M9 pin, and is never joined to VDD on the chip either. The supply pins
+routed database). The PHY's VDDA comes from its own bump, which sits between the
+bump rows on the PHY's center line, 9 um clear of the four power pads around it. Its
+pad lands on the block's VDDA pin, a 2 um M9 strap from y 4.16 to 45.16 um at x
+111.016 to 113.016 um that runs down to the PHY's VDDA pin, with no VDD or VSS metal
+on M9 within 2 um of it. Like the VDD and VSS pads, the VDDA pad must land on the
+straps of its own net alone. VDDA is never joined to VDD on the chip either. The supply pins
 of the block's LEF are the M9 straps.
 
 The block's IR-drop limit is 14 mV (2% of 0.7 V) on each rail, counted from the
@@ -202,7 +211,8 @@ without running the flow: ``VIEW_DB`` and ``VIEW_GDS`` name the routed block, an
    * - LEF
      - ``cqe.lef``, the abstract: outline, signal pins on the edges and on the
        routing tracks, an obstruction over the whole block on each layer from M1 to
-       M9, VDD and VSS pins on the block's M9 straps, and the VDDA pin
+       M9, VDD and VSS pins on the block's M9 straps, and the VDDA pin (the M9 strap
+       under the VDDA bump)
    * - Liberty
      - ``cqe_ss.lib``, ``cqe_tt.lib`` and ``cqe_ff.lib``: setup and hold at each
        input and clock-to-output at each output, against ``core_clk`` and

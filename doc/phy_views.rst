@@ -104,8 +104,10 @@ Layers, obstructions and supplies
 - VDD and VSS are three M6 stripes each across the full width (VSS at y 2.488,
   8.488 and 14.488 um, VDD at 5.488, 11.488 and 17.488 um, each 1.024 um wide). The
   block's M7 straps land on them, so the PHY takes both from the core grid.
-- VDDA is one M9 shape (x 34 to 36 um, y 2 to 18 um) fed from a bump of its own
-  beside the VDD and VSS bumps over the PHY. It is never joined to VDD.
+- VDDA is one M9 shape (x 19 to 21 um, y 2 to 18 um) on the PHY's center line, in
+  the 9 um between the VDD and VSS bump pads over the PHY. The block joins it with
+  an M9 strap to a bump of its own, which sits between the bump rows 25 um north of
+  those two (see the integration notes). It is never joined to VDD.
 
 Timing
 ------

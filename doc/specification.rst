@@ -880,12 +880,17 @@ next to the PHY (``cqe_tx_gate``) therefore forces both enables off:
   ``sd_clk``, and releases on the third ``sd_clk`` edge after the pin rises, by
   which time those edges have cleared the enable flops,
 - from the first cycle of a switch to PCIe on, for as long as the engine is in PCIe
-  mode (switching or PCIe),
+  mode (``sd_off``, which is ``CTRL.PCIE`` from a single flop set in the first cycle
+  of the switch),
 - while ``scan_mode`` is high.
 
 The gate inputs are asynchronous to ``sd_clk``. Their paths carry a 2.0 ns maximum
 delay and no hold check, because they only force the enables low and the gate
-releases only after the flops behind it are low. The engine returns from PCIe to
+releases only after the flops behind it are low. The constraints hold the bound from
+the ``sd_rst_n`` pin, through the clear arc of the synchronizer's last stage, and
+from the ``sd_off`` flop to the PHY's ``tx_cmd_oe`` and ``tx_dat_oe`` pins.
+The bound on ``scan_mode`` is not checked. It is a static test input, set by case
+analysis in both modes, so sign-off times no path from it. The engine returns from PCIe to
 SD mode only through a core reset, which ends PCIe mode, so the SD reset must be
 asserted with it to keep the enables off (see the integration notes).
 
@@ -1164,10 +1169,15 @@ to M7 and share M7 with the straps.
 
 VDD and VSS come from bumps on a 50 um array per rail. Sign-off feeds each bump at
 the strap points under its 16 um pad, not over the whole top mesh. The array is
-aligned so that one VDD and one VSS bump sit over the PHY, with the VDDA bump beside
-them. The PHY's VDD and VSS pins are on M6 across its top and are joined by the M7
-straps. Its VDDA pin is on M9 under its own bump, with the VDD and VSS mesh cut back
-around it. VDDA is never joined to VDD.
+aligned so that one VDD and one VSS bump sit over the PHY, 12.5 um west and east of
+its center. The PHY's VDD and VSS pins are on M6 across its top and are joined by the
+M7 straps. Its VDDA pin is on M9 at its center, in the 9 um between those two pads.
+
+The VDDA bump sits between the bump rows, 25 um north of the VDD and VSS bumps over
+the PHY and on the PHY's center line. A 2 um M9 strap runs from the PHY's VDDA pin
+up under that pad and is the block's VDDA pin, with the VDD and VSS mesh cut back 2 um
+from it. As with the other pads, the VDDA pad lands on the straps of its own net alone.
+VDDA is never joined to VDD.
 
 IR-drop budget
 ~~~~~~~~~~~~~~

@@ -145,7 +145,16 @@ set_false_path -hold -from [get_ports sd_rst_n] ;# asynchronous reset pin, also 
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] ;# asynchronous reset pin
 set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous reset pin
 
-# scan_mode also forces the transmit enables off, but it is held by case analysis in every mode and needs no bound.
+# PHY TRANSMIT ENABLE FORCE-OFF
+# The synchronized SD reset and sd_off force the PHY transmit enables off without sd_clk, so their paths
+# through the gate to the PHY pins carry 2.0 ns, the bound given to the PHY's owner. The reset's path runs
+# from the pin through the clear arc of the synchronizer's last stage, so clear and preset arcs are timed.
+# sd_off is the only core_clk launch that reaches those pins. scan_mode is held by case analysis in every
+# mode, so its path is not timed.
+set ::sta_preset_clear_arcs_enabled 1
+set phy_enable_pins [get_pins [get_full_name $phy]/tx_*_oe*]
+set_max_delay -ignore_clock_latency 2000 -from [get_ports sd_rst_n] -to $phy_enable_pins ;# asynchronous force-off, reset pin
+set_max_delay -ignore_clock_latency 2000 -from [get_clocks core_clk] -to $phy_enable_pins ;# asynchronous force-off, sd_off
 
 # CROSSINGS
 # The three clocks are asynchronous. Data crosses through two-flop synchronizers, Gray-coded FIFO pointers

@@ -6,14 +6,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # VDDA PIN
-# VDDA feeds the PHY alone from its own bump: its M9 pin becomes the block's VDDA pin, and an
-# obstruction keeps the VDD and VSS mesh away from it while the grid is built.
+# VDDA feeds the PHY alone from its own bump, which sits between the bump rows, 25 um north of
+# the VDD and VSS bumps over the PHY and centered on the PHY's VDDA pin. An M9 strap runs from
+# the pin up under that pad and is the block's VDDA pin, and an obstruction keeps the VDD and
+# VSS mesh 2 um clear of it while the grid is built.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
+set dbu [$block getDbUnitsPerMicron]
+set bump_pitch [expr {50 * $dbu}]
+set pad_half [expr {8 * $dbu}]
+set clearance [expr {2 * $dbu}]
 set phy [lindex [get_cells -hierarchical -filter "ref_name == sdphy"] 0]
 set phy_inst [$block findInst [get_full_name $phy]]
+set phy_box [$phy_inst getBBox]
 set vdda [$block findNet VDDA]
+$vdda setSpecial
+set vdda_wire [odb::dbSWire_create $vdda ROUTED]
 set vdda_pin [odb::dbBTerm_create $vdda VDDA]
 $vdda_pin setSigType POWER
 $vdda_pin setIoType INOUT
@@ -22,12 +31,16 @@ foreach geometry [[$phy_inst findITerm VDDA] getGeometries] {
   if {[$layer getName] ne "M9"} {
     continue
   }
+  set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pad_y [expr {([$phy_box yMin] + [$phy_box yMax]) / 2 + $bump_pitch / 2}]
+  set strap_top [expr {$pad_y + $pad_half}]
+  odb::dbSBox_create $vdda_wire $m9 [$box xMin] [$box yMin] [$box xMax] $strap_top STRIPE
   set pin_shape [odb::dbBPin_create $vdda_pin]
-  odb::dbBox_create $pin_shape $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBox_create $pin_shape $m9 [$box xMin] [$box yMin] [$box xMax] $strap_top
   $pin_shape setPlacementStatus FIRM
-  set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
-  odb::dbObstruction_create $block $m9 [expr {[$box xMin] - $clearance}] \
-    [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+  odb::dbObstruction_create $block $m9 [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {$strap_top + $clearance}]
+  puts "VDDA bump pad center [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}] um"
 }
 
 # CORE GRID

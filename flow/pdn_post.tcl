@@ -1,5 +1,5 @@
 # VDDA CLEARANCE
-# The M9 obstructions around the VDDA pin only steered pdngen away from it.
+# The M9 obstruction around the VDDA strap only steered pdngen away from it.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M9"} {

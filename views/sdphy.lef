@@ -185,7 +185,7 @@ MACRO sdphy
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT 34.000 2.000 36.000 18.000 ;
+        RECT 19.000 2.000 21.000 18.000 ;
     END
   END VDDA
   OBS
