@@ -17,7 +17,8 @@ Common rules
   payload until the beat is taken. The engine may hold ready low for any time,
   except ``sdd_tx_ready`` after a reset (see SD data port).
 - Every port is registered at its first or last flip-flop. Ready outputs are
-  flip-flop outputs and never depend on a valid input in the same cycle.
+  flip-flop outputs, masked only by the domain's synchronized reset, and never
+  depend on a valid input in the same cycle.
 - The engine stops its core clock when it has nothing to do: no task between
   admission and its completion, and nothing moving through its crossings or its
   register port. While it is stopped, ``ptr_rd_ready``,
@@ -27,8 +28,11 @@ Common rules
   rules hold the ready low. ``sq_ready`` and ``fl_cpl_ready`` do not depend on the
   clock gate. A stopped engine takes an NVMe entry at full rate and a flash
   completion in any cycle.
-- The logical block is 4 KiB on both host paths. Block addresses are 40 bits wide.
-- A task covers the blocks ``lba`` to ``lba + blocks - 1``, with 1 to 16 blocks.
+- The logical block is 4 KiB on both host paths. Block addresses are 40 bits wide
+  and wrap modulo 2^40.
+- A task covers the blocks ``lba`` to ``lba + blocks - 1`` modulo 2^40, with 1 to 16
+  blocks, so a task at the top of the block space also covers the low blocks that it
+  wraps into.
 - ``ORDER_DEPTH`` (35) is the number of ordering-table entries. It bounds the tasks
   that are active at once. Tags are 8 bits wide (256 contexts).
 
@@ -91,20 +95,22 @@ A reset of one domain alone:
     core reset ends,
   * the ended tasks send no status update, and ``READY_FOR_DATA`` is 1 again.
 
-  ``sdd_tx`` beats are taken and dropped from the fall of ``core_rst_n`` until
+  ``sdd_tx`` beats are taken and dropped from the end of the core reset until
   firmware sets ``CTRL.ENABLE``, so no data of a cut read reach the host.
 - ``sd_rst_n`` clears the SD front end (queue status, card status, any transfer).
-  Every SD task in the core is aborted as for ``CMD43`` with abort-all.
+  Every SD task in the core is aborted as for ``CMD43`` with abort-all. The tasks
+  that the reset aborts in the core set ``ERROR`` when their status updates arrive.
 - ``reg_rst_n`` ends any register access in flight without acknowledging it.
 - A reset of either side of a crossing resets both sides of it. The far side sees
   the crossing empty and, once the reset has crossed to it, holds its port not ready
   until the release of the reset has been acknowledged through a synchronizer (for
   ``sdd_tx`` see SD data port). A crossing never replays or invents an entry.
 - No port accepts a transfer while the logic behind it is in reset: every ready and
-  valid output is low from the fourth clock edge of its domain's reset until the end
-  of the first cycle after it. The registers clear on clock edges (the gated units
-  one edge after the others, once the root clock gate has opened), so after
-  power-up an output may hold any value for the first three edges of the reset.
+  valid output of a port is low from the fall of its domain's reset pin until the
+  end of the first cycle after the reset ends. Each is masked by the synchronized
+  reset, which asserts with the pin, so this holds with the clock stopped and from
+  power-up. The registers clear on clock edges (the gated units one edge after the
+  others, once the root clock gate has opened).
 
 NVMe submission (west, ``core_clk``)
 ------------------------------------
@@ -216,10 +222,12 @@ completion, 16 bytes, dword 0 in bits 31:0.
    * - 0x07
      - command abort requested (the task was aborted before it finished)
 
-Every admitted NVMe entry gets exactly one completion. Completions leave in the
-order in which tasks finish; tasks with no ordering between them may finish in any
-order. A task that finished before an abort that names it keeps its own status.
-Completions never wait on the SD side.
+An invalid opcode takes precedence over an invalid field.
+
+Every admitted NVMe entry gets exactly one completion. A task that waits on another
+completes after it, unless it is aborted. Other completions leave in any order. A
+task that finished before an abort that names it keeps its own status. Completions
+never wait on the SD side.
 
 Pointer table port (west, ``core_clk``)
 ---------------------------------------
@@ -475,8 +483,9 @@ Each access is a four-phase handshake: firmware raises ``csr_req`` with write,
 address and data stable; the engine raises ``csr_ack`` when the access is done;
 firmware lowers ``csr_req``; the engine lowers ``csr_ack``. The next request starts
 after ``csr_ack`` is low. The registers are in the core domain. An access made while
-the core domain is in reset waits, and is done after the reset ends. An unknown
-address reads zero and ignores writes.
+the core domain is in reset waits, and is done after the reset ends, as does an
+access in flight when the reset falls, on the registers as they are after it. An
+unknown address reads zero and ignores writes.
 
 The context window lets firmware find the tag of a command, for example to abort an
 NVMe command by its CID. A context holds these dwords:
@@ -488,13 +497,16 @@ NVMe command by its CID. A context holds these dwords:
      - NVMe task
      - SD task
    * - 0
-     - CID (15:0), stored status code (23:16), opcode (31:24)
+     - CID (15:0), status code given at admission (0x00, 0x01 or 0x02) (23:16),
+       opcode (31:24)
      - zero
    * - 1
      - NSID
      - zero
    * - 2, 3
-     - start block (39:0), blocks (44:40, zero for an invalid entry), write (45), SD (46)
+     - start block (39:0), blocks (44:40), write (45), SD (46). For an invalid
+       entry, blocks is zero and the other fields are taken from the entry as for a
+       valid one.
      - the same, with the SD task number in 51:47
    * - 4, 5
      - SLBA (dwords 10 and 11 of the entry)
@@ -521,7 +533,11 @@ NVMe command by its CID. A context holds these dwords:
    * - 0x02
      - ``STATUS``
      - RO
-     - bit 0 ``SWITCH_DONE``, bit 1 ``SWITCHING``, bit 2 ``ABORT_BUSY``, bits 15:8 active tasks, bits 23:16 free credits
+     - bit 0 ``SWITCH_DONE``, bit 1 ``SWITCHING``, bit 2 ``ABORT_BUSY``, bits 15:8
+       active tasks, bits 23:16 free credits. ``ABORT_BUSY`` is high while an abort is
+       under way, from the ``ABORT`` write, ``CMD43``, an SD reset or the start of the
+       switch until every task it named has retired. A task that the abort meets
+       before its ordering entry is allocated counts only from the allocation.
    * - 0x03
      - ``ABORT``
      - WO
@@ -529,11 +545,14 @@ NVMe command by its CID. A context holds these dwords:
    * - 0x04
      - ``TASK_COUNT``
      - RO
-     - tasks retired since core reset, wrapping
+     - tasks released from the ordering table since core reset, NVMe and SD,
+       invalid and aborted ones included, wrapping
    * - 0x05
      - ``ERROR_COUNT``
      - RO
-     - bits 15:0 flash completions with error, bits 31:16 dropped completions (free slot, other tag, or taken before ``CTRL.ENABLE``)
+     - bits 15:0 flash completions with error, bits 31:16 dropped completions (free
+       slot, other tag, or taken before ``CTRL.ENABLE``). Each half wraps. A dropped
+       completion counts in bits 31:16 only, whatever its error bit.
    * - 0x06
      - ``CTX_SELECT``
      - RW
@@ -542,6 +561,8 @@ NVMe command by its CID. A context holds these dwords:
      - ``CTX_DATA``
      - RO
      - dword of the context chosen by the last ``CTX_SELECT`` write; zero after core reset
+
+Bits that no field names read zero and ignore writes.
 
 SD bus (south, through the PHY)
 -------------------------------
@@ -565,12 +586,20 @@ PHY ``u_phy`` (cell ``sdphy``). Between PHY and core, on ``sd_clk``:
      - in
      - 0.5 ns setup and 0.2 ns hold to the rising ``sd_clk`` edge
 
-Bits move one per ``sd_clk`` cycle, most significant first. A command is 48 bits:
-start 0, direction 1, index 6 bits, argument 32 bits, CRC7, end 1. The engine
-answers a valid command with an R1 response of the same form (direction 0, its
-own index, the card status as argument) whose start bit comes two clocks after the
-command's end bit. A command with a CRC7 error, or an index not listed, gets no
-response and sets ``COM_CRC_ERROR`` or ``ILLEGAL_COMMAND`` in the next response.
+Bits move one per ``sd_clk`` cycle, most significant first. Bus timing is given at
+the pads and counted in rising ``sd_clk`` edges. A bit from the host counts at the
+edge at which the PHY samples it, and a bit from the engine at the edge at which
+the host samples it, which is the edge after the one at which the PHY registers it
+from its transmit pins. E below is the edge at which the PHY samples the end bit
+of a command or data block from the host.
+
+A command is 48 bits: start 0, direction 1, index 6 bits, argument 32 bits, CRC7,
+end 1. The engine answers a valid command with an R1 response of the same form
+(direction 0, its own index, the card status as argument). CMD is released at E+1
+to E+3 and the response's start bit is sampled at E+4, so NCR is 3 clocks (SD
+allows 2 to 64). A command with a CRC7 error gets no response and sets
+``COM_CRC_ERROR`` in the next response. An illegal command gets no response and
+sets ``ILLEGAL_COMMAND`` in the next response.
 
 .. list-table::
    :header-rows: 1
@@ -599,18 +628,21 @@ response and sets ``COM_CRC_ERROR`` or ``ILLEGAL_COMMAND`` in the next response.
 
 Card status bits: 23 ``COM_CRC_ERROR``, 22 ``ILLEGAL_COMMAND``, 19 ``ERROR`` (a
 task ended with a flash error or was aborted), 12:9 current state (4), 8
-``READY_FOR_DATA`` (no data transfer is active). Bits 23, 22 and 19 clear once sent. Queueing a task number that
-is still in use, executing one that is not queued or has the other direction, and
-CMD45 without CMD44 are illegal commands.
+``READY_FOR_DATA`` (no data transfer is active). Other bits are zero. Bits 23, 22
+and 19 clear once sent. An index not listed, queueing a task number that is still
+in use, executing one that is not queued or has the other direction, and CMD45
+without CMD44 are illegal commands.
 
 Data go in 512-byte SD blocks: start 0 on all four lines, 1024 four-bit nibbles
 (byte 0 first, high nibble first), CRC16 of each lane, end 1. On a write the
 engine answers each block on DAT0 with a CRC status token (start 0, 010 accepted or
-101 CRC error, end 1) two clocks after the end bit, then holds DAT0 low (busy) until
-it can take the next block. The receive crossing holds eight beats, so when the
-DMA neighbor keeps ``sdd_rx_ready`` low for longer than a block can wait (about
-600 ns at 208 MHz), the block loses data. It is then padded with zero beats,
+101 CRC error, end 1). DAT0 is released at E+1 and E+2, and the token's start bit
+is sampled at E+3, as in SD's "E Z Z S". The engine then holds DAT0 low (busy)
+until it can take the next block. The receive crossing holds eight beats, so when
+the DMA neighbor keeps ``sdd_rx_ready`` low for longer than a block can wait (about
+600 ns at 208 MHz), the block loses data. The beats that found room in the
+crossing are passed in order and the block is filled at its end with zero beats,
 flagged with ``sdd_rx_error`` and answered with the 101 token. One data transfer
-is active at a time. A task retires
-from the SD queue when its flash requests are done, or when a core reset ends it
-(see Clocks and resets); its number may then be queued again.
+is active at a time. A task retires from the SD queue when its flash requests are
+done, or when a core reset ends it (see Clocks and resets); its number may then be
+queued again.

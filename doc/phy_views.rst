@@ -26,7 +26,10 @@ Files
    * - ``views/sdphy_ff.lib``
      - timing at FF
    * - ``views/sdphy_model.sv``
-     - black-box simulation model for the testbench and gate-level runs
+     - black-box simulation model for the testbench and gate-level runs. The model
+       takes its clock from ``pad_clk`` and leaves ``pad_cmd`` and ``pad_dat`` open:
+       a testbench drives the host's CMD and DAT bits through ``sd_host_pkg`` and
+       reads the card's bits and enables there.
    * - ``rtl/sdphy.sv``
      - empty module with the PHY's ports, for synthesis and lint
 
