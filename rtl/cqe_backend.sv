@@ -83,6 +83,7 @@ module cqe_backend
   logic                   sp_sd;
 
   logic                   sp_aborted;
+  logic                   sp_stop;
   logic [2:0]             take;
   logic [PORTS-1:0]       need;
   logic [PORTS-1:0]       port_space;
@@ -92,6 +93,11 @@ module cqe_backend
   logic [PORTS-1:0][63:0] request;
 
   assign sp_aborted = aborted_at(sp_slot, entry_aborted);
+
+  // An aborted SD read that has issued a group is split to its end, so that
+  // it issues either none or all of its blocks and the SD data port can count
+  // the beats still owed for it.
+  assign sp_stop = sp_aborted & ~(sp_sd & ~sp_write & (sp_index != 4'd0));
   assign take = (sp_left >= BLOCKS_W'(4)) ? 3'd4 : sp_left[2:0];
   assign upper_next = sp_lba[LBA_W-1:2] + 1'b1;
 
@@ -111,8 +117,8 @@ module cqe_backend
   end
 
   // All ports of a group must have room, so a group is written in one cycle.
-  assign go = sp_valid & ~sp_aborted & &(~need | port_space);
-  assign finish = sp_valid & (sp_aborted | (go & (sp_left <= BLOCKS_W'(4))));
+  assign go = sp_valid & ~sp_stop & &(~need | port_space);
+  assign finish = sp_valid & (sp_stop | (go & (sp_left <= BLOCKS_W'(4))));
   assign split_free = ~sp_valid | finish;
 
   always_ff @(posedge clk) begin
@@ -253,12 +259,16 @@ module cqe_backend
     end
 
     // Head selection and aborted-tag skip
+    // Requests of an aborted SD read are issued all the same. The DMA neighbor
+    // delivers SD read data in block order, so a block dropped here would hold
+    // back the data and the completions of its later blocks already issued.
     assign incoming_valid = pipe[2] | (w_valid & bypass);
     assign incoming_data = pipe[2] ? rdata : w_data;
     assign h_nonempty = h_count != 3'd0;
     assign cand_valid = h_nonempty | incoming_valid;
     assign cand_data = h_nonempty ? h_data[h_rd] : incoming_data;
-    assign cand_aborted = aborted_at(cand_data[REQ_SLOT_LSB +: SLOT_W], entry_aborted);
+    assign cand_aborted = aborted_at(cand_data[REQ_SLOT_LSB +: SLOT_W], entry_aborted) &
+                          ~(cand_data[REQ_SD] & ~cand_data[REQ_WRITE]);
     assign skip[p] = cand_valid & cand_aborted;
     assign skip_word[p] = cand_data;
     assign o_free = ~o_valid | fl_req_ready[p];
@@ -308,7 +318,7 @@ module cqe_backend
       end
     end
 
-    assign fl_req_valid[p] = o_valid;
+    assign fl_req_valid[p] = o_valid & rst_n;
     assign fl_req_data[64*p +: 64] = tidy(o_data, 2'(p));
     assign port_busy[p] = w_valid | (ram_count != 8'd0) | (pipe != 3'd0) | h_nonempty | o_valid;
   end
@@ -357,7 +367,7 @@ module cqe_backend
   end
 
   assign cpl_check_valid = cpl_hold_valid | (cpl_in_valid & ~{PORTS{cpl_in_late}});
-  assign fl_cpl_ready    = cpl_ready;
+  assign fl_cpl_ready    = cpl_ready & {PORTS{rst_n}};
   assign port_wake       = |cpl_in_valid;
 
   always_comb begin

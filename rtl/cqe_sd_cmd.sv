@@ -76,8 +76,9 @@ module cqe_sd_cmd (
   assign command_arg   = receive_shift_q[38:7];
 
   // RESPONSE TRANSMIT
-  // The start bit leaves at the edge after the end bit was taken, which puts
-  // it two clocks after the end bit at the PHY pins.
+  // The start bit leaves at the edge after the end bit was taken. With the
+  // PHY flops in both directions the host sees three clocks between the
+  // command's end bit and it (NCR 3), which SD allows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_cmd_q     <= 1'b1;

@@ -64,7 +64,7 @@ module cqe_sd_dat (
   logic [59:0] receive_shift_q;
   logic        receive_bad_q;          // CRC, start or end bit wrong
   logic        checked_q;              // CRC of the block known
-  logic [2:0]  token_count_q;
+  logic [1:0]  token_count_q;
   logic        token_q;                // token on DAT0
   logic [3:1]  token_shift_q;          // the end bit is shifted in
   logic        busy_q;
@@ -76,7 +76,7 @@ module cqe_sd_dat (
   logic        overflow_q;
   logic        receive_start, crc_load;
   logic        word_done, hold_free, hold_load, filler_load, push, block_pushed;
-  logic [3:0]  token_bits;
+  logic [2:0]  token_status;
 
   always_ff @(posedge clk) begin
     rx_dat_q <= rx_dat;
@@ -224,22 +224,24 @@ module cqe_sd_dat (
   assign rxd_data  = {beat_q == 6'd63 && (receive_bad_q || overflow_q), hold_data_q};
 
   // CRC STATUS TOKEN AND BUSY
-  // The token starts at the edge after the end bit was taken, two clocks
-  // after the end bit at the PHY pins, and busy holds DAT0 low until the
+  // The PHY registers both directions, so the pads see the token two clocks
+  // later than these flops. Its start bit is therefore driven while the end
+  // bit is still in the PHY, before the block is checked, and the status
+  // follows once the end bit is in rx_dat_q. Busy holds DAT0 low until the
   // last beat of the block has entered the crossing.
-  assign token_bits = (receive_bad_q || overflow_q || rx_dat_q != 4'hF) ? 4'b1011 : 4'b0101;
+  assign token_status = (receive_bad_q || overflow_q || rx_dat_q != 4'hF) ? 3'b101 : 3'b010;
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
       token_q       <= 1'b0;
       busy_q        <= 1'b0;
-      token_count_q <= 3'd0;
+      token_count_q <= 2'd0;
     end else if (receiving_q && receive_count_q == END_BIT) begin
       token_q       <= 1'b1;
-      token_count_q <= 3'd0;
+      token_count_q <= 2'd0;
     end else if (token_q) begin
-      token_count_q <= token_count_q + 3'd1;
-      if (token_count_q == 3'd3) begin
+      token_count_q <= token_count_q + 2'd1;
+      if (token_count_q == 2'd2) begin
         token_q <= 1'b0;
         busy_q  <= 1'b1;
       end
@@ -249,7 +251,7 @@ module cqe_sd_dat (
   end
 
   always_ff @(posedge clk) begin
-    if (receiving_q && receive_count_q == END_BIT) token_shift_q <= token_bits[3:1];
+    if (receiving_q && receive_count_q == END_BIT) token_shift_q <= {token_status[1:0], 1'b1};
     else if (token_q)                              token_shift_q <= {token_shift_q[2:1], 1'b1};
   end
 
@@ -277,9 +279,11 @@ module cqe_sd_dat (
       for (int lane = 0; lane < 4; lane++) tx_dat_q[lane] <= crc_q[lane][15] ^ underrun_q;
     end else if (sending_q) begin
       tx_dat_q    <= 4'hF;
-    end else if (receiving_q && receive_count_q == END_BIT) begin
+    end else if (receiving_q && receive_count_q == LAST_CRC) begin
       tx_dat_q    <= 4'hE;
       tx_dat_oe_q <= 1'b1;
+    end else if (receiving_q && receive_count_q == END_BIT) begin
+      tx_dat_q    <= {3'b111, token_status[2]};
     end else if (token_q) begin
       tx_dat_q    <= {3'b111, token_shift_q[3]};
     end else if (busy_q && checked_q) begin

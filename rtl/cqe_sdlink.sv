@@ -95,6 +95,8 @@ module cqe_sdlink
   // until the next core reset.
   logic flush;
   logic flush_next;
+  logic rx_valid_q;                    // sdd_rx_valid before the reset mask
+  logic tx_ready_q;                    // sdd_tx_ready before the reset mask
 
   assign flush_next = switching | mode_pcie;
 
@@ -137,14 +139,18 @@ module cqe_sdlink
   // EXECUTE
   // An execute starts once a credit is free, then reads its context. Starts
   // are at least five cycles apart, so descriptors keep their four-cycle
-  // spacing whatever the context port arbitration does.
+  // spacing whatever the context port arbitration does. A read waits while
+  // the beats of an aborted read are dropped, so its own beats never meet
+  // the drop.
   logic       exe_start;
+  logic       tx_drop;                // beats of an aborted read are dropped
   logic       exe_started;
   logic       exe_drop;
   logic [1:0] exe_gap;
 
   assign exe_start = cmd_valid & (cmd_op == SD_OP_EXECUTE) & ~exe_started & ~flush
-                   & enable & credit_avail & (exe_gap == 2'd0) & ~exe_pending;
+                   & enable & credit_avail & (exe_gap == 2'd0) & ~exe_pending
+                   & (cmd[7] | ~tx_drop);
   assign exe_drop  = cmd_valid & (cmd_op == SD_OP_EXECUTE) & ~exe_started & flush;
 
   // An abort waits until the descriptor of an earlier execute has left, so
@@ -313,9 +319,9 @@ module cqe_sdlink
   assign rx_forward     = rx_take & (drop_left == '0);
   // A beat is loaded only into an empty output register, so sdd_rx_ready reaches
   // no counter. One beat every two cycles is far above the SD bus rate.
-  assign rx_out_free    = ~sdd_rx_valid;
+  assign rx_out_free    = ~rx_valid_q;
   assign fill_load      = (fill_left != '0) & rx_out_free;
-  assign rx_valid_next  = rx_forward | fill_load | (sdd_rx_valid & ~sdd_rx_ready);
+  assign rx_valid_next  = rx_forward | fill_load | (rx_valid_q & ~sdd_rx_ready);
   assign current_hit    = abort_valid & (abort_all | (abort_tag == current_tag));
   assign next_hit       = abort_valid & (abort_all | (abort_tag == next_tag));
   assign current_loaded = current_left - 16'(rx_forward);
@@ -394,7 +400,6 @@ module cqe_sdlink
       fill_left     <= '0;
       drop_left     <= '0;
       reset_fill    <= 1'b0;
-      sdd_rx_valid  <= 1'b0;
       rx_rd_ready   <= 1'b0;
     end else begin
       current_valid <= current_valid_d;
@@ -409,10 +414,22 @@ module cqe_sdlink
       end else if (reset_fill_end) begin
         reset_fill <= 1'b0;
       end
-      sdd_rx_valid <= rx_valid_next;
       rx_rd_ready  <= rx_ready_next;
     end
   end
+
+  // The port outputs are masked with the synchronized reset, which asserts with
+  // the pin, so no beat is offered or taken from the fall of core_rst_n. The flop
+  // keeps its synchronous reset and its scan twin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_valid_q <= 1'b0;
+    end else begin
+      rx_valid_q <= rx_valid_next;
+    end
+  end
+
+  assign sdd_rx_valid = rx_valid_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (advance || (desc_q_valid && desc_q_write)) begin
@@ -460,22 +477,35 @@ module cqe_sdlink
   end
 
   // READ TRANSFER
-  // The newest read descriptor names the read whose data may be on sdd_tx.
-  // When that task is aborted, the transmit crossing is flushed and sdd_tx
-  // beats are dropped until its status update has passed, because the flash
-  // side completes a read request only after its data.
+  // The newest read descriptor names the read whose data may be on sdd_tx,
+  // and read_left counts the beats still to come for it. The DMA neighbor
+  // delivers SD read data in block order, 512 beats per request, and the
+  // back end issues either every block of an aborted read or none. So when
+  // that task is aborted, the transmit crossing is flushed and exactly its
+  // remaining beats are taken and dropped. A read that issued none retires
+  // without them, and its status update ends the drop.
   logic             read_valid;
   logic [TAG_W-1:0] read_tag;
+  logic [13:0]      read_left;      // beats of the read not yet taken
   logic             read_hit;
   logic             read_retired;
-  logic             tx_drop;
+  logic             read_take;
+  logic [13:0]      read_rest;
+  logic             tx_take;
   logic [4:0]       tx_drop_task;
+  logic [13:0]      tx_drop_left;   // beats of the aborted read still to drop
+  logic             tx_drop_take;
+  logic [13:0]      tx_drop_rest;
   logic             tx_drop_end;
   logic             tx_drop_next;
 
   assign read_hit     = read_valid & abort_valid & (abort_all | (abort_tag == read_tag));
   assign read_retired = st_take & (sds_data[4:0] == read_tag[4:0]);
-  assign tx_drop_end  = tx_drop & st_take & (sds_data[4:0] == tx_drop_task);
+  assign read_take    = tx_take & ~tx_drop & (read_left != '0);
+  assign read_rest    = read_left - 14'(read_take);
+  assign tx_drop_take = tx_take & tx_drop & (tx_drop_left != '0);
+  assign tx_drop_rest = tx_drop_left - 14'(tx_drop_take);
+  assign tx_drop_end  = tx_drop & ((tx_drop_rest == '0) | (st_take & (sds_data[4:0] == tx_drop_task)));
   assign tx_drop_next = read_hit | (tx_drop & ~tx_drop_end);
 
   always_ff @(posedge clk) begin
@@ -492,18 +522,27 @@ module cqe_sdlink
     end
   end
 
+  // A read allocated aborted issues nothing. A read that retires as the abort
+  // arrives has had all its beats taken, and only the crossing is flushed.
   always_ff @(posedge clk) begin
     if (desc_q_valid && !desc_q_write) begin
-      read_tag <= desc_q_tag;
+      read_tag  <= desc_q_tag;
+      read_left <= desc_q_hit ? 14'd0 : desc_beats;
+    end else if (read_take) begin
+      read_left <= read_rest;
     end
     if (read_hit) begin
       tx_drop_task <= read_tag[4:0];
+      tx_drop_left <= read_retired ? 14'd0 : read_rest;
+    end else if (tx_drop_take) begin
+      tx_drop_left <= tx_drop_rest;
     end
   end
 
   // TRANSMIT DATA
-  // During a switch or a read abort every sdd_tx beat is taken and dropped. The valid is
-  // registered on the free clock, without reset, before it wakes the engine.
+  // During a switch every sdd_tx beat is taken and dropped, and after a read abort the
+  // rest of that read's beats. The valid is registered on the free clock, without reset,
+  // before it wakes the engine.
   // Beats are also dropped from a core reset until CTRL.ENABLE. No read of a new task can
   // have data before then, so such a beat belongs to a read that the reset cut off.
   logic sdd_tx_valid_q;
@@ -514,24 +553,31 @@ module cqe_sdlink
 
   assign port_wake = sdd_tx_valid_q;
 
-  logic tx_take;
   logic tx_discard;
   logic tx_valid_next;
 
   assign tx_wr_flush   = flush | tx_drop;
   assign tx_discard    = flush | tx_drop | ~cpl_enable;
-  assign tx_take       = sdd_tx_valid & sdd_tx_ready;
+  assign tx_take       = sdd_tx_valid & tx_ready_q;
   assign tx_valid_next = ~tx_discard & (tx_take | (tx_wr_valid & ~tx_wr_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_wr_valid  <= 1'b0;
-      sdd_tx_ready <= 1'b0;
+      tx_wr_valid <= 1'b0;
     end else begin
-      tx_wr_valid  <= tx_valid_next;
-      sdd_tx_ready <= ~core_idle & (flush_next | tx_drop_next | ~tx_valid_next);
+      tx_wr_valid <= tx_valid_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_ready_q <= 1'b0;
+    end else begin
+      tx_ready_q <= ~core_idle & (flush_next | tx_drop_next | ~tx_valid_next);
+    end
+  end
+
+  assign sdd_tx_ready = tx_ready_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (tx_take && !tx_discard) begin
@@ -543,7 +589,7 @@ module cqe_sdlink
   logic quiet_next;
 
   assign quiet_next = flush & ~cmd_valid & ~exe_pending & ~desc_q_valid & ~current_valid & ~next_valid
-                    & (fill_left == '0) & ~sdd_rx_valid
+                    & (fill_left == '0) & ~rx_valid_q
                     & cmd_rd_blocked & st_wr_blocked & rx_rd_blocked & tx_wr_blocked;
 
   always_ff @(posedge clk) begin
@@ -568,12 +614,12 @@ module cqe_sdlink
   logic rx_ready_hold;
   logic tx_valid_hold;
 
-  assign rx_valid_hold = rx_forward | fill_load | sdd_rx_valid;
+  assign rx_valid_hold = rx_forward | fill_load | rx_valid_q;
   assign rx_ready_hold = ~flush_next & ~sd_side_reset & ~reset_fill & (drop_more | (~rx_valid_hold & ~fill_more));
   assign tx_valid_hold = ~tx_discard & tx_wr_valid & ~tx_wr_ready;
 
   assign slot_busy = rx_take | cut | fill_load | desc_q_valid | sd_side_reset | reset_fill_end
-                   | (flush & (drop_left != '0)) | sdd_rx_valid;
+                   | (flush & (drop_left != '0)) | rx_valid_q;
 
   assign handshake_busy = (flush ^ flush_next)
                         | (cmd_rd_ready ^ cmd_ready_next)
