@@ -787,12 +787,14 @@ module cqe
 
   // PHY TRANSMIT ENABLES
   // The synchronized SD reset asserts without sd_clk, so it forces the enables
-  // off at power-up and while the host holds the clock stopped.
+  // off at power-up and while the host holds the clock stopped. sd_off is the single
+  // flop sd_stop, which equals switching | mode_pcie. That OR could pulse low when the
+  // two flops swap on one edge, and the gate acts without sd_clk.
   cqe_tx_gate u_tx_gate (
     .cmd_oe_in    (sd_tx_cmd_oe),
     .dat_oe_in    (sd_tx_dat_oe),
     .sd_rst_n     (rst_sd_n),
-    .sd_off       (switching | mode_pcie),
+    .sd_off       (sd_stop),
     .scan_mode    (scan_mode),
     .cmd_oe_out   (phy_tx_cmd_oe),
     .dat_oe_out   (phy_tx_dat_oe)

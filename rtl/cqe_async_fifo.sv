@@ -186,8 +186,11 @@ module cqe_async_fifo #(
     if (wr_push) storage_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
-  // Own reset and flush also block in their first cycle, before the flop follows.
-  assign wr_ready   = !wr_full_q && !wr_blocked_q && wr_rst_n && !wr_flush;
+  // A flush also blocks in its first cycle, before the flop follows. The domain reset asserts at
+  // any time, so it blocks only through wr_blocked_q, from the edge that samples it. That keeps the
+  // enables of the storage word and the Gray pointer changing at clock edges only, and an entry
+  // pushed at that edge is whole.
+  assign wr_ready   = !wr_full_q && !wr_blocked_q && !wr_flush;
   assign wr_blocked = wr_blocked_q;
   assign wr_flushed = wr_take_req;
 
@@ -279,7 +282,8 @@ module cqe_async_fifo #(
     else           rd_empty_q <= rd_empty_d;
   end
 
-  assign rd_valid   = !rd_empty_q && !rd_blocked_q && rd_rst_n && !rd_flush;
+  // As on the write side, the domain reset blocks only through rd_blocked_q.
+  assign rd_valid   = !rd_empty_q && !rd_blocked_q && !rd_flush;
   assign rd_data    = storage_q[rd_bin_q[DEPTH_LOG2-1:0]];
   assign rd_blocked = rd_blocked_q;
   assign rd_flushed = rd_take_req;

@@ -139,11 +139,12 @@ module cqe_complete
   logic [2:0] read_pipe;
   logic [2:0] out_load;
   logic       skid_valid;
+  logic       cq_valid_q;
 
   assign stage_write = ctx_rsp_valid;
 
   always_comb begin
-    out_load = 3'(cq_valid) + 3'(skid_valid) + 3'(read_pipe[0]) + 3'(read_pipe[1]) + 3'(read_pipe[2]);
+    out_load = 3'(cq_valid_q) + 3'(skid_valid) + 3'(read_pipe[0]) + 3'(read_pipe[1]) + 3'(read_pipe[2]);
   end
 
   assign stage_read      = (stage_count != '0) & (out_load < 3'd2);
@@ -204,17 +205,21 @@ module cqe_complete
   logic         cq_free;
   logic [127:0] skid_data;
 
-  assign cq_free = ~cq_valid | cq_ready;
+  assign cq_free = ~cq_valid_q | cq_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cq_valid   <= 1'b0;
+      cq_valid_q <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      cq_valid   <= ~cq_free | skid_valid | read_pipe[2];
+      cq_valid_q <= ~cq_free | skid_valid | read_pipe[2];
       skid_valid <= cq_free ? skid_valid & read_pipe[2] : skid_valid | read_pipe[2];
     end
   end
+
+  // The synchronized reset asserts with core_rst_n and masks the port at once, before the
+  // gated clock delivers the edge that clears the flop.
+  assign cq_valid = cq_valid_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (cq_free && skid_valid) begin
@@ -267,7 +272,7 @@ module cqe_complete
   assign sds_data  = {1'b0, sdq_data[sdq_read_ptr]};
 
   assign busy = slot_valid | flight_valid | (stage_used != '0) | (stage_count != '0) | (|read_pipe)
-              | cq_valid | skid_valid | (sdq_count != '0) | tag_free_valid;
+              | cq_valid_q | skid_valid | (sdq_count != '0) | tag_free_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin

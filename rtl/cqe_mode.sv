@@ -242,4 +242,12 @@ module cqe_mode
   // read holds its request until the acknowledge, so both keep the clock running.
   assign busy = reg_pending | sd_pending | sd_reset_pending | abort_valid | switching | ctx_rd_req | reg_done;
 
+  // CHECKS
+  // The PHY transmit gate takes sd_stop as the whole of switching and PCIe mode.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (sd_stop == (switching | mode_pcie));
+    end
+  end
+
 endmodule

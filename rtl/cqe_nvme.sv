@@ -66,31 +66,36 @@ module cqe_nvme
   // From beat 0 until beat 3 is taken, entry_open keeps the gate open for the gated fields
   // of beats 2 and 3.
   logic [1:0] beat;
+  logic       sq_ready_q;
   logic       take;
   logic       take_first;
   logic       take_last;
   logic       open_next;
 
-  assign take       = sq_valid & sq_ready;
+  assign take       = sq_valid & sq_ready_q;
   assign take_first = take & (beat == 2'd0);
   assign take_last  = take & (beat == 2'd3);
   assign open_next  = mode_pcie & enable & credit_avail & tag_avail;
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
-      beat     <= 2'd0;
-      sq_ready <= 1'b0;
+      beat       <= 2'd0;
+      sq_ready_q <= 1'b0;
     end else begin
       if (take) begin
         beat <= beat + 2'd1;
       end
       if (take) begin
-        sq_ready <= take_last ? open_next : 1'b1;
+        sq_ready_q <= take_last ? open_next : 1'b1;
       end else if (beat == 2'd0) begin
-        sq_ready <= open_next;
+        sq_ready_q <= open_next;
       end
     end
   end
+
+  // The synchronized reset asserts with core_rst_n and masks the port at once, before any
+  // edge clears the flop, which keeps its synchronous reset and its scan twin.
+  assign sq_ready = sq_ready_q & rst_n;
 
   // CREDIT AND TAG RESERVATION
   // The reservation takes the tag and the credit in the gated units, so it may only be

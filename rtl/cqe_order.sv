@@ -125,8 +125,8 @@ module cqe_order
   logic                              check_valid;    // check cycle 1
   logic                              alloc_valid;    // check cycle 2
   logic [LBA_W-1:0]                  new_start;
-  logic [LBA_W-4:0]                  new_group_minus; // start_lba[39:4] - 1, with borrow
-  logic [LBA_W-4:0]                  new_group_plus;  // start_lba[39:4] + 1, with carry
+  logic [LBA_W-5:0]                  new_group_minus; // start_lba[39:4] - 1, modulo 2^36
+  logic [LBA_W-5:0]                  new_group_plus;  // start_lba[39:4] + 1, modulo 2^36
   logic [4:0]                        new_end_low;
   logic [TAG_W-1:0]                  new_tag;
   logic [BLOCKS_W-1:0]               new_blocks;
@@ -184,8 +184,8 @@ module cqe_order
   always_ff @(posedge clk) begin
     if (desc_valid) begin
       new_start   <= desc_lba;
-      new_group_minus <= {1'b0, desc_lba[LBA_W-1:4]} - 1'b1;
-      new_group_plus  <= {1'b0, desc_lba[LBA_W-1:4]} + 1'b1;
+      new_group_minus <= desc_lba[LBA_W-1:4] - 1'b1;
+      new_group_plus  <= desc_lba[LBA_W-1:4] + 1'b1;
       new_end_low     <= {1'b0, desc_lba[3:0]} + desc_blocks - 5'd1;
       new_tag     <= desc_tag;
       new_blocks  <= desc_blocks;
@@ -198,6 +198,7 @@ module cqe_order
   // OVERLAP CHECK
   // Tasks span at most 16 blocks, so two ranges can meet only when their 16-block groups are equal or
   // adjacent. Three group equalities and 5-bit compares replace two 40-bit magnitude compares per entry.
+  // Group numbers wrap like the block addresses, so the top group and group 0 are adjacent.
   logic [DEPTH-1:0] overlap;
 
   always_comb begin
@@ -207,8 +208,8 @@ module cqe_order
       logic new_below;
       logic range_meets;
       same_group = new_start[LBA_W-1:4] == start_lba[i][LBA_W-1:4];
-      new_above = new_group_minus == {1'b0, start_lba[i][LBA_W-1:4]};
-      new_below = new_group_plus == {1'b0, start_lba[i][LBA_W-1:4]};
+      new_above = new_group_minus == start_lba[i][LBA_W-1:4];
+      new_below = new_group_plus == start_lba[i][LBA_W-1:4];
       range_meets = (same_group & ({1'b0, start_lba[i][3:0]} <= new_end_low) & ({1'b0, new_start[3:0]} <= end_low[i]))
                   | (new_above & ({1'b1, new_start[3:0]} <= end_low[i]))
                   | (new_below & ({1'b1, start_lba[i][3:0]} <= new_end_low));

@@ -57,11 +57,14 @@ module cqe_pointer
 
   // READ STAGE
   logic             read_valid;
+  logic             ptr_rd_ready_q;
+  logic             ptr_wr_ready_q;
+  logic             ptr_rsp_valid_q;
   logic [TAG_W-1:0] read_tag;
   logic [2:0]       read_index;
   logic             read_take;
 
-  assign read_take = ptr_rd_valid & ptr_rd_ready;
+  assign read_take = ptr_rd_valid & ptr_rd_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +93,7 @@ module cqe_pointer
   logic             buf_pop;
   logic             buf_issue;
 
-  assign write_take = ptr_wr_valid & ptr_wr_ready;
+  assign write_take = ptr_wr_valid & ptr_wr_ready_q;
 
   // FRONT-END BUFFER
   // PRP1 and PRP2 of one tag, each half on its own bank. It goes ahead of the
@@ -156,11 +159,11 @@ module cqe_pointer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buf_valid    <= '0;
-      buf_live     <= '0;
-      fe_valid     <= '0;
-      ptr_wr_ready <= 1'b0;
-      ptr_rd_ready <= 1'b0;
+      buf_valid      <= '0;
+      buf_live       <= '0;
+      fe_valid       <= '0;
+      ptr_wr_ready_q <= 1'b0;
+      ptr_rd_ready_q <= 1'b0;
     end else begin
       buf_valid <= buf_valid_next;
       if (buf_pop) begin
@@ -180,8 +183,8 @@ module cqe_pointer
       end else begin
         fe_valid <= fe_valid & ~fe_issue;
       end
-      ptr_wr_ready <= ~buf_valid_next[1] & ~core_idle;
-      ptr_rd_ready <= ~write_wait & ~core_idle;
+      ptr_wr_ready_q <= ~buf_valid_next[1] & ~core_idle;
+      ptr_rd_ready_q <= ~write_wait & ~core_idle;
     end
   end
 
@@ -268,11 +271,11 @@ module cqe_pointer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid     <= '0;
-      ptr_rsp_valid <= 1'b0;
+      rsp_valid       <= '0;
+      ptr_rsp_valid_q <= 1'b0;
     end else begin
-      rsp_valid     <= {rsp_valid[RSP_STAGES-2:0], read_valid};
-      ptr_rsp_valid <= rsp_valid[RSP_STAGES-1];
+      rsp_valid       <= {rsp_valid[RSP_STAGES-2:0], read_valid};
+      ptr_rsp_valid_q <= rsp_valid[RSP_STAGES-1];
     end
   end
 
@@ -299,7 +302,15 @@ module cqe_pointer
     end
   end
 
-  assign busy = read_valid | (|rsp_valid) | ptr_rsp_valid | (|buf_valid) | (|fe_valid);
+  // PORT OUTPUTS
+  // The synchronized reset asserts with core_rst_n and masks the ports at once, before the
+  // gated clock delivers the edge that clears the flops. The flops keep their synchronous reset
+  // and their scan twins.
+  assign ptr_rd_ready  = ptr_rd_ready_q & rst_n;
+  assign ptr_wr_ready  = ptr_wr_ready_q & rst_n;
+  assign ptr_rsp_valid = ptr_rsp_valid_q & rst_n;
+
+  assign busy = read_valid | (|rsp_valid) | ptr_rsp_valid_q | (|buf_valid) | (|fe_valid);
 
   // CHECKS
   always_ff @(posedge clk) begin

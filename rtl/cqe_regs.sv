@@ -127,7 +127,9 @@ module cqe_regs (
     if (port_state_q == PORT_WAIT && port_done_seen) csr_rdata_q <= reg_rdata;
   end
 
-  assign csr_ack   = csr_ack_q;
+  // The synchronized reset asserts with reg_rst_n and masks the acknowledge at once, before
+  // the next reg_clk edge clears the flop.
+  assign csr_ack   = csr_ack_q & rst_reg_n;
   assign csr_rdata = csr_rdata_q;
 
   // CORE HANDSHAKE

@@ -6,7 +6,7 @@ module cqe_reset_sync (
   output logic rst_n
 );
 
-  // The only asynchronous flops of the design.
+  // SYNCHRONIZER STAGES
   (* keep *) logic [2:0] reset_stage_q;
 
   always_ff @(posedge clk or negedge rst_pin_n) begin
