@@ -65,10 +65,11 @@ package cqe_ref_model;
     dropped = 0;
   endfunction
 
+  // Block addresses wrap modulo 2^40, so a range may run from the top of the space to block 0.
   function automatic bit overlaps(cqe_task a, cqe_task b);
-    longint a_end = longint'(a.lba) + a.blocks - 1;
-    longint b_end = longint'(b.lba) + b.blocks - 1;
-    return !(a_end < longint'(b.lba) || b_end < longint'(a.lba));
+    logic [39:0] b_from_a = b.lba - a.lba;
+    logic [39:0] a_from_b = a.lba - b.lba;
+    return b_from_a < 40'(a.blocks) || a_from_b < 40'(b.blocks);
   endfunction
 
   // ADMISSION
@@ -208,8 +209,9 @@ package cqe_ref_model;
         if (p.abort_state != 0 && p.outstanding == 0)
           continue;
         if (!p.finished || p.finish_cycle >= first_valid_cycle) begin
-          $sformat(last_error, "ordering: task %0d block %0d (request %h, valid from cycle %0d) before task %0d finished (cycle %0d)",
-                   t.id, index, word, first_valid_cycle, p.id, p.finish_cycle);
+          $sformat(last_error, "ordering: task %0d (blocks %h to %h) issued block %0d (request %h, valid from cycle %0d) before task %0d (blocks %h to %h), whose range overlaps its own, finished (cycle %0d)",
+                   t.id, t.lba, t.lba + 40'(t.blocks - 1), index, word, first_valid_cycle, p.id, p.lba,
+                   p.lba + 40'(p.blocks - 1), p.finish_cycle);
           return -1;
         end
       end

@@ -159,13 +159,14 @@ module cqe_tb;
   end
 
   // Seen on a clock edge, these name the outputs launched by the edge before. Ready and valid
-  // outputs must be low from the fourth edge of a reset to the end of the first cycle after it,
-  // so a reset of three edges (a pulse that holds no edge) has no quiet window.
-  wire core_quiet   = core_reset_edges >= 4 && (core_in_reset || core_after == 0);
+  // outputs must be low from the fall of the pin to the end of the first cycle after the reset,
+  // whatever its length.
+  wire core_quiet   = core_in_reset || core_after == 0;
+  wire core_held    = core_reset_edges >= 4 && core_quiet;
   wire core_settled = !core_in_reset && core_after >= 1;
   wire core_live    = !core_in_reset && core_after >= 5;
   wire core_ending  = core_in_reset && core_rst_n && core_release == 2;
-  wire reg_quiet    = reg_reset_edges >= 4 && (reg_in_reset || reg_after == 0);
+  wire reg_quiet    = reg_in_reset || reg_after == 0;
   wire reg_settled  = !reg_in_reset && reg_after >= 1;
   bit  started = 1'b0;                  // first resets have acted
 
@@ -179,6 +180,7 @@ module cqe_tb;
   int     fl_latency_max = 60;
   int     fl_error_pct = 0;
   bit     fl_in_order = 1'b0;           // answers in request order, each within fl_latency_max
+  int     fl_after_data = 0;            // least cycles from the data of an SD read block to its answer
   int     cq_ready_pct = 100;
   int     ptr_pct = 0;                  // pointer traffic
   int     sdd_rx_ready_pct = 100;
@@ -357,22 +359,25 @@ module cqe_tb;
     end
     sd_blocks_arrived.delete();
     sd_blocks_sent.delete();
+    sd_sent_cycle.delete();
     sd_rx_flagged.delete();
   endfunction
 
-  // An SD request completes only once its block has moved on sdd_rx or sdd_tx.
+  // An SD request completes only once its block has moved on sdd_rx or sdd_tx, and a read
+  // request at least fl_after_data cycles after its data left.
   function automatic bit sd_data_moved(int id, int index);
     if (tasks[id].write)
       return sd_blocks_arrived.exists(id) && sd_blocks_arrived[id] > index;
-    return sd_blocks_sent.exists(id) && sd_blocks_sent[id] > index;
+    return sd_blocks_sent.exists(id) && sd_blocks_sent[id] > index &&
+           cycle >= sd_sent_cycle[id * 16 + index] + fl_after_data;
   endfunction
 
   always @(posedge core_clk) begin
     for (int p = 0; p < 4; p++) begin
       automatic logic [63:0] word = fl_req_data[64 * p +: 64];
 
-      // Before the first resets have acted the ports hold their power-up values, which the
-      // interface leaves open (from the fourth clock edge of a reset every valid is low).
+      // Before the first resets have acted the ports hold their power-up values, which are not
+      // judged.
       if (!started)
         continue;
 
@@ -417,8 +422,6 @@ module cqe_tb;
           a.wait_data = tasks[id].sd;
           a.bogus = 1'b0;
           answers[p].push_back(a);
-          if (id == sd_read_task)
-            sd_read_requested[a.index] = 1'b1;
           if (latency_check && tasks[id].first_request_cycle == req_first_valid[p]) begin
             automatic int latency = int'(req_first_valid[p] - tasks[id].last_beat_cycle);
             if (latency > latency_worst)
@@ -647,14 +650,40 @@ module cqe_tb;
   end
 
   // RESET AND X RULES OF THE CORE PORTS
-  always @(posedge core_clk) begin
-    if (started && core_quiet) begin
-      if (sq_ready || cq_valid || ptr_rd_ready || ptr_rsp_valid || ptr_wr_ready || sdd_tx_ready || sdd_rx_valid ||
-          fl_req_valid != 0 || fl_cpl_ready != 0)
-        fail($sformatf("core port ready or valid during core reset: sq_ready %b cq_valid %b ptr %b%b%b sdd %b%b fl_req_valid %b fl_cpl_ready %b",
-                       sq_ready, cq_valid, ptr_rd_ready, ptr_rsp_valid, ptr_wr_ready, sdd_tx_ready, sdd_rx_valid,
-                       fl_req_valid, fl_cpl_ready));
+  real core_fall_ns = 0.0;
+  real core_rise_before_ns = 0.0;       // core_clk rise before the last fall of core_rst_n
+
+  function automatic string core_port_levels();
+    return $sformatf("sq_ready %b cq_valid %b ptr_rd_ready %b ptr_rsp_valid %b ptr_wr_ready %b sdd_tx_ready %b sdd_rx_valid %b fl_req_valid %b fl_cpl_ready %b",
+                     sq_ready, cq_valid, ptr_rd_ready, ptr_rsp_valid, ptr_wr_ready, sdd_tx_ready, sdd_rx_valid,
+                     fl_req_valid, fl_cpl_ready);
+  endfunction
+
+  function automatic bit core_port_open();
+    return sq_ready !== 1'b0 || cq_valid !== 1'b0 || ptr_rd_ready !== 1'b0 || ptr_rsp_valid !== 1'b0 ||
+           ptr_wr_ready !== 1'b0 || sdd_tx_ready !== 1'b0 || sdd_rx_valid !== 1'b0 || fl_req_valid !== 4'd0 ||
+           fl_cpl_ready !== 4'd0;
+  endfunction
+
+  always @(posedge core_clk)
+    core_rise_before_ns = $realtime;
+
+  // The synchronized reset asserts with the pin, so the ports close at the fall and not on a
+  // later clock edge.
+  always @(negedge core_rst_n)
+    if (started) begin
+      core_fall_ns = $realtime;
+      #0.001;
+      if (core_rst_n == 1'b0 && core_port_open())
+        fail($sformatf("core port ready or valid 1 ps after core_rst_n fell, %0.3f ns after a core_clk rise: %s",
+                       core_fall_ns - core_rise_before_ns, core_port_levels()));
     end
+
+  always @(posedge core_clk) begin
+    if (started && core_quiet && core_port_open())
+      fail($sformatf("core port ready or valid %s (core_rst_n fell %0.3f ns after a core_clk rise): %s",
+                     core_in_reset ? $sformatf("at core_clk rise %0d of the core reset", core_reset_edges + 1) :
+                     "in the first cycle after the core reset", core_fall_ns - core_rise_before_ns, core_port_levels()));
     if (started && sq_shut && !core_in_reset && sq_ready)
       fail("sq_ready high after a core reset, before CTRL.ENABLE was written");
     if (started && sq_shut && core_settled && fl_req_valid != 0)
@@ -733,9 +762,11 @@ module cqe_tb;
   logic [7:0]  sd_read_bytes[$];        // bytes the host must see on DAT
   bit     sdd_tx_filler = 1'b0;         // beat on offer is filler
   int     sd_read_task = -1;            // model task of the SD read transfer
-  int     sd_read_block = 0;            // next block to hand to sdd_tx
-  bit [15:0] sd_read_requested;
+  int     sd_dma_task = -1;             // SD read whose data the DMA neighbor delivers
+  int     sd_dma_block = 0;             // its next block to hand to sdd_tx
+  int     sd_dma_next[$];               // reads executed behind it
   int     sd_tx_task = -1;              // task of the beats in sdd_tx_source
+  longint sd_sent_cycle[int];           // cycle in which block (task * 16 + index) left on sdd_tx
   int     sd_tx_taken[int];             // beats of each SD read taken on sdd_tx
   typedef struct packed {
     logic [63:0] data;
@@ -777,8 +808,10 @@ module cqe_tb;
           for (int b = 0; b < 8; b++)
             sd_read_bytes.push_back(beat[8 * b +: 8]);
         sd_tx_taken[sd_tx_task] = sd_tx_taken.exists(sd_tx_task) ? sd_tx_taken[sd_tx_task] + 1 : 1;
-        if (sd_tx_taken[sd_tx_task] % 512 == 0)
+        if (sd_tx_taken[sd_tx_task] % 512 == 0) begin
           sd_blocks_sent[sd_tx_task] = sd_tx_taken[sd_tx_task] / 512;
+          sd_sent_cycle[sd_tx_task * 16 + sd_tx_taken[sd_tx_task] / 512 - 1] = cycle;
+        end
       end
     end
     // neighbor reset late, before CTRL.ENABLE
@@ -790,11 +823,19 @@ module cqe_tb;
         $display("%0.1f ns: DMA neighbor reset %0d cycles after the core reset, %0d beats of the cut read taken after it",
                  $realtime, core_after, tx_kept_taken);
     end
-    if (sd_read_task >= 0 && sdd_tx_source.size() == 0 && sd_read_block < 16 && sd_read_requested[sd_read_block]) begin
+    // The neighbor delivers read data in block order, task after task. It leaves an aborted
+    // read for the next one once no later block of it has been requested.
+    if (sdd_tx_source.size() == 0 && sd_dma_next.size() > 0 &&
+        (!tasks.exists(sd_dma_task) || (tasks[sd_dma_task].requested >> sd_dma_block) == 0)) begin
+      sd_dma_task = sd_dma_next.pop_front();
+      sd_dma_block = 0;
+    end
+    if (sdd_tx_source.size() == 0 && tasks.exists(sd_dma_task) && sd_dma_block < 16 &&
+        tasks[sd_dma_task].requested[sd_dma_block]) begin
       for (int k = 0; k < 512; k++)
         sdd_tx_source.push_back({$urandom, $urandom});
-      sd_tx_task = sd_read_task;
-      sd_read_block++;
+      sd_tx_task = sd_dma_task;
+      sd_dma_block++;
     end
     if (sdd_tx_withdraw || !(sdd_tx_valid && !sdd_tx_ready)) begin
       sdd_tx_withdraw = 1'b0;
@@ -856,11 +897,7 @@ module cqe_tb;
       fail($sformatf("sdd_rx beat %h (abort %b) after a core reset ended, with no SD write executed since",
                      sdd_rx_data, sdd_rx_abort));
 
-    // A beat taken in the first three edges of a core reset is not judged, because a reset of
-    // three edges has no quiet window.
-    if (started && sdd_rx_valid && sdd_rx_ready && core_in_reset && sd_rx_dead) begin
-      rx_stall = 1'b0;
-    end else if (started && sdd_rx_valid && sdd_rx_ready) begin
+    if (started && sdd_rx_valid && sdd_rx_ready) begin
       if (sd_write_task < 0)
         fail("sdd_rx beat with no SD write transfer");
       if (!sd_rx_expect.exists(sd_write_task))
@@ -922,7 +959,8 @@ module cqe_tb;
   bit     sd_half_read;
   int     sd_half_blocks;
   int     cmd_gap = -1;
-  int     token_gap = -1;
+  localparam int TOKEN_EDGE = 3;
+  int     tokens_checked = 0;
   longint response_count = 0;
   int     sd_transfer_id = -1;          // model task whose data transfer is active on DAT
   int     sd_transfer_left = 0;         // its SD blocks still to move
@@ -989,6 +1027,8 @@ module cqe_tb;
     sd_write_cut = 1'b0;
     sd_rx_expect.delete();
     sd_read_task = -1;
+    sd_dma_task = -1;
+    sd_dma_next.delete();
     sd_tx_task = -1;
     sd_read_bytes.delete();
     tx_kept_taken = 0;
@@ -1119,9 +1159,15 @@ module cqe_tb;
       tasks[sd_id[number]].sd_number = number;
       if (index == 46) begin
         sd_read_task = sd_id[number];
-        sd_read_block = 0;
-        sd_read_requested = '0;
         sd_read_bytes.delete();
+        if (tasks.exists(sd_dma_task) && tasks[sd_dma_task].abort_state != 0 &&
+            (tasks[sd_dma_task].requested >> sd_dma_block) != 0)
+          sd_dma_next.push_back(sd_read_task);
+        else begin
+          sd_dma_task = sd_read_task;
+          sd_dma_block = 0;
+          sd_dma_next.delete();
+        end
       end else begin
         sd_host_write = sd_id[number];
         sd_rx_dead = 1'b0;
@@ -1238,6 +1284,7 @@ module cqe_tb;
     logic [3:0]  nibble;
     longint      end_edge;
     longint      start_edge = -1;
+    longint      first_driven = -1;
     logic [4:0]  token;
     bit          failed = bad_crc || rx_stall_loses;
     for (int b = 0; b < 512; b++)
@@ -1285,6 +1332,8 @@ module cqe_tb;
       @(negedge sd_pad_clk);
       if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0)
         start_edge = sd_host_pkg::edge_count;
+      else if (sd_host_pkg::card_dat_oe && first_driven < 0)
+        first_driven = sd_host_pkg::edge_count;
     end
     if (start_edge < 0 && (discarded || dead))
       return;
@@ -1308,12 +1357,16 @@ module cqe_tb;
       return;
     end
 
-    if (token_gap < 0) begin
-      token_gap = int'(start_edge - end_edge);
-      if (token_gap < 2 || token_gap > 4)
-        fail($sformatf("CRC status token %0d clocks after the end bit", token_gap));
-    end else if (start_edge - end_edge != token_gap)
-      fail($sformatf("CRC status token %0d clocks after the end bit, earlier %0d", start_edge - end_edge, token_gap));
+    // The PHY registers its transmit pins at a rising edge, so the host samples a bit one edge
+    // after the model shows it. The card samples the end bit at E, DAT is released for the host
+    // at E + 1 and E + 2, and the host samples the token's start bit at E + 3.
+    if (first_driven >= 0 && first_driven < start_edge)
+      fail($sformatf("card drives DAT high at E + %0d of a write block (E the end bit), before the start bit of its CRC status token",
+                     first_driven + 1 - end_edge));
+    if (start_edge + 1 - end_edge != TOKEN_EDGE)
+      fail($sformatf("host samples the start bit of the CRC status token at E + %0d of a write block (E the end bit), expected E + %0d",
+                     start_edge + 1 - end_edge, TOKEN_EDGE));
+    tokens_checked++;
     token[4] = 1'b0;
     for (int i = 3; i >= 0; i--) begin
       @(negedge sd_pad_clk);
@@ -1341,6 +1394,8 @@ module cqe_tb;
   endtask
 
   // READ DATA TO THE HOST
+  string  sd_read_note = "";            // names the case in a failure
+
   task automatic sd_receive_block_body();
     logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
     logic [15:0] got[4];
@@ -1351,7 +1406,7 @@ module cqe_tb;
       if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat == 4'h0)
         break;
       if (k == 60000)
-        fail("read block never started on DAT");
+        fail({sd_read_note, "read block never started on DAT"});
     end
     for (int i = 0; i < 1024; i++) begin
       @(negedge sd_pad_clk);
@@ -1365,9 +1420,9 @@ module cqe_tb;
       else begin
         value[3:0] = nibble;
         if (sd_read_bytes.size() == 0)
-          fail("read block byte that never came over sdd_tx");
+          fail({sd_read_note, "read block byte that never came over sdd_tx"});
         if (value != sd_read_bytes[0])
-          fail($sformatf("read block byte %0d is %h, expected %h", i / 2, value, sd_read_bytes[0]));
+          fail($sformatf("%sread block byte %0d is %h, expected %h", sd_read_note, i / 2, value, sd_read_bytes[0]));
         void'(sd_read_bytes.pop_front());
       end
     end
@@ -1378,7 +1433,7 @@ module cqe_tb;
     end
     for (int l = 0; l < 4; l++)
       if (got[l] != crc[l])
-        fail($sformatf("CRC16 of DAT%0d is %h, expected %h", l, got[l], crc[l]));
+        fail($sformatf("%sCRC16 of DAT%0d is %h, expected %h", sd_read_note, l, got[l], crc[l]));
     @(negedge sd_pad_clk);
     if (!sd_host_pkg::card_dat_oe || sd_host_pkg::card_dat != 4'hf)
       fail("end bit of a read block missing");
@@ -1542,9 +1597,25 @@ module cqe_tb;
   // REGISTER PORT
   bit     ack_prev = 1'b0;
   bit     req_prev = 1'b0;
+  real    reg_fall_ns = 0.0;
+  real    reg_rise_before_ns = 0.0;
+
+  always @(posedge reg_clk)
+    reg_rise_before_ns = $realtime;
+
+  always @(negedge reg_rst_n)
+    if (started) begin
+      reg_fall_ns = $realtime;
+      #0.001;
+      if (reg_rst_n == 1'b0 && csr_ack !== 1'b0)
+        fail($sformatf("csr_ack high 1 ps after reg_rst_n fell, %0.3f ns after a reg_clk rise", reg_fall_ns - reg_rise_before_ns));
+    end
+
   always @(posedge reg_clk) begin
-    if (started && reg_quiet && csr_ack)
-      fail("csr_ack high during the register reset");
+    if (started && reg_quiet && csr_ack !== 1'b0)
+      fail($sformatf("csr_ack high %s (reg_rst_n fell %0.3f ns after a reg_clk rise)",
+                     reg_in_reset ? $sformatf("at reg_clk rise %0d of the register reset", reg_reset_edges + 1) :
+                     "in the first cycle after the register reset", reg_fall_ns - reg_rise_before_ns));
     if (started && reg_settled) begin
       if ($isunknown(csr_ack))
         fail("csr_ack unknown after reset");
@@ -1552,7 +1623,7 @@ module cqe_tb;
         fail("csr_ack rose without a request");
       if (!csr_ack && ack_prev && req_prev)
         fail("csr_ack fell while csr_req was still high");
-      if (csr_ack && !ack_prev && core_quiet)
+      if (csr_ack && !ack_prev && core_held)
         fail("register access acknowledged while the core is in reset");
       if (csr_ack && $isunknown(csr_rdata))
         fail("csr_rdata unknown while csr_ack");
@@ -2184,10 +2255,45 @@ module cqe_tb;
     prune_hold = 1'b0;
   endtask
 
+  // OVERLAP ACROSS THE TOP OF THE BLOCK SPACE
+  // Block addresses wrap modulo 2^40, so these two ranges overlap. The first task has all its
+  // requests out, with their completions held, when the second is submitted, and the second
+  // must wait for it.
+  task automatic overlap_wrap(input bit first_write, input logic [39:0] first_lba, input int first_blocks,
+                              input bit second_write, input logic [39:0] second_lba, input int second_blocks);
+    int first = next_id;
+    bit [15:0] all_blocks = 16'((17'h1 << first_blocks) - 1);
+    fl_hold = 1'b1;
+    prune_hold = 1'b1;
+    submit(first_write, first_lba, first_blocks);
+    for (int k = 0; k < 400 && !(tasks.exists(first) && tasks[first].requested == all_blocks); k++)
+      @(posedge core_clk);
+    if (!tasks.exists(first) || tasks[first].requested != all_blocks)
+      fail($sformatf("task at block %h of %0d blocks did not issue all its requests", first_lba, first_blocks));
+    submit(second_write, second_lba, second_blocks);
+    wait_cycles(200);
+    if (!tasks.exists(first + 1))
+      fail($sformatf("task at block %h was not admitted", second_lba));
+    if (tasks[first + 1].requested != 0)
+      fail($sformatf("task at block %h of %0d blocks issued blocks %h while the task at block %h of %0d blocks, which it overlaps across the top of the block space, was unfinished",
+                     second_lba, second_blocks, tasks[first + 1].requested, first_lba, first_blocks));
+    fl_hold = 1'b0;
+    wait_drained(2000);
+    if (tasks[first + 1].first_request_cycle <= tasks[first].finish_cycle)
+      fail($sformatf("task at block %h issued before the task at block %h that it overlaps across the top of the block space finished",
+                     second_lba, first_lba));
+    prune_hold = 1'b0;
+  endtask
+
   task automatic test_overlap();
     watchdog_ns = 60000;
     ptr_pct = 5;
     enter_pcie();
+
+    // overlap across the top of the block space
+    overlap_wrap(1'b1, 40'hff_ffff_fffd, 16, 1'b0, 40'h1, 4);
+    overlap_wrap(1'b1, 40'h2, 1, 1'b0, 40'hff_ffff_fff8, 16);
+    overlap_wrap(1'b0, 40'hff_ffff_ffff, 2, 1'b1, 40'h0, 1);
 
     // overlap: release in check cycle 1
     overlap_release(2);
@@ -2537,6 +2643,7 @@ module cqe_tb;
       end
       sd_retired(id);
       sd_read_task = -1;
+      sd_dma_task = -1;
       wait_cycles(100);
       seen[bin] = 1'b1;
       outcome_of[bin] = outcome;
@@ -2691,6 +2798,91 @@ module cqe_tb;
       fail("pick sweep: no abort arrived in the cycles in which the splitter takes B");
   endtask
 
+  // SD READ ABORTED WITH A BLOCK BEHIND A HELD PORT
+  // Port 0 holds the request of the write, so block 0 of the read waits in its queue while
+  // blocks 1 to 3 leave on ports 1 to 3, and CMD43 aborts the read then. The DMA neighbor
+  // delivers read data in block order, so the read retires only if its block 0 still moves.
+  task automatic sd_held_block_abort();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] idle = {8'd0, 8'(DEPTH), 16'd0};
+    int id;
+    bit done = 1'b0;
+    fl_ready_mask = 4'b1110;
+    sd_queue_task(8, 1'b0, 1, 32'h0000_0100);
+    sd_queue_task(9, 1'b1, 4, 32'h0000_0200);
+    sd_issue(47, 32'h0008_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_send_block(1'b0);
+    for (int k = 0; k < 2000 && !fl_req_valid[0]; k++)
+      @(posedge core_clk);
+    if (!fl_req_valid[0])
+      fail("no request of the SD write held on the stalled port 0");
+    sd_issue(46, 32'h0009_0000, 1'b0, value);
+    id = sd_id[9];
+    for (int k = 0; k < 2000 && tasks[id].requested != 16'h000e; k++)
+      @(posedge core_clk);
+    if (tasks[id].requested != 16'h000e)
+      fail($sformatf("SD read of 4 blocks requested blocks %h with port 0 stalled, expected 000e", tasks[id].requested));
+    wait_cycles(50);
+    sd_issue(43, 32'h0009_0002, 1'b0, value);
+    wait_cycles(200);
+    fl_ready_mask = 4'hf;
+    for (int k = 0; k < 400 && !done; k++) begin
+      status_read(status);
+      done = status == idle;
+    end
+    if (!done)
+      fail($sformatf("SD read aborted with block 0 queued behind a stalled port and blocks 1 to 3 issued never retired: STATUS %h, expected %h",
+                     status, idle));
+    sd_settle(400);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // the task number again
+    sd_queue_task(9, 1'b1, 1, 32'h0000_0300);
+    sd_issue(46, 32'h0009_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_receive_block();
+    sd_settle(100);
+    sd_issue(13, 32'd0, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
+  // READ AFTER A READ CUT BY CMD43
+  // The DMA neighbor goes on delivering the rest of A's 16 blocks after the cut, and the flash
+  // side answers each of A's requests 40 cycles after its data left, so A is still active when
+  // B is executed on an idle DAT. B's data follow A's on sdd_tx and must reach the host whole.
+  task automatic sd_read_after_cut();
+    logic [31:0] value;
+    int first;
+    fl_after_data = 40;
+    sd_queue_task(10, 1'b1, 16, 32'h0000_0400);
+    sd_queue_task(11, 1'b1, 1, 32'h0000_0500);
+    sd_issue(46, 32'h000a_0000, 1'b0, value);
+    first = sd_id[10];
+    for (int b = 0; b < 3; b++)
+      sd_receive_block();
+    sd_issue(43, 32'h000a_0002, 1'b0, value);
+    sd_error_maybe = 3;
+    sd_dat_idle();
+    sd_issue(13, 32'd0, 1'b0, value);
+    if (tasks[first].outstanding == 0)
+      fail("read cut by CMD43 retired before the next read was executed, so the case shows nothing");
+    sd_issue(46, 32'h000b_0000, 1'b0, value);
+    sd_read_note = "read executed while the read cut by CMD43 had not retired: ";
+    for (int b = 0; b < 8; b++)
+      sd_receive_block();
+    sd_read_note = "";
+    sd_settle(400);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    fl_after_data = 0;
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
   task automatic test_abort();
     int tag;
     int first;
@@ -2699,7 +2891,8 @@ module cqe_tb;
     string first_wrong[3] = '{"", "", ""};
     string summary = "";
     logic [31:0] status;
-    watchdog_ns = 200000;
+    logic [31:0] value;
+    watchdog_ns = 400000;
 
     // SD reset arriving around the execute of an SD read
     sd_abort_sweep(6, 28);
@@ -2707,6 +2900,18 @@ module cqe_tb;
     if (arrival < -100)
       fail("abort sweep: no SD reset dropped the request of the SD read in the case before one that let it through");
     sweep_judge(2, arrival, wrong, first_wrong[2]);
+
+    // ERROR of the sweep's last read, which retired outside sd_settle, is spent by now.
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_error_early = 1'b0;
+
+    // SD read aborted with block 0 behind a stalled port
+    sd_held_block_abort();
+
+    // SD read executed while the read cut by CMD43 has not retired
+    sd_read_after_cut();
     enter_pcie();
 
     // abort: requests queued and issued
@@ -3022,10 +3227,19 @@ module cqe_tb;
     bit  reg_drop[12]    = '{0, 0, 0, 1, 1, 0, 0, 0, 1, 0, 1, 0};
 
     watchdog_ns = 200000;
+    enter_pcie();
+
+    // core reset at each phase of core_clk, with entries, completions and pointer reads offered
+    for (int step = 0; step < 11; step++)
+      core_phase_case(0.05 + 0.1 * step);
+
+    // register reset with csr_ack high, at each quarter of reg_clk
+    for (int step = 0; step < 5; step++)
+      reg_ack_case(0.1 + 0.95 * step);
+
     fl_latency_min = 20;
     fl_latency_max = 64;
     ptr_pct = 20;
-    enter_pcie();
 
     // core reset in the middle of traffic; stale completions arrive before ENABLE
     for (int i = 0; i < 40; i++)
@@ -3213,6 +3427,65 @@ module cqe_tb;
     sd_issue(13, 32'd0, 1'b0, value);
     wait_drained(2000);
     check_idle_registers(1'b0);
+  endtask
+
+  // CORE RESET AT A PHASE OF CORE_CLK
+  // In PCIe mode sd_rst_n falls and then core_rst_n, `offset` ns after a core_clk rise. The port
+  // monitors judge every ready and valid output from the fall on.
+  task automatic core_phase_case(input real offset);
+    bit [2:0] offered;
+    fl_latency_min = 4;
+    fl_latency_max = 20;
+    ptr_pct = 60;
+    for (int i = 0; i < 24; i++)
+      submit($urandom_range(1), fresh_lba(500), $urandom_range(4, 1));
+    wait_cycles(50);
+    @(negedge core_clk);
+    sd_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(offset);
+    offered = {sq_valid, fl_cpl_valid != 0, ptr_rd_valid};
+    core_rst_n = 1'b0;
+    sq_pending.delete();
+    ptr_pct = 0;
+    wait_cycles(8);
+    #0.4;
+    core_rst_n = 1'b1;
+    sd_reset_state();
+    sd_wait(4);
+    #0.3;
+    sd_rst_n = 1'b1;
+    if (verbose)
+      $display("%0.1f ns: core_rst_n fell %0.3f ns after a core_clk rise with sq, fl_cpl, ptr_rd valid %b", $realtime,
+               offset, offered);
+    for (int k = 0; k < 3000 && stale_left > 0; k++)
+      @(posedge core_clk);
+    if (stale_left > 0)
+      fail($sformatf("%0d flash completions from before the core reset were never taken", stale_left));
+    sd_wait(20);
+    check_idle_registers(1'b0);
+    enter_pcie();
+  endtask
+
+  // REGISTER RESET WITH CSR_ACK HIGH
+  // An ID read is acknowledged, and reg_rst_n falls `offset` ns after a reg_clk rise while
+  // csr_req is still high. Firmware drops the request at the fall.
+  task automatic reg_ack_case(input real offset);
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = cqe_pkg::REG_ID;
+    do @(negedge reg_clk); while (!csr_ack);
+    @(posedge reg_clk);
+    #(offset);
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    repeat (5) @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1'b1;
+    while (reg_in_reset)
+      @(posedge reg_clk);
+    csr_read_check(cqe_pkg::REG_CTRL, 32'd3, 32'hffff_ffff);
   endtask
 
   // SD reset of four sd_clk cycles. A second one follows `gap` cycles after the first rises,
@@ -3408,6 +3681,17 @@ module cqe_tb;
     end
     if (idle < 32)
       fail("card still drives DAT long after its transfer was aborted");
+  endtask
+
+  // DAT released for 8 clocks after a transfer was cut
+  task automatic sd_dat_idle();
+    int idle = 0;
+    for (int k = 0; k < 4000 && idle < 8; k++) begin
+      @(negedge sd_pad_clk);
+      idle = sd_host_pkg::card_dat_oe ? 0 : idle + 1;
+    end
+    if (idle < 8)
+      fail("card still drives DAT 4000 clocks after CMD43 cut its read");
   endtask
 
   // CORE RESET WITH SD TASKS ON THE CARD
@@ -3617,6 +3901,16 @@ module cqe_tb;
     ctrl_write(2'b01);
     sd_issue(13, 32'd0, 1'b0, value);
     sd_issue(13, 32'h0000_8000, 1'b0, value);
+
+    // CRC status token timing of each block of a 4 KiB write
+    sd_queue_task(1, 1'b0, 1, 32'h0000_1000);
+    sd_issue(47, 32'h0001_0000, 1'b0, value);
+    for (int b = 0; b < 8; b++)
+      sd_send_block(1'b0);
+    if (tokens_checked != 8)
+      fail($sformatf("%0d CRC status tokens judged for the 8 blocks of a write", tokens_checked));
+    sd_settle(200);
+    sd_issue(13, 32'd0, 1'b0, value);
 
     // write task, sdd_rx_ready toggling and one short stall
     sd_queue_task(5, 1'b0, 1, 32'h0000_1235);
