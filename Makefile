@@ -33,11 +33,14 @@ xcheck:
 	scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-# Lock, design, bench, coverage and mutants, the flow through global placement with the early
-# sign-off run on that database, and the project's own checks. Global placement still leaves cells
-# inside the PHY keep-out, so the floorplan check holds them to it only on a legal placement.
+# Lock, design, bench, coverage and mutants, the gate-hold check with the fault that review row G1
+# found, the flow through global placement with the early sign-off run on that database, and the
+# project's own checks. Global placement still leaves cells inside the PHY keep-out, so the floorplan
+# check holds them to it only on a legal placement.
 ci: check-views xcheck
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci
+	$(MAKE) gate-check
+	$(MAKE) gate-check-faults GATE_FAULTS=gate_entry_open_dropped
 	$(MAKE) ci-flow
 
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb

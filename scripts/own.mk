@@ -78,3 +78,5 @@ picture-markers:
 
 picture-ir:
 	$(OWN_PYTHON) -B scripts/ir_picture.py $(IR_DB) $(IR_CSV) $(IR_PNG) --threads $(PICTURE_THREADS)
+
+include scripts/gate_check.mk
