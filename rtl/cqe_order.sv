@@ -314,7 +314,9 @@ module cqe_order
                           & (abort_q_all | (abort_q_tag == held_tag))
                           & (~abort_q_sd_only | held_sd);
   assign held_drop = held_valid & (|(held_onehot & aborted) | held_abort_match);
-  assign held_load = ~held_valid | held_drop | split_free;
+  // An empty register loads only when an entry is ready, so that it stays still on the
+  // edges that the root gate holds back.
+  assign held_load = held_valid ? (held_drop | split_free) : |candidates;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
