@@ -133,25 +133,30 @@ set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # The reset pins are asynchronous. Each reaches its own reset synchronizer, and sd_rst_n also forces the
-# PHY transmit enables off through gates. Each is launched by its own domain's clock and bounded by one
-# period of that clock, without a hold check.
+# PHY transmit enables off through gates. Each pin is bounded by one period of its domain's clock to the
+# clear pins of its synchronizer, without a hold check. The assertion runs on from the clear arc of the
+# last stage through the domain's reset logic, so clear and preset arcs are timed, and those paths are
+# timed as inputs of the domain's clock.
+set ::sta_preset_clear_arcs_enabled 1
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock sd_clk [get_ports sd_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] ;# asynchronous reset pin
+set core_synchronizer [get_cells -hierarchical u_clocks.u_core_reset_sync.reset_stage_q*]
+set sd_synchronizer [get_cells -hierarchical u_clocks.u_sd_reset_sync.reset_stage_q*]
+set reg_synchronizer [get_cells -hierarchical u_clocks.u_reg_reset_sync.reset_stage_q*]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $core_synchronizer ;# asynchronous reset pin
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous reset pin
-set_max_delay -ignore_clock_latency $sd_period -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
+set_max_delay -ignore_clock_latency $sd_period -from [get_ports sd_rst_n] -to $sd_synchronizer ;# asynchronous reset pin
 set_false_path -hold -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
-set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] ;# asynchronous reset pin
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] -to $reg_synchronizer ;# asynchronous reset pin
 set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous reset pin
 
 # PHY TRANSMIT ENABLE FORCE-OFF
 # The synchronized SD reset and sd_off force the PHY transmit enables off without sd_clk, so their paths
 # through the gate to the PHY pins carry 2.0 ns, the bound given to the PHY's owner. The reset's path runs
-# from the pin through the clear arc of the synchronizer's last stage, so clear and preset arcs are timed.
+# from the pin through the clear arc of the synchronizer's last stage.
 # sd_off is the only core_clk launch that reaches those pins. scan_mode is held by case analysis in every
 # mode, so its path is not timed.
-set ::sta_preset_clear_arcs_enabled 1
 set phy_enable_pins [get_pins [get_full_name $phy]/tx_*_oe*]
 set_max_delay -ignore_clock_latency 2000 -from [get_ports sd_rst_n] -to $phy_enable_pins ;# asynchronous force-off, reset pin
 set_max_delay -ignore_clock_latency 2000 -from [get_clocks core_clk] -to $phy_enable_pins ;# asynchronous force-off, sd_off
