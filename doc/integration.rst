@@ -153,9 +153,9 @@ The flash controller (east, ``fl_``):
   120 cycles),
 - completes a read request of an SD task only after the DMA neighbor has delivered
   the request's data on ``sdd_tx``. The engine retires the task on its last
-  completion, and after an abort it stops dropping ``sdd_tx`` beats at that
-  point, so a beat still in flight would reach the host at the start of the next
-  read.
+  completion. After an abort the engine drops exactly the beats still owed for
+  the read's issued requests, so the DMA neighbor must deliver all 512 beats of
+  every issued request, in block order, also after the abort.
 
 The DMA neighbor (west, ``ptr_`` and ``sdd_``):
 

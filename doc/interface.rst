@@ -302,9 +302,14 @@ happens at once when the task is aborted (``CMD43``, register ``ABORT``, SD rese
 switch), and the data that the host still sends for the task are discarded. The
 beats of the next write transfer follow and are never discarded.
 
-When the SD read task whose data are in transfer is aborted, the engine takes and
-drops every ``sdd_tx`` beat until the task has retired, so no data of it reach the
-host at the start of the next read. During a switch to PCIe, and after a core reset
+An aborted SD read issues either all of its flash requests or none. Once one of
+them has been issued the rest follow, and none is dropped in the port queues, so
+every issued block's data can be delivered in block order. When the SD read task
+whose data are in transfer is aborted, the engine takes and drops exactly the beats
+of that task still to come (``blocks`` x 512 less the beats already taken), so no
+data of it reach the host. If the task issued no request, the drop ends at its
+status update. The beats of the next SD read are never dropped, and its execute
+waits while the drop runs. During a switch to PCIe, and after a core reset
 until ``CTRL.ENABLE`` is set, the engine takes and drops every ``sdd_tx`` beat.
 
 A core reset or an SD reset empties the transmit crossing, which then goes through
@@ -438,7 +443,8 @@ as described in that section.
 When the SD front end stops a write transfer early (on ``CMD43``, or on the status
 update of a task aborted through ``ABORT``), it pads the rest of the transfer
 internally at up to one beat per ``sd_clk`` cycle (8192 beats at most). A write
-task executed before the padding is done finds DAT0 held low (busy) until it is,
+task executed before the padding is done finds DAT0 held low (busy) from E+5 of
+its ``CMD47`` until it is,
 and the host must wait for DAT0 to go high before it sends the first block.
 
 Writing ``CTRL.PCIE`` starts the switch from SD bus to PCIe. The engine stops
@@ -637,8 +643,13 @@ Data go in 512-byte SD blocks: start 0 on all four lines, 1024 four-bit nibbles
 (byte 0 first, high nibble first), CRC16 of each lane, end 1. On a write the
 engine answers each block on DAT0 with a CRC status token (start 0, 010 accepted or
 101 CRC error, end 1). DAT0 is released at E+1 and E+2, and the token's start bit
-is sampled at E+3, as in SD's "E Z Z S". The engine then holds DAT0 low (busy)
-until it can take the next block. The receive crossing holds eight beats, so when
+is sampled at E+3, as in SD's "E Z Z S", and its end bit at E+7. From E+8 the
+engine holds DAT0 low (busy) for as long as the last beat of the block waits for
+room in the receive crossing, which is no clock when there is room, then drives
+DAT0 high for one clock and releases it. The start bit of the first read block is
+sampled two edges after the end bit of the R1 response at the earliest, and that of
+each later read block four edges after the end bit of the one before at the
+earliest. The receive crossing holds eight beats, so when
 the DMA neighbor keeps ``sdd_rx_ready`` low for longer than a block can wait (about
 600 ns at 208 MHz), the block loses data. The beats that found room in the
 crossing are passed in order and the block is filled at its end with zero beats,

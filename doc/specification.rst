@@ -177,7 +177,8 @@ The pipeline keeps three rules. They are the ones checked in the pipeline model
   entry.
 - Request counting. A task's count rises when a request is written to a port queue.
   It falls at the request's flash completion, or when the queue head drops the
-  request because its tag is aborted. Requests in the output register and the skid
+  request because its tag is aborted (never a request of an SD read, see SD data of
+  an aborted task). Requests in the output register and the skid
   stages count as issued and are never withdrawn. The entry and the tag are freed
   only when the count is zero and the splitter is done with the task.
 
@@ -456,7 +457,9 @@ Abort and mode switch
 An abort reaches ``cqe_order`` and ``cqe_backend`` as one pulse from ``cqe_mode``,
 naming a tag, all tasks, or all SD tasks. For each active task that it names, the
 splitter stops, the port queue heads drop its queued requests with a count
-decrement, and the engine waits for the completions of its issued requests. When
+decrement, and the engine waits for the completions of its issued requests. An SD
+read is the exception: it issues all of its blocks or none (see SD data of an
+aborted task). When
 the count reaches zero the entry is released with status aborted. The completion
 unit then sends exactly one NVMe completion with status 0x07, or one SD status
 update marked aborted, and only after that frees the tag. A task whose last
@@ -484,11 +487,15 @@ crossing and onto ``sdd_rx``.
 - A switch or an SD reset resets the crossings, so every transfer is filled without
   a drop count. After an SD reset ``cqe_sdlink`` takes nothing from the receive
   crossing until the filler is out.
+- An aborted SD read issues all of its blocks or none. The splitter finishes it once
+  it has issued a group, and the port queue heads do not drop its requests, because
+  the DMA neighbor delivers SD read data in block order and a dropped block would
+  hold back the data and completions of the later blocks already issued.
 - When the SD read whose data are in transfer is aborted, the transmit crossing is
-  flushed, and every ``sdd_tx`` beat is taken and dropped until the task's status
-  update has passed. The flash side completes a read request only after its data
-  have been delivered on ``sdd_tx``, so no beat of the aborted read is left to reach
-  the host at the start of the next read.
+  flushed and the rest of the read's beats, counted from its blocks, are taken and
+  dropped. The drop ends early at the task's status update when the read issued no
+  request. A read execute waits while the drop runs, so the beats of the next read
+  are never dropped.
 
 Switch to PCIe
 ~~~~~~~~~~~~~~
@@ -564,6 +571,12 @@ and its pointers are clear, the far side unblocks a cycle after it sees the requ
 low, and the requester unblocks when it sees the acknowledge low. A side stays
 blocked while the other side's clock is stopped, and a FIFO never replays or invents
 an entry.
+
+The push and pop enables hold no reset term. The domain reset asserts without the
+clock, so in an enable it could change inside the capture window of an edge and
+write part of an entry or move the Gray pointer alone. A side's reset blocks its
+port only through its blocked flag, from the edge that samples the reset. A push or
+pop at that edge is whole, and the flush drops what is left.
 
 Reset moves a side's flush state to the request at once, except while the side is
 releasing and the far acknowledge is still high. It then stays in the release and
@@ -839,8 +852,10 @@ Each domain has its own reset pin, active low and asynchronous at the pin:
 synchronizer (asynchronous assert, release after three cycles of its clock, bypassed
 to the pin in scan mode). Every other flop uses the synchronized reset
 synchronously, so every functional flop has a scan twin. No port accepts a transfer
-while the logic behind it is in reset: each ready and valid output is low during its
-domain's reset and in the first cycle after it. The port-level effect of each reset
+while the logic behind it is in reset: each ready and valid output is low from the
+fall of its domain's reset pin until the end of the first cycle after the reset. The
+output flops keep their synchronous reset, and each output is masked with the
+synchronized reset, which asserts with the pin. The port-level effect of each reset
 is given in *Interface of the command-queue engine*, section *Clocks and resets*.
 Inside the engine a reset of one domain alone does the following.
 
