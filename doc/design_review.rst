@@ -305,9 +305,12 @@ whole core domain and its SRAMs, which graded its findings high, medium and low.
        flags any gated flop whose load enable is high, or whose D differs from Q,
        on a held edge.
      - bench: idle engine with gaps of 1 to 12 cycles before beats 1, 2 and 3,
-       PRP1, PRP2, block address and status checked; gate-hold check of every
-       bench run under the rule in the specification, *Clock gating and idle
-       power*
+       PRP1, PRP2, block address and status checked; gate-hold check
+       (``make gate-check``, in CI): every bench run on the flattened RTL, with
+       every gated flop's load enable (or D against Q where it has none) and every
+       SRAM enable held at each edge that the root gate holds back, seen to fail on
+       a dropped ``entry_open`` term and on a ready not loaded low while idle
+       (``make gate-check-faults``)
    * - G2
      - ``ptr_rd_valid`` from the west pin band reaches ``wake_q`` through the
        ``core_wake`` OR, 214 to 288 um of wire and two OR levels, 310 to 390 ps

@@ -805,8 +805,11 @@ Verification rule
 ^^^^^^^^^^^^^^^^^
 
 Verification holds the gating to one rule. On every edge that the gate holds back,
-no gated flop may have its load enable high, no gated flop without a load enable may
-have its D input differ from its output, and no SRAM enable may be high. An enabled
+that is every rising edge of ``core_clk`` after the core reset at which the gate's
+enable and test enable are both low, no gated flop may have its load enable high, no
+gated flop without a load enable may have its D input differ from its output, and no
+SRAM enable may be high (``ce_in``, with ``we_in`` counted only with ``ce_in``, and
+``wen_in`` and ``ren_in``). An enabled
 load counts even when it would load the value already held, so a lost load shows
 whether or not the test's old and new data differ. The gated side of an SD crossing
 is the one exception, since it may take a synchronizer change one edge late. Its
@@ -815,11 +818,19 @@ until the side answers, and its full or empty flag is not read while the side is
 blocked. To meet the rule, the valid flags of output registers that would reload
 zero on an idle engine (``cq_valid``, the completion skid register, the ordering
 table's release register) have no load enable, and the SD status queue is flushed
-only when it holds entries.
+only when it holds entries. Its storage words stay under the rule, because only the
+gated unit's own push writes them.
+
+The gate-hold check (``make gate-check``) applies the rule in every testbench run to
+every flop and SRAM pin on the gate output of the flattened RTL, with the load
+enables that synthesis infers when it extracts no synchronous reset. It runs in CI
+and fails on a dropped ``entry_open`` wake term (review row G1) and on a ready that
+is not loaded low while idle (``make gate-check-faults``).
 
 A core reset sets ``wake_q`` on its first edge, so the gated units are reset from
-the second edge, within the four edges that *Interface of the command-queue engine*
-allows (section *Clocks and resets*). A reset of the SD or register domain alone
+the second edge. Their port outputs are masked by the synchronized reset from the
+fall of the pin (*Interface of the command-queue engine*, section *Clocks and
+resets*). A reset of the SD or register domain alone
 reaches the core through the synchronizers and wakes it like any other change.
 Synthesis adds leaf gates on register enables. Every gate, the free-branch gate and
 the leaf gates included, has ``scan_en`` as its test enable, so the whole tree runs
