@@ -958,7 +958,7 @@ module cqe_tb;
   int     sd_half = -1;                 // task named by CMD44, waiting for CMD45
   bit     sd_half_read;
   int     sd_half_blocks;
-  int     cmd_gap = -1;
+  localparam int R1_START_EDGE = 4;
   localparam int TOKEN_EDGE = 3;
   int     tokens_checked = 0;
   longint response_count = 0;
@@ -1055,6 +1055,8 @@ module cqe_tb;
   endtask
 
   // Sends one command and checks the R1 response bit for bit. Returns the argument of the response.
+  // The host samples a card bit one edge after the PHY registers it, so the offsets from E
+  // below are the edge counts at which the bit shows plus one.
   task automatic sd_command_body(input int index, input logic [31:0] arg, input bit corrupt, input bit answered,
                             output logic [31:0] response);
     logic [39:0] body = {1'b0, 1'b1, 6'(index), arg};
@@ -1062,7 +1064,8 @@ module cqe_tb;
     logic [47:0] frame = {body, corrupt ? ~crc : crc, 1'b1};
     logic [47:0] got;
     longint end_edge;
-    longint start_edge = -1;
+    longint start_edge = -1;            // start bit sampled at E + start_edge
+    longint first_driven = -1;          // CMD first driven high at E + first_driven
     for (int i = 47; i >= 0; i--) begin
       @(negedge sd_pad_clk);
       if (sd_host_pkg::card_cmd_oe)
@@ -1070,29 +1073,31 @@ module cqe_tb;
       sd_host_pkg::host_cmd = frame[i];
     end
     end_edge = sd_host_pkg::edge_count + 1;
-    @(negedge sd_pad_clk);
-    sd_host_pkg::host_cmd = 1'b1;
-    for (int k = 0; k < 64 && start_edge < 0; k++) begin
+    for (int k = 0; k < 65 && start_edge < 0; k++) begin
       @(negedge sd_pad_clk);
+      if (k == 0)
+        sd_host_pkg::host_cmd = 1'b1;
       if (sd_host_pkg::card_cmd_oe && sd_host_pkg::card_cmd == 1'b0)
-        start_edge = sd_host_pkg::edge_count;
+        start_edge = sd_host_pkg::edge_count + 1 - end_edge;
+      else if (sd_host_pkg::card_cmd_oe && first_driven < 0)
+        first_driven = sd_host_pkg::edge_count + 1 - end_edge;
     end
     if (verbose)
       $display("%0.1f ns: CMD%0d %h sent, response %s", $realtime, index, arg, start_edge >= 0 ? "started" : "none");
     if (!answered) begin
-      if (start_edge >= 0)
+      if (start_edge >= 0 || first_driven >= 0)
         fail($sformatf("CMD%0d %h answered although it must get no response", index, arg));
       response = '0;
       return;
     end
     if (start_edge < 0)
       fail($sformatf("CMD%0d %h got no response", index, arg));
-    if (cmd_gap < 0) begin
-      cmd_gap = int'(start_edge - end_edge);
-      if (cmd_gap < 2 || cmd_gap > 4)
-        fail($sformatf("response start bit %0d clocks after the end bit", cmd_gap));
-    end else if (start_edge - end_edge != cmd_gap)
-      fail($sformatf("response of CMD%0d starts %0d clocks after the end bit, earlier ones %0d", index, start_edge - end_edge, cmd_gap));
+    if (first_driven >= 0)
+      fail($sformatf("card drives CMD high at E + %0d before the start bit of the response to CMD%0d (E the end bit of the command), expected CMD released from E + 1 to E + %0d",
+                     first_driven, index, R1_START_EDGE - 1));
+    if (start_edge != R1_START_EDGE)
+      fail($sformatf("host samples the start bit of the response to CMD%0d at E + %0d (E the end bit of the command), expected E + %0d (NCR 3)",
+                     index, start_edge, R1_START_EDGE));
     got[47] = 1'b0;
     for (int i = 46; i >= 0; i--) begin
       @(negedge sd_pad_clk);
@@ -1107,7 +1112,7 @@ module cqe_tb;
     response = got[39:8];
     response_count++;
     if (verbose)
-      $display("%0.1f ns: CMD%0d %h answered with %h, gap %0d", $realtime, index, arg, response, start_edge - end_edge);
+      $display("%0.1f ns: CMD%0d %h answered with %h", $realtime, index, arg, response);
   endtask
 
   // CARD STATUS CHECK
@@ -1286,6 +1291,7 @@ module cqe_tb;
     longint      start_edge = -1;
     longint      first_driven = -1;
     logic [4:0]  token;
+    int          busy_clocks = 0;
     bit          failed = bad_crc || rx_stall_loses;
     for (int b = 0; b < 512; b++)
       bytes[b] = 8'($urandom);
@@ -1359,7 +1365,8 @@ module cqe_tb;
 
     // The PHY registers its transmit pins at a rising edge, so the host samples a bit one edge
     // after the model shows it. The card samples the end bit at E, DAT is released for the host
-    // at E + 1 and E + 2, and the host samples the token's start bit at E + 3.
+    // at E + 1 and E + 2, the host samples the token from E + 3 to E + 7, and DAT0 is busy or
+    // high at E + 8.
     if (first_driven >= 0 && first_driven < start_edge)
       fail($sformatf("card drives DAT high at E + %0d of a write block (E the end bit), before the start bit of its CRC status token",
                      first_driven + 1 - end_edge));
@@ -1375,18 +1382,25 @@ module cqe_tb;
       token[i] = sd_host_pkg::card_dat[0];
     end
     if (token != (failed ? 5'b01011 : 5'b00101))
-      fail($sformatf("CRC status token %b, expected %b", token, failed ? 5'b01011 : 5'b00101));
+      fail($sformatf("CRC status token %b from E + %0d to E + %0d of a write block, expected %b", token, TOKEN_EDGE,
+                     TOKEN_EDGE + 4, failed ? 5'b01011 : 5'b00101));
+
+    // busy from E + 8, then DAT0 high for one clock
     for (int k = 0; k < 40000; k++) begin
       @(negedge sd_pad_clk);
       if (!(sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat[0] == 1'b0))
         break;
+      busy_clocks++;
       if (k == 39999)
         fail("DAT0 busy never ends after a write block");
     end
-    for (int k = 0; k < 8 && sd_host_pkg::card_dat_oe; k++)
-      @(negedge sd_pad_clk);
+    if (!sd_host_pkg::card_dat_oe)
+      fail($sformatf("card releases DAT at E + %0d of a write block after %0d busy clocks from E + %0d, expected DAT0 driven high for one clock first",
+                     sd_host_pkg::edge_count + 1 - end_edge, busy_clocks, TOKEN_EDGE + 5));
+    @(negedge sd_pad_clk);
     if (sd_host_pkg::card_dat_oe)
-      fail("card still drives DAT after the busy signal");
+      fail($sformatf("card drives DAT at E + %0d of a write block, after %0d busy clocks from E + %0d and one high clock, expected it released",
+                     sd_host_pkg::edge_count + 1 - end_edge, busy_clocks, TOKEN_EDGE + 5));
     rx_stall_nibble = -1;
     rx_stall_loses = 1'b0;
     if (!discarded)
@@ -1395,18 +1409,19 @@ module cqe_tb;
 
   // READ DATA TO THE HOST
   string  sd_read_note = "";            // names the case in a failure
+  int     sd_start_limit = 60000;       // sd_clk cycles that a read block may take to start
 
   task automatic sd_receive_block_body();
     logic [15:0] crc[4] = '{16'd0, 16'd0, 16'd0, 16'd0};
     logic [15:0] got[4];
     logic [7:0]  value;
     logic [3:0]  nibble;
-    for (int k = 0; k <= 60000; k++) begin
+    for (int k = 0; k <= sd_start_limit; k++) begin
       @(negedge sd_pad_clk);
       if (sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat == 4'h0)
         break;
-      if (k == 60000)
-        fail({sd_read_note, "read block never started on DAT"});
+      if (k == sd_start_limit)
+        fail($sformatf("%sread block not started on DAT within %0d sd_clk cycles", sd_read_note, sd_start_limit));
     end
     for (int i = 0; i < 1024; i++) begin
       @(negedge sd_pad_clk);
@@ -2883,6 +2898,79 @@ module cqe_tb;
     check_idle_registers(1'b0);
   endtask
 
+  // READ BEHIND THE DROP OF A CUT READ
+  // The flash side holds every completion, so read A, cut by CMD43 after three SD blocks, cannot
+  // retire. The DMA neighbor delivers the rest of A's 16 blocks, which the engine drops, and B
+  // is executed once the last of them has been taken. The drop ends with A's last owed beat,
+  // so B's first block must reach the host while A's completions are still held.
+  task automatic sd_read_behind_drop();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] idle = {8'd0, 8'(DEPTH), 16'd0};
+    int first;
+    int second;
+    longint executed_edge;
+    bit done = 1'b0;
+    fl_hold = 1'b1;
+    sd_queue_task(12, 1'b1, 16, 32'h0000_0600);
+    sd_queue_task(13, 1'b1, 1, 32'h0000_0700);
+    sd_issue(46, 32'h000c_0000, 1'b0, value);
+    first = sd_id[12];
+    for (int b = 0; b < 3; b++)
+      sd_receive_block();
+    sd_issue(43, 32'h000c_0002, 1'b0, value);
+    sd_dat_idle();
+
+    // A's owed beats, taken and dropped
+    for (int k = 0; k < 20000 && !(sd_tx_taken.exists(first) && sd_tx_taken[first] == 16 * 512); k++)
+      @(posedge core_clk);
+    if (!sd_tx_taken.exists(first) || sd_tx_taken[first] != 16 * 512)
+      fail($sformatf("read of 16 blocks cut by CMD43 had %0d of its 8192 beats taken on sdd_tx",
+                     sd_tx_taken.exists(first) ? sd_tx_taken[first] : 0));
+    if (tasks[first].completed != 0 || answers[0].size() + answers[1].size() + answers[2].size() + answers[3].size() != 16)
+      fail("flash completions of the read cut by CMD43 were not all held, so the case shows nothing");
+    if (verbose)
+      $display("%0.1f ns: last owed beat of the read cut by CMD43 taken, its 16 completions held", $realtime);
+
+    // B while A is held
+    sd_issue(46, 32'h000d_0000, 1'b0, value);
+    second = sd_id[13];
+    executed_edge = sd_host_pkg::edge_count;
+    sd_start_limit = 4000;
+    sd_read_note = "read executed after the last owed beat of the read cut by CMD43, whose flash completions were held: the drop of an aborted read must end with its last owed beat, not at its status update (the interface, SD data port): ";
+    sd_receive_block();
+    sd_start_limit = 60000;
+    if (verbose)
+      $display("%0.1f ns: first block of the read behind the drop started %0d sd_clk cycles after its execute",
+               $realtime, sd_host_pkg::edge_count - executed_edge - 1041);
+    if (tasks[first].completed != 0)
+      fail("a flash completion of the read cut by CMD43 was given before the next read's first block reached the host");
+    fl_hold = 1'b0;
+    sd_read_note = "read executed behind the drop of the read cut by CMD43: ";
+    for (int b = 1; b < 8; b++)
+      sd_receive_block();
+    sd_read_note = "";
+    if (sd_read_bytes.size() != 0 || sd_tx_taken[second] != 512)
+      fail($sformatf("read of one block behind the drop took %0d beats on sdd_tx and left %0d bytes unsent on DAT",
+                     sd_tx_taken[second], sd_read_bytes.size()));
+
+    // A retires aborted
+    for (int k = 0; k < 400 && !done; k++) begin
+      status_read(status);
+      done = status == idle;
+    end
+    if (!done)
+      fail($sformatf("read cut by CMD43 never retired once its flash completions were released: STATUS %h, expected %h",
+                     status, idle));
+    if (tasks[first].abort_state == 0 || tasks[first].completed != 16'hffff)
+      fail("read cut by CMD43 retired without the abort or before all 16 flash completions");
+    sd_settle(100);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
   task automatic test_abort();
     int tag;
     int first;
@@ -2912,6 +3000,9 @@ module cqe_tb;
 
     // SD read executed while the read cut by CMD43 has not retired
     sd_read_after_cut();
+
+    // SD read executed while the read cut by CMD43 has its completions held
+    sd_read_behind_drop();
     enter_pcie();
 
     // abort: requests queued and issued
