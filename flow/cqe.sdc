@@ -133,23 +133,24 @@ set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # The reset pins are asynchronous. Each reaches its own reset synchronizer, and sd_rst_n also forces the
-# PHY transmit enables off through gates. Each pin is bounded by one period of its domain's clock to the
-# clear pins of its synchronizer, without a hold check. The assertion runs on from the clear arc of the
-# last stage through the domain's reset logic, so clear and preset arcs are timed, and those paths are
-# timed as inputs of the domain's clock.
+# PHY transmit enables off through gates. Each is launched by its own domain's clock and bounded by one
+# period of that clock, without a hold check. Clear and preset arcs are timed, so that the SD reset's
+# force-off path runs from the pin through the synchronizer's last stage to the PHY. The core and register
+# synchronizers assert their resets synchronously downstream, so their clear arcs are cut and those pins
+# end at the synchronizers, as the SD reset pin does except toward the PHY.
 set ::sta_preset_clear_arcs_enabled 1
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock sd_clk [get_ports sd_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-set core_synchronizer [get_cells -hierarchical u_clocks.u_core_reset_sync.reset_stage_q*]
-set sd_synchronizer [get_cells -hierarchical u_clocks.u_sd_reset_sync.reset_stage_q*]
-set reg_synchronizer [get_cells -hierarchical u_clocks.u_reg_reset_sync.reset_stage_q*]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $core_synchronizer ;# asynchronous reset pin
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] ;# asynchronous reset pin
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous reset pin
-set_max_delay -ignore_clock_latency $sd_period -from [get_ports sd_rst_n] -to $sd_synchronizer ;# asynchronous reset pin
+set_max_delay -ignore_clock_latency $sd_period -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
 set_false_path -hold -from [get_ports sd_rst_n] ;# asynchronous reset pin, also the PHY transmit enable gates
-set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] -to $reg_synchronizer ;# asynchronous reset pin
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] ;# asynchronous reset pin
 set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous reset pin
+# Clear arcs of the core and register synchronizers: their pins are bounded to the synchronizers alone.
+set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" \
+  {u_clocks.u_core_reset_sync.reset_stage_q* u_clocks.u_reg_reset_sync.reset_stage_q*}]
 
 # PHY TRANSMIT ENABLE FORCE-OFF
 # The synchronized SD reset and sd_off force the PHY transmit enables off without sd_clk, so their paths
