@@ -78,6 +78,27 @@ um2) and a 219.456 x 157.680 um core. RTL changes since, each for a failing chec
   beats are dropped until `CTRL.ENABLE`. The interface (Clocks and resets) gives the
   rule, and the `sd_queue` run judges it. Release 1.2 is the first layout of this
   RTL.
+- Faults found at the ports with the PHY model on the SD bus, each with a bench case
+  that fails on the RTL before the repair (after release 1.4, commits 780583b and
+  b57cb50):
+  - the CRC status token started one clock late at the pads (E+4 against SD's E+3),
+    because the PHY registers both directions;
+  - an aborted SD read that had a block dropped at a port queue head never retired,
+    since the DMA neighbor delivers SD read data in block order. An aborted SD read
+    now issues all of its blocks or none;
+  - after a cut SD read the next read lost its first beats, because every `sdd_tx`
+    beat was dropped until the cut task retired. The drop is now counted to the
+    cut read's own beats;
+  - the overlap check did not wrap at the top of the 40-bit block space;
+  - port readies and valids stayed high for up to four edges after a reset pin
+    fell. Each is now masked with the synchronized reset.
+- Faults read from the files, with no bench case (same commits): the transmit
+  gate's force-off came from an OR of two flops that change on one edge (now the
+  single flop `sd_stop`), and the crossing FIFOs' push and pop enables held the
+  asynchronously asserted reset (now a blocked flag on the domain clock).
+- The ordering table's empty held register loaded on every edge, also on edges
+  that the root gate holds back (commit 9b087e1). The gate-hold check found it on
+  its first run. The load reloaded the value held, so nothing was lost.
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
@@ -107,6 +128,15 @@ Open:
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
+- The 2.0 ns bound of the transmit gate's `scan_mode` input is not checked. The
+  input is static and set by case analysis in both modes, so sign-off times no path
+  from it. The bounds from the `sd_rst_n` pin and from `sd_off` are held.
+- Releases 1.0 to 1.4 are of the RTL before the repairs listed above. On their
+  layouts the CRC status token starts at E+4, an aborted SD read with a block
+  dropped at a queue head never retires, a read after a cut read loses its first
+  beats, the overlap check does not wrap at the top of the block space, ports can
+  take transfers in the first edges after a reset pin falls, and the PHY's VDDA pin
+  lies under the VSS bump with no bump site of its own.
 - Releases 1.0 and 1.1 are of the RTL before the core-reset change (row V10 of the
   design review). On their layouts a core reset alone in SD mode leaves the card's
   tasks in its queue status, lets a cut read put up to 9 old beats at the start of
@@ -137,7 +167,8 @@ Open:
   same flow), so whether a run from an empty `build/` meets such a marker varies.
 
 The testbench follows each reset synchronizer from the fall of the pin to the third
-clock edge after its rise, and judges the outputs from the fourth edge of a reset.
+clock edge after its rise, and judges every ready and valid output of a port from
+1 ps after the fall of its reset pin.
 Its resets run makes core and register reset pulses shorter than one clock cycle and
 of one to three edges, at several phases, with traffic in flight and on a stopped
 engine.
@@ -155,6 +186,13 @@ Weaknesses of the testbench, listed rather than fixed:
   a CRC status token or a busy signal is on the bus.
 - A tag left marked as used after a core reset cannot be seen at the ports. Tags are
   judged only through the free credits in `STATUS` and through new traffic.
+- The DMA neighbor model moves from an aborted SD read to the next executed read
+  once no later block of the aborted read has been requested. A read executed while
+  a block of an aborted read still waits in a port queue is therefore not judged.
+- The gate-hold check watches the RTL as Yosys reads it: the load enables are the
+  ones that Yosys infers, merged twin flops are watched once, and a hold that the
+  inferrer does not see is compared D to Q instead. `we_in` of the pointer SRAMs is
+  watched only together with `ce_in`.
 
 ## Releases
 
@@ -180,7 +218,8 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check (the PHY keep-out is held to legal placements only) |
+| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the gate-hold check with the fault case of review row G1, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check (the PHY keep-out is held to legal placements only) |
+| `make gate-check`, `make gate-check-faults` | every testbench run on the flattened RTL with the specification's clock-gating rule held for every flop and SRAM enable on the root gate's output at each edge that the gate holds back; the second plants a dropped `entry_open` wake term and a ready not loaded low while idle, and expects the check to fail on each |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
 | `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), the slew step and its finishing stages (variant `rows_eco_slew`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
 | `make views`, `make write-views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode; `write-views` takes `VIEW_DB`, `VIEW_GDS` and `VIEW_PARASITICS` (the sign-off run's SPEF folder) without running the flow |
