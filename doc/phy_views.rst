@@ -116,7 +116,10 @@ Timing
 ------
 
 All timing is to the rising edge of ``sd_clk`` at the PHY pin, and the figures are
-the same at every corner.
+the same at every corner. The PHY registers its transmit pins and samples its pads
+into its receive pins on that edge, so each direction adds one clock between the
+block's pins and the pads. The SD bus timings in the interface are counted at the
+pads.
 
 .. list-table::
    :header-rows: 1
