@@ -66,7 +66,7 @@ module cqe_sd_dat (
   logic        checked_q;              // CRC of the block known
   logic [1:0]  token_count_q;
   logic        token_q;                // token on DAT0
-  logic [3:1]  token_shift_q;          // the end bit is shifted in
+  logic [3:2]  token_shift_q;          // ones follow the status bits
   logic        busy_q;
   logic [1:0]  quiet_q;                // own drive may still echo on the receive pins
   logic        hold_valid_q;
@@ -251,8 +251,8 @@ module cqe_sd_dat (
   end
 
   always_ff @(posedge clk) begin
-    if (receiving_q && receive_count_q == END_BIT) token_shift_q <= {token_status[1:0], 1'b1};
-    else if (token_q)                              token_shift_q <= {token_shift_q[2:1], 1'b1};
+    if (receiving_q && receive_count_q == END_BIT) token_shift_q <= token_status[1:0];
+    else if (token_q)                              token_shift_q <= {token_shift_q[2], 1'b1};
   end
 
   // RECEIVE GUARD
