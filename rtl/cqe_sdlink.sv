@@ -498,6 +498,7 @@ module cqe_sdlink
   logic [13:0]      tx_drop_rest;
   logic             tx_drop_end;
   logic             tx_drop_next;
+  logic             tx_drop_hold;   // tx_drop_next with no beat taken, for the busy flag
 
   assign read_hit     = read_valid & abort_valid & (abort_all | (abort_tag == read_tag));
   assign read_retired = st_take & (sds_data[4:0] == read_tag[4:0]);
@@ -507,6 +508,8 @@ module cqe_sdlink
   assign tx_drop_rest = tx_drop_left - 14'(tx_drop_take);
   assign tx_drop_end  = tx_drop & ((tx_drop_rest == '0) | (st_take & (sds_data[4:0] == tx_drop_task)));
   assign tx_drop_next = read_hit | (tx_drop & ~tx_drop_end);
+  assign tx_drop_hold = read_hit
+                      | (tx_drop & (tx_drop_left != '0) & ~(st_take & (sds_data[4:0] == tx_drop_task)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -628,7 +631,7 @@ module cqe_sdlink
                         | (st_wr_valid ^ st_valid_next)
                         | (sds_ready ^ st_ready_next)
                         | (tx_wr_valid ^ tx_valid_hold)
-                        | (tx_drop ^ tx_drop_next)
+                        | (tx_drop ^ tx_drop_hold)
                         | (sd_quiet ^ quiet_next);
 
   assign busy = cmd_take | cmd_valid | exe_pending | credit_take | (exe_gap != 2'd0) | sd_abort_valid
