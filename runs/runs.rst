@@ -288,6 +288,46 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - patch session 0 after 7 iterations; sign-off routing 58 corner-spacing markers, each between a rerouted and a held net
      - n/a
      - Sixteenth pass
+   * - rows, seventeenth pass, repaired RTL (stopped)
+     - b57cb50
+     - placement, stopped in the tree stage
+     - -49.5 placed
+     - -1,067 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Seventeenth pass
+   * - rows, seventeenth pass (stopped)
+     - 5e3b6cf
+     - placement, stopped in the tree stage
+     - -29.5 placed
+     - -54 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Seventeenth pass
+   * - rows, seventeenth pass (stopped by the rtl check)
+     - ea683bc
+     - clock tree; make stopped at equiv-tree
+     - -46.1 placed, -27.1 after the tree's repair
+     - -317 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Seventeenth pass
+   * - rows, seventeenth pass (stopped)
+     - acb3363
+     - placement, stopped in the tree stage
+     - -70.6 placed
+     - -207 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Seventeenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

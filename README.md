@@ -120,6 +120,13 @@ empty `build/` (release 1.2).
 
 Open:
 
+- The repaired RTL (commit 30d1f57, with the grid and constraints of this tree) has
+  no signed-off layout yet. Four runs from an empty `build/` stopped early on faults
+  that they showed, each now mended, and the fifth had not reached the ECO stage
+  when this work stopped (record "Seventeenth pass"). The figures above, the
+  picture and the releases are therefore all of release 1.4, whose RTL and grid
+  lack the repairs. Routing, DRC, LVS, IR drop with the VDDA strap, the force-off
+  bounds on a routed layout and idle power are unmeasured for the repaired design.
 - Mutants: 25 of 30 against 26 (`tool:` row in `signoff/pending`). Two of the five
   survivors cannot change an output, but the command's equivalence proof leaves
   them undecided on a design of this size; every survivor is listed with its trace.
