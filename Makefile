@@ -45,6 +45,8 @@ ci: check-views xcheck
 
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
+	$(MAKE) check-wake
+	$(MAKE) check-wake-faults
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_GLOBAL=1
 
 # HAND-OFF VIEWS

@@ -79,4 +79,50 @@ picture-markers:
 picture-ir:
 	$(OWN_PYTHON) -B scripts/ir_picture.py $(IR_DB) $(IR_CSV) $(IR_PNG) --threads $(PICTURE_THREADS)
 
+# WAKE ENABLE INPUTS
+# No input port may reach the enable flop of the root core gate within one cycle. The fault cases
+# are synthesized by the flow's own synthesis in a folder of their own, from a copy of the RTL.
+WAKE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+WAKE_CHECK ?= build/wake_check
+WAKE_LOG ?= $(WAKE_CHECK)/check.log
+WAKE_FAULTS ?= wake_port_term
+
+.PHONY: check-wake check-wake-faults
+
+# The script prints its PASS or FAIL lines among the library warnings, so they are picked from the log.
+check-wake: $(FLOW_LIB_STAMP)
+	mkdir -p $(dir $(WAKE_LOG))
+	WAKE_NETLIST=$(WAKE_NETLIST) WAKE_LIB_DIR=$(FLOW_LIB_DIR) sta -no_init -exit scripts/check_wake_inputs.tcl \
+	  > $(WAKE_LOG) 2>&1; status=$$?; \
+	grep '^WAKE CHECK' $(WAKE_LOG); \
+	if [ $$status -ne 0 ] || ! grep -q '^WAKE CHECK PASS' $(WAKE_LOG); then \
+	  grep -q '^WAKE CHECK FAIL' $(WAKE_LOG) || { echo "WAKE CHECK FAIL no result from STA (status $$status)"; tail -n 5 $(WAKE_LOG); }; \
+	  exit 1; \
+	fi
+
+# Each case is a sed script on one RTL file, named by its line '# file:'. The check must fail on the
+# synthesized copy and name the input of its line '# says:'.
+# VERILOG_FILES on the command line overrides the list of flow/config.mk, so the copy's list must be
+# built the same way (the package first, without the PHY model).
+check-wake-faults: $(FLOW_LIB_STAMP)
+	for fault in $(WAKE_FAULTS); do \
+	  file=$$(sed -n 's/^# file: //p' tests/cases/$$fault.sed); \
+	  says=$$(sed -n 's/^# says: //p' tests/cases/$$fault.sed); \
+	  if [ -z "$$file" ] || [ -z "$$says" ]; then echo "FAIL $$fault gives no '# file:' or '# says:' line"; exit 1; fi; \
+	  copy=$$(realpath -m $(WAKE_CHECK)/faults/$$fault); \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
+	  sed -f tests/cases/$$fault.sed rtl/$$file > $$copy/rtl/$$file || exit 1; \
+	  if cmp -s rtl/$$file $$copy/rtl/$$file; then echo "FAIL $$fault changes nothing in rtl/$$file"; exit 1; fi; \
+	  sources="$$copy/rtl/cqe_pkg.sv $$(ls $$copy/rtl/*.sv | grep -v -e /cqe_pkg.sv -e /sdphy.sv | tr "\n" " ")"; \
+	  netlist=$$copy/flow/results/asap7/cqe/$(FLOW_VARIANT)/1_2_yosys.v; \
+	  $(ORFS_MAKE) WORK_HOME=$$copy/flow VERILOG_FILES="$$sources" $$netlist > $$copy/synth.log 2>&1 || \
+	    { echo "FAIL synthesis of $$fault, see $$copy/synth.log"; tail -n 5 $$copy/synth.log; exit 1; }; \
+	  if $(MAKE) --no-print-directory check-wake WAKE_NETLIST=$$netlist WAKE_LOG=$$copy/check.log > /dev/null 2>&1; then \
+	    echo "FAIL check-wake passed on $$fault"; exit 1; \
+	  fi; \
+	  grep -q -- "^WAKE CHECK FAIL input $$says " $$copy/check.log || \
+	    { echo "FAIL check-wake on $$fault did not name $$says"; grep '^WAKE CHECK' $$copy/check.log; exit 1; }; \
+	  echo "PASS check-wake fails on $$fault: $$(grep -m 1 -- "^WAKE CHECK FAIL input $$says " $$copy/check.log)"; \
+	done
+
 include scripts/gate_check.mk
