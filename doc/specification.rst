@@ -821,6 +821,11 @@ table's release register) have no load enable, and the SD status queue is flushe
 only when it holds entries. Its storage words stay under the rule, because only the
 gated unit's own push writes them.
 
+The wake-input check (``make check-wake``) searches the synthesized netlist for a
+path from any input port to ``wake_q`` and must find none, since the gate enable is
+formed from flops alone. It runs in CI and fails on a copy of the RTL whose busy flag
+takes ``sdd_tx_valid`` (``make check-wake-faults``).
+
 The gate-hold check (``make gate-check``) applies the rule in every testbench run to
 every flop and SRAM pin on the gate output of the flattened RTL, with the load
 enables that synthesis infers when it extracts no synchronous reset. It runs in CI

@@ -225,7 +225,8 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the gate-hold check with the fault case of review row G1, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check (the PHY keep-out is held to legal placements only) |
+| `make ci` | view test, four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the gate-hold check with the fault case of review row G1, the flow through global placement, `signoff run --early` on that database, the wake-input check with its fault case, and the floorplan and scan check (the PHY keep-out is held to legal placements only) |
+| `make check-wake`, `make check-wake-faults` | STA search from every input port to the root gate's enable flop on the synthesized netlist, which must find no path; the second synthesizes a copy of the RTL with a port term put back into a busy flag and expects the check to fail |
 | `make gate-check`, `make gate-check-faults` | every testbench run on the flattened RTL with the specification's clock-gating rule held for every flop and SRAM enable on the root gate's output at each edge that the gate holds back; the second plants a dropped `entry_open` wake term and a ready not loaded low while idle, and expects the check to fail on each |
 | `make final` | the flow to GDS (`build/flow/results/asap7/cqe/rows/`) |
 | `make signoff` | every stage to routing, the ECO stage and its finishing stages (variant `rows_eco`), the slew step and its finishing stages (variant `rows_eco_slew`), then the whole sign-off run (`--record`), the project's own scripts and the hand-off views with their check |
