@@ -479,6 +479,7 @@ module cqe
   cqe_order u_order (
     .clk             (clk_core_gated),
     .rst_n           (rst_core_n),
+    .core_idle       (core_idle),
     .desc_valid      (desc_valid),
     .desc_tag        (desc_tag),
     .desc_lba        (desc_lba),

@@ -6,6 +6,7 @@ module cqe_order
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             core_idle,      // the root gate may hold the next edge
 
   // DESCRIPTOR
   input  logic                             desc_valid,
@@ -314,9 +315,11 @@ module cqe_order
                           & (abort_q_all | (abort_q_tag == held_tag))
                           & (~abort_q_sd_only | held_sd);
   assign held_drop = held_valid & (|(held_onehot & aborted) | held_abort_match);
-  // An empty register loads only when an entry is ready, so that it stays still on the
-  // edges that the root gate holds back.
-  assign held_load = held_valid ? (held_drop | split_free) : |candidates;
+  // An empty register does not load while core_idle is high, so that it stays still on
+  // the edges that the root gate holds back. No entry is ready then, because the table's
+  // busy flag was low in the cycle before. The registered flag keeps the candidate OR off
+  // the enables of the held fields, which sit on the dispatch path.
+  assign held_load = held_valid ? (held_drop | split_free) : ~core_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -620,5 +623,8 @@ module cqe_order
 
   held_entry_waiting: assert property (@(posedge clk) disable iff (!rst_n)
     held_valid ? |(held_onehot & valid & ~dispatched) : held_onehot == '0);
+
+  no_candidate_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    !(core_idle && |candidates));
 
 endmodule
