@@ -201,9 +201,11 @@ The following details were settled with the models and are rules of the design.
   mask is hits not released, and the release clears its column only in entries
   that were already valid.
 - The splitter holds one task. Ready entries of the table are picked in
-  round-robin order into a held register, which is loaded when it is empty and an
-  entry is ready, or when it is being emptied, and an idle splitter takes the held
-  entry. A ready entry therefore
+  round-robin order into a held register, which is loaded when it is being emptied,
+  and when it is empty while ``core_idle`` is low, and an idle splitter takes the
+  held entry. No entry is ready while ``core_idle`` is high, so the empty register
+  stays still on the edges that the root gate holds back without the candidate OR on
+  its enables. A ready entry therefore
   reaches the splitter at the earliest in the cycle after it becomes ready. An entry
   whose last wait bit is cleared by a release in cycle ``t`` is ready in cycle
   ``t + 1`` and is taken in cycle ``t + 2`` at the earliest. When no entry is held,
