@@ -328,6 +328,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - n/a
      - n/a
      - Seventeenth pass
+   * - rows, seventeenth pass (stopped)
+     - 30d1f57
+     - placement, stopped in the tree stage
+     - -110.3 placed
+     - -1,483 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Seventeenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

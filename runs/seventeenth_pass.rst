@@ -5,15 +5,15 @@ The seventeenth pass lays out the RTL after the repairs of the SD front end, the
 ordering table, reset entry and the crossing FIFOs, with the new VDDA bump site in
 the grid and the 2.0 ns bound on the transmit gate's force-off paths in the
 constraints. Each attempt was ``make signoff NUM_CORES=14 JOBS=14`` from a clean
-checkout into an empty ``build/``. Four attempts stopped early on faults that they
-showed, each mended before the next. The fifth had not reached the ECO stage when
+checkout into an empty ``build/``. Five attempts stopped early on faults that they
+showed, each mended before the next. The sixth had not reached the ECO stage when
 the session had to end, so this pass has no signed-off layout and release 1.4
 stays the current one.
 
 What changed
 ------------
 
-- RTL (commits 780583b, b57cb50, 9b087e1, acb3363, 30d1f57): the CRC status token
+- RTL (commits 780583b, b57cb50, 9b087e1, acb3363, 30d1f57, 3c5aa5f): the CRC status token
   one clock earlier, aborted SD reads that issue all of their blocks or none, a
   counted drop of a cut read's beats, the overlap compare wrapped modulo 2^40, port
   readies and valids masked with the synchronized reset, ``sd_off`` from the one
@@ -92,21 +92,30 @@ Attempts
        against the rule that the gate enable comes from flops.
      - 30d1f57 (the busy flag takes the drop flag's next state with no beat taken)
    * - 30d1f57
+     - by hand in the tree stage
+     - Placement WNS -110.3 ps, TNS -1,483 ps, on the dispatch path
+       (``u_order.entry_valid[32]`` to ``u_order.disp_above[26]``). The held
+       register's new enable of 9b087e1 had put the 35-entry candidate OR on the
+       enables of every held field.
+     - 3c5aa5f (the empty held register waits on the registered ``core_idle``)
+   * - 3c5aa5f
      - at the end of the session
      - see below
      - none yet
 
-Checks on the RTL of 30d1f57
+Checks on the RTL of 3c5aa5f
 ----------------------------
 
 ::
 
-  PASS  design       14 of 14 items passed, 5 s
-  PASS  bench        16 of 16 items passed, 48 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  bench        16 of 16 items passed, 47 s
+  figures: bench_task_interval_cycles=4 bench_port_interval_cycles=1 bench_latency_cycles=6
   GATE CHECK PASS 12 runs
 
 The STA search from every input to ``wake_q`` on the synthesized netlist finds
-``sdd_tx_valid`` on acb3363 and nothing on 30d1f57. Coverage and mutants were last
+``sdd_tx_valid`` on acb3363 and nothing on 30d1f57. It is now ``make check-wake``,
+in CI. Coverage and mutants were last
 run on commit 6f94184 (coverage passes; mutants 25 of 30 and 19 of 20 in control
 logic, the same five survivors as before), before the token and busy-flag changes
 of acb3363 and 30d1f57.

@@ -120,9 +120,9 @@ empty `build/` (release 1.2).
 
 Open:
 
-- The repaired RTL (commit 30d1f57, with the grid and constraints of this tree) has
-  no signed-off layout yet. Four runs from an empty `build/` stopped early on faults
-  that they showed, each now mended, and the fifth had not reached the ECO stage
+- The repaired RTL (commit 3c5aa5f, with the grid and constraints of this tree) has
+  no signed-off layout yet. Five runs from an empty `build/` stopped early on faults
+  that they showed, each now mended, and the sixth had not reached the ECO stage
   when this work stopped (record "Seventeenth pass"). The figures above, the
   picture and the releases are therefore all of release 1.4, whose RTL and grid
   lack the repairs. Routing, DRC, LVS, IR drop with the VDDA strap, the force-off
