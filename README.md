@@ -97,8 +97,15 @@ um2) and a 219.456 x 157.680 um core. RTL changes since, each for a failing chec
   single flop `sd_stop`), and the crossing FIFOs' push and pop enables held the
   asynchronously asserted reset (now a blocked flag on the domain clock).
 - The ordering table's empty held register loaded on every edge, also on edges
-  that the root gate holds back (commit 9b087e1). The gate-hold check found it on
-  its first run. The load reloaded the value held, so nothing was lost.
+  that the root gate holds back. The gate-hold check found it on its first run. The
+  load reloaded the value held, so nothing was lost. The register now waits on the
+  registered `core_idle` while empty (commits 9b087e1 and 3c5aa5f, the first form put
+  the candidate OR on the dispatch path).
+- Two faults that the layout attempts of the repaired RTL showed (record
+  "Seventeenth pass"): a CRC status token stage that synthesis made a constant, so
+  the `rtl` check found no partner for it (commit acb3363), and `sdd_tx_valid` in
+  the SD data port's busy flag and so in the root gate's enable (commit 30d1f57),
+  which `make check-wake` now rules out.
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
