@@ -247,9 +247,11 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
 | `make flow-adopt` | stamps the finished stages of a `build/` folder made before stages were stamped |
 
-`bash .ci/run` on a fresh clone of commit 67111d3 (release 1.4), with an empty
-`HOME` and no other environment than `PATH`, passed in 15 min 40 s with nothing
-else running (release 1.3, beside an ECO run on 14 threads: 18 min 4 s). Its
+`make ci JOBS=4 NUM_CORES=4` on a fresh clone of commit a822a19, with an empty
+`HOME` and no other environment than `PATH`, passed in 23 min 23 s beside a flow
+run on 14 threads. `bash .ci/run` itself (8 threads) last ran on a fresh clone of
+commit 67111d3 (release 1.4), in 15 min 40 s with nothing else running, before the
+gate-hold and wake-input checks, which add about 8 min at 4 threads. Its
 `signoff run` reports the mutant bar open, as the whole sign-off run does.
 
 `build/` holds every result and is never committed; every result is rebuilt from
