@@ -338,6 +338,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - n/a
      - n/a
      - Seventeenth pass
+   * - rows, seventeenth pass (stopped at the end of the session)
+     - 3c5aa5f
+     - every stage at 14 threads to global routing; detailed routing stopped before its end
+     - -40.0 placed, +0.55 after the tree's repair, +0.68 at global route
+     - -183 placed
+     - -44.4 after the tree (before the later hold repair)
+     - 0 (710,200 um)
+     - n/a
+     - n/a
+     - Seventeenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -120,10 +120,25 @@ run on commit 6f94184 (coverage passes; mutants 25 of 30 and 19 of 20 in control
 logic, the same five survivors as before), before the token and busy-flag changes
 of acb3363 and 30d1f57.
 
+The sixth attempt
+-----------------
+
+``make signoff`` at 3c5aa5f from 09:55 UTC, every stage at 14 threads:
+
+- Placement 8 min: WNS -40.0 ps, TNS -183 ps, worst ``sdd_tx_valid`` to
+  ``u_sdlink.tx_ready_q`` (an input port path). Tree stage 12.5 min, its setup
+  repair ending at +0.55 ps; hold after the tree -44.4 ps (repaired later in the
+  flow, as in earlier passes).
+- ``make equiv-tree`` on the tree stage's database: ``equiv`` and ``rtl`` pass.
+- Global routing: no overflow (M2 to M4 at 45.1%, 42.8% and 44.2%), 710,200 um of
+  wire (fifteenth pass 700,450 um); setup repair ending at +0.68 ps.
+- Detailed routing started at about 10:40 UTC and was stopped when the session
+  ended, before its end.
+
 What was not run
 ----------------
 
-No attempt reached global routing. Routing, DRC, LVS, IR drop (so the effect of the
+No attempt reached the ECO stage. Routing, DRC, LVS, IR drop (so the effect of the
 VDDA strap's cut on the VDD and VSS drops), the sign-off timing of the force-off
 paths on a routed layout, idle power, the hand-off views and the whole sign-off run
 of the repaired RTL are all still to come.
