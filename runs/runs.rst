@@ -340,12 +340,12 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - Seventeenth pass
    * - rows, seventeenth pass (stopped at the end of the session)
      - 3c5aa5f
-     - every stage at 14 threads to global routing; detailed routing stopped before its end
+     - every stage at 14 threads to global routing; detailed routing stopped in its fifth iteration
      - -40.0 placed, +0.55 after the tree's repair, +0.68 at global route
      - -183 placed
      - -44.4 after the tree (before the later hold repair)
      - 0 (710,200 um)
-     - n/a
+     - router 19,945, 2,199, 1,522 and 43 after four iterations
      - n/a
      - Seventeenth pass
 

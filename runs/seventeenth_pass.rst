@@ -132,8 +132,10 @@ The sixth attempt
 - ``make equiv-tree`` on the tree stage's database: ``equiv`` and ``rtl`` pass.
 - Global routing: no overflow (M2 to M4 at 45.1%, 42.8% and 44.2%), 710,200 um of
   wire (fifteenth pass 700,450 um); setup repair ending at +0.68 ps.
-- Detailed routing started at about 10:40 UTC and was stopped when the session
-  ended, before its end.
+- Detailed routing from about 10:45 UTC: 19,945, 2,199, 1,522 and 43 violations
+  after its first four iterations (fifteenth pass: 20,179, 2,309, 1,439 and 28),
+  579,364 um of wire. It was stopped at 11:48 UTC in the fifth iteration, when the
+  session had to end; the stages up to global routing are stamped.
 
 What was not run
 ----------------
