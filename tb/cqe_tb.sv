@@ -372,7 +372,12 @@ module cqe_tb;
            cycle >= sd_sent_cycle[id * 16 + index] + fl_after_data;
   endfunction
 
+  // The DMA neighbor runs in this process, ahead of the flash ports, because both read and
+  // write the task records on the same edge. As two processes their order would be left to
+  // the simulator, and a read could start one cycle earlier or later from build to build.
   always @(posedge core_clk) begin
+    dma_neighbor();
+
     for (int p = 0; p < 4; p++) begin
       automatic logic [63:0] word = fl_req_data[64 * p +: 64];
 
@@ -795,7 +800,7 @@ module cqe_tb;
   int     tx_kept_taken = 0;            // beats of the cut read taken after the core reset
   bit     sd_rx_dead = 1'b0;            // core reset seen and no write executed since
 
-  always @(posedge core_clk) begin
+  task automatic dma_neighbor();
     if (started && sdd_tx_valid && sdd_tx_ready) begin
       if (sdd_tx_filler || sdd_tx_source.size() == 0)
         sdd_tx_dropped++;
@@ -852,7 +857,7 @@ module cqe_tb;
         sdd_tx_valid <= 1'b0;
       end
     end
-  end
+  endtask
 
   // A block that lost data keeps the host's beats that arrived, in order, followed by zero
   // beats up to 64, and flags its last beat.
