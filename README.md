@@ -207,6 +207,16 @@ Weaknesses of the testbench, listed rather than fixed:
   ones that Yosys infers, merged twin flops are watched once, and a hold that the
   inferrer does not see is compared D to Q instead. `we_in` of the pointer SRAMs is
   watched only together with `ce_in`.
+- Testbench processes on the same `core_clk` edge share the task records and one
+  random generator. The DMA neighbor and the flash ports run in one process in a
+  fixed order, since a build without the RTL assertions ordered them the other way
+  and started SD reads one cycle earlier. Builds with and without the assertions now
+  give equal port traces in all twelve runs, but the other processes have not been
+  checked for the same kind of order dependence.
+- The RTL assertions are disabled by the synchronized resets, which take the pin's
+  value only at the first clock edge. A run with random initial values
+  (`+verilator+rand+reset+1`) therefore stops at 1 ns on `held_entry_waiting`. The
+  bench runs from zero initial values.
 
 ## Releases
 
