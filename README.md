@@ -128,12 +128,18 @@ empty `build/` (release 1.2).
 Open:
 
 - The repaired RTL (commit 3c5aa5f, with the grid and constraints of this tree) has
-  no signed-off layout yet. Five runs from an empty `build/` stopped early on faults
-  that they showed, each now mended, and the sixth had not reached the ECO stage
-  when this work stopped (record "Seventeenth pass"). The figures above, the
-  picture and the releases are therefore all of release 1.4, whose RTL and grid
-  lack the repairs. Routing, DRC, LVS, IR drop with the VDDA strap, the force-off
-  bounds on a routed layout and idle power are unmeasured for the repaired design.
+  no signed-off layout yet. Its first run through every stage (`make signoff` from
+  an empty `build/` at commit aa47a19, record "Eighteenth pass") ends SIGNOFF FAIL on
+  three checks: signal slew at FF on the 121 loads of one net (330.8 ps against 320 ps,
+  a wire strung through its loads behind a BUFx24 in SLVT), hold at FF on one scan
+  input (-3.6 ps), and in the clock check one port register 82.4 ps from the mean
+  clock arrival (limit 55.6 ps) and two clock pins at 68.45 ps at TT (limit 60 ps).
+  Routing, DRC, LVS, IR drop (1.96% and 1.87%), the drop at the PHY's pins, the
+  force-off bounds (981.9 ps of slack or more against 2.0 ns) and the function checks
+  pass on that layout. The ECO stage and the slew step do not repair such misses: a
+  net whose driver has no stronger variant in place, a hold miss that the reroute
+  made, and clock arrivals. The figures above, the picture and the releases are
+  therefore all of release 1.4, whose RTL and grid lack the repairs.
 - Mutants: 25 of 30 against 26 (`tool:` row in `signoff/pending`). Two of the five
   survivors cannot change an output, but the command's equivalence proof leaves
   them undecided on a design of this size; every survivor is listed with its trace.
@@ -161,7 +167,9 @@ Open:
 - Setup margin after the ECO stage's reroute. The SLVT swaps aim at 20 ps of setup
   on the extracted parasitics; routing every net afresh then moved the tightest
   endpoint by -10.1 ps to +10.3 ps in release 1.4 (record "Fourteenth pass"), and by
-  -4.3 ps to +17.2 ps on a database routed afresh (record "Fifteenth pass"). Two
+  -4.3 ps to +17.2 ps on a database routed afresh (record "Fifteenth pass"). In the
+  eighteenth pass the clock gate enable `_89955_/ENA` left at +10.0 ps by the swaps
+  ended at +10.25 ps and the compare stage moved from +18.8 ps to +15.0 ps. Three
   routed databases are not enough to bound the move.
 - The router's count is no proof of a clean database. The fifteenth pass, the
   current flow run from an empty `build/` at commit 00eadf1, ended SIGNOFF FAIL on
