@@ -348,6 +348,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 19,945, 2,199, 1,522 and 43 after four iterations
      - n/a
      - Seventeenth pass
+   * - rows_eco_slew, eighteenth pass
+     - aa47a19
+     - every stage at 14 threads, ECO stage, slew step and the whole sign-off run (SIGNOFF FAIL)
+     - -40.0 placed, 0 at global route, +10.25 signed off
+     - -183 placed
+     - -3.6 at FF (one scan input)
+     - 0 (710,200 um)
+     - router 0 (ECO stage: seven iterations); sign-off routing, DRC and LVS pass
+     - 10,162.5
+     - Eighteenth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its
