@@ -79,6 +79,9 @@ misses at TT (67.1 ps) and FF (56.9 ps) as well.
    * - drop at the PHY's VDD and VSS pins (``make phy-ir``)
      - 6.16 / 5.34 mV
      - 6.38 / 5.62 mV
+   * - idle standard-cell power (``make idle-power``)
+     - 6.4% (0.77 of 12.07 mW)
+     - 6.3% (0.77 of 12.23 mW)
    * - cell area, wire
      - 10,138.3 um2
      - 10,162.5 um2, 579,790 um

@@ -135,8 +135,8 @@ Open:
   input (-3.6 ps), and in the clock check one port register 82.4 ps from the mean
   clock arrival (limit 55.6 ps) and two clock pins at 68.45 ps at TT (limit 60 ps).
   Routing, DRC, LVS, IR drop (1.96% and 1.87%), the drop at the PHY's pins, the
-  force-off bounds (981.9 ps of slack or more against 2.0 ns) and the function checks
-  pass on that layout. The ECO stage and the slew step do not repair such misses: a
+  force-off bounds (981.9 ps of slack or more against 2.0 ns), idle power (6.3%) and
+  the function checks pass on that layout. The ECO stage and the slew step do not repair such misses: a
   net whose driver has no stronger variant in place, a hold miss that the reroute
   made, and clock arrivals. The figures above, the picture and the releases are
   therefore all of release 1.4, whose RTL and grid lack the repairs.
