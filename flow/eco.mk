@@ -58,3 +58,32 @@ eco-slew-final: $(FLOW_LIB_STAMP)
 	test -f $(SLEW_RESULTS)/5_route.odb
 	$(SLEW_ORFS_MAKE) do-finish
 	$(SLEW_ORFS_MAKE) do-gds
+
+# FIX ON THE FINAL LAYOUT
+# flow/eco_fix.tcl reads the slew step's layout with the whole sign-off run's parasitics, slacks and
+# slew reports, splits the nets still over the slew limit, gives the hold misses under 5 ps their
+# delay cells, and routes only the nets that it changed into 5_route.odb of its own variant.
+# ECO_FIX_NETS names a file of pins whose nets are routed again as well.
+FIX_VARIANT ?= $(SLEW_VARIANT)_fix
+FIX_RESULTS = $(FLOW_BUILD)/results/asap7/cqe/$(FIX_VARIANT)
+FIX_SIGNOFF ?= build/signoff/cqe
+FIX_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=$(FIX_VARIANT)
+ECO_FIX_NETS ?=
+ECO_FIX_END_ITERATION ?=
+
+.PHONY: eco-fix eco-fix-final
+
+eco-fix: $(FLOW_LIB_STAMP)
+	test -f $(SLEW_RESULTS)/5_route.odb
+	test -f $(FIX_SIGNOFF)/parasitics/SS.spef
+	test -d $(FIX_SIGNOFF)/timing
+	mkdir -p $(FIX_RESULTS)
+	$(FIX_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=5_6_eco_fix \
+	  ECO_SOURCE=$(abspath $(SLEW_RESULTS)/5_route.odb) \
+	  ECO_FIX_SIGNOFF=$(abspath $(FIX_SIGNOFF)) ECO_FIX_NETS=$(ECO_FIX_NETS) \
+	  ECO_FIX_END_ITERATION=$(ECO_FIX_END_ITERATION)
+
+eco-fix-final: $(FLOW_LIB_STAMP)
+	test -f $(FIX_RESULTS)/5_route.odb
+	$(FIX_ORFS_MAKE) do-finish
+	$(FIX_ORFS_MAKE) do-gds

@@ -215,3 +215,41 @@ The mutants-only run on that commit gives the same 25 of 30 and 19 of 20::
   PASS  bench        16 of 16 items passed, 149 s
   PASS  coverage     3 of 3 items passed, 151 s
   OPEN  mutants      1 of 2 items passed, 744 s
+
+A fix stage on the final layout, tried
+--------------------------------------
+
+``flow/eco_fix.tcl`` (``make eco-fix`` and ``make eco-fix-final``, variant
+``rows_eco_slew_fix``) reads the slew step's layout with the whole sign-off run's
+parasitics, slacks and slew reports. It splits each net that the ``electrical`` check
+found over the slew limit into groups of at most 32 loads behind a BUFx8 in SLVT at
+each group's center, gives the hold misses under 5 ps the ECO stage's delay cells,
+legalizes only the new cells, and routes only the nets that it changed, with the
+router started on the routed database. On this pass's layout::
+
+  cqe eco fix: 35 pins over the slew limit on 1 nets
+  cqe eco fix: split net7993, 31 loads behind cqe_fix_split_0_ at 99.30 37.78 um
+  cqe eco: sign-off hold u_backend.dec_valid[2]$_SDFF_PN0_/SI needs FF 8.639 ps, 1 cells at u_backend.dec_valid[2]$_SDFF_PN0_/SI, setup room 823.6 ps
+  cqe eco fix: 5 cells added
+  cqe eco fix: wires of 7 nets taken out
+
+The router's first iteration counted 2,059 markers over the die, nearly all on
+kept wires that the sign-off routing check passes, and its second iteration had
+lowered that to 2,052 after 19 minutes at 8 threads, so that run was stopped. A
+second run ended the router after its first iteration (``ECO_FIX_END_ITERATION=0``,
+14 threads, 23 min). Sign-off checks of that layout (``--only
+slack,electrical,clocks,routing,drc,lvs``)::
+
+  FAIL  lvs          6 of 7 items passed, 137 s
+          fail shorts: 4 shorts: net7993 to u_complete.g_stage[1].u_ram.rdata[12], _03669_ to _20963_ to cqe_fix_split_3_net20661, _15357_ to cqe_fix_split_2_net20660, _20995_ to cqe_fix_split_0_net20658
+  PASS  electrical   13 of 13 items passed, 142 s
+  PASS  slack        42 of 42 items passed, 144 s
+  PASS  drc          3 of 3 items passed, 449 s
+  FAIL  routing      3 of 9 items passed, 671 s
+  FAIL  clocks       14 of 19 items passed, 775 s
+  figures: wire_length_um=5.7981e+05 period_ns=1.111 setup_slack_ns=0.010245 hold_slack_ns=0.008004
+
+The split and the delay cell mend slew and hold (hold +8.0 ps, setup unchanged at
++10.2 ps), but one router iteration leaves ten markers, four of them shorts, all
+between the changed nets and their neighbours. The stage does not yet mend the two
+clock misses. It is not part of ``make signoff``.

@@ -138,7 +138,9 @@ Open:
   force-off bounds (981.9 ps of slack or more against 2.0 ns), idle power (6.3%) and
   the function checks pass on that layout. The ECO stage and the slew step do not repair such misses: a
   net whose driver has no stronger variant in place, a hold miss that the reroute
-  made, and clock arrivals. The figures above, the picture and the releases are
+  made, and clock arrivals. A trial fix stage (`make eco-fix`) mends the slew and
+  hold misses on that layout, but its routing of the changed nets leaves four shorts,
+  and it does not touch the clocks. The figures above, the picture and the releases are
   therefore all of release 1.4, whose RTL and grid lack the repairs.
 - Mutants: 25 of 30 against 26 (`tool:` row in `signoff/pending`). Two of the five
   survivors cannot change an output, but the command's equivalence proof leaves
@@ -260,6 +262,7 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make risk-figures` | the figures of the specification's known risks from a sign-off run |
 | `make eco`, `make eco-final` | ECO stage on the routed database into the variant `rows_eco`, then its finishing stages |
 | `make eco-slew-timing`, `make eco-slew`, `make eco-slew-final` | sign-off electrical check on `rows_eco`, the SLVT swap of drivers still over the slew limit into `rows_eco_slew`, then its finishing stages; `signoff run signoff/cqe.toml` judges that variant by default (`-D layout=rows` the routed one before the ECO stage) |
+| `make eco-fix`, `make eco-fix-final` | trial stage, not part of `make signoff`: splits nets over the slew limit and gives hold misses under 5 ps delay cells on the slew step's layout, from the whole sign-off run's reports (`FIX_SIGNOFF`), routes only the changed nets into the variant `rows_eco_slew_fix`, then its finishing stages; its routing still leaves shorts (record "Eighteenth pass") |
 | `make model` | the two Murphi models (outside CI) |
 | `make equiv-tree` | `signoff run --only equiv,rtl` on the tree stage's database; `make route` runs it first |
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
