@@ -167,11 +167,16 @@ module cqe_nvme
   end
 
   // CYCLE 0: DESCRIPTOR REGISTER
+  // The block count is registered as sent and masked by a registered bad flag after the register,
+  // so that the range check of the last beat ends at a flop and not in the count's own mux.
   logic nlb_bad;
   logic entry_bad;
+  logic [BLOCKS_W-1:0] desc_count;
+  logic desc_bad;
 
-  assign nlb_bad   = |sq_data[15:4];
-  assign entry_bad = opcode_bad | slba_bad | nlb_bad;
+  assign nlb_bad     = |sq_data[15:4];
+  assign entry_bad   = opcode_bad | slba_bad | nlb_bad;
+  assign desc_blocks = desc_bad ? '0 : desc_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,14 +191,16 @@ module cqe_nvme
       dword12     <= sq_data[63:0];
       desc_tag    <= free_tag;
       desc_lba    <= slba[LBA_W-1:0];
-      desc_blocks <= entry_bad ? '0 : BLOCKS_W'(sq_data[3:0]) + BLOCKS_W'(1);
+      desc_count  <= BLOCKS_W'(sq_data[3:0]) + BLOCKS_W'(1);
+      desc_bad    <= entry_bad;
       desc_write  <= opcode == 8'h01;
       desc_sd     <= 1'b0;
       status      <= opcode_bad ? SC_INVALID_OP : (entry_bad ? SC_INVALID_FIELD : SC_SUCCESS);
     end else if (sd_desc_valid) begin
       desc_tag    <= sd_desc_tag;
       desc_lba    <= sd_desc_lba;
-      desc_blocks <= sd_desc_blocks;
+      desc_count  <= sd_desc_blocks;
+      desc_bad    <= 1'b0;
       desc_write  <= sd_desc_write;
       desc_sd     <= 1'b1;
     end
