@@ -66,10 +66,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# The core M5 straps cross the SRAMs' M4 supply pins.
+# Each SRAM has M5 straps of its own over it, a pair every 2.7 um from 1 um past its west edge, which
+# take the place of the core's M5 straps there and land on its M4 supply pins and on the core M6
+# straps. With the core's 5.4 um pitch alone, an 8.36 um register file met one or two straps of each
+# supply as its place fell, and with one its static drop ran over the limit; so every register file
+# now meets three, and every 16.72 um RAM six, wherever it is placed.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
   -halo {0 0 0 0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # PHY GRID
 # The PHY's VDD and VSS run on M6 across it; the core M7 straps over it land on them.
