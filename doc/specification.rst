@@ -1208,8 +1208,12 @@ Power grid
 ----------
 
 The grid has M1 rails with M2 followpins, M5 vertical and M6 horizontal straps, M7
-vertical straps and an M8/M9 top mesh. The M5 straps cross every macro's M4 supply
-pins. M6 and M8 are both horizontal, so the M7 straps join the lower grid to the
+vertical straps and an M8/M9 top mesh. The M5 straps are a VSS and VDD pair every
+5.4 um, except over the SRAMs: each SRAM has M5 straps of its own, a pair every 2.7 um
+from 1 um past its west edge, that land on its M4 supply pins and on the M6 straps.
+So each 8.36 um register file meets three straps of each supply and each 16.72 um RAM
+six, wherever it is placed; at the 5.4 um pitch it would meet one or two as its place
+fell. M6 and M8 are both horizontal, so the M7 straps join the lower grid to the
 mesh, with the V6 cut pitch set against the kit's V6 spacing rule. Signals use M1
 to M7 and share M7 with the straps.
 
