@@ -50,6 +50,9 @@ export CQE_UTILIZATION = 54
 export CQE_ASPECT = 1.4
 export CQE_MIN_CORE_WIDTH = 216
 export CQE_CHANNEL = 8
+# Core outline fixed at RTL freeze (219.456 x 157.680 um, die 223.776 x 162.000 um)
+export CQE_CORE_WIDTH = 219.456
+export CQE_CORE_HEIGHT = 157.680
 export CQE_PHY_KEEPOUT = 5
 export FLOORPLAN_CANDIDATE ?= rows
 export FOOTPRINT_TCL = $(CQE_FLOW_DIR)/floorplan.tcl

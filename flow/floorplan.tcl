@@ -15,6 +15,15 @@ set core_width [expr {max($::env(CQE_MIN_CORE_WIDTH), sqrt($core_area * $::env(C
 set core_height [expr {max($core_area / $core_width, $core_width / 1.45)}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
+# The outline is fixed at RTL freeze (specification, Floorplan, Outline): CQE_CORE_WIDTH and
+# CQE_CORE_HEIGHT hold the core that the frozen RTL's areas gave, and later cell areas only show
+# here as the utilization they reach in it.
+if {[info exists ::env(CQE_CORE_WIDTH)] && [info exists ::env(CQE_CORE_HEIGHT)]} {
+  puts "cqe floorplan: [format %.0f $cell_area] um2 would size the core [format %.3f $core_width] x [format %.3f $core_height] um at $::env(CQE_UTILIZATION)%"
+  set core_width $::env(CQE_CORE_WIDTH)
+  set core_height $::env(CQE_CORE_HEIGHT)
+  puts "cqe floorplan: frozen core, utilization [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]%"
+}
 set margin 2.16
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
