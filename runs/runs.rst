@@ -368,6 +368,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 0 (ECO stage: seven iterations)
      - n/a
      - Nineteenth pass
+   * - rows_eco_slew, twentieth pass
+     - 9bc6e3d
+     - every stage at 14 threads, ECO stage, slew step and the whole sign-off run (SIGNOFF FAIL)
+     - -55.6 placed, -4.42 at global route, +19.2 signed off
+     - -341.9 placed, 0 signed off
+     - -6.1 at FF (one SRAM write data pin)
+     - 0 (723,506 um)
+     - router 0 (ECO stage: seven iterations); sign-off routing, DRC and LVS pass
+     - n/a
+     - Twentieth pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

@@ -113,6 +113,11 @@ um2) and a 219.456 x 157.680 um core. RTL changes since, each for a failing chec
   now wait in a queue of their own, which queue and abort commands pass. The `abort`
   and `resets` runs queue eight tasks behind a held execute, and abort held reads and
   writes, and fail on the RTL before the repair at the sixth CMD45.
+- The block count of an NVMe entry is registered as sent and masked by a registered
+  bad flag after the register (commit 5c7130d): the path from `sq_data` through the
+  count's range check into the count's own mux missed setup by 14.2 ps at SS in the
+  nineteenth pass. Values at every port and cycle are unchanged; the bench, coverage,
+  mutants, gate-hold and four-state checks pass on it.
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
@@ -135,24 +140,28 @@ empty `build/` (release 1.2).
 Open:
 
 - The RTL with every repair, the execute queue included, has no signed-off layout
-  yet. Its run through every stage (`make signoff NUM_CORES=12` from an empty `build/`,
-  flow of commit c3068c7, testbench of commit 6919162, record "Nineteenth pass") ends
-  SIGNOFF FAIL on setup and IR drop. Five bits of `u_nvme.desc_blocks` miss by up to 14.2 ps at
-  SS on the path from `sq_data` through the block count's range check (five levels
-  of OR gates behind an input buffer), which the ECO stage's SLVT swaps left at -18.8
-  ps. The eighteenth pass had +35.3 ps there. The static IR drop reads 2.11% on VSS
-  and 2.16% on VDD against 2% (1.96% and 1.87% in the eighteenth pass), worst at the
-  completion unit's staging macros, for a cause not yet read. Hold passes at every
-  corner (+5.1 ps at FF), the clock check passes, and the signal slew of the
-  eighteenth pass is gone with the placement repair's split at 64 loads. The mutant,
-  gate-level and goal checks of that run had not reported when it was last read; the
-  rest of its checks are in its record. The figures
-  above, the picture and the releases are therefore all of release 1.4, whose RTL and
-  grid lack the repairs. A trial fix stage on the final layout (`make eco-fix`, record
-  "Eighteenth pass") stays outside `make signoff`: the router, started on a routed
-  database, flags about 2,000 spacing markers on kept wires (1,200 of them clock
-  wires against the rails on M1 and M2) with guides for every net or only for the
-  changed ones, and does not clear them.
+  yet. Its latest run through every stage (record "Twentieth pass": `make signoff
+  NUM_CORES=14` from an empty `build/`, commit 9bc6e3d) ends SIGNOFF FAIL. Setup now
+  passes with +19.2 ps at SS, since the NVMe block count is masked after its register
+  (commit 5c7130d), and the static IR drop passes with 1.32% on VDD and 1.40% on VSS,
+  since every SRAM has M5 straps of its own (commit 9bc6e3d; in the nineteenth pass a
+  staging register file met one strap of each supply and the drop read 2.16% and
+  2.11%). Three items fail: hold at FF on one write data pin of context bank 0 (-6.1
+  ps, on a path with two long-wire buffers that the ECO stage planned no cell for), the
+  clock pin slew at TT on five read data flops of pointer bank 4 (90.6 ps against 60
+  ps), and the die, which the floorplan script sized from the grown cell area to
+  225.504 x 164.160 um (37,019 um2 against the `die_area_um2` goal of 36,252 um2).
+  The floorplan script now keeps the core fixed at RTL freeze (commit 6e0f62d), which
+  gives the eighteenth pass's macro places; no layout of that commit has run yet. The
+  figures above, the picture and the releases are therefore all of release 1.4, whose
+  RTL and grid lack the repairs. Scripts of earlier stages that the current flow does
+  not run stay in the tree outside `make signoff` and CI: the trial fix stage
+  `flow/eco_fix.tcl` (`make eco-fix`, record "Eighteenth pass", run at commit f0e47d9
+  on that pass's layout), where the router, started on a routed database, flags about
+  2,000 spacing markers on kept wires (1,200 of them clock wires against the rails on
+  M1 and M2) with guides for every net or only for the changed ones, and the floorplan
+  trial `flow/trial_route.tcl` (record "Floorplan trial: rows against columns", run at
+  commit 85a2bd4).
 - Mutants meet the bar again on the current RTL and testbench: 26 of 30 (bar 26)
   and 19 of 20 in control logic, in a mutants-only run at commit 4c74218, so the
   `tool:` row for them is gone from `signoff/pending`. The release layouts (1.0 to
