@@ -142,3 +142,13 @@ the south-east corner, and the staging register files no longer stand out:
 
 .. image:: ir_vss_twentieth.png
    :width: 450
+
+Frozen outline in CI
+--------------------
+
+``make ci-flow JOBS=14 NUM_CORES=14`` on a fresh clone of commit 86b2986 with an empty
+``HOME`` ran the flow through global placement with the frozen core (the floorplan
+reports 54.4% utilization), then ``signoff run --early`` on that database (SIGNOFF
+PARTIAL, 5 passed, none failed), the wake-input check and its fault case (both as
+expected) and the floorplan and scan check (60 passed, 0 failed). No layout of the
+frozen outline has been routed yet.
