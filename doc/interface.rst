@@ -641,8 +641,9 @@ Card status bits: 23 ``COM_CRC_ERROR``, 22 ``ILLEGAL_COMMAND``, 19 ``ERROR`` (a
 task ended with a flash error or was aborted), 12:9 current state (4), 8
 ``READY_FOR_DATA`` (no data transfer is active). Other bits are zero. Bits 23, 22
 and 19 clear once sent. An index not listed, queueing a task number that is still
-in use, executing one that is not queued or has the other direction, and CMD45
-without CMD44 are illegal commands. Every other command with a good CRC is answered
+in use, executing one that is not queued or has the other direction, executing a
+task while a data transfer is active (``READY_FOR_DATA`` 0), and CMD45 without CMD44
+are illegal commands. Every other command with a good CRC is answered
 at any time, also while earlier executes are held.
 
 Data go in 512-byte SD blocks: start 0 on all four lines, 1024 four-bit nibbles
