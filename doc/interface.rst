@@ -437,7 +437,7 @@ mode) or from ``CMD43`` (SD mode). For each active task it names, the engine:
 An abort that names no active task has no effect. A task waiting on an aborted task
 is released when the aborted task retires. An SD execute that the engine still holds
 (before ``CTRL.ENABLE``, or while the beats of a cut read are dropped) is not yet an
-active task. ``CMD43`` that names it, or abort-all, ends it. It never starts, and its
+active task. ``CMD43`` that names it, abort-all or an SD reset ends it. It never starts, and its
 status update marked aborted follows once every execute held before it has started.
 No data of a held read reach DAT, and a held write transfer is cut as described in
 *SD data port*. The register ``ABORT`` does not reach a held execute. An abort and the last completion of the

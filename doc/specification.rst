@@ -159,12 +159,13 @@ arbitration does.
 
 Executes leave the command register of ``cqe_sdlink`` for a queue of their own, where
 the head waits for ``CTRL.ENABLE``, a credit, the start spacing and, for a read, the
-end of a read drop. The queue and abort commands behind them keep leaving the command
+end of a read drop. A write waits while the transfers cut by an SD reset are filled, so
+that the fill never takes it for one of them. The queue and abort commands behind them keep leaving the command
 crossing meanwhile. The crossing holds four words and the SD side one more, so a wait
 of one command would otherwise fill them within five host commands, and the SD front
 end would then have to refuse a legal command. The queue has 32 places, one for every
 task number, because a number can be executed again only after its status update.
-A CMD43 that names a held execute, or abort-all, cuts it in the queue. A cut execute
+A CMD43 that names a held execute, abort-all or an SD reset cuts it in the queue. A cut execute
 never starts. When it reaches the head, ``cqe_sdlink`` sends its status update marked
 aborted ahead of the SD status queue, and hands a cut write to the write transfer
 slots as a cut transfer, because the host may already have sent some of its data.
@@ -499,8 +500,9 @@ crossing and onto ``sdd_rx``.
   as many beats as the crossing still brings for it, data or padding, are taken and
   dropped. The beats of the next write transfer are never dropped.
 - A switch or an SD reset resets the crossings, so every transfer is filled without
-  a drop count. After an SD reset ``cqe_sdlink`` takes nothing from the receive
-  crossing until the filler is out.
+  a drop count. After an SD reset this holds until the executes that it cut have left
+  the queue and every descriptor started before it has arrived, and ``cqe_sdlink``
+  takes nothing from the receive crossing until the filler is out.
 - An aborted SD read issues all of its blocks or none. The splitter finishes it once
   it has issued a group, and the port queue heads do not drop its requests, because
   the DMA neighbor delivers SD read data in block order and a dropped block would

@@ -142,18 +142,21 @@ module cqe_sdlink
   // starts once a credit is free, then reads its context. Starts are at least five cycles
   // apart, so descriptors keep their four-cycle spacing whatever the context port
   // arbitration does. A read waits while the beats of an aborted read are dropped, so its
-  // own beats never meet the drop.
+  // own beats never meet the drop. A write waits while the transfers that an SD reset cut
+  // are filled, so it is never taken for one of them.
   logic                exe_start;
   logic                tx_drop;       // beats of an aborted read are dropped
   logic                exe_started;
   logic                exe_drop;
   logic [1:0]          exe_gap;
   logic                abort_go;
+  logic                reset_fill;    // transfers cut by an SD reset are filled
 
   logic [4:0]          held_task  [SD_TASKS];
   logic                held_write [SD_TASKS];
   logic [4:0]          held_blocks[SD_TASKS];
   logic [SD_TASKS-1:0] held_cut;      // named by CMD43 while held, never starts
+  logic [SD_TASKS-1:0] held_reset;    // cut by an SD reset, which emptied the crossings
   logic [4:0]          held_head;
   logic [4:0]          held_tail;
   logic [5:0]          held_count;
@@ -176,7 +179,7 @@ module cqe_sdlink
   assign held_push = cmd_valid & (cmd_op == SD_OP_EXECUTE) & (held_count != 6'(SD_TASKS)) & ~flush;
   assign exe_start = held_valid & ~head_cut & ~exe_started & ~flush
                    & enable & credit_avail & (exe_gap == 2'd0) & ~exe_pending
-                   & (head_write | ~tx_drop);
+                   & (head_write ? ~reset_fill : ~tx_drop);
   assign exe_drop  = held_valid & ~exe_started & flush;
 
   // A cut head leaves once no descriptor is on its way, so the cut write that it hands to
@@ -272,11 +275,17 @@ module cqe_sdlink
     end
   end
 
-  // The started head is past any abort, since abort_go waits for its descriptor.
+  // The started head is past any abort, since abort_go waits for its descriptor. An SD
+  // reset cuts every held execute, as abort-all does; every command in the queue then
+  // came before the reset, since the crossing is blocked from the cycle that reports it.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SD_TASKS; i++) begin
-      if (held_push && held_tail == 5'(i)) begin
-        held_cut[i] <= 1'b0;
+      if (sd_side_reset) begin
+        held_cut[i]   <= 1'b1;
+        held_reset[i] <= 1'b1;
+      end else if (held_push && held_tail == 5'(i)) begin
+        held_cut[i]   <= 1'b0;
+        held_reset[i] <= 1'b0;
       end else if (abort_go && (cmd_op == SD_OP_ABORT_ALL || cmd[6:2] == held_task[i])) begin
         held_cut[i] <= 1'b1;
       end
@@ -355,7 +364,9 @@ module cqe_sdlink
   // their descriptor drive the current count below zero. A cut transfer
   // moves its remaining beats to the fill count, and to the drop count when
   // the crossing will still bring them. A switch or an SD reset cuts every
-  // transfer without a drop count, because those crossings are reset.
+  // transfer without a drop count, because those crossings are reset. After an
+  // SD reset this lasts until the executes that it cut have left the queue and
+  // every descriptor started before it has arrived.
   logic                current_valid;
   logic [TAG_W-1:0]    current_tag;
   logic [15:0]         current_left;   // two's complement
@@ -366,7 +377,6 @@ module cqe_sdlink
   logic                next_cut;
   logic [14:0]         fill_left;      // filler beats still to send
   logic [14:0]         drop_left;      // crossing beats still to discard
-  logic                reset_fill;
 
   logic                rx_take;
   logic                rx_forward;
@@ -416,7 +426,8 @@ module cqe_sdlink
   assign advance        = current_valid & (cut | ~current_rest);
   assign desc_beats     = {desc_q_blocks, 9'd0};
   assign desc_q_hit     = desc_aborted | desc_q_cut | (abort_valid & (abort_all | (abort_tag == desc_q_tag)));
-  assign reset_fill_end = reset_fill & (fill_left == '0) & ~current_valid & ~next_valid & ~desc_q_valid;
+  assign reset_fill_end = reset_fill & (fill_left == '0) & ~current_valid & ~next_valid & ~desc_q_valid
+                        & ~exe_started & ~exe_pending & ~(held_valid & held_reset[held_head]);
 
   always_comb begin
     logic [15:0] desc_sum;
