@@ -28,6 +28,13 @@ report_check_types -max_slew -max_capacitance -violators
 # gets faster.
 source $::env(CQE_FLOW_DIR)/eco_vt_swap.tcl
 puts "cqe eco slew: [cqe_vt_swap_slew 305] drivers swapped"
+
+# CLOCK PIN SLEW
+# The ECO stage swaps clock drivers before its reroute, which routes the clock nets again too. In
+# the twentieth pass the reroute left five flops of one leaf net, driven by a BUFx12 that the swaps
+# had not taken, at 90.6 ps at TT (limit 60 ps). The same rule as the ECO stage's is applied here
+# on the extracted parasitics of the rerouted layout.
+puts "cqe eco slew: [cqe_vt_swap_clock 65] clock drivers swapped"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
