@@ -2606,11 +2606,13 @@ module cqe_tb;
   // aligned CTRL.ENABLE write. sd_rst_n falls 1 ns before a chosen sd_clk rise, which resets the
   // SD side on that rise, and the abort of every SD task then reaches the core a fixed number of
   // cycles after the next core_clk rise. The cases are binned by that core_clk rise, counted
-  // from the aligned reg_clk fall. An A that the abort misses waits for sdd_tx beats that the
-  // reset SD side never takes, so a tag abort retires it.
+  // from the aligned reg_clk fall. The reset must end A in every bin. An A that is still held
+  // never enters the ordering table, so TASK_COUNT does not count it.
   task automatic sd_abort_sweep(input int lowest, input int highest);
     int outcome_of[64];
     bit seen[64];
+    int held_cuts = 0;
+    int table_releases = 0;
     foreach (seen[n])
       seen[n] = 1'b0;
     for (int round = lowest; round <= highest; round++) begin
@@ -2620,6 +2622,9 @@ module cqe_tb;
       automatic real fall_ns;
       automatic bit retired = 1'b0;
       automatic logic [31:0] value;
+      automatic logic [31:0] count_before;
+      automatic logic [31:0] count_step;
+      csr_access(1'b0, cqe_pkg::REG_TASK_COUNT, 32'd0, count_before);
       ctrl_write(2'b00);
       sd_error_maybe = 3;
       sd_queue_task(6, 1'b1, 1, 32'h0000_0500);
@@ -2663,32 +2668,38 @@ module cqe_tb;
       sd_rst_n = 1'b1;
       sd_wait(4);
 
-      // retired by the SD reset, or else by a tag abort
+      // retired by the SD reset
       for (int k = 0; k < 60 && !retired; k++) begin
         status_read(value);
         retired = value[15:8] == 8'd0;
       end
-      if (retired)
-        outcome = tasks[id].requested == 0 ? 1 : 2;
-      else begin
-        outcome = -1;
-        abort_task_write(id, 6);
-        for (int k = 0; k < 60 && !retired; k++) begin
-          status_read(value);
-          retired = value[15:8] == 8'd0;
-        end
-        if (!retired)
-          fail("abort sweep: SD read missed by the SD reset was not retired by an abort of its tag");
-      end
-      sd_retired(id);
+      if (!retired)
+        fail($sformatf("abort sweep: the SD read held for CTRL.ENABLE was not ended by the SD reset at core_clk rise %0d after the reg_clk fall, and is still active with blocks %h requested",
+                       bin, tasks[id].requested));
+      outcome = tasks[id].requested == 0 ? 1 : 2;
       sd_read_task = -1;
       sd_dma_task = -1;
       wait_cycles(100);
+
+      // released from the ordering table, or cut while held
+      csr_access(1'b0, cqe_pkg::REG_TASK_COUNT, 32'd0, value);
+      count_step = value - count_before;
+      if (count_step > 1 || (outcome == 2 && count_step != 1))
+        fail($sformatf("abort sweep: TASK_COUNT moved by %0d over the SD reset at core_clk rise %0d, blocks requested %h",
+                       count_step, bin, tasks[id].requested));
+      if (count_step == 1) begin
+        sd_retired(id);
+        table_releases++;
+      end
+      else begin
+        tasks[id].reported = 1'b1;
+        held_cuts++;
+      end
       seen[bin] = 1'b1;
       outcome_of[bin] = outcome;
       if (verbose)
-        $display("abort sweep, SD reset: core_clk rise %0d after the reg_clk fall, %s, blocks requested %h", bin,
-                 outcome_text(outcome), tasks[id].requested);
+        $display("abort sweep, SD reset: core_clk rise %0d after the reg_clk fall, %s, blocks requested %h, TASK_COUNT +%0d (%0d cut while held, %0d released from the ordering table)",
+                 bin, outcome_text(outcome), tasks[id].requested, count_step, held_cuts, table_releases);
     end
 
     sweep_offset.delete();
@@ -2717,8 +2728,8 @@ module cqe_tb;
   // finds A active, and a later one may meet its last completion. An SD read cannot complete
   // here, because its data wait on sdd_tx. Its execute comes at least four cycles before the
   // descriptor (three for the context read and one for the bank output stage), so its window
-  // opens in cycle -3 at the latest. An earlier abort, on a task the engine still holds, is
-  // not judged.
+  // opens in cycle -3 at the latest. An earlier SD reset finds A still held or not yet
+  // allocated, and must end it with no request as well.
   task automatic sweep_judge(input int kind, input int arrival, inout int wrong, inout string first_wrong);
     string name = kind == 0 ? "tag abort" : kind == 1 ? "abort-all" : "SD reset (abort of all SD tasks)";
     int lowest = 1000;
@@ -2734,7 +2745,7 @@ module cqe_tb;
       lowest = reached < lowest ? reached : lowest;
       highest = reached > highest ? reached : highest;
       if (kind == 2)
-        expected = reached < -3 ? -1 : reached <= 4 ? 1 : 2;
+        expected = reached <= 4 ? 1 : 2;
       else if (reached < (kind == 1 ? -3 : 1) || reached > sweep_reported[k] || (reached > 6 && finished_seen))
         expected = 0;
       else if (reached <= 4)
