@@ -783,6 +783,7 @@ module cqe_tb;
   int     sd_write_task = -1;           // model task of the SD write transfer on sdd_rx
   int     sd_write_next[$];             // executed write tasks whose beats follow
   int     sd_host_write = -1;           // model task whose data the host sends
+  string  sd_write_note = "";           // names the case in a failure
   int     sd_write_beats = 0;
   int     sd_rx_beats[int];             // beats on sdd_rx, by task
   bit     sd_write_cut = 1'b0;          // abort filler allowed
@@ -920,11 +921,11 @@ module cqe_tb;
       end else begin
         automatic rx_beat_t e;
         if (sd_rx_expect[sd_write_task].size() == 0)
-          fail($sformatf("sdd_rx beat %h not sent by the host", sdd_rx_data));
+          fail($sformatf("%ssdd_rx beat %h not sent by the host", sd_write_note, sdd_rx_data));
         e = sd_rx_expect[sd_write_task].pop_front();
         if (sdd_rx_data != e.data || sdd_rx_error != e.error)
-          fail($sformatf("sdd_rx beat %0d: data %h error %b, expected %h error %b", sd_write_beats, sdd_rx_data,
-                         sdd_rx_error, e.data, e.error));
+          fail($sformatf("%ssdd_rx beat %0d: data %h error %b, expected %h error %b", sd_write_note, sd_write_beats,
+                         sdd_rx_data, sdd_rx_error, e.data, e.error));
       end
       if (sdd_rx_error) begin
         if (!sd_rx_flagged.exists(sd_write_task))
@@ -1368,7 +1369,7 @@ module cqe_tb;
     if (start_edge < 0 && (discarded || dead))
       return;
     if (start_edge < 0)
-      fail("no CRC status token after a write block");
+      fail({sd_write_note, "no CRC status token after a write block"});
 
     // Only the 010 token is ruled out for a block of a write cut by a core reset. A busy
     // signal after it is waited for before the next block.
@@ -1406,7 +1407,7 @@ module cqe_tb;
       token[i] = sd_host_pkg::card_dat[0];
     end
     if (token != (failed ? 5'b01011 : 5'b00101))
-      fail($sformatf("CRC status token %b from E + %0d to E + %0d of a write block, expected %b", token, TOKEN_EDGE,
+      fail($sformatf("%sCRC status token %b from E + %0d to E + %0d of a write block, expected %b", sd_write_note, token, TOKEN_EDGE,
                      TOKEN_EDGE + 4, failed ? 5'b01011 : 5'b00101));
 
     // busy from E + 8, then DAT0 high for one clock
@@ -3529,6 +3530,288 @@ module cqe_tb;
     check_idle_registers(1'b0);
   endtask
 
+  // SD RESET OF HELD EXECUTES
+  // An execute that the engine still holds when sd_rst_n falls is ended by the reset, so it
+  // must never issue a flash request. Such tasks are listed here by model task, with a name.
+  string  sd_reset_ended[int];
+
+  always @(posedge core_clk)
+    foreach (sd_reset_ended[id])
+      if (tasks.exists(id) && tasks[id].requested != 0)
+        fail($sformatf("%s issued flash requests for blocks %h, although the SD reset ended it while it was held",
+                       sd_reset_ended[id], tasks[id].requested));
+
+  // sd_rst_n falls after a core_clk rise and stays low for `width` core cycles. The core aborts
+  // every SD task as for CMD43 with abort-all. The status updates of those tasks may reach the
+  // card at any time after the reset, so ERROR is left open in the next responses.
+  task automatic sd_reset_cycles(input int width);
+    @(posedge core_clk);
+    #0.3;
+    sd_write_cut = 1'b1;
+    abort_open(-1, 1'b1, 1'b1);
+    sd_rst_n = 1'b0;
+    wait_cycles(width);
+    #0.3;
+    sd_rst_n = 1'b1;
+    sd_reset_state();
+    sd_error_maybe = 3;
+    sd_host_write = -1;
+    sd_wait(8);
+    abort_close(cycle);
+  endtask
+
+  // HELD FOR CTRL.ENABLE, ENDED BY AN SD RESET
+  // After a core reset a read or write of 1 to 4 blocks is executed and held, and the host
+  // sends one to three SD blocks of a held write. sd_rst_n ends the held task 100 to 600
+  // cycles later, and firmware sets CTRL.ENABLE 200 cycles after the reset. The number is then
+  // queued again at another address and run. The cut write must still give exactly its beats
+  // on sdd_rx, and the new task's beats follow them unchanged.
+  task automatic sd_reset_held_enable(input bit read);
+    logic [31:0] value;
+    logic [31:0] lba;
+    logic [31:0] execute;
+    int          number;
+    int          blocks;
+    int          sent;
+    int          lead;
+    int          width;
+    int          held;
+    int          again;
+    string       name;
+
+    number = $urandom_range(31);
+    blocks = $urandom_range(4, 1);
+    sent = read ? 0 : $urandom_range(3, 1);
+    lead = $urandom_range(600, 100);
+    width = $urandom_range(40, 1);
+    lba = 32'h0000_6000 + 32'(16 * $urandom_range(63));
+    execute = {11'd0, 5'(number), 16'd0};
+    if (read)
+      name = $sformatf("%0d-block read %0d, executed before CTRL.ENABLE", blocks, number);
+    else
+      name = $sformatf("%0d-block write %0d, executed before CTRL.ENABLE", blocks, number);
+    if (!read)
+      name = {name, $sformatf(" with %0d of its %0d SD blocks sent", sent, 8 * blocks)};
+    watchdog_ns = longint'($realtime) + 400000;
+    $display("%0.1f ns: SD reset of a held execute: %s, sd_rst_n low %0d cycles after %0d, must never start", $realtime,
+             name, width, lead);
+
+    core_reset_pulse(12);
+    for (int k = 0; k < 3000 && stale_left > 0; k++)
+      @(posedge core_clk);
+    sd_wait_reach();
+    sd_queue_task(number, read, blocks, lba);
+    sd_issue(read ? 46 : 47, execute, 1'b0, value);
+    held = sd_id[number];
+    sd_reset_ended[held] = name;
+    if (read)
+      sd_dat_quiet_note = {"for the held ", name};
+    for (int b = 0; b < sent; b++)
+      sd_send_block(1'b0);
+
+    // reset, then CTRL.ENABLE
+    wait_cycles(lead);
+    sd_reset_cycles(width);
+    wait_cycles(200);
+    ctrl_write(2'b01);
+    wait_cycles(300);
+    sd_command_note = {"first response after the SD reset that ended the held ", name, ": "};
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_command_note = {"number of the held ", name, ", queued again after the SD reset: "};
+    sd_queue_task(number, read, blocks, lba + 32'h400);
+    sd_issue(read ? 46 : 47, execute, 1'b0, value);
+    sd_command_note = "";
+    sd_dat_quiet_note = "";
+    again = sd_id[number];
+
+    // new task on the same number
+    sd_read_note = {"read queued again after the SD reset ended the held ", name, ": "};
+    sd_write_note = {"write queued again after the SD reset ended the held ", name, ": "};
+    for (int b = 0; b < 8 * blocks; b++)
+      if (read)
+        sd_receive_block();
+      else
+        sd_send_block(1'b0);
+    sd_read_note = "";
+    sd_write_note = "";
+    sd_settle(100);
+    if (!read && (!sd_rx_beats.exists(held) || sd_rx_beats[held] != 512 * blocks))
+      fail($sformatf("%0d sdd_rx beats of the held %s, cut by the SD reset after %0d SD blocks, expected %0d",
+                     sd_rx_beats.exists(held) ? sd_rx_beats[held] : 0, name, sent, 512 * blocks));
+    if (!read && (sd_rx_beats[again] != 512 * blocks || sd_rx_expect[again].size() != 0))
+      fail($sformatf("%0d sdd_rx beats of the write queued again after the SD reset, with %0d host beats not passed, expected %0d and none",
+                     sd_rx_beats[again], sd_rx_expect[again].size(), 512 * blocks));
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+
+    // held task retired with no count in TASK_COUNT
+    sd_reset_ended.delete(held);
+    tasks[held].reported = 1'b1;
+    check_idle_registers(1'b0);
+  endtask
+
+  // READ HELD BEHIND THE DROP, ENDED BY AN SD RESET
+  // Read A of 16 blocks is cut by CMD43 200 to 600 cycles after its data start on DAT, and read
+  // B of 1 to 4 blocks is executed once DAT is idle, so the engine holds B while the rest of A's
+  // beats are dropped. sd_rst_n falls 100 to 1,600 cycles after B's response, well inside the
+  // drop. B must never start, A retires aborted, and the engine goes idle with number B free.
+  task automatic sd_reset_behind_drop();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] idle = {8'd0, 8'(DEPTH), 16'd0};
+    logic [31:0] lba;
+    int          first_number;
+    int          second_number;
+    int          blocks;
+    int          lead;
+    int          delay;
+    int          width;
+    int          first;
+    int          second;
+    bit          data_started = 1'b0;
+    bit          done = 1'b0;
+    string       name;
+
+    first_number = $urandom_range(31);
+    second_number = (first_number + $urandom_range(31, 1)) % 32;
+    blocks = $urandom_range(4, 1);
+    lead = $urandom_range(600, 200);
+    delay = $urandom_range(1600, 100);
+    width = $urandom_range(40, 1);
+    lba = 32'h0000_7000 + 32'(16 * $urandom_range(63));
+    name = $sformatf("%0d-block read %0d, held behind the drop of cut read %0d", blocks, second_number, first_number);
+    watchdog_ns = longint'($realtime) + 400000;
+    $display("%0.1f ns: SD reset of a held execute: %s (CMD43 %0d cycles into its data), sd_rst_n low %0d cycles after %0d, must never start",
+             $realtime, name, lead, width, delay);
+
+    sd_queue_task(first_number, 1'b1, 16, lba);
+    sd_queue_task(second_number, 1'b1, blocks, lba + 32'h400);
+    sd_issue(46, {11'd0, 5'(first_number), 16'd0}, 1'b0, value);
+    first = sd_id[first_number];
+
+    // A cut in its data
+    for (int k = 0; k < 20000 && !data_started; k++) begin
+      @(negedge sd_pad_clk);
+      data_started = sd_host_pkg::card_dat_oe && sd_host_pkg::card_dat == 4'h0;
+    end
+    if (!data_started)
+      fail("first block of a read of 16 blocks never started on DAT");
+    wait_cycles(lead);
+    sd_issue(43, {11'd0, 5'(first_number), 16'd2}, 1'b0, value);
+    sd_dat_idle();
+    sd_issue(13, 32'd0, 1'b0, value);
+
+    // B held, then the reset
+    sd_issue(46, {11'd0, 5'(second_number), 16'd0}, 1'b0, value);
+    second = sd_id[second_number];
+    sd_reset_ended[second] = name;
+    sd_dat_quiet_note = {"for the ", name};
+    wait_cycles(delay);
+    if (sd_tx_taken.exists(first) && sd_tx_taken[first] >= 16 * 512)
+      fail("drop of the read cut by CMD43 ended before the SD reset, so the case shows nothing");
+    sd_reset_cycles(width);
+
+    // A retires once its beats are dropped
+    for (int k = 0; k < 30000 && (tasks[first].outstanding > 0 || tasks[first].completed != 16'hffff); k++)
+      @(posedge core_clk);
+    for (int k = 0; k < 400 && !done; k++) begin
+      status_read(status);
+      done = status == idle;
+    end
+    if (!done)
+      fail($sformatf("engine not idle after the SD reset ended the %s: STATUS %h, expected %h, cut read completed %h",
+                     name, status, idle, tasks[first].completed));
+    sd_wait(300);
+    sd_retired(first);
+    sd_error_maybe = 3;
+    sd_command_note = {"first response after the cut read retired and the SD reset ended the ", name, ": "};
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_dat_quiet_note = "";
+
+    // number B again
+    sd_command_note = {"number of the ", name, ", queued again after the SD reset: "};
+    sd_queue_task(second_number, 1'b1, blocks, lba + 32'h800);
+    sd_issue(46, {11'd0, 5'(second_number), 16'd0}, 1'b0, value);
+    sd_command_note = "";
+    sd_read_note = {"read queued again after the SD reset ended the ", name, ": "};
+    for (int b = 0; b < 8 * blocks; b++)
+      sd_receive_block();
+    sd_read_note = "";
+    sd_settle(100);
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    wait_drained(2000);
+    sd_reset_ended.delete(second);
+    tasks[second].reported = 1'b1;
+    check_idle_registers(1'b0);
+  endtask
+
+  // WRITE AFTER AN SD RESET CUT AN ACTIVE WRITE
+  // Write A of 16 blocks has one or two SD blocks of its data when sd_rst_n falls. The DMA
+  // neighbor takes sdd_rx beats in only 20 to 30 percent of cycles, so A's filler is still
+  // going out when the host queues and executes write C right after the reset and sends its
+  // data. C's beats must follow A's 8192 beats whole, none of them dropped or filler.
+  task automatic sd_reset_write_behind_fill();
+    logic [31:0] value;
+    logic [31:0] lba;
+    int          first_number;
+    int          second_number;
+    int          sent;
+    int          width;
+    int          first;
+    int          second;
+
+    first_number = $urandom_range(31);
+    second_number = (first_number + $urandom_range(31, 1)) % 32;
+    sent = $urandom_range(2, 1);
+    width = $urandom_range(40, 1);
+    lba = 32'h0000_8000 + 32'(16 * $urandom_range(63));
+    watchdog_ns = longint'($realtime) + 400000;
+    sdd_rx_ready_pct = $urandom_range(30, 20);
+    $display("%0.1f ns: SD reset of an active write: 16-block write %0d cut after %0d of its 128 SD blocks by sd_rst_n low %0d cycles, write %0d sent at once with sdd_rx_ready %0d%%, must pass whole",
+             $realtime, first_number, sent, width, second_number, sdd_rx_ready_pct);
+
+    sd_queue_task(first_number, 1'b0, 16, lba);
+    sd_issue(47, {11'd0, 5'(first_number), 16'd0}, 1'b0, value);
+    first = sd_id[first_number];
+    for (int b = 0; b < sent; b++)
+      sd_send_block(1'b0);
+    sd_reset_cycles(width);
+    sd_wait(4);
+
+    // C while A's filler goes out
+    sd_queue_task(second_number, 1'b0, 1, lba + 32'h400);
+    sd_issue(47, {11'd0, 5'(second_number), 16'd0}, 1'b0, value);
+    second = sd_id[second_number];
+    if (sd_write_task != first)
+      fail("filler of the write cut by the SD reset ended before the next write was executed, so the case shows nothing");
+    for (int b = 0; b < 8; b++) begin
+      sd_write_note = $sformatf("SD block %0d of the write executed while the filler of the write cut by the SD reset went out (%0d of its 8192 beats on sdd_rx): ",
+                                b, sd_rx_beats[first]);
+      sd_send_block(1'b0);
+    end
+    sd_write_note = "";
+    sd_settle(100);
+    if (sd_rx_beats[first] != 16 * 512)
+      fail($sformatf("%0d sdd_rx beats of the write of 16 blocks cut by the SD reset, expected 8192", sd_rx_beats[first]));
+    if (sd_rx_beats[second] != 512 || sd_rx_expect[second].size() != 0)
+      fail($sformatf("%0d sdd_rx beats of the write executed after the SD reset, with %0d host beats not passed, expected 512 and none",
+                     sd_rx_beats[second], sd_rx_expect[second].size()));
+
+    // A retires aborted
+    for (int k = 0; k < 4000 && tasks[first].outstanding > 0; k++)
+      @(posedge core_clk);
+    sd_wait(300);
+    sd_retired(first);
+    sd_error_maybe = 3;
+    sd_issue(13, 32'd0, 1'b0, value);
+    sd_issue(13, 32'h0000_8000, 1'b0, value);
+    sdd_rx_ready_pct = 100;
+    wait_drained(2000);
+    check_idle_registers(1'b0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int          short_windows;
@@ -3768,6 +4051,14 @@ module cqe_tb;
     sd_held_abort(1'b1, 1'b0);
     sd_held_abort(1'b0, 1'b0);
     sd_held_abort(1'b1, 1'b1);
+
+    // SD reset of an execute held for CTRL.ENABLE or behind a drop, and of an active write
+    fl_latency_min = 10;
+    fl_latency_max = 40;
+    sd_reset_held_enable(1'b1);
+    sd_reset_behind_drop();
+    sd_reset_held_enable(1'b0);
+    sd_reset_write_behind_fill();
   endtask
 
   // CORE RESET AT A PHASE OF CORE_CLK
