@@ -449,8 +449,10 @@ When the SD front end stops a write transfer early (on ``CMD43``, or on the stat
 update of a task aborted through ``ABORT``), it pads the rest of the transfer
 internally at up to one beat per ``sd_clk`` cycle (8192 beats at most). A write
 task executed before the padding is done finds DAT0 held low (busy) from E+5 of
-its ``CMD47`` until it is,
-and the host must wait for DAT0 to go high before it sends the first block.
+its ``CMD47`` until it is, and the host must wait for DAT0 to go high before it
+sends the first block. After an SD reset, a write task executed while the engine
+still completes the write transfers that the reset cut on ``sdd_rx`` finds DAT0
+busy in the same way until the engine is done.
 
 Writing ``CTRL.PCIE`` starts the switch from SD bus to PCIe. The engine stops
 taking SD commands from the crossing, drops SD status updates, aborts every SD task

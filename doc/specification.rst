@@ -501,8 +501,10 @@ crossing and onto ``sdd_rx``.
   dropped. The beats of the next write transfer are never dropped.
 - A switch or an SD reset resets the crossings, so every transfer is filled without
   a drop count. After an SD reset this holds until the executes that it cut have left
-  the queue and every descriptor started before it has arrived, and ``cqe_sdlink``
-  takes nothing from the receive crossing until the filler is out.
+  the queue and every descriptor started before it has arrived. Until the filler is
+  out ``cqe_sdlink`` keeps the receive crossing in its flush, and the SD front end
+  holds a write executed meanwhile busy on DAT0 until the crossing is released, since
+  the crossing's eight entries could not hold its blocks for the length of the fill.
 - An aborted SD read issues all of its blocks or none. The splitter finishes it once
   it has issued a group, and the port queue heads do not drop its requests, because
   the DMA neighbor delivers SD read data in block order and a dropped block would

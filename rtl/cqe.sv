@@ -248,6 +248,7 @@ module cqe
   logic [SD_STATUS_W-1:0] st_rd_data;
   logic                   rx_wr_valid;
   logic                   rx_wr_ready;
+  logic                   rx_wr_blocked;
   logic [SD_RX_W-1:0]     rx_wr_data;
   logic                   rx_rd_valid;
   logic                   rx_rd_ready;
@@ -723,7 +724,7 @@ module cqe
     .wr_valid    (rx_wr_valid),
     .wr_ready    (rx_wr_ready),
     .wr_data     (rx_wr_data),
-    .wr_blocked  (),
+    .wr_blocked  (rx_wr_blocked),
     .wr_wake     (),
     .wr_flushed  (),
     .rd_clk      (clk_core_gated),
@@ -780,6 +781,7 @@ module cqe
     .status_data  (st_rd_data),
     .rxd_valid    (rx_wr_valid),
     .rxd_ready    (rx_wr_ready),
+    .rxd_blocked  (rx_wr_blocked),
     .rxd_data     (rx_wr_data),
     .txd_valid    (tx_rd_valid),
     .txd_ready    (tx_rd_ready),

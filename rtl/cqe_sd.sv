@@ -27,6 +27,7 @@ module cqe_sd
   // RECEIVE DATA CROSSING
   output logic                   rxd_valid,
   input  logic                   rxd_ready,
+  input  logic                   rxd_blocked,    // crossing in its flush handshake
   output logic [SD_RX_W-1:0]     rxd_data,
 
   // TRANSMIT DATA CROSSING
@@ -263,7 +264,9 @@ module cqe_sd
   // A write transfer that is cut short is padded to its full length with
   // zero beats flagged in bit 65, so the core side sees exactly blocks x 512
   // beats of every write transfer. A write started during padding holds
-  // DAT0 busy until the padding has entered the crossing.
+  // DAT0 busy until the padding has entered the crossing, and one started
+  // while the core keeps the crossing blocked holds it until the crossing
+  // is released, because no block could be taken meanwhile.
   logic [13:0] receive_left_q;         // beats of the write transfer not yet in the crossing
   logic [14:0] pad_left_q;
   logic        padding, write_stop, receive_push, pad_push;
@@ -304,8 +307,8 @@ module cqe_sd
     .tx_dat         (tx_dat),
     .tx_dat_oe      (tx_dat_oe),
     .send_enable    (transfer_q && transfer_read_q && !response_busy),
-    .receive_enable (transfer_q && !transfer_read_q && !padding),
-    .receive_hold   (transfer_q && !transfer_read_q && padding),
+    .receive_enable (transfer_q && !transfer_read_q && !padding && !rxd_blocked),
+    .receive_hold   (transfer_q && !transfer_read_q && (padding || rxd_blocked)),
     .stop           (transfer_stop),
     .block_done     (block_done),
     .txd_valid      (txd_valid),

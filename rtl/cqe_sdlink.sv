@@ -95,6 +95,7 @@ module cqe_sdlink
   // until the next core reset.
   logic flush;
   logic flush_next;
+  logic reset_fill;                    // transfers cut by an SD reset are filled
   logic rx_valid_q;                    // sdd_rx_valid before the reset mask
   logic tx_ready_q;                    // sdd_tx_ready before the reset mask
 
@@ -110,7 +111,9 @@ module cqe_sdlink
 
   assign cmd_rd_flush = flush;
   assign st_wr_flush  = flush;
-  assign rx_rd_flush  = flush;
+  // The receive crossing stays in its flush while the fill of an SD reset runs, so the SD
+  // front end holds the next write busy rather than take blocks that would have to wait.
+  assign rx_rd_flush  = flush | reset_fill;
 
   // COMMAND REGISTER
   logic                cmd_valid;
@@ -150,7 +153,6 @@ module cqe_sdlink
   logic                exe_drop;
   logic [1:0]          exe_gap;
   logic                abort_go;
-  logic                reset_fill;    // transfers cut by an SD reset are filled
 
   logic [4:0]          held_task  [SD_TASKS];
   logic                held_write [SD_TASKS];
