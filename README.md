@@ -118,6 +118,17 @@ um2) and a 219.456 x 157.680 um core. RTL changes since, each for a failing chec
   count's range check into the count's own mux missed setup by 14.2 ps at SS in the
   nineteenth pass. Values at every port and cycle are unchanged; the bench, coverage,
   mutants, gate-hold and four-state checks pass on it.
+- An SD reset ends the executes that the core holds (commits 967ae35 and 915498a). An
+  execute held before `CTRL.ENABLE`, or a read held behind the drop of a cut read,
+  used to start after `sd_rst_n` fell, so the old read issued its requests beside a
+  new task on the same tag or never retired. The reset now cuts every held execute
+  as abort-all does. The write transfers that it cut are filled on `sdd_rx` while the
+  receive crossing stays in its flush, and the SD front end holds a write executed
+  meanwhile busy on DAT0, since before this a new write's blocks overflowed the
+  crossing during the fill. The `resets` run ends held reads and writes and an
+  active 16-block write by `sd_rst_n` and runs the numbers again, and the `abort`
+  run's SD reset sweep fails whenever the reset misses the held read. All of these
+  fail on the RTL before the repair.
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the RTL with the testbench (all runs pass) and coverage in CI; the
@@ -179,11 +190,6 @@ Open:
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
-- An execute that the core holds when `sd_rst_n` falls is not aborted with the other
-  SD tasks, though the interface (Clocks and resets) says that every SD task in the
-  core is. It starts once it may, and its read data and status update then reach an
-  SD front end that no longer holds the task. This was found by reading the execute
-  path and was so before the execute queue too; it has no bench case and no repair.
 - The 2.0 ns bound of the transmit gate's `scan_mode` input is not checked. The
   input is static and set by case analysis in both modes, so sign-off times no path
   from it. The bounds from the `sd_rst_n` pin and from `sd_off` are held.
@@ -257,11 +263,16 @@ Weaknesses of the testbench, listed rather than fixed:
   and started SD reads one cycle earlier. Builds with and without the assertions now
   give equal port traces in all twelve runs, but the other processes have not been
   checked for the same kind of order dependence.
-- The cases of the held-execute queue abort a held execute only before
-  `CTRL.ENABLE`. A CMD43 of a read held behind a drop, the register `ABORT` on a
-  held execute and the order of the status updates of several cut executes are not
-  judged. To keep a read held for eight queue pairs, the DMA neighbor pauses its
+- The cases of the held-execute queue abort a held execute by CMD43 only before
+  `CTRL.ENABLE`; an SD reset ends held executes in both places. A CMD43 of a read held
+  behind a drop, the register `ABORT` on a held execute and the order of the status
+  updates of several cut executes are not judged. To keep a read held for eight queue pairs, the DMA neighbor pauses its
   read data while the host sends them.
+- After each SD reset the bench leaves `ERROR` unchecked for three responses, so a
+  late status update of an old task number that cleared the number queued again
+  would show only as a missing response. The SD reset sweep of the `abort` run takes
+  a read that ended with no request and no `TASK_COUNT` step as cut while held, in
+  whichever bin it comes.
 - The reference model allows at most two requests per port of a task after its
   abort, while an aborted SD read issues all of its blocks. A 16-block SD read aborted
   while its blocks wait in a port queue would fail the bench there; no run makes one.
