@@ -378,6 +378,16 @@ the 1.111 ns period). Area is standard-cell area from the stage's own report.
      - router 0 (ECO stage: seven iterations); sign-off routing, DRC and LVS pass
      - n/a
      - Twentieth pass
+   * - rows, twenty-first pass
+     - 915498a
+     - every stage to detailed routing at 14 threads; the ECO stage could not finish in the session
+     - -157.9 placed, -99.2 after the tree, -16.6 at global route, -19.5 routed (sign-off check)
+     - -7,244 placed, -18.9 at global route
+     - -37.1 at FF, routed (sign-off check)
+     - 0 (712,214 um)
+     - router 1 (end-of-line keep-out, M4)
+     - n/a
+     - Twenty-first pass
 
 The first full pass was stopped in the repair after the clock tree, once the
 filler-count fix and the scan-chain fix of the next commits were known; its

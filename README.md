@@ -150,49 +150,55 @@ empty `build/` (release 1.2).
 
 Open:
 
-- The RTL with every repair, the execute queue included, has no signed-off layout
-  yet. Its latest run through every stage (record "Twentieth pass": `make signoff
-  NUM_CORES=14` from an empty `build/`, commit 9bc6e3d) ends SIGNOFF FAIL. Setup now
-  passes with +19.2 ps at SS, since the NVMe block count is masked after its register
-  (commit 5c7130d), and the static IR drop passes with 1.32% on VDD and 1.40% on VSS,
-  since every SRAM has M5 straps of its own (commit 9bc6e3d; in the nineteenth pass a
-  staging register file met one strap of each supply and the drop read 2.16% and
-  2.11%). Three items fail: hold at FF on one write data pin of context bank 0 (-6.1
-  ps, on a path with two long-wire buffers that the ECO stage planned no cell for), the
-  clock pin slew at TT on five read data flops of pointer bank 4 (90.6 ps against 60
-  ps), and the die, which the floorplan script sized from the grown cell area to
-  225.504 x 164.160 um (37,019 um2 against the `die_area_um2` goal of 36,252 um2).
-  The floorplan script now keeps the core fixed at RTL freeze (commit 6e0f62d), which
-  gives the eighteenth pass's macro places; no layout of that commit has run yet. The
-  figures above, the picture and the releases are therefore all of release 1.4, whose
-  RTL and grid lack the repairs. Scripts of earlier stages that the current flow does
-  not run stay in the tree outside `make signoff` and CI: the trial fix stage
-  `flow/eco_fix.tcl` (`make eco-fix`, record "Eighteenth pass", run at commit f0e47d9
-  on that pass's layout), where the router, started on a routed database, flags about
-  2,000 spacing markers on kept wires (1,200 of them clock wires against the rails on
-  M1 and M2) with guides for every net or only for the changed ones, and the floorplan
-  trial `flow/trial_route.tcl` (record "Floorplan trial: rows against columns", run at
-  commit 85a2bd4).
-- Mutants meet the bar again on the current RTL and testbench: 26 of 30 (bar 26)
-  and 19 of 20 in control logic, in a mutants-only run at commit 4c74218, so the
-  `tool:` row for them is gone from `signoff/pending`. The release layouts (1.0 to
-  1.4) were judged with 25 of 30 under that row. The four survivors of the set and
-  the control survivor were traced on the RTL of commit 3c5aa5f, before the execute
-  queue, against the unmutated design at every output port over all twelve runs: the free-tag search's term for tag 255 and
-  free-list bit 151 are never reached (traces equal), the root gate's wake register
+- The RTL with every repair, the SD reset repair and the execute queue included, has
+  no signed-off layout yet. Its layout from an empty `build/` with the core outline
+  fixed at RTL freeze (record "Twenty-first pass": `make signoff NUM_CORES=14` at
+  commit 915498a) was routed with no global-route overflow and one router marker,
+  with setup at -19.5 ps on 12 endpoints and hold at -37.1 ps on 32 at FF in the
+  sign-off timing check of the routed database, about what the ECO stage closed in the
+  twentieth pass. The ECO stage, the slew step and the whole sign-off run of it could
+  not finish within the session. The last layout run through every stage (record
+  "Twentieth pass", commit 9bc6e3d) ended SIGNOFF FAIL on hold at FF on one write data
+  pin of context bank 0 (-6.1 ps), the clock pin slew at TT on five read data flops of
+  pointer bank 4 (90.6 ps against 60 ps) and the die (37,019 um2 against the
+  `die_area_um2` goal of 36,252 um2, from a core that the floorplan script then sized
+  from the cell area), with setup (+19.2 ps at SS) and the static IR drop (1.32% VDD,
+  1.40% VSS) passing. Its RTL lacks the SD reset repair (commits 967ae35 and 915498a).
+  The figures above, the picture and the releases are therefore all of release 1.4,
+  whose RTL and grid lack the repairs listed under Status. Scripts of earlier stages
+  that the current flow does not run stay in the tree outside `make signoff` and CI:
+  the trial fix stage `flow/eco_fix.tcl` (`make eco-fix`, record "Eighteenth pass",
+  run at commit f0e47d9 on that pass's layout), where the router, started on a routed
+  database, flags about 2,000 spacing markers on kept wires (1,200 of them clock wires
+  against the rails on M1 and M2) with guides for every net or only for the changed
+  ones, and the floorplan trial `flow/trial_route.tcl` (record "Floorplan trial: rows
+  against columns", run at commit 85a2bd4).
+- Mutants meet the bar on the current RTL and testbench: 26 of 30 (bar 26) and 19
+  of 20 in control logic, in a run of `lock,design,bench,coverage,mutants` at commit
+  915498a (coverage 98.9% of lines, 98.7% of branches). The release layouts (1.0 to
+  1.4) were judged with 25 of 30 under a `tool:` row that is gone since. Four of the
+  five survivors are the ones traced on the RTL of commit 3c5aa5f against the
+  unmutated design at every output port over all twelve runs: free-list bit 151 of
+  the control set is never reached (traces equal), the root gate's wake register
   stuck at 1 only moves ready pulses by a few cycles that the interface leaves open,
   the transmit crossing's read-side state bit stuck in its reset branch takes 3
   instead of 6 beats inside a second SD reset, which the interface's bound allows,
   and the cut term of the receive drop flag stuck at 0 starts a drop one cycle later
   and changes no port (an RTL assertion fails on it, but the command removes
-  assertions).
+  assertions). The fifth is new in this set: the free-tag search's enable
+  `search_dirty[0]` stuck at 1 (the earlier set had the search's term for tag 255
+  instead). With it the search runs in every cycle on the same free list and finds
+  the same groups. This was read from the RTL and not traced.
 - The PHY owner's acceptance of the PHY views (`doc/phy_views.rst`), which lies
   outside this repository.
 - A tag abort that arrives between an SD execute and its decode leaves the task
   running, as the specification states.
-- The 2.0 ns bound of the transmit gate's `scan_mode` input is not checked. The
-  input is static and set by case analysis in both modes, so sign-off times no path
-  from it. The bounds from the `sd_rst_n` pin and from `sd_off` are held.
+- No signed-off layout holds the 2.0 ns bound on the transmit gate's inputs. The
+  constraints hold it from the `sd_rst_n` pin and from `sd_off` since commit e498fe3,
+  after release 1.4, so the release layouts (1.0 to 1.4) were timed without it, and
+  every layout timed with it (the eighteenth to twentieth passes) ended SIGNOFF FAIL.
+  The bound on `scan_mode` is not checked at all: the input is static and set by case
+  analysis in both modes, so sign-off times no path from it.
 - Releases 1.0 to 1.4 are of the RTL before the repairs listed above. On their
   layouts the CRC status token starts at E+4, an aborted SD read with a block
   dropped at a queue head never retires, a read after a cut read loses its first
