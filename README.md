@@ -156,8 +156,8 @@ Open:
   commit 915498a) was routed with no global-route overflow and one router marker,
   with setup at -19.5 ps on 12 endpoints and hold at -37.1 ps on 32 at FF in the
   sign-off timing check of the routed database, about what the ECO stage closed in the
-  twentieth pass. The ECO stage, the slew step and the whole sign-off run of it could
-  not finish within the session. The last layout run through every stage (record
+  twentieth pass. Its ECO stage, slew step and whole sign-off run have not run to the
+  end, so it is not signed off. The last layout run through every stage (record
   "Twentieth pass", commit 9bc6e3d) ended SIGNOFF FAIL on hold at FF on one write data
   pin of context bank 0 (-6.1 ps), the clock pin slew at TT on five read data flops of
   pointer bank 4 (90.6 ps against 60 ps) and the die (37,019 um2 against the
