@@ -327,12 +327,14 @@ protocol models in the Murphi checker rumur (Debian package `rumur`, only for
 | `make pictures` | layout, global-route congestion, router markers and IR map of the current layout (`build/pictures/`) |
 | `make flow-adopt` | stamps the finished stages of a `build/` folder made before stages were stamped |
 
-`make ci JOBS=4 NUM_CORES=4` on a fresh clone of commit a822a19, with an empty
-`HOME` and no other environment than `PATH`, passed in 23 min 23 s beside a flow
-run on 14 threads. `bash .ci/run` itself (8 threads) last ran on a fresh clone of
-commit 67111d3 (release 1.4), in 15 min 40 s with nothing else running, before the
-gate-hold and wake-input checks, which add about 8 min at 4 threads. Its
-`signoff run` reports the mutant bar open, as the whole sign-off run does.
+`bash .ci/run` (8 threads) last ran on a fresh clone of commit 715eeb5 with an empty
+`HOME` and no other environment than `PATH` and `FLOW_HOME`, with nothing else
+running, and passed in 34 min 33 s: view test, four-state check, bench 16 of 16,
+coverage, mutants 26 of 30 (19 of 20 in control logic), the gate-hold check and its
+fault case, the flow through global placement with the early sign-off run, the
+wake-input check and its fault case, and the floorplan and scan check (60 of 60).
+That is over the 20 minutes that CI aims at; the mutants (468 s) and the gate-hold
+check with its fault case take the most after the flow.
 
 `build/` holds every result and is never committed; every result is rebuilt from
 the committed files.
