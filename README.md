@@ -333,8 +333,7 @@ running, and passed in 34 min 33 s: view test, four-state check, bench 16 of 16,
 coverage, mutants 26 of 30 (19 of 20 in control logic), the gate-hold check and its
 fault case, the flow through global placement with the early sign-off run, the
 wake-input check and its fault case, and the floorplan and scan check (60 of 60).
-That is over the 20 minutes that CI aims at; the mutants (468 s) and the gate-hold
-check with its fault case take the most after the flow.
+That is over the 20 minutes that CI aims at, though within its limit.
 
 `build/` holds every result and is never committed; every result is rebuilt from
 the committed files.
