@@ -76,10 +76,10 @@ had; its long repair cost time, not slack.
 Not finished
 ------------
 
-The ECO stage started at 19:10 UTC. With its reroute (1 h 24 min in the twentieth pass),
-its finishing stages, the slew step and the whole sign-off run still to come, the pass
-could not end in the time available, so this record stops at the routed
-database. Nothing of
+The ECO stage started at 19:10 UTC and was stopped at 19:15 UTC. With its reroute
+(1 h 24 min in the twentieth pass), its finishing stages, the slew step and the whole
+sign-off run still to come, the pass could not end in the time available, so this
+record stops at the routed database. Nothing of
 this pass was signed off, and the project's own scripts and the hand-off views did not
 run on it. The stages up to detailed routing keep their stamps in the build folder, so
 ``make signoff`` at this commit resumes at the ECO stage when that folder is kept.
